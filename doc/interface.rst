@@ -1,0 +1,185 @@
+Swath deskew block interface
+============================
+
+The block has four groups of ports, one on each edge of its outline, plus the
+scan ports. Every output is driven straight from a flop. Every input except
+``pixel_ready`` is captured in a flop at its pin before it is used.
+
+Ports
+-----
+
+===== ===================== ===== ===== ==========================================
+edge  port                  width dir   meaning
+===== ===================== ===== ===== ==========================================
+west  sample_valid          1     in    a column is present (valid only, never stalled)
+west  sample_data           112   in    row r in bits ``14r+13 .. 14r``, unsigned
+west  sample_sweep_start    1     in    first column of a sweep
+west  sample_reverse        1     in    sweep direction, read with sample_sweep_start
+south encoder_count         24    in    mirror encoder count, valid with the tick
+south encoder_tick          1     in    one-cycle tick strobe
+east  pixel_valid           1     out   a word is offered
+east  pixel_ready           1     in    the compressor takes the word
+east  pixel_data            64    out   pixel k of the word in bits ``16k+15 .. 16k``
+east  pixel_line            16    out   line number
+east  pixel_last            1     out   last word of the line
+north ring_clk              1     in    register ring clock, 25 MHz
+north ring_rst_n            1     in    ring reset, active low
+north ring_frame_in         1     in    frame strobe, high with the first byte
+north ring_data_in          8     in    ring byte
+north ring_frame_out        1     out   frame strobe, one cycle later
+north ring_data_out         8     out   ring byte, one cycle later
+north core_clk              1     in    core clock, 115 MHz
+north core_rst_n            1     in    core reset, active low
+north scan_en               1     in    scan shift enable
+north test_mode             1     in    test mode (scan, reset bypass)
+north scan_in               8     in    scan chain inputs
+north scan_out              8     out   scan chain outputs
+===== ===================== ===== ===== ==========================================
+
+West, south and east ports are synchronous to ``core_clk``; the ring ports
+to ``ring_clk``.
+
+Sample port
+-----------
+
+A column is offered by holding ``sample_valid`` high for one cycle with the
+112 data bits. The block never stalls this port. Columns must be at least
+``8 / LANES = 2`` cycles apart; a column that comes sooner is ignored and
+counted as a speed error. ``sample_sweep_start`` marks the first column of a
+sweep, and ``sample_reverse`` gives that sweep's direction (0 forward, with
+encoder counts rising; 1 reverse). Both are read only with a valid column.
+
+Encoder port
+------------
+
+``encoder_tick`` is high for one cycle at each encoder tick, with the count
+in ``encoder_count``. Ticks must be at least 128 cycles apart; a tick that
+comes sooner is ignored and counted as a tick error. A tick whose interval is
+at least one and a half times the previous one is counted as a tick error (a
+missed tick) and used. If no tick comes for 65,535 cycles, the mirror is
+taken as stopped: the tracker unlocks, no pixel is written, and one tick error
+is counted. The tracker locks again 40 cycles after the second tick that
+follows.
+
+Pixel port
+----------
+
+A word leaves in each cycle with ``pixel_valid`` and ``pixel_ready`` both
+high. While ``pixel_valid`` is high and ``pixel_ready`` low, the word and its
+line number hold. ``pixel_ready`` may change in any cycle, and acts in the
+same cycle. Each swath is sent as lines 0 to 7, each of 256 words, in ground
+order: pixel k of word w is ground pixel ``4w + k``. ``pixel_last`` is high on
+word 255. ``pixel_line`` is the swath's line base plus the row number. The
+first accepted sweep after a core reset has line base 0, and each later
+accepted sweep start adds 8 (wrapping at 16 bits), also when the sweep is
+dropped, so the compressor can see a dropped sweep as a gap of eight lines.
+
+A pixel outside the range of addresses that its row wrote in the sweep is
+sent as zero. A pixel inside that range that was skipped by a speed error
+holds whatever the macro held before, and is not defined.
+
+A swath is complete at the next accepted sweep start, or at the first column
+in which every row has passed pixel 1023, whichever is first. Its line 0
+starts in cycle ``F = 16`` after the completing column was at the west pins,
+and its first word is at the east port 4 cycles later. Lines follow each
+other with no gap while ``pixel_ready`` is high.
+
+Accepted scan speed
+-------------------
+
+A row writes at most one pixel per column. The mirror may therefore move at
+most one pixel pitch per column. A further step of a row's address within one
+column is a speed error: it is counted, and the pixel is not written.
+
+A sweep must last at least ``2048 + F + 5 = 2069`` cycles from its sweep
+start to the next. A shorter sweep, or a compressor that stalls, can leave
+the reader busy when a swath completes. That swath then waits in its bank,
+and the sweep that starts next finds no free bank: it is dropped whole and
+counted.
+
+A sweep that starts inside the grid loses the pixels that pass while the
+preset runs (16 cycles after the sweep start's loop cycle) and while its rows
+catch up (up to 24 pixels at one a cycle). At the accepted speed limit that
+is about 45 pixels, so start a sweep at least 50 pixels before the grid for a
+full line.
+
+Register ring
+-------------
+
+The ring is a byte chain through the chip on ``ring_clk``. Every byte and
+frame strobe passes from ``ring_*_in`` to ``ring_*_out`` with one cycle of
+delay. A frame is three bytes, with ``ring_frame_in`` high on the first:
+
+==== =====================================================================
+byte content
+==== =====================================================================
+0    block identifier; this block answers to ``0x5D``
+1    bit 7: 1 write, 0 read; bits 6 to 0: register address
+2    data: written to the register, or on a read replaced at the output
+     by the register's value
+==== =====================================================================
+
+A frame strobe in mid-frame starts a new frame. Frames for other blocks pass
+unchanged. A write takes effect as byte 2 is taken in. A read returns the
+value that the register holds in the cycle in which byte 2 is taken in.
+
+Registers
+~~~~~~~~~
+
+====== ================ ==== ========== =============================================
+addr   name             type reset      meaning
+====== ================ ==== ========== =============================================
+0x00   VERSION          ro   0x01       register map version
+0x01   CONTROL          rw   0x00       bit 0 ENABLE; bit 1 COMMIT (write 1, reads 0)
+0x02   STATUS           ro   --         bit 0 core in reset, bit 1 commit pending,
+                                        bit 2 committed set valid
+0x04   PITCH0           rw   0x00       pixel pitch bits 7..0 (angle units)
+0x05   PITCH1           rw   0x00       pitch bits 15..8
+0x06   PITCH2           rw   0x10       pitch bits 23..16 (reset: 16 counts)
+0x08   ANCHOR0          rw   0x00       grid near edge, counts bits 7..0
+0x09   ANCHOR1          rw   0x00       bits 15..8
+0x0A   ANCHOR2          rw   0x00       bits 23..16
+0x10+2r OFFSETr_LO      rw   0x00       row r offset bits 7..0 (signed, 12 fraction bits)
+0x11+2r OFFSETr_HI      rw   0x00       row r offset bits 15..8
+0x20   DROPPED_LO       ro   0x00       dropped sweeps, bits 7..0
+0x21   DROPPED_HI       ro   0x00       bits 15..8
+0x22   SPEED_ERR_LO     ro   0x00       speed errors, bits 7..0
+0x23   SPEED_ERR_HI     ro   0x00       bits 15..8
+0x24   TICK_ERR_LO      ro   0x00       tick errors, bits 7..0
+0x25   TICK_ERR_HI      ro   0x00       bits 15..8
+====== ================ ==== ========== =============================================
+
+Other addresses read zero and ignore writes. The counters are 16 bits,
+saturate at 65,535, and are cleared by a core reset; the ring side shows a
+copy that is refreshed continuously from the core.
+
+Configuration commit
+~~~~~~~~~~~~~~~~~~~~
+
+The working registers (ENABLE, PITCH, ANCHOR, OFFSETs) do not act by
+themselves. Writing CONTROL with bit 1 set commits them: they are copied into
+the committed set, and the commit is pending until the core has taken the set.
+The core uses the set from its next accepted sweep start. A commit written
+while one is pending is held and carried out when the first ends.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
+released synchronously. Hold each low for at least 80 ns (two ``ring_clk``
+cycles).
+
+While ``core_rst_n`` is low, ``pixel_valid`` is low, columns and ticks are
+ignored, and all core state, the counters included, is cleared. The ring
+keeps working and STATUS bit 0 reads 1. After the core leaves reset, the ring
+side sends the committed set again when it holds a valid one, so imaging
+resumes with the last committed configuration from the next accepted sweep
+start. A commit written during a core reset stays pending until the core is
+out of reset.
+
+While ``ring_rst_n`` is low, ``ring_frame_out`` and ``ring_data_out`` are low
+and incoming bytes are dropped. The working registers return to their reset
+values; the committed set's words are kept, its valid flag is cleared, and a
+pending commit is cancelled. The core keeps imaging with its configuration.
+
+When both resets are asserted together, each side behaves as above.
