@@ -48,13 +48,17 @@ A column is offered by holding ``sample_valid`` high for one cycle with the
 counted as a speed error. ``sample_sweep_start`` marks the first column of a
 sweep, and ``sample_reverse`` gives that sweep's direction (0 forward, with
 encoder counts rising; 1 reverse). Both are read only with a valid column.
+The column interval must be constant within a sweep, because the fraction is
+scaled by the interval between its first two columns, and the mirror must
+move at least 1/16 count per column.
 
 Encoder port
 ------------
 
 ``encoder_tick`` is high for one cycle at each encoder tick, with the count
 in ``encoder_count``. Ticks must be at least 128 cycles apart; a tick that
-comes sooner is ignored and counted as a tick error. A tick whose interval is
+comes sooner is ignored and counted as a tick error. The count may wrap at
+2^24, and must move by less than 2^23 counts between two ticks. A tick whose interval is
 at least one and a half times the previous one is counted as a tick error (a
 missed tick) and used. If no tick comes for 65,535 cycles, the mirror is
 taken as stopped: the tracker unlocks, no pixel is written, and one tick error
@@ -70,8 +74,8 @@ line number hold. ``pixel_ready`` may change in any cycle, and acts in the
 same cycle. Each swath is sent as lines 0 to 7, each of 256 words, in ground
 order: pixel k of word w is ground pixel ``4w + k``. ``pixel_last`` is high on
 word 255. ``pixel_line`` is the swath's line base plus the row number. The
-first accepted sweep after a core reset has line base 0, and each later
-accepted sweep start adds 8 (wrapping at 16 bits), also when the sweep is
+first sweep after a core reset has line base 0, and each later sweep start
+that finds ENABLE set adds 8 (wrapping at 16 bits), also when the sweep is
 dropped, so the compressor can see a dropped sweep as a gap of eight lines.
 
 A pixel outside the range of addresses that its row wrote in the sweep is
@@ -79,16 +83,22 @@ sent as zero. A pixel inside that range that was skipped by a speed error
 holds whatever the macro held before, and is not defined.
 
 A swath is complete at the next accepted sweep start, or at the first column
-in which every row has passed pixel 1023, whichever is first. Its line 0
-starts in cycle ``F = 16`` after the completing column was at the west pins,
-and its first word is at the east port 4 cycles later. Lines follow each
+in which every row has passed pixel 1023, whichever is first. The bank swap
+follows in cycle ``F = 16`` after the completing column was at the west pins.
+Line 0 starts at the swap, or, if the reader is still sending the previous
+swath then, in the cycle after that swath's last read. Its first word is at
+the east port 4 cycles after the line starts. Lines follow each
 other with no gap while ``pixel_ready`` is high.
 
 Accepted scan speed
 -------------------
 
 A row writes at most one pixel per column. The mirror may therefore move at
-most one pixel pitch per column. A further step of a row's address within one
+most one pixel pitch per column. The tracker corrects its angle through the
+velocity after each tick, and runs faster than the mirror for one tick
+interval after a speed change, so the mirror must stay below
+``1 / (1 + 2.5 D)`` pitch per column, where D is the largest relative speed
+change between two ticks (0.975 pitch per column for a 1% change). A further step of a row's address within one
 column is a speed error: it is counted, and the pixel is not written.
 
 A sweep must last at least ``2048 + F + 5 = 2069`` cycles from its sweep
@@ -119,7 +129,8 @@ byte content
      by the register's value
 ==== =====================================================================
 
-A frame strobe in mid-frame starts a new frame. Frames for other blocks pass
+A frame strobe in mid-frame starts a new frame. The ring drops the bytes of
+the first two ``ring_clk`` edges after ``ring_rst_n`` rises. Frames for other blocks pass
 unchanged. A write takes effect as byte 2 is taken in. A read returns the
 value that the register holds in the cycle in which byte 2 is taken in.
 
@@ -159,8 +170,15 @@ Configuration commit
 The working registers (ENABLE, PITCH, ANCHOR, OFFSETs) do not act by
 themselves. Writing CONTROL with bit 1 set commits them: they are copied into
 the committed set, and the commit is pending until the core has taken the set.
-The core uses the set from its next accepted sweep start. A commit written
-while one is pending is held and carried out when the first ends.
+The core uses the set from its next accepted sweep start. A commit
+copies the working registers as they are after the write that carries it, so
+writing 0x03 to CONTROL commits ENABLE set. A commit written while one is
+pending is held and carried out when the first ends; it copies the working
+registers as they are then, and several held commits make one. A commit
+reaches the core 137 to 155 ns after its byte 2 is taken in.
+
+Read a 16-bit counter high byte, low byte, high byte, and repeat when the two
+high bytes differ, because the bytes come from separate frames.
 
 Resets
 ------
@@ -171,7 +189,10 @@ cycles).
 
 While ``core_rst_n`` is low, ``pixel_valid`` is low, columns and ticks are
 ignored, and all core state, the counters included, is cleared. The ring
-keeps working and STATUS bit 0 reads 1. After the core leaves reset, the ring
+keeps working, STATUS bit 0 reads 1, and the counters read zero. The core is
+out of reset from the second ``core_clk`` edge after ``core_rst_n`` rises
+(the third if the first edge misses it); a column, tick or ready before that
+is ignored. After the core leaves reset, the ring
 side sends the committed set again when it holds a valid one, so imaging
 resumes with the last committed configuration from the next accepted sweep
 start. A commit written during a core reset stays pending until the core is
@@ -179,7 +200,9 @@ out of reset.
 
 While ``ring_rst_n`` is low, ``ring_frame_out`` and ``ring_data_out`` are low
 and incoming bytes are dropped. The working registers return to their reset
-values; the committed set's words are kept, its valid flag is cleared, and a
-pending commit is cancelled. The core keeps imaging with its configuration.
+values; the committed set's words are kept and its valid flag is cleared. A
+pending commit ends either way: the core keeps its old set or takes the
+complete new one, and which one is not defined. The core keeps imaging with
+its configuration.
 
 When both resets are asserted together, each side behaves as above.

@@ -30,9 +30,12 @@ Angle units
 -----------
 
 Angles are encoder counts with 16 fraction bits (one count is 65,536 angle
-units). The tracker's angle ``A`` is a 40-bit two's-complement register and
-its velocity ``V`` a 32-bit two's-complement register in angle units per
-cycle. The grid's pitch ``P`` (register PITCH) is a 24-bit unsigned value in
+units). The tracker's angle ``A`` is a 40-bit register, read as an unsigned
+number modulo 2^40, and its velocity ``V`` a 32-bit two's-complement register
+in angle units per cycle. Angle arithmetic is modulo 2^40, so the encoder
+count may wrap. A difference of two counts is taken modulo 2^24 as a signed
+24-bit value, and the tick numerator, ``u`` and ``u_r`` are taken modulo 2^40
+as signed 40-bit values. The grid's pitch ``P`` (register PITCH) is a 24-bit unsigned value in
 angle units, so a pixel is at most 256 counts wide. The grid's near edge is
 ``G = ANCHOR * 65536``, where ANCHOR is a 24-bit count.
 
@@ -55,9 +58,10 @@ cycle  stage
 16     bank swap, when this column completed a swath (``F = 16``)
 ====== ==========================================================
 
-A column is accepted when ``sample_valid`` is high at the pins, the core is
-out of reset, a sweep is active (see the sweep sequencer), and at least
-``T_MIN`` cycles have passed since the previous accepted column. A column
+A column with ``sample_sweep_start`` high is accepted when ``sample_valid``
+is high at the pins, the core is out of reset and at least ``T_MIN`` cycles
+have passed since the previous accepted column. Any other column also needs
+an active sweep (see the sweep sequencer). A column
 that comes sooner is ignored and counted as a speed error. Columns before the
 first accepted ``sample_sweep_start`` after reset are ignored without count.
 
@@ -80,12 +84,14 @@ Tick rules, in the tick's cycle t0:
   ``V = 0``, ``C_last = C``, ``n = 1``.
 * ``I < 128`` (with ``n`` at least 1): the tick is ignored and counted as a
   tick error. E keeps counting.
-* ``n = 1``: the divider computes ``q = trunc(((C - C_last) * 65536) / I)``.
+* ``n = 1``: the divider computes ``q = trunc((D_C * 65536) / I)``, where
+  ``D_C = C - C_last`` as a signed 24-bit value.
   In cycle ``t0 + 40`` the tracker sets ``V = q`` and
   ``A(t0+40) = C * 65536 + 40 * q``, and the tracker is locked from that cycle.
 * ``n`` at least 2: with ``A(t0)`` and ``V(t0)`` of the tick's cycle, the
   divider computes
-  ``q = trunc(((2*C - C_last) * 65536 - A(t0) - 40 * V(t0)) / (I - 40))``
+  ``q = trunc((N + D_C * 65536 - 40 * V(t0)) / (I - 40))``, where
+  ``N = C * 65536 - A(t0)`` modulo 2^40 as a signed 40-bit value
   and the tracker sets ``V = q`` from cycle ``t0 + 40`` on. ``A`` is never
   loaded, so the angle is continuous across the tick; the velocity is chosen
   so that the angle reaches the predicted count at the next tick.
@@ -110,16 +116,17 @@ The sweep direction ``dir`` (0 forward, 1 reverse) is read from
 * forward: ``u = A - G``
 * reverse: ``u = G + 1024 * P - A``
 
-``u`` is a 41-bit signed value, taken from ``A`` as an unsigned 40-bit
-number. Pixel (address) q of the row's line has its centre at
+``u`` is a signed 40-bit value (modulo 2^40). Pixel (address) q of the row's line has its centre at
 ``u = q * P + P / 2`` (``P / 2`` is ``P >> 1``), in both directions. On a
 reverse sweep address q holds ground pixel ``1023 - q``.
 
 Row deskew
 ----------
 
-The sweep start column and every later column of the sweep use the
-configuration and direction that became active at that sweep start.
+The configuration that is waiting in the core, with its offset angles
+computed, in cycle 1 of a sweep start column becomes active for that column
+and every later column of the sweep, together with the column's direction.
+A set that arrives later waits for the next sweep start.
 
 Row r has a configured offset ``OFFSET_r``, a signed 16-bit number of output
 pixels with 12 fraction bits (-8 to +8 pixels). When a configuration is loaded
@@ -129,6 +136,8 @@ into the core, each offset is turned into an angle once:
 
 * forward: ``u_r = u + O_r``
 * reverse: ``u_r = u - O_r``
+
+``c_r`` and ``u_r`` are compared as signed 40-bit values.
 
 Address loop
 ------------
@@ -159,7 +168,8 @@ Preset
 In the loop cycle of a sweep start column the loops do not step: they become
 idle. The loops are preset at each accepted sweep start while the tracker is
 locked, and otherwise at the first column of the sweep after the tracker
-locks (each time it locks). The preset
+locks (each time it locks). A sweep start cancels a preset in progress. The
+preset
 takes the column's ``u`` (cycle 2 value, available in its loop cycle) and
 divides it by P:
 
@@ -241,7 +251,8 @@ A sweep start is accepted when the column is accepted (with the spacing rule)
 and has ``sample_sweep_start`` high. At an accepted sweep start:
 
 1. The swath being written (if any) is complete (see below).
-2. A committed configuration waiting in the core becomes active.
+2. The configuration activated in cycle 1 of the column (see row deskew)
+   applies.
 3. If the active configuration has ENABLE clear, no sweep is active until the
    next sweep start, and nothing else happens.
 4. The line base advances: the first sweep after reset gets 0, every later
@@ -264,7 +275,8 @@ With ``sample_valid`` high every ``T_MIN`` cycles and a mirror at the accepted
 speed limit, a line takes 1,024 columns (2,048 cycles) and the reader needs
 2,048 cycles for a swath, so a sweep must last at least
 ``2048 + F + 5 = 2069`` cycles from its sweep start to the next to avoid a
-dropped sweep.
+dropped sweep. The exact threshold, with every swath completed by the next
+sweep start, is 2,059 cycles; the stated figure keeps 10 cycles of margin.
 
 Line reader
 -----------
@@ -276,6 +288,9 @@ is read at offset ``255 - w`` and its four pixels are reversed. Pixel k of
 the sent word is ground pixel ``p = 4 * w + k``; it is sent as zero when its
 address (p forward, ``1023 - p`` reverse) is outside the row's written range,
 or when the row was not written in the sweep.
+
+A pixel is always written to the bank of the sweep whose column stepped it,
+also when it is launched by the next sweep's start column.
 
 Reads are issued one a cycle while the output queue has room for every read
 in flight. The first read of a bank is issued in the swap cycle, and its word
@@ -321,7 +336,11 @@ Resets and clocks
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
 through a two-flop synchronizer in their own domain. In test mode the
 synchronizers are bypassed. Each reset must be held low for at least two
-``ring_clk`` cycles (80 ns).
+``ring_clk`` cycles (80 ns). The core is out of reset from the second rising
+edge of ``core_clk`` after ``core_rst_n`` rises (the third if the first edge
+misses it), so a column, tick or ready in an earlier cycle is ignored. The
+ring side likewise drops the bytes of the first two ``ring_clk`` edges after
+``ring_rst_n`` rises.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
 ``scan_en`` on the test enable. The sample history of each row is gated by the
