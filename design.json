@@ -8,6 +8,7 @@
     "rtl/input_capture.sv",
     "rtl/serial_divider.sv",
     "rtl/encoder_tracker.sv",
+    "rtl/reciprocal_unit.sv",
     "rtl/angle_normalizer.sv",
     "rtl/address_loop.sv",
     "rtl/sweep_control.sv",
@@ -28,24 +29,60 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "swath_deskew_tb",
-    "files": ["model/swath_deskew_model.sv", "tb/swath_deskew_tb.sv"],
+    "files": [
+      "model/swath_deskew_model.sv",
+      "tb/swath_deskew_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/swath_deskew_model.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/swath_deskew_func.sdc"]},
-  "goal": {"figure": "lane_column_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/swath_deskew_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_column_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

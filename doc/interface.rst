@@ -44,7 +44,7 @@ Sample port
 
 A column is offered by holding ``sample_valid`` high for one cycle with the
 112 data bits. The block never stalls this port. Columns must be at least
-``8 / LANES = 2`` cycles apart; a column that comes sooner is ignored and
+``8 / LANES = 4`` cycles apart (``LANES = 2``); a column that comes sooner is ignored and
 counted as a speed error. ``sample_sweep_start`` marks the first column of a
 sweep, and ``sample_reverse`` gives that sweep's direction (0 forward, with
 encoder counts rising; 1 reverse). Both are read only with a valid column.
@@ -110,7 +110,7 @@ counted.
 A sweep that starts inside the grid loses the pixels that pass while the
 preset runs (16 cycles after the sweep start's loop cycle) and while its rows
 catch up (up to 24 pixels at one a cycle). At the accepted speed limit that
-is about 45 pixels, so start a sweep at least 50 pixels before the grid for a
+is at most 45 pixels, so start a sweep at least 50 pixels before the grid for a
 full line.
 
 Register ring

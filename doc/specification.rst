@@ -24,7 +24,9 @@ of a flop during cycle t. ``>>>`` is an arithmetic right shift (rounding
 towards minus infinity), ``clamp(x, lo, hi)`` limits x to the range, and all
 other arithmetic is on unbounded integers unless a width is stated.
 
-``LANES`` is 4. The column period is ``T_MIN = 8 / LANES = 2`` cycles.
+``LANES`` is 2, set from the first synthesis (see the plan's sizing
+section). The column period is ``T_MIN = 8 / LANES = 4`` cycles. The RTL also
+builds with ``LANES = 4`` (``T_MIN = 2``).
 
 Angle units
 -----------
@@ -241,8 +243,9 @@ Two banks of four macros. Macro (b, m) holds row ``2m`` at addresses 0 to 255
 and row ``2m + 1`` at 256 to 511. Pixel q of row r is in macro
 ``(b, r / 2)``, word ``(r % 2) * 256 + q / 4``, bits
 ``16 * (q % 4) + 15 .. 16 * (q % 4)``, written alone under the bit mask.
-A bank records for each row the first and last address written in the sweep,
-and whether any was written.
+A bank records for each row the lowest and highest address written in the
+sweep, and whether any was written. The sample history and every other core
+register are zero after a core reset.
 
 Sweep sequencer
 ---------------
@@ -272,8 +275,9 @@ the reader issues the last read of its bank, that bank is free, and a waiting
 bank becomes the read bank in the next cycle.
 
 With ``sample_valid`` high every ``T_MIN`` cycles and a mirror at the accepted
-speed limit, a line takes 1,024 columns (2,048 cycles) and the reader needs
-2,048 cycles for a swath, so a sweep must last at least
+speed limit, a line takes 1,024 columns (4,096 cycles at ``LANES = 2``) and
+the reader needs 2,048 cycles for a swath. A sweep that covers only part of
+the grid can be shorter, and a sweep must last at least
 ``2048 + F + 5 = 2069`` cycles from its sweep start to the next to avoid a
 dropped sweep. The exact threshold, with every swath completed by the next
 sweep start, is 2,059 cycles; the stated figure keeps 10 cycles of margin.
