@@ -62,8 +62,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+run=sustained",
+      "+run=stall +seed=2",
+      "+run=speeds",
+      "+run=speed_change",
+      "+run=overspeed",
+      "+run=ticks",
+      "+run=drop",
+      "+run=short",
+      "+run=alternate",
+      "+run=fr_compare",
+      "+run=ring",
+      "+run=reset"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/swath_deskew_model.sv",

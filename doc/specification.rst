@@ -66,6 +66,11 @@ have passed since the previous accepted column. Any other column also needs
 an active sweep (see the sweep sequencer). A column
 that comes sooner is ignored and counted as a speed error. Columns before the
 first accepted ``sample_sweep_start`` after reset are ignored without count.
+An ignored column has no effect at all: it does not enter the history, does
+not update the row angles and does not restart the spacing. A sweep start
+column that meets the spacing rule is accepted even when its sweep is then
+dropped or has ENABLE clear; it enters the history and launches the pixels
+that the previous sweep stepped at its last column.
 
 Encoder tracker
 ---------------
@@ -104,8 +109,12 @@ Tick rules, in the tick's cycle t0:
   (saturating at 2).
 
 ``trunc`` rounds towards zero. The quotient is clamped to the 32-bit signed
-range. When E reaches 65,535 the mirror is taken as stopped: the tracker
-unlocks, sets ``V = 0`` and ``n = 0``, and counts one tick error.
+range. When E reaches 65,535 the mirror is taken as stopped: from the next
+cycle the tracker is unlocked with ``V = 0`` and ``n = 0``, and one tick
+error is counted. E is 0 after a core reset, so this also happens 65,535
+cycles after a reset with no tick. A tick in the cycle in which E reaches
+65,535 is taken as a first tick. The column takes the lock flag of its cycle 1
+with its angle.
 A tick that comes while a division runs (only possible with ``I < 128``) is
 the ignored case above, so the divider is never busy at an accepted tick.
 
@@ -160,8 +169,15 @@ reached cycle 4 and steps at most once:
   synced in the first cycle in which ``u_r < c_r`` holds.
 * idle: no step.
 
-A row is done in a column's loop cycle when ``q_r = 1024`` at the start of
-that cycle. Its last pixel, stepped at an earlier column, is launched by this
+A column whose angle was taken while the tracker was unlocked makes the loops
+idle in its loop cycle and cancels a preset in progress. Each row that steps
+outside a loop cycle while synced adds one to the speed error count, and so
+does each column that comes less than ``T_MIN`` cycles after an accepted one,
+so the count can grow by up to nine in a cycle.
+
+A row is done in a column's loop cycle when its loop is catching up or synced
+and ``q_r = 1024`` at the start of that cycle. An idle row is never done, so a
+sweep whose tracker never locks is completed only by the next sweep start. Its last pixel, stepped at an earlier column, is launched by this
 column at the latest.
 
 Preset
@@ -182,8 +198,9 @@ divides it by P:
 * when ``k > 1024``, ``k = 1024`` (the row is done at once). A PITCH of zero
   gives ``k = 1024``.
 
-All eight loops are set to ``q_r = k``, ``c_r = c``, catching up, exactly
-16 cycles after the column's loop cycle. Until then the loops are idle. Rows
+All eight loops are set to ``q_r = k``, ``c_r = c``, catching up, in the
+cycle 16 cycles after the column's loop cycle, and compare in that cycle.
+Until then the loops are idle. Rows
 with an offset start up to 24 pixels behind their angle and catch up at one
 pixel a cycle, faster than any accepted speed, without writing.
 
@@ -194,10 +211,12 @@ Reciprocal
 columns, saturating at 255; after reset it is ``T_MIN``. The column step is
 ``S = |V| * T_col`` and the reciprocal is
 ``R = min(2^28 - 1, floor(2^40 / S))``, or ``2^28 - 1`` when ``S = 0``.
-R is recomputed when the velocity changes and when ``T_col`` is measured.
-A computation takes 32 cycles, from the cycle in which it starts (taking V and
-``T_col`` of that cycle) to the cycle in which the new R is first used. A
-request while one runs starts one more computation when it ends. R is
+A computation starts in the cycle in which V takes a new value, and in the
+loop cycle of a sweep's second accepted column, where ``T_col`` is measured.
+It takes 32 cycles, from the cycle in which it starts (taking V and ``T_col``
+of that cycle) to the cycle in which the new R is first used. A request while
+one runs starts one more computation in the cycle in which the running one's
+R is first used. R is
 ``2^28 - 1`` after reset.
 
 Fraction
@@ -266,7 +285,8 @@ and has ``sample_sweep_start`` high. At an accepted sweep start:
    are ignored until the next sweep start.
 
 The decision is taken in the sweep start column's loop cycle; a bank freed in
-that cycle counts as free. A swath is complete at its next accepted sweep
+that cycle counts as free, and a bank whose swath is complete but not yet
+swapped is not free. A swath is complete at its next accepted sweep
 start, or at the first column
 whose loop cycle finds every row done, whichever comes first. The bank swap
 follows in cycle ``F = 16`` of the completing column. At the swap the bank
@@ -319,7 +339,9 @@ committed copy is not written again until the acknowledgement has come back
 through the ring side's synchronizer. A commit written while one is in flight
 is held and sent when the first ends.
 
-The waiting set becomes active at the next accepted sweep start.
+The core registers the words in the cycle after the load strobe, and the set
+counts as waiting from that cycle. The waiting set becomes active at the next
+accepted sweep start.
 
 When the core leaves reset, it has no configuration (ENABLE clear). The ring
 side sees the core's reset through its own synchronizer and, if its committed

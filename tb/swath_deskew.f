@@ -1,0 +1,31 @@
+// Testbench compile list: RTL with the kit cell and SRAM models
++define+FUNCTIONAL
+rtl/swath_deskew_pkg.sv
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+rtl/bit_synchronizer.sv
+rtl/reset_synchronizer.sv
+rtl/clock_gate.sv
+rtl/sram_512x64.sv
+rtl/input_capture.sv
+rtl/serial_divider.sv
+rtl/encoder_tracker.sv
+rtl/reciprocal_unit.sv
+rtl/angle_normalizer.sv
+rtl/address_loop.sv
+rtl/sweep_control.sv
+rtl/deskew_front.sv
+rtl/sample_history.sv
+rtl/interpolator_lane.sv
+rtl/swath_buffer.sv
+rtl/bank_sequencer.sv
+rtl/line_reader.sv
+rtl/output_queue.sv
+rtl/deskew_back.sv
+rtl/register_file.sv
+rtl/register_ring.sv
+rtl/config_crossing.sv
+rtl/status_crossing.sv
+rtl/swath_deskew.sv
