@@ -1,0 +1,49 @@
+# Tool commands
+
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+# Sources, package first
+RTL_PACKAGE := rtl/swath_deskew_pkg.sv
+RTL_SOURCES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+
+# Simulator: $(SIMULATE) -f FILES --top TOP --seed N, and the testbench, which takes its run's plusargs
+SIMULATE := poppy sim --threads 4
+VERILATE := poppy verilate
+SIMULATE_BENCH = $(SIMULATE) -f tb/swath_deskew.f model/swath_deskew_model.sv tb/swath_deskew_tb.sv --top swath_deskew_tb
+
+# Place and route, which takes OpenROAD's command line and Tcl (OPENROAD_EXE for the stock flow)
+PNR_EXE ?= /usr/local/bin/laypnr
+
+# Keep a log beside each result and fail with the tool, not with tee
+logged = bash -o pipefail -c '$(1) 2>&1 | tee $(2)'
+
+# Synthesis of the block at the functional period, from the layout constraints
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/swath_deskew.v
+SYNTH_SDC := constraints/swath_deskew_flow.sdc
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl tools/unit_area.tcl $(RTL_SOURCES) $(wildcard constraints/*.sdc)
+	mkdir -p $(SYNTH_DIR)
+	$(call logged,gatesyn tools/synth.tcl swath_deskew $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_SOURCES),$(SYNTH_DIR)/synth.log)
+	$(call logged,tclsh tools/unit_area.tcl $(SYNTH_DIR)/swath_deskew.cells.txt swath_deskew,$(SYNTH_DIR)/swath_deskew.units.txt)
+
+# Synthesis of one unit alone at the functional period: make synth-unit UNIT=deskew_front
+UNIT ?= deskew_front
+UNIT_DIR = $(SYNTH_DIR)/units/$(UNIT)
+
+synth-unit:
+	mkdir -p $(UNIT_DIR)
+	$(call logged,gatesyn tools/synth.tcl $(UNIT) $(UNIT_DIR) 8.695 $(RTL_SOURCES),$(UNIT_DIR)/synth.log)
+	$(call logged,tclsh tools/unit_area.tcl $(UNIT_DIR)/$(UNIT).cells.txt $(UNIT),$(UNIT_DIR)/$(UNIT).units.txt)
+
+# Equivalence with the RTL, of the synthesized netlist or of another one: make equiv EQUIV_NETLIST=NET EQUIV_DIR=DIR
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR ?= $(SYNTH_DIR)/equiv
+
+equiv: $(EQUIV_NETLIST)
+	$(call logged,tclsh tools/equiv.tcl swath_deskew $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(RTL_SOURCES),$(EQUIV_DIR).log)
+
+.PHONY: synth synth-unit equiv
