@@ -1,0 +1,26 @@
+# Swath deskew functional mode
+
+# Periods and port budgets
+set core_period 8.695
+set ring_period 40.0
+set west_input 4.3
+set south_input 3.9
+set east_input 4.3
+set east_output 3.5
+set ring_input 16.0
+set ring_output 16.0
+set scan_input 4.3
+set scan_output 3.5
+
+# Hold scan shift off in functional mode. The scan enable selects the chains, opens every clock gate and
+# disables the swath buffer macros, none of which the function uses.
+set_case_analysis 0 [get_ports scan_en]
+
+# Hold test mode off in functional mode. Test mode bypasses the reset synchronizers for scan.
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] swath_deskew_common.sdc]
+
+# North: scan enable and test mode
+set_input_delay {*}$core_reference -max 4.3 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_reference -min 0.0 [get_ports {scan_en test_mode}]
