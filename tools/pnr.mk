@@ -48,7 +48,7 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/7_scan.odb flow/picture.tcl
 	mkdir -p $(PNR_DIR)/runtime
 	chmod 700 $(PNR_DIR)/runtime
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(PNR_DIR))/runtime PDK_ROOT=$(PDK_ROOT) \
-		PNR_RESULTS=$(PNR_DIR) PICTURE_DEF=$(PNR_DIR)/7_scan.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.0 \
+		PNR_RESULTS=$(PNR_DIR) PNR_RTL=$(PNR_RTL) PICTURE_DEF=$(PNR_DIR)/7_scan.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.0 \
 		openroad -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl
 
 pnr-floorplan: $(PNR_DIR)/5_grid.odb
