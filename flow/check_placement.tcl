@@ -1,0 +1,375 @@
+# Placement check against the floorplan and scan targets
+
+source [file join [file dirname [info script]] load.tcl]
+
+# Targets
+set target_utilization 56.0
+set utilization_band 2.0
+set target_ratio 1.5
+set ratio_band 0.15
+set least_keepout {pin 7.5 back 3.7 ends 5.0}
+set least_channel 100.0
+set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk ring_clk}
+set signal_range {Metal1 Metal5}
+set clock_range {Metal4 Metal5}
+
+read_db [stage_file 7_scan odb]
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+if {[info exists ::env(PNR_CHECK_EDIT)]} {
+    puts "editing the design with $::env(PNR_CHECK_EDIT) before the check"
+    source $::env(PNR_CHECK_EDIT)
+}
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set misses 0
+
+proc result {passed message} {
+    global misses
+    puts "[expr {$passed ? "pass" : "MISS"}]: $message"
+    if {!$passed} {
+        incr misses
+    }
+}
+
+proc within {value low high} {
+    return [expr {$value >= $low - 1e-6 && $value <= $high + 1e-6}]
+}
+
+# Utilization by the specification's definition, for the scan netlist as placed first and as it stands
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_area [expr {$macro_area + [master_area [$inst getMaster]]}]
+    } else {
+        set cell_area [expr {$cell_area + [master_area [$inst getMaster]]}]
+    }
+}
+set first [odb::dbDoubleProperty_find $block scan_netlist_utilization]
+set first_utilization [expr {$first eq "NULL" ? 0.0 : [$first getValue]}]
+result [within $first_utilization [expr {$target_utilization - $utilization_band}] \
+    [expr {$target_utilization + $utilization_band}]] \
+    [format "utilization of the scan netlist at first placement %.1f%% (target %.1f%% +- %.1f)" \
+    $first_utilization $target_utilization $utilization_band]
+puts [format "note: utilization after placement repairs %.1f%% (%.0f um2 of cells in %.0f um2 free)" \
+    [expr {100.0 * $cell_area / ($core_area - $macro_area)}] $cell_area [expr {$core_area - $macro_area}]]
+set ratio [expr {double([$core dx]) / [$core dy]}]
+result [within $ratio [expr {$target_ratio - $ratio_band}] [expr {$target_ratio + $ratio_band}]] \
+    [format "core %.2f x %.2f um, ratio %.2f (target %.2f +- %.2f)" [microns [$core dx]] [microns [$core dy]] \
+    $ratio $target_ratio $ratio_band]
+
+# Macro rows, columns and orientations: pins must face a channel
+set macros [swath_macros]
+set rows [lsort -real -decreasing -unique [lmap entry $macros {[[lindex $entry 0] getBBox] yMin}]]
+set columns [lsort -real -unique [lmap entry $macros {[[lindex $entry 0] getBBox] xMin}]]
+result [expr {[llength $rows] == 4 && [llength $columns] == 2}] \
+    "macros in [llength $rows] rows and [llength $columns] columns (4 and 2)"
+foreach entry $macros {
+    lassign $entry inst bank pair
+    set box [$inst getBBox]
+    set row [lsearch $rows [$box yMin]]
+    set column [lsearch $columns [$box xMin]]
+    set pin_y 0
+    set pin_count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} {
+            lassign [centre [$iterm getBBox]] x y
+            incr pin_y $y
+            incr pin_count
+        }
+    }
+    set faces [expr {$pin_y / $pin_count < ([$box yMin] + [$box yMax]) / 2 ? "south" : "north"}]
+    set want_row [expr {2 * ($pair / 2) + $bank}]
+    set want_faces [expr {$bank == 0 ? "south" : "north"}]
+
+    # Find the open space beyond the pin edge, up to the next macro or the core edge
+    set space [expr {$faces eq "south" ? [$box yMin] - [$core yMin] : [$core yMax] - [$box yMax]}]
+    foreach other $macros {
+        set other_box [[lindex $other 0] getBBox]
+        if {[$other_box xMin] != [$box xMin]} {
+            continue
+        }
+        if {$faces eq "south" && [$other_box yMax] <= [$box yMin]} {
+            set space [expr {min($space, [$box yMin] - [$other_box yMax])}]
+        } elseif {$faces eq "north" && [$other_box yMin] >= [$box yMax]} {
+            set space [expr {min($space, [$other_box yMin] - [$box yMax])}]
+        }
+    }
+    result [expr {$row == $want_row && $column == $pair % 2 && $faces eq $want_faces && \
+        [microns $space] >= $least_channel}] \
+        [format "bank %d pair %d: row %d column %d %s, pins face %s onto %.1f um of channel" \
+        $bank $pair [expr {$row + 1}] [expr {$column + 1}] [$inst getOrient] $faces [microns $space]]
+
+    # Keep-outs: blocked for placement and free of cells
+    set pin_depth [dbu [dict get $least_keepout pin]]
+    set back_depth [dbu [dict get $least_keepout back]]
+    set ends [dbu [dict get $least_keepout ends]]
+    set below [expr {$faces eq "south" ? $pin_depth : $back_depth}]
+    set above [expr {$faces eq "south" ? $back_depth : $pin_depth}]
+    set x1 [expr {max([$core xMin], [$box xMin] - $ends)}]
+    set y1 [expr {max([$core yMin], [$box yMin] - $below)}]
+    set x2 [expr {min([$core xMax], [$box xMax] + $ends)}]
+    set y2 [expr {min([$core yMax], [$box yMax] + $above)}]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {![$blockage isSoft] && [$area xMin] <= $x1 && [$area yMin] <= $y1 && [$area xMax] >= $x2 && [$area yMax] >= $y2} {
+            set covered 1
+        }
+    }
+    set intruders 0
+    foreach cell [$block getInsts] {
+        set cell_box [$cell getBBox]
+        if {![[$cell getMaster] isBlock] && [$cell_box xMax] > $x1 && [$cell_box xMin] < $x2 && \
+                [$cell_box yMax] > $y1 && [$cell_box yMin] < $y2} {
+            incr intruders
+        }
+    }
+    result [expr {$covered && !$intruders}] \
+        [format "bank %d pair %d keep-out %.2f um at the pins, %.2f at the back, %.2f at the ends: %s, %d cells inside" \
+        $bank $pair [microns $pin_depth] [microns $back_depth] [microns $ends] \
+        [expr {$covered ? "blocked" : "not blocked"}] $intruders]
+}
+
+# Pin sides: west rows face their channels, the rest by edge and region
+set west_end [lindex $columns 0]
+set macro_width [[[lindex $macros 0 0] getBBox] dx]
+set gap [list [expr {[lindex $columns 0] + $macro_width}] [lindex $columns 1]]
+set heights [lsort -integer [lmap entry $macros {[[lindex $entry 0] getBBox] yMax}]]
+set row_top [lsort -integer -unique $heights]
+set channel_1 [list [lindex $row_top 2] [lindex $rows 0]]
+set channel_2 [list [lindex $row_top 0] [lindex $rows 2]]
+proc side {bterm} {
+    global die
+    set box [$bterm getBBox]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    return inside
+}
+set pin_rules [list \
+    {sample_data\[(\d+)\]} west \
+    {sample_(valid|sweep_start|reverse)} west \
+    {encoder_.*} south \
+    {pixel_.*} east \
+    {(ring_.*|scan_.*|test_mode|core_rst_n)} north \
+    {core_clk} north]
+set wrong {}
+set pins 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set want ""
+    foreach {pattern edge} $pin_rules {
+        if {[regexp "^$pattern\$" $name -> bit]} {
+            set want $edge
+            break
+        }
+    }
+    lassign [centre [$bterm getBBox]] x y
+    set ok [expr {$want ne "" && [side $bterm] eq $want}]
+    if {[regexp {^sample_data\[(\d+)\]$} $name -> bit]} {
+        set range [expr {$bit / 14 < 4 ? $channel_1 : $channel_2}]
+        set ok [expr {$ok && [within $y {*}$range]}]
+    } elseif {$name eq "core_clk"} {
+        set ok [expr {$ok && [within $x {*}$gap]}]
+    } elseif {$want in {north south}} {
+        set ok [expr {$ok && $x <= $west_end}]
+    }
+    incr pins
+    if {!$ok} {
+        lappend wrong "$name ([side $bterm] at [microns $x] [microns $y])"
+    }
+}
+result [expr {![llength $wrong]}] "$pins signal pins on their edges, [llength $wrong] elsewhere [lrange $wrong 0 9]"
+
+# Scan chains from scan_in to scan_out, one clock each, ending on no synchronizer's first stage
+set flops [flop_cells]
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[dict exists $flops [[$inst getMaster] getName]]} {
+        lappend scan_flops $inst
+    }
+}
+set first_stages [first_stages $scan_flops]
+set stitched {}
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    set clocks {}
+    set length 0
+    set last ""
+    set fault ""
+    while {$net ne "NULL" && $fault eq ""} {
+        if {$output ne "NULL" && [$output getNet] eq $net} {
+            break
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq $scan_data_pin} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq "" || [dict exists $stitched $next]} {
+            set fault [expr {$next eq "" ? "breaks after [expr {$last eq "" ? "scan_in" : [$last getName]}]" : "loops"}]
+            break
+        }
+        dict set stitched $next $chain
+        lappend clocks {*}[sources [[$next findITerm [dict get $flops [[$next getMaster] getName]]] getNet]]
+        set enable [[$next findITerm $scan_enable_pin] getNet]
+        if {$enable eq "NULL" || [sources $enable] ne "scan_en"} {
+            set fault "[$next getName] has no scan enable"
+        }
+        set last $next
+        set net [[$next findITerm Q] getNet]
+        incr length
+    }
+    if {$fault eq "" && ($net eq "NULL" || $output eq "NULL")} {
+        set fault "does not reach scan_out"
+    }
+    set clocks [lsort -unique $clocks]
+    set want [lindex $chain_clocks $chain]
+    if {$fault eq "" && $clocks ne $want} {
+        set fault "clocked by {$clocks}"
+    }
+    if {$fault eq "" && $last in $first_stages} {
+        set fault "ends on the first stage [$last getName]"
+    }
+    result [expr {$fault eq "" && $length > 0}] "chain $chain: $length flops on $want [expr {$fault eq "" ? "" : "- $fault"}]"
+}
+set loose [expr {[llength $scan_flops] - [dict size $stitched]}]
+result [expr {$loose == 0}] "[dict size $stitched] of [llength $scan_flops] flops in chains, $loose outside"
+set gates 0
+set free_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in [clock_gate_cells]} {
+        incr gates
+        set enable [[$inst findITerm $scan_enable_pin] getNet]
+        if {$enable eq "NULL" || [sources $enable] ne "scan_en"} {
+            incr free_gates
+        }
+    }
+}
+result [expr {$free_gates == 0}] "$gates clock gates, $free_gates without scan_en on the test enable"
+
+# Routing layers, clock rule, padding and reserved tracks as the rules stage set them
+set rules [open [stage_file 3_rules tcl]]
+set text [read $rules]
+close $rules
+set level {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        dict set level [$layer getName] [$layer getRoutingLevel]
+    }
+}
+set signal_ok [expr {[regexp {set_routing_layers -signal (\w+)-(\w+) -clock (\w+)-(\w+)} $text -> low high clock_low clock_high]}]
+if {$signal_ok} {
+    set signal_ok [expr {[dict get $level $low] >= [dict get $level [lindex $signal_range 0]] && \
+        [dict get $level $high] <= [dict get $level [lindex $signal_range 1]]}]
+    result $signal_ok "signal routing on $low to $high (within [join $signal_range " to "])"
+    result [expr {[list $clock_low $clock_high] eq $clock_range}] \
+        "clock nets above the leaves on $clock_low to $clock_high ([join $clock_range " to "])"
+} else {
+    result 0 "no routing layers in the rules"
+}
+result [expr {[$block getMaxRoutingLayer] <= [dict get $level [lindex $signal_range 1]]}] \
+    "highest routing layer of the design: level [$block getMaxRoutingLayer]"
+set rule [$block findNonDefaultRule clock_double_spacing]
+set doubled {}
+if {$rule ne "NULL"} {
+    foreach layer_rule [$rule getLayerRules] {
+        set name [[$layer_rule getLayer] getName]
+        if {$name in $clock_range && [$layer_rule getSpacing] >= 2 * [[$layer_rule getLayer] getSpacing]} {
+            lappend doubled $name
+        }
+    }
+}
+result [expr {[lsort $doubled] eq [lsort $clock_range]}] "clock rule with double spacing on {$doubled}"
+set padded [expr {[regexp {set_placement_padding -masters \{([^\}]*)\} -left (\d+) -right (\d+)} $text -> masters left right]}]
+set unpadded {}
+if {$padded} {
+    foreach name [concat [dict keys $flops] [clock_gate_cells]] {
+        if {$name ni $masters} {
+            lappend unpadded $name
+        }
+    }
+    set padded [expr {$left == 1 && $right == 1}]
+}
+result [expr {$padded && ![llength $unpadded]}] "one site of padding on flops and clock gates, missing on {$unpadded}"
+
+# Padding as placed: neighbours in a row keep the sites that either cell asks for
+set site_width [[[[ord::get_db] findMaster $scan_flop] getSite] getWidth]
+set by_row {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] [expr {[[$inst getMaster] getName] in $masters}]]
+    }
+}
+set crowded 0
+dict for {y cells} $by_row {
+    set previous {}
+    foreach cell [lsort -integer -index 0 $cells] {
+        if {[llength $previous]} {
+            set need [expr {([lindex $previous 2] + [lindex $cell 2]) * $site_width}]
+            if {[lindex $cell 0] - [lindex $previous 1] < $need} {
+                incr crowded
+            }
+        }
+        set previous $cell
+    }
+}
+result [expr {$crowded == 0}] "$crowded neighbours closer than their padding"
+set layer [tech_layer $reserved_layer]
+set tracks [[$block findTrackGrid $layer] getGridY]
+set reserved 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+        set index [lsearch -exact $tracks [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {$index >= 0 && $index % 3 == 0} {
+            incr reserved
+        }
+    }
+}
+set wanted [expr {([llength $tracks] + 2) / 3}]
+result [expr {$reserved == $wanted}] "$reserved of $wanted reserved $reserved_layer tracks blocked across the die"
+
+# Top layers: TopMetal1 for supplies only, nothing on TopMetal2
+set top_faults 0
+foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach wire [$net getSWires] {
+        foreach sbox [$wire getWires] {
+            if {![$sbox isVia] && (([$sbox getTechLayer] eq [tech_layer $chip_layer]) || \
+                    (!$supply && [$sbox getTechLayer] eq [tech_layer $supply_layer]))} {
+                incr top_faults
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set name [[$box getTechLayer] getName]
+            if {$name eq $chip_layer || ($name eq $supply_layer && [$bterm getSigType] ni {POWER GROUND})} {
+                incr top_faults
+            }
+        }
+    }
+}
+result [expr {!$top_faults}] "$supply_layer holds only supplies and $chip_layer nothing: $top_faults shapes out of place"
+
+if {$misses} {
+    puts "placement check: $misses misses"
+    exit 1
+}
+puts "placement check: all targets met"

@@ -1,0 +1,274 @@
+# Layout stage procedures
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+proc fail {message} {
+    puts "FAIL: $message"
+    exit 1
+}
+
+proc stage_file {stage suffix} {
+    return [file join $::results $stage.$suffix]
+}
+
+# Read the constraints and stop on any warning, since a line that matches nothing only warns
+proc read_constraints {} {
+    set sdc $::env(PNR_SDC)
+    tee -variable sdc_log -quiet [list read_sdc $sdc]
+    set problems [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $sdc_log]
+    if {[llength $problems]} {
+        puts [join $problems "\n"]
+        fail "$sdc has [llength $problems] lines that warn"
+    }
+    # Hold the late derate at the sign-off figure, whatever the constraints set
+    set_timing_derate -late $::late_derate
+    puts "constraints: $sdc read cleanly"
+}
+
+# Open the netlist, or the database of the previous stage, at the slow corner or at the named ones
+proc open_stage {previous {constraints 1} {corners slow}} {
+    if {$previous eq ""} {
+        read_lef $::tech_lef
+        read_lef $::cell_lef
+        read_lef $::sram_lef
+    } else {
+        read_db [stage_file $previous odb]
+    }
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [dict get $::corner_libs $corner] {
+                read_liberty -corner $corner $lib
+            }
+        }
+    } else {
+        foreach lib [dict get $::corner_libs $corners] {
+            read_liberty $lib
+        }
+    }
+    if {$previous eq ""} {
+        read_verilog $::env(PNR_NETLIST)
+        link_design $::design
+    }
+    if {$constraints} {
+        read_constraints
+    }
+}
+
+proc save_stage {stage} {
+    write_db [stage_file $stage odb]
+    write_def [stage_file $stage def]
+    puts "saved $stage"
+}
+
+# Look up a technology layer by name
+proc tech_layer {name} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL"} {
+        fail "no layer $name in the technology"
+    }
+    return $layer
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Find the swath buffer macros by master, with bank and pair from the instance path
+proc swath_macros {} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_master} {
+            continue
+        }
+        set name [string map {\\ ""} [$inst getName]]
+        if {![regexp {bank\[?(\d+)\]?.*pair\[?(\d+)\]?} $name -> bank pair]} {
+            fail "no bank and pair in the macro name $name"
+        }
+        lappend macros [list $inst $bank $pair]
+    }
+    if {[llength $macros] != 8} {
+        fail "found [llength $macros] macros of $::sram_master, not 8"
+    }
+    return $macros
+}
+
+# Find the flip-flop library cells and their clock pins by the clock-to-output arc
+proc flop_cells {} {
+    set flops {}
+    foreach cell [get_lib_cells */*] {
+        if {[get_property $cell is_clock_gate] || [get_property $cell is_memory] || [get_property $cell is_macro]} {
+            continue
+        }
+        foreach arc_set [$cell timing_arc_sets] {
+            if {[$arc_set role] eq "Reg Clk to Q"} {
+                dict set flops [get_property $cell name] [[$arc_set from] name]
+            }
+        }
+    }
+    return $flops
+}
+
+proc clock_gate_cells {} {
+    set gates {}
+    foreach cell [get_lib_cells */*] {
+        if {[get_property $cell is_clock_gate]} {
+            lappend gates [get_property $cell name]
+        }
+    }
+    return $gates
+}
+
+proc master_area {master} {
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Apply the rule settings that the database does not keep
+proc apply_rules {} {
+    source [stage_file 3_rules tcl]
+}
+
+# Estimate wires from the kit's layers
+proc set_wire_estimates {} {
+    set_wire_rc -signal -layers $::estimate_layers
+    set_wire_rc -clock -layers $::clock_layers
+}
+
+# Find the input ports that drive a net, through buffers, inverters, clock gates and muxes
+set timing_inputs {}
+proc input_pins {master} {
+    global timing_inputs
+    set name [$master getName]
+    if {![dict exists $timing_inputs $name]} {
+        set pins {}
+        foreach arc_set [[get_lib_cells */$name] timing_arc_sets] {
+            if {[$arc_set role] eq "combinational"} {
+                lappend pins [[$arc_set from] name]
+            }
+        }
+        dict set timing_inputs $name [lsort -unique $pins]
+    }
+    return [dict get $timing_inputs $name]
+}
+set net_sources {}
+proc sources {net} {
+    global net_sources
+    if {[dict exists $net_sources $net]} {
+        return [dict get $net_sources $net]
+    }
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend found [$bterm getName]
+        }
+    }
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+            continue
+        }
+        set inst [$driver getInst]
+        foreach pin [input_pins [$inst getMaster]] {
+            set input [[$inst findITerm $pin] getNet]
+            if {$input ne "NULL"} {
+                lappend found {*}[sources $input]
+            }
+        }
+    }
+    set found [lsort -unique $found]
+    dict set net_sources $net $found
+    return $found
+}
+
+# Find the first stages of synchronizers, named in the RTL: flops of one instance that feed another of its flops
+proc first_stages {flops} {
+    set instance_names {}
+    foreach source [glob -directory $::env(PNR_RTL) *.sv] {
+        set channel [open $source]
+        set text [read $channel]
+        close $channel
+        foreach module $::synchronizer_modules {
+            foreach {match name} [regexp -all -inline "\\m$module\\s*(?:#\\s*\\(\[^;\]*?\\)\\s*)?(\\w+)\\s*\\(" $text] {
+                lappend instance_names $name
+            }
+        }
+    }
+    set instance_names [lsort -unique $instance_names]
+    if {![llength $instance_names]} {
+        fail "no instances of $::synchronizer_modules in $::env(PNR_RTL)"
+    }
+    set groups {}
+    foreach inst $flops {
+        set path [split [string map {\\ ""} [$inst getName]] ./]
+        foreach name $instance_names {
+            set level [lsearch -exact [lrange $path 0 end-1] $name]
+            if {$level >= 0} {
+                dict lappend groups [join [lrange $path 0 $level] .] $inst
+            }
+        }
+    }
+    set found {}
+    dict for {group members} $groups {
+        set stage {}
+        foreach inst $members {
+            set output [[$inst findITerm Q] getNet]
+            foreach other $members {
+                if {$other ne $inst && $output ne "NULL" && [[$other findITerm D] getNet] eq $output} {
+                    set stage $inst
+                }
+            }
+        }
+        if {$stage eq ""} {
+            fail "no first stage found in $group"
+        }
+        lappend found $stage
+        puts "synchronizer $group: first stage [$stage getName]"
+    }
+    return $found
+}
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Walk the clock networks from the clock ports through buffers, inverters and clock gates. A net is a
+# leaf when it reaches the clock pin of a register or a macro.
+proc clock_nets {} {
+    set block [ord::get_db_block]
+    set flops [flop_cells]
+    set nets {}
+    set queue {}
+    foreach port $::clock_ports {
+        lappend queue [[$block findBTerm $port] getNet]
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $nets $net]} {
+            continue
+        }
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [dict exists $flops [$master getName]]} {
+                set leaf 1
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+        dict set nets $net $leaf
+    }
+    return $nets
+}

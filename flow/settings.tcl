@@ -1,0 +1,111 @@
+# Layout flow settings
+
+# Design and kit
+set design swath_deskew
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_lef $kit_ref/sg13g2_sram/lef/$sram_master.lef
+set slow_libs [list \
+    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set typical_libs [list \
+    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit_ref/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]
+set fast_libs [list \
+    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+set corner_libs [dict create slow $slow_libs typical $typical_libs fast $fast_libs]
+set cell_gds $kit_ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set sram_gds $kit_ref/sg13g2_sram/gds/$sram_master.gds
+set results $::env(PNR_RESULTS)
+set threads [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4}]
+
+# Floorplan: target, regions and keep-outs in microns
+set utilization_target 56.0
+set column_gap 40.0
+set planned_regions {west 230.0 east 45.0 channel_1 225.0 channel_2 225.0}
+set least_regions {west 60.0 east 20.0 channel_1 80.0 channel_2 80.0}
+set core_margin 7.56
+set keepout_pin_side 7.56
+set keepout_back_side 3.78
+set keepout_ends 5.0
+set back_to_back_gap 3.78
+
+# Read the lane count from the design package, half the lanes to each channel
+set package [open [file join $::env(PNR_RTL) swath_deskew_pkg.sv]]
+regexp {LANES\s*=\s*(\d+)} [read $package] -> lanes
+close $package
+set lanes_per_channel [expr {$lanes / 2}]
+
+# Floorplan: units by region, first match wins; a lane, row or pair number (or a capture
+# register's bit, 64 to a pair) divided by the last field picks the channel
+set unit_regions [subst -nocommands -nobackslashes {
+    {^u_front\.g_row\[(\d+)\]}                          channel 4
+    {^u_front\.u_control\.}                             channels 0
+    {^u_back\.g_lane\[(\d+)\]}                          channel $lanes_per_channel
+    {^u_back\.u_history\.g_row\[(\d+)\]}                channel 4
+    {^u_back\.u_buffer\.g_bank\[\d+\]\.g_pair\[(\d+)\]} channel 2
+    {^u_back\.u_buffer\.g_row\[(\d+)\]}                 channel 4
+    {^u_back\.u_reader\.g_capture\[(\d+)\]}             channel 2
+    {^u_back\.u_reader\.capture\[(\d+)\]}               channel 128
+    {^u_back\.(u_reader|u_queue)\.}                     east    0
+    {^u_back\.u_sequencer\.}                            west    0
+    {^u_back\.}                                         channels 0
+    {.}                                                 west    0
+}]
+
+# Rules
+set signal_layers {Metal2 Metal5}
+set clock_layers {Metal4 Metal5}
+set supply_layer TopMetal1
+set chip_layer TopMetal2
+set reserved_layer Metal5
+set reserved_every 3
+set padding_sites 1
+set padding_least_pins 5
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+
+# Grid in microns
+set rail_layer Metal1
+set strap_m4_width 1.8
+set strap_m4_pitch 40.0
+set strap_m5_slots 10
+set strap_tm1_width 5.0
+set strap_tm1_pitch 50.0
+
+# Placement
+set estimate_layers {Metal2 Metal3}
+set placement_density 0.62
+set late_derate 1.05
+
+# Scan
+set scan_flop sg13g2_sdfrbpq_1
+set scan_data_pin SCD
+set scan_enable_pin SCE
+set core_chains 7
+set synchronizer_modules {bit_synchronizer reset_synchronizer}
+
+# Clock tree
+set clock_ports {core_clk ring_clk}
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_max_skew 0.3
+set clock_max_slew 0.25
+set hold_margin 0.1
+set setup_margin 0.3
+
+# Global route: capacity kept back on each layer for pin access, less on Metal5, whose reserved tracks are blocked already
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Detailed route
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_threads 8
