@@ -1,0 +1,46 @@
+# Swath deskew block
+
+TOP := swath_deskew
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+all: place
+
+include tools/tools.mk
+include tools/pnr.mk
+
+# Content stamps
+# A stage reruns when the checksum of its inputs changes, not when a file is only touched.
+STAMPS := build/stamps
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(sort $(STAMP_INPUTS_$*)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* inputs changed"; fi
+
+FORCE:
+
+# Testbench
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+bench:
+	@for run in $(BENCH_RUNS); do \
+		echo "bench: $$run"; \
+		$(SIMULATE_BENCH) $$(echo $$run | tr ',' ' ') +period_ns=8.695 > build/bench_$$run.log 2>&1 || { tail -20 build/bench_$$run.log; exit 1; }; \
+		tail -1 build/bench_$$run.log; \
+	done
+
+# Layout through global placement, its own check and the check's failing case
+place: pnr-place pnr-check pnr-check-failing pnr-picture
+
+# Sign-off groups that need only the sources
+check-sources:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_sources
+
+# Constraints and taps of the placed block
+early: pnr-place
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_scan.def --out build/signoff_early
+
+# Continuous integration: sources, placement, equivalence, early sign-off
+ci: check-sources place equiv early
+
+.PHONY: all bench place check-sources early ci FORCE
