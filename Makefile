@@ -5,9 +5,6 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 all: place
 
-include tools/tools.mk
-include tools/pnr.mk
-
 # Content stamps
 # A stage reruns when the checksum of its inputs changes, not when a file is only touched.
 STAMPS := build/stamps
@@ -18,6 +15,9 @@ $(STAMPS)/%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* inputs changed"; fi
 
 FORCE:
+
+include tools/tools.mk
+include tools/pnr.mk
 
 # Testbench
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
