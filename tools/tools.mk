@@ -25,7 +25,9 @@ SYNTH_SDC := constraints/swath_deskew_flow.sdc
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl tools/unit_area.tcl $(RTL_SOURCES) $(wildcard constraints/*.sdc)
+STAMP_INPUTS_synth = tools/synth.tcl tools/unit_area.tcl $(RTL_SOURCES) $(wildcard constraints/*.sdc)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	mkdir -p $(SYNTH_DIR)
 	$(call logged,gatesyn tools/synth.tcl swath_deskew $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_SOURCES),$(SYNTH_DIR)/synth.log)
 	$(call logged,tclsh tools/unit_area.tcl $(SYNTH_DIR)/swath_deskew.cells.txt swath_deskew,$(SYNTH_DIR)/swath_deskew.units.txt)
