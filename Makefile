@@ -40,7 +40,11 @@ check-sources:
 early: pnr-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_scan.def --out build/signoff_early
 
-# Continuous integration: sources, placement, equivalence, early sign-off
-ci: check-sources place equiv early
+# Equivalence of the placed, scan-stitched netlist with the RTL
+equiv-placed: pnr-place
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/7_scan.v EQUIV_DIR=build/equiv_placed
 
-.PHONY: all bench place check-sources early ci FORCE
+# Continuous integration: sources, placement, equivalence, early sign-off
+ci: check-sources place equiv-placed early
+
+.PHONY: all bench place check-sources equiv-placed early ci FORCE
