@@ -32,6 +32,16 @@ bench:
 # Layout through global placement, its own check and the check's failing case
 place: pnr-place pnr-check pnr-check-failing pnr-picture
 
+# README picture, drawn from the stitched placement
+doc/images/placement.png: $(PNR_DIR)/7_scan.odb flow/picture.tcl
+	mkdir -p $(PNR_DIR)/runtime doc/images
+	chmod 700 $(PNR_DIR)/runtime
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(PNR_DIR))/runtime PDK_ROOT=$(PDK_ROOT) \
+		PNR_RESULTS=$(PNR_DIR) PNR_RTL=$(PNR_RTL) PICTURE_DEF=$(PNR_DIR)/7_scan.def PICTURE_PNG=$@ PICTURE_RESOLUTION=3.5 \
+		openroad -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl
+
+readme-picture: doc/images/placement.png
+
 # Sign-off groups that need only the sources
 check-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_sources
@@ -47,4 +57,4 @@ equiv-placed: pnr-place
 # Continuous integration: sources, placement, equivalence, early sign-off
 ci: check-sources place equiv-placed early
 
-.PHONY: all bench place check-sources equiv-placed early ci FORCE
+.PHONY: all bench readme-picture place check-sources equiv-placed early ci FORCE

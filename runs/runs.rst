@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow on the block as committed at the time. Slack
+is setup at the slow corner in the func mode (5% derate, 0.26 ns
+uncertainty); at placement it comes from the placement parasitics estimate.
+Hold, overflow and DRC are given from the stage at which they are measured.
+Area is the standard-cell area, macros aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - 2fddeba, LANES 4 and 2
+     - synthesis
+     - -0.85 / +0.12 (fan-out / layout estimate)
+     - not recorded
+     - not timed
+     - n/a
+     - n/a
+     - 851,000 (LANES 4), 693,890 (LANES 2)
+     - record r01
+   * - r02
+     - 2fddeba with LANES 4
+     - global placement
+     - -0.244
+     - -3.14
+     - not timed
+     - 0.099 (placer density)
+     - n/a
+     - 959,291 (scan netlist)
+     - record r02
+   * - r03
+     - 6d342c5
+     - global placement, stitched
+     - +0.197
+     - 0.00
+     - not timed
+     - 0.099 (placer density)
+     - n/a
+     - 802,560
+     - record r03
