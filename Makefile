@@ -18,6 +18,7 @@ FORCE:
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/sim.mk
 
 # Testbench
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
@@ -42,6 +43,36 @@ doc/images/placement.png: $(PNR_DIR)/7_scan.odb flow/picture.tcl
 
 readme-picture: doc/images/placement.png
 
+# Kit cell and SRAM models for simulation
+KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
+	sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v)
+DFT_DIR := build/dft
+SCAN_NETLIST ?= $(PNR_DIR)/7_scan.v
+
+# Scan shift through every chain: make scan-shift SCAN_NETLIST=NETLIST
+scan-shift: pnr-place
+	tclsh scripts/scan_shift.tcl -netlist $(SCAN_NETLIST) -models "$(KIT_MODELS)" -out $(DFT_DIR)/scan_shift -- $(SIMULATE_UNTIMED)
+
+# Cut one chain, which the shift check must find
+scan-shift-failing: pnr-place
+	! tclsh scripts/scan_shift.tcl -netlist $(SCAN_NETLIST) -models "$(KIT_MODELS)" -out $(DFT_DIR)/scan_shift_failing -edit tests/cases/scan_cut_chain.tcl -- $(SIMULATE_UNTIMED)
+	grep -q "^scan shift: chain 5: the pattern never leaves" $(DFT_DIR)/scan_shift_failing/scan_shift.log
+
+# Control outputs after both resets, from all X, on the RTL and the stitched netlist
+reset-x: reset-x-rtl reset-x-netlist
+
+reset-x-rtl:
+	tclsh scripts/reset_x.tcl -design "$(RTL_SOURCES)" -models "$(KIT_MODELS)" -out $(DFT_DIR)/reset_x_rtl -- $(SIMULATE_UNTIMED)
+
+reset-x-netlist: pnr-place
+	tclsh scripts/reset_x.tcl -design $(SCAN_NETLIST) -models "$(KIT_MODELS)" -out $(DFT_DIR)/reset_x_netlist -- $(SIMULATE_UNTIMED)
+
+# Remove one control flop's reset, which the X check must find
+reset-x-failing:
+	! tclsh scripts/reset_x.tcl -design "$(RTL_SOURCES)" -models "$(KIT_MODELS)" -out $(DFT_DIR)/reset_x_failing -patch tests/cases/reset_x_queue_count.patch -- $(SIMULATE_UNTIMED)
+	grep -q "^reset x: pixel_valid unknown" $(DFT_DIR)/reset_x_failing/reset_x.log
+
 # Sign-off groups that need only the sources
 check-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_sources
@@ -55,6 +86,7 @@ equiv-placed: pnr-place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/7_scan.v EQUIV_DIR=build/equiv_placed
 
 # Continuous integration: sources, placement, equivalence, early sign-off
-ci: check-sources place equiv-placed early
+ci: check-sources place equiv-placed early scan-shift scan-shift-failing reset-x reset-x-failing
 
+.PHONY: scan-shift scan-shift-failing reset-x reset-x-rtl reset-x-netlist reset-x-failing
 .PHONY: all bench readme-picture place check-sources equiv-placed early ci FORCE

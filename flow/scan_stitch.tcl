@@ -86,15 +86,17 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     }
 
     # Start at the end nearer to scan_in, and end on a flop that is no synchronizer's first stage
+    # and has a reset. A flop without reset would leave scan_out unknown after reset in functional mode.
     lassign [centre [$input getBBox]] pin_x pin_y
     lassign [centre [[lindex $members 0] getBBox]] head_x head_y
     lassign [centre [[lindex $members end] getBBox]] tail_x tail_y
     if {abs($tail_x - $pin_x) + abs($tail_y - $pin_y) < abs($head_x - $pin_x) + abs($head_y - $pin_y)} {
         set members [lreverse $members]
     }
-    for {set i [expr {[llength $members] - 1}]} {$i >= 0 && [lindex $members $i] in $first_stages} {incr i -1} {}
+    for {set i [expr {[llength $members] - 1}]} {$i >= 0 && ([lindex $members $i] in $first_stages || \
+            ![llength [sources [[[lindex $members $i] findITerm RESET_B] getNet]]])} {incr i -1} {}
     if {$i < 0} {
-        fail "chain $chain holds only first stages"
+        fail "chain $chain has no flop with a reset that is no first stage"
     }
     set members [concat [lreplace $members $i $i] [list [lindex $members $i]]]
 
