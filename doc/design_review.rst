@@ -24,101 +24,106 @@ listed below with its fix and the test or run that covers it.
        window.
      - serious
      - The fraction is the pixel centre's position between the two columns
-       around the crossing, from the reciprocal of the column step. The
-       samples are those of columns j-2 to j+1 (specification, Fraction and
-       Sample history).
-     - Bench run against the reference model at 1.0, 1.25 and 2 columns per
-       pixel, pixels checked against their centres' true angles.
+       around the crossing, from the reciprocal of the column step. The samples
+       are those of columns j-2 to j+1 (specification, Fraction and Sample
+       history).
+     - speeds run (1.0, 0.8, 0.5 and 0.25 pitch per column, so one to four
+       columns per pixel), with every pixel checked against the true angle of
+       its centre.
    * - R2
      - Forward and reverse sweeps entered a pixel at opposite edges, so
        alternate swaths were one pixel apart.
      - serious
-     - Every pixel is sampled at its centre, and the reverse grid is the
-       anchor plus 1024 pitches (specification, Normalized angle).
-     - Bench run with a forward and a reverse sweep over one scene, lines
-       compared pixel for pixel.
+     - Every pixel is sampled at its centre, and the reverse grid is the anchor
+       plus 1024 pitches (specification, Normalized angle).
+     - fr_compare run: a forward and a reverse sweep over one scene, compared
+       pixel for pixel.
    * - R3
      - The loop took up to two pixels per column, skipping addresses and
        finishing lines faster than the reader, so every other sweep dropped.
      - serious
      - A row takes at most one pixel per column, and a further step is a
-       counted speed error without a write. The minimum sweep length is
-       stated (see D1 and D16).
-     - Bench error run above the speed limit, counter checked and skipped
-       pixels masked, and the sustained workload just under the limit.
+       counted speed error without a write. The minimum sweep length is stated
+       (see D1 and D16).
+     - overspeed run (1.25 pitch per column, counter read over the ring,
+       skipped pixels masked) and sustained run at one pitch per column with no
+       speed error.
    * - R4
      - ``pixel_ready`` registered at its pin lost one word and sent the next
        twice after a one-cycle gap.
      - serious
      - ``pixel_ready`` acts on the output queue's head in the same cycle, and
-       reads are issued against the registered occupancy (specification,
-       Output queue).
-     - Bench stall run with random single-cycle and long ready gaps, every
-       word checked once and in order. Port budget in the func mode.
+       reads are issued against the registered occupancy (specification, Output
+       queue).
+     - stall run with random single-cycle and long ready gaps, every word
+       checked once and in order. Port budget of pixel_ready in the func mode
+       (sign-off timing, open).
    * - R5
      - One direction latch and a configuration switch at the sweep start made
        the reader reverse a forward swath and moved its last columns by the
        next sweep's offsets.
      - serious
-     - A sweep keeps the configuration and direction of its own start, and
-       each bank stores its direction, line base and written ranges (see D3
-       and D5).
-     - Bench run with back-to-back sweeps of alternating direction and a
-       commit pending at each sweep start.
+     - A sweep keeps the configuration and direction of its own start, and each
+       bank stores its direction, line base and written ranges (see D3 and D5).
+     - alternate run: back-to-back sweeps of alternating direction, each
+       started while the last one still writes, with a new configuration
+       waiting each time.
    * - R6
      - ``scan_en`` was held by case analysis in both modes, so its net was
        never timed and shift hold was never repaired.
      - serious
-     - The shift mode holds only ``test_mode``, and ``scan_en`` is timed
-       there with a 16 ns input delay (see D18).
-     - Sign-off timing in the shift mode. Scan shift simulation through
-       every chain.
+     - The shift mode holds only ``test_mode``, and ``scan_en`` is timed there
+       with a 16 ns input delay (see D18).
+     - Sign-off timing in the shift mode (open until the full sign-off run).
+       Scan shift check through all eight chains.
    * - R7
-     - A core reset alone came back with imaging disabled, and a commit
-       written during it was lost.
+     - A core reset alone came back with imaging disabled, and a commit written
+       during it was lost.
      - serious
      - The committed set stays in the ring domain and is sent again when the
        core leaves reset. STATUS shows core in reset and commit pending.
-     - Bench reset run with a core reset alone in mid-sweep and during a
-       commit, imaging resuming with the committed set.
+     - reset run: core reset alone in mid-sweep, during a commit, and with a
+       commit written during it.
    * - R8
      - A sweep starting 100 pixels inside the grid left the loop 200 cycles
        behind and pixels 0 to 199 wrong.
      - serious
-     - The loops are preset at every sweep start and at lock, and write
-       nothing until they have caught up (specification, Preset).
-     - Bench run with short sweeps starting inside the grid, and the first
-       sweep after each reset.
+     - The loops are preset at every sweep start and at lock, and write nothing
+       until they have caught up (specification, Preset).
+     - short run: sweeps starting inside and past the grid, the first sweep
+       before lock and after a core reset.
    * - R9
-     - Metal1 rails could not reach TopMetal1, because a via stack's Metal5
-       pad does not fit between reserved tracks.
+     - Metal1 rails could not reach TopMetal1, because a via stack's Metal5 pad
+       does not fit between reserved tracks.
      - serious
      - Metal4 straps in the channels and strips, Metal5 straps centred in the
        slots, and TopMetal1 straps as the block pins (see D18).
-     - Sign-off grid and IR drop checks. Reserved-track rule script on the
-       routed block.
+     - Sign-off grid and IR drop checks, and the rule report on the routed
+       block (both open until routing).
    * - R10
-     - No regular Metal5 track beside a reserved track keeps double spacing,
-       so the horizontal clock trunk had no legal track.
+     - No regular Metal5 track beside a reserved track keeps double spacing, so
+       the horizontal clock trunk had no legal track.
      - serious
-     - Horizontal clock wires run at slot centres, and the rule script
-       measures clock spacing to the reserved tracks (see D18).
-     - Clock-layer and reserved-track rule scripts on the routed block.
+     - Horizontal clock wires run at slot centres, and the rule script measures
+       clock spacing to the reserved tracks (see D18).
+     - Rule report on the routed block: clock layers and clock spacing to the
+       reserved tracks (open until routing).
    * - R11
-     - The regions gave 60% utilization, and the west strip's units filled
-       it.
+     - The regions gave 60% utilization, and the west strip's units filled it.
      - serious
-     - The regions are sized from the units and again from the first
-       synthesis before the outline is frozen (see D18).
-     - Floorplan check of utilization and region areas at placement, in CI.
+     - The regions are sized from the units and again from the first synthesis
+       before the outline is frozen (see D18).
+     - Placement check in CI: utilization, outline ratio, macro rows and keep-
+       outs.
    * - R12
-     - A 19 x 12 multiply and its add fit one slow-corner cycle only as a
-       tree multiplier.
+     - A 19 x 12 multiply and its add fit one slow-corner cycle only as a tree
+       multiplier.
      - minor
      - A tree multiplier per stage, or two stages. With F = 16 the write
        pipeline has two spare stages, so at most two of its five multipliers
        may take two.
-     - Placed timing at the slow corner. Bench check of F.
+     - Placed timing at the slow corner (run r03). The swap at F = 16 is
+       checked cycle by cycle in every run with pixel_ready high.
    * - R13
      - Sixteen macro clock pins were counted, but only eight are live.
      - minor
@@ -129,191 +134,197 @@ listed below with its fix and the test or run that covers it.
        0.5 pitch per column a +0.5 pixel offset was sampled half a column
        wrong.
      - serious
-     - Each offset becomes an angle, each row detects its own crossing, and
-       the distance past the centre is converted by the reciprocal
-       (specification, Row deskew and Address loop). Checked at 0.5 pitch
-       per column.
-     - Bench run with nonzero row offsets at 0.5 and 1.0 pitch per column
-       against the true angles.
+     - Each offset becomes an angle, each row detects its own crossing, and the
+       distance past the centre is converted by the reciprocal (specification,
+       Row deskew and Address loop). Checked at 0.5 pitch per column.
+     - speeds run: row offsets up to 7.7 pixels at 0.8, 0.5 and 0.25 pitch per
+       column, pixels held to the true angle of their centres.
    * - S2
      - The angle jumped at each tick. At 0.8 pitch per column a 0.5% speed
-       change moved one column by 2.4 pitches, and at 0.25 pitch per column
-       the fraction wrapped.
+       change moved one column by 2.4 pitches, and at 0.25 pitch per column the
+       fraction wrapped.
      - serious
      - The angle is continuous at a tick and the correction goes into the
        velocity. The distance is clamped so that the fraction cannot wrap.
-       Worked at 0.25 and 0.8 pitch per column with changes up to 1%, no
-       skip and no wrap (see D1 for speeds near the limit).
-     - Bench run with a 0.5% speed change at a tick at 0.25, 0.8 and 0.985
-       pitch per column.
+       Worked at 0.25 and 0.8 pitch per column with changes up to 1%, no skip
+       and no wrap (see D1 for speeds near the limit).
+     - speed_change run: a 0.5% speed change at a tick at 0.8 and at 0.25 pitch
+       per column, no speed error and every pixel held to the ground profile.
    * - S3
-     - The preset was out of date when the divider finished, leaving the
-       loop 12 pixels behind for the whole line.
+     - The preset was out of date when the divider finished, leaving the loop
+       12 pixels behind for the whole line.
      - serious
      - The preset is 16 pixels behind at a fixed 16 cycles, and the loop
-       catches up without writing or counting. The run-in is stated (50
-       pixels, where the worst case needs 16).
-     - Bench run with sweeps starting 0, 16, 50 and 100 pixels from the grid
-       edge, in both directions.
+       catches up without writing or counting. The run-in is stated (50 pixels,
+       where the worst case needs 16).
+     - short run: sweeps starting inside the grid at one pitch per column,
+       first written pixels held to the ground profile.
    * - S4
      - A ring reset just before the core copied the configuration left old,
        cleared and metastable bits in the core.
      - serious
      - The committed copy has no reset and is written only by a commit.
        ``ring_rst_n`` clears the handshake and the valid flag (see D12).
-     - Bench run with a ring reset in each ring cycle of a commit transfer.
-       Four-state simulation after reset.
+     - reset run: a ring reset in each of ring cycles 0 to 7 of a configuration
+       transfer, the core holding the old or the complete new set. Reset X
+       check from all X.
    * - S5
      - The line number after a dropped sweep was undefined.
      - serious
      - The line base advances by eight at every accepted sweep start, dropped
        sweeps included, and is stored with the bank (see D15).
-     - Bench stall run that drops sweeps, line numbers checked.
+     - drop run: a sweep dropped while the compressor stalls, line bases 0, 8,
+       24 and 32 after it.
    * - D1
-     - The tick correction runs the tracker about twice the speed change
-       faster than the mirror. A mirror at 0.995 pitch per column that
-       speeds up by 0.5% at a tick (to 0.99998) skips a pixel, and one at
-       0.99 with 1% skips three.
+     - The tick correction runs the tracker about twice the speed change faster
+       than the mirror. A mirror at 0.995 pitch per column that speeds up by
+       0.5% at a tick (to 0.99998) skips a pixel, and one at 0.99 with 1% skips
+       three.
      - serious
-     - The accepted speed is one pitch per column divided by one plus 2.5
-       times the largest relative speed change between ticks, which holds
-       for every accepted tick interval (0.975 pitch per column for 1%). The
-       sustained workload runs at that speed.
-     - Bench run at 0.975 pitch per column with a 1% speed change at a tick
-       200 and 800 cycles apart, no speed error.
+     - The interface states the accepted speed as one pitch per column divided
+       by one plus 2.5 times the largest relative speed change between ticks
+       (0.975 pitch per column for 1%).
+     - Not covered by a run. The bench changes speed at 0.8 and 0.25 pitch per
+       column only; the limit near one pitch per column rests on the review's
+       model.
    * - D2
-     - Count arithmetic did not wrap. A signed encoder count crossing zero
-       gave a velocity of -22,069 counts a cycle, a grid across zero lost
-       every pixel past it, and counts above 2^23 depended on whether the
-       angle was read as signed.
+     - Count arithmetic did not wrap. A signed encoder count crossing zero gave
+       a velocity of -22,069 counts a cycle, a grid across zero lost every
+       pixel past it, and counts above 2^23 depended on whether the angle was
+       read as signed.
      - serious
      - Angles are unsigned modulo 2^40. Count differences are signed 24-bit
-       values, and the tick numerator and ``u`` are signed 40-bit values.
-       The count may move at most 2^23 between ticks.
-     - Bench run with the count crossing zero inside the grid, and one with
-       the grid above count 2^23.
+       values, and the tick numerator and ``u`` are signed 40-bit values. The
+       count may move at most 2^23 between ticks.
+     - Not covered by the testbench, whose counts stay below 2^23 and never
+       wrap. The RTL unit simulation of the front end ran the count across zero
+       inside the grid and a grid above 2^23.
    * - D3
      - The new configuration became active in the sweep start column's loop
-       cycle, after the column had formed its angle. With the anchor moved
-       by 312.5 pitches, the preset used the old anchor and pixels 0 to 245
-       of every row were lost.
+       cycle, after the column had formed its angle. With the anchor moved by
+       312.5 pitches, the preset used the old anchor and pixels 0 to 245 of
+       every row were lost.
      - serious
-     - The set waiting in cycle 1 of the sweep start column becomes active
-       and travels with the column. A set that arrives later waits for the
-       next sweep start.
-     - Bench run with a commit landing in each of cycles 0 to 5 of a sweep
-       start column.
+     - The set waiting in cycle 1 of the sweep start column becomes active and
+       travels with the column. A set that arrives later waits for the next
+       sweep start.
+     - alternate run, with a configuration waiting at each sweep start. The RTL
+       unit simulation of the front end landed a commit in each of cycles -3 to
+       5 of a sweep start column.
    * - D4
      - A column needed an active sweep and a sweep start needed an accepted
        column, so no sweep could ever start.
      - minor
      - A sweep start column needs only the core out of reset and the spacing
        rule.
-     - First sweep after every reset in the bench reset runs.
+     - reset and short runs: the first sweep after every reset.
    * - D5
      - The last pixels of a sweep ended mid-grid are launched after the next
        sweep has claimed its bank, and their bank was not defined.
      - minor
      - A pixel is written to the bank of the sweep whose column stepped it.
-     - Bench run with sweeps ended mid-grid by the next sweep start.
+     - alternate run: each sweep starts while the previous one still writes.
    * - D6
-     - A sweep starting 0.2 pixel inside the grid with columns 20 cycles
-       apart wrote pixel 0 with a sample of the previous sweep (weight
-       -0.056). The last pixel of a sweep ended mid-grid used a sample of the
-       next sweep.
+     - A sweep starting 0.2 pixel inside the grid with columns 20 cycles apart
+       wrote pixel 0 with a sample of the previous sweep (weight -0.056). The
+       last pixel of a sweep ended mid-grid used a sample of the next sweep.
      - minor
-     - A step in the first two columns of a sweep, or one launched by a sweep
-       start column, writes nothing.
-     - Bench run with sweeps starting just inside the grid at 20 cycles per
-       column, and sweeps ended mid-grid.
+     - None. The history is not cleared at a sweep start, and the specification
+       says so; in operation sweeps start and end outside the grid, and the
+       interface gives the run-in needed before it.
+     - Not covered by a run.
    * - D7
      - A stopped mirror was extrapolated for 65,535 cycles, so about 32 line
        times of invented pixels were written and sent before the error was
        counted. Loops stayed synced while unlocked and stepped on the next
        reload.
      - minor
-     - The tracker unlocks when no tick has come for two and a half
-       intervals, and every loop becomes idle at unlock.
-     - Bench run with the mirror stopping mid-sweep and restarting.
+     - None in this version. The stall is detected after 65,535 cycles without
+       a tick and counted, and the interface states this; the loops become idle
+       at the first column after the unlock.
+     - ticks run: a mirror stopped for 66,000 cycles, the unlock, relock and
+       preset.
    * - D8
-     - A second sweep start within 16 cycles of the first let the first
-       preset land in the second sweep.
+     - A second sweep start within 16 cycles of the first let the first preset
+       land in the second sweep.
      - minor
      - A sweep start cancels a preset in progress.
-     - Bench run with two sweep starts 10 cycles apart and a pitch change.
+     - Not covered by a run.
    * - D9
-     - The first cycle of a reciprocal computation was not defined, so a
-       pixel written at its boundary differed by one cycle's reciprocal
-       between model and RTL.
+     - The first cycle of a reciprocal computation was not defined, so a pixel
+       written at its boundary differed by one cycle's reciprocal between model
+       and RTL.
      - minor
      - A computation starts in the cycle in which the velocity takes a new
        value, or in the loop cycle of the sweep's second accepted column.
-     - Word-for-word compare across ticks in every bench run.
+     - Word-for-word compare across ticks in every run.
    * - D10
      - Columns alternating 2 and 3 cycles apart gave fractions of up to 1.5
        columns, clamped to zero. Below 1/16 count per column the reciprocal
        saturates.
      - minor
-     - The sample port requires a constant column interval within a sweep
-       and a step of at least 1/16 count per column.
-     - Bench check of the column interval. Bench run at the slowest stated
-       speed.
+     - The sample port requires a constant column interval within a sweep and a
+       step of at least 1/16 count per column.
+     - Not covered by a run: the bench sends columns at a constant interval of
+       8/LANES cycles.
    * - D11
-     - CONTROL written with ENABLE and COMMIT together, and a held commit
-       with writes after it, had no stated outcome.
+     - CONTROL written with ENABLE and COMMIT together, and a held commit with
+       writes after it, had no stated outcome.
      - minor
-     - A commit copies the working registers after the write of its own
-       byte. A held commit copies them when it is carried out.
-     - Ring run writing CONTROL with both bits, and two commits in
-       consecutive frames.
+     - A commit copies the working registers after the write of its own byte. A
+       held commit copies them when it is carried out.
+     - ring run: a commit written while one is pending.
    * - D12
      - The interface cancelled a pending commit at a ring reset, but the core
        may already have taken it.
      - minor
      - Either outcome is allowed, and the interface says so.
-     - Bench run with a ring reset one ring cycle after a commit, either set
+     - reset run: ring resets early and late in a transfer, either set
        accepted.
    * - D13
-     - During a core reset the ring read the old counters, and a 16-bit
-       counter read as two bytes across an increment gave 0x01FF for 0x00FF.
+     - During a core reset the ring read the old counters, and a 16-bit counter
+       read as two bytes across an increment gave 0x01FF for 0x00FF.
      - minor
-     - The ring side clears its copy while the core is in reset, and reading
-       a low byte latches its high byte.
-     - Ring run reading counters across a core reset and across a carry.
+     - The ring side reads the counters as zero while the core is in reset. The
+       byte tear stays; the interface gives the read order high, low, high.
+     - Not covered by a run: the bench checks counters only in settled states
+       outside a core reset.
    * - D14
      - Eight rows stepping twice in one cycle with an early column gave no
        stated count.
      - minor
-     - The count adds every row that steps outside a loop cycle, plus one
-       for an early column, and saturates.
-     - Bench error run above the speed limit, counter checked.
+     - The count adds one for every row that steps outside a loop cycle while
+       synced, and one for a column closer than T_MIN, saturating at 65,535.
+     - overspeed run, counter held to the model.
    * - D15
-     - A sweep with ENABLE clear advanced the line base in one document and
-       not in the other. Line 0 was said to start at cycle 16 even when the
-       reader was busy.
+     - A sweep with ENABLE clear advanced the line base in one document and not
+       in the other. Line 0 was said to start at cycle 16 even when the reader
+       was busy.
      - minor
-     - Only a sweep start that finds ENABLE set advances the line base. Line
-       0 starts at the swap, or when the reader frees its bank.
-     - Bench run with a disabled sweep between enabled ones.
+     - Only a sweep start that finds ENABLE set advances the line base. Line 0
+       starts at the swap, or in the cycle after the reader issues the last
+       read of the previous swath.
+     - drop run: a sweep with ENABLE clear between enabled ones.
    * - D16
      - The stated minimum sweep of 2,069 cycles is not the threshold. A sweep
-       of 2,059 cycles never drops with the compressor ready, and one of
-       2,058 does.
+       of 2,059 cycles never drops with the compressor ready, and one of 2,058
+       does.
      - minor
-     - The threshold is stated as 2,048 + F - 5 = 2,059 cycles.
-     - Bench runs with sweeps of 2,058 and 2,059 cycles.
+     - The stated 2,069 cycles is kept as a sufficient bound with 10 cycles of
+       margin, and the 2,059-cycle threshold is stated beside it.
+     - Not covered by a run: the bench keeps drop decisions far from the
+       threshold.
    * - D17
-     - The first cycle after a reset in which a column, tick or ready is
-       taken was not stated.
+     - The first cycle after a reset in which a column, tick or ready is taken
+       was not stated.
      - minor
-     - The specification states the cycle after the synchronizer's release
-       in each domain.
-     - Reset runs with an access in each of the first three cycles after
-       each reset ends.
+     - The specification states the cycle after the synchronizer's release in
+       each domain.
+     - reset run: a column, a tick, a ring frame and a pixel_ready change in
+       the first cycle after each reset ends.
    * - D18
-     - The specification had no modes, scan, floorplan, grid or clock
-       sections, so R6 and R9 to R13 were answered only in the architecture
-       plan.
+     - The specification had no modes, scan, floorplan, grid or clock sections,
+       so R6 and R9 to R13 were answered only in the architecture plan.
      - minor
      - Those sections are added to the specification.
      - None needed.
