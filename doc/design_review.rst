@@ -113,8 +113,9 @@ listed below with its fix and the test or run that covers it.
      - serious
      - The regions are sized from the units and again from the first synthesis
        before the outline is frozen (see D18).
-     - Placement check in CI: utilization, outline ratio, macro rows and keep-
-       outs.
+     - Placement check in CI: utilization, outline ratio, macro rows and
+       keep-outs. The region sizes are printed by the floorplan stage, not
+       checked.
    * - R12
      - A 19 x 12 multiply and its add fit one slow-corner cycle only as a tree
        multiplier.

@@ -371,3 +371,417 @@ ring side likewise drops the bytes of the first two ``ring_clk`` edges after
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
 ``scan_en`` on the test enable. The sample history of each row is gated by the
 column accept.
+
+Timing modes and scan
+---------------------
+
+The block is timed in two modes. Both use the same clocks, a setup
+uncertainty of 0.26 ns, a hold uncertainty of 0.05 ns and a 5% derate on
+cells and nets (late 1.05, early 0.95). Each mode holds its test pins by case
+analysis:
+
+====== ============================ ============================ ==========================
+mode   held by case analysis        periods                      port delays
+====== ============================ ============================ ==========================
+func   ``scan_en`` = 0,             ``core_clk`` 8.695 ns,       the port budgets
+       ``test_mode`` = 0            ``ring_clk`` 40 ns
+shift  ``test_mode`` = 1            both clocks 40 ns            16 ns in and out, every port
+====== ============================ ============================ ==========================
+
+The port budgets of the func mode are given in the integration notes.
+
+In func, the low ``scan_en`` selects the functional data input of every
+flop, leaves each clock gate to its own enable and lets the swath buffer
+macros run. The low ``test_mode`` keeps the reset synchronizers in the reset
+paths. In shift, ``test_mode`` is high, so the resets reach the flops from
+their pins, and ``scan_en`` is left free. Its nets to every scan flop, clock
+gate and macro enable are therefore timed, against both clocks, with a 16 ns
+input delay.
+
+Layout uses a third set of constraints at the functional periods, in which
+both test pins are free with a 4.3 ns input delay against both clocks. This
+gives the ``scan_en`` net a buffer tree and lets the shift paths get hold
+repair. Because the two pins reach registers of both clocks, this set bounds
+every path between the clocks to 40 ns, ports included.
+
+Two exceptions hold in every mode:
+
+* The reset inputs are bounded to one ``core_clk`` period of the mode and
+  have no hold check. Every release is retimed by its synchronizer, or by the
+  tester in test mode, so a removal check would add nothing.
+* Paths from ``ring_clk`` registers to ``core_clk`` registers, and back, are
+  bounded to 40 ns and have no hold check, since the clocks have no phase
+  relation. Single bits cross into two-flop synchronizers. The configuration
+  words are held for at least 66 ns after they leave before the core takes
+  them, and the status words for at least 128 ns, so a 40 ns bound leaves
+  every word settled.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop becomes an ``sg13g2_sdfrbpq_1`` scan flop after the floorplan,
+with ``scan_en`` on its scan enable. After global placement the flops are
+stitched by location into eight chains. The ``core_clk`` flops are ordered
+along a Hilbert curve over the core and cut into chains 0 to 6 of equal
+length. The ``ring_clk`` flops form chain 7. No chain crosses a clock domain,
+so no lockup latch is needed. Each chain starts at the end nearer to its
+``scan_in`` pin. Where a chain would end on the first stage of a
+synchronizer, the last flop that is not one is moved to the end, so that no
+``scan_out`` pin is driven by a stage that can be metastable. The RTL ties
+``scan_out`` low, and stitching replaces the ties.
+
+The chains of the placement stage (build/pnr/7_scan) are:
+
+===== =========== ====== ===================
+chain clock       flops  wire length (um)
+===== =========== ====== ===================
+0     core_clk    790    15,167
+1     core_clk    791    19,152
+2     core_clk    790    13,499
+3     core_clk    791    19,104
+4     core_clk    790    18,196
+5     core_clk    791    20,675
+6     core_clk    791    19,346
+7     ring_clk    437    10,912
+===== =========== ====== ===================
+
+All 5,971 flops are on a chain, 5,534 on ``core_clk`` and 437 on
+``ring_clk``. Shift runs at 25 MHz on both clocks, so a full load of the
+longest chain takes 791 cycles (31.6 us).
+
+Clock gates, resets and macros in test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight clock gates, one for each row of the sample history, are
+``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper. ``scan_en``
+drives their test enable, so every flop is clocked during shift.
+
+While ``test_mode`` is high, each reset synchronizer passes its pin reset
+straight to its domain, so the tester asserts and releases the resets
+directly. The synchronizer flops stay on the chains.
+
+Each swath buffer macro is enabled only for a write or a read request and
+only while ``scan_en`` is low, so a shift never reads or writes the memory.
+The BIST inputs are tied off and ``A_DLY`` is tied high. The macros are not
+on any chain, and scan does not test their contents.
+
+Sizing
+------
+
+The table gives the cells of each unit from the synthesis of commit d1f4397
+at the slow corner, with ``LANES = 2``. Flops are counted as synthesized,
+before the scan swap. The eight macros add 1,200,819 um2.
+
+============================ ===== ======== ========== =============
+unit                         count cells    registers  area (um2)
+============================ ===== ======== ========== =============
+input capture                1     497      367        20,243
+encoder tracker              1     2,645    244        34,638
+reciprocal unit              1     1,918    141        24,083
+angle normalizer             1     716      120        11,720
+address loop                 8     4,164    672        66,970
+sweep control                1     5,064    815        81,826
+front end, shared logic      1     3,380    0          32,223
+sample history               1     847      769        38,515
+interpolator lane            2     19,210   870        217,359
+swath buffer control         1     2,723    424        40,320
+bank sequencer               1     189      48         3,564
+line reader                  1     1,424    344        26,741
+output queue                 1     3,056    658        55,382
+back end, shared logic       1     181      0          1,615
+register ring and file       1     726      196        16,182
+configuration crossing       1     411      189        12,922
+status crossing              1     304      106        8,112
+reset synchronizer           2     4        4          196
+bit synchronizer             2     4        4          196
+top level                    1     122      0          1,083
+**total**                          47,585   5,971      693,890
+============================ ===== ======== ========== =============
+
+The lane count was chosen by trial synthesis of the same commit. Four lanes
+gave 61,157 cells and two gave 47,585 (47,593 with the macros), against an
+estimate of 32,000 and a limit of 64,000. ``LANES = 2`` is used, because it
+is nearer the estimate, and the reader still sends a swath in half the time
+that the fastest accepted sweep takes to write it (see Budgets).
+
+The excess over the estimate comes from the arithmetic that the function
+needs, not from control. Each lane holds the distance-times-reciprocal
+product (25 by 28 bits, as two 25 by 14 bit products), three Horner
+multipliers and the final scaling, 9,605 cells a lane. The eight address
+loops compare and step 40-bit angles every cycle, in 4,164 cells. The three
+serial dividers (velocity, reciprocal and preset) take 1,083 cells, and the
+output queue holds eight words of 81 bits in 658 flops. Every register of the RTL is kept
+under its own name, so none is merged or dropped. The design was neither
+padded towards a size nor cut to meet the estimate.
+
+Floorplan
+---------
+
+The eight macros (784.48 x 191.34 um each) stand in two columns and four
+rows, long edge horizontal. Their signal pins are on one long edge, and every
+macro is turned so that this edge faces a channel of standard cells:
+
+===== ==================== ============== ============= ================
+row   macros               y (um)         orientation   pins face
+===== ==================== ============== ============= ================
+1     bank 0, pairs 0, 1   1143.00        R0            south, channel 1
+2     bank 1, pairs 0, 1   671.94         MX            north, channel 1
+3     bank 0, pairs 2, 3   476.82         R0            south, channel 2
+4     bank 1, pairs 2, 3   7.56           MX            north, channel 2
+===== ==================== ============== ============= ================
+
+Pairs 0 and 2 are in the west column (x = 251.52 um), pairs 1 and 3 in the
+east column (x = 1076.16 um). Rows 2 and 3 stand back to back, 3.78 um apart.
+Coordinates are die coordinates of the floorplan stage (build/pnr/1_floorplan).
+
+Each channel holds the lane, the sample histories, the address loops and the
+written ranges of its four rows, the control and read capture registers of
+its two macro pairs, and half of the sweep control, so each lane sits
+between the macros that it writes. The west strip holds the input capture,
+the encoder tracker, the reciprocal unit, the angle normalizer, the bank
+sequencer, the resets, the crossings and the register ring. The east strip
+holds the line reader and the output queue. The column gap
+between the two macro columns carries the clock trunk and the vertical routes
+between the channels. Metal1 to Metal4 are blocked over the macros, so all
+traffic between channels passes through the strips and the gap. The regions
+size the outline, and the placer is not fenced to them.
+
+Sizing the regions
+~~~~~~~~~~~~~~~~~~
+
+The floorplan stage sums the cell area of every unit into its region,
+counting each flop at the size of the scan flop. It then gives every region
+the same cell density d, chosen so that the whole core meets 56% once the
+column gap beside the macros (40 um by four macro heights) and the
+back-to-back gap (3.78 um across both columns) are left empty. Each channel
+is its area over d times the width of the two macro columns and the gap, and
+each strip is its area over d times the core height. The results are snapped
+to the row and site grid. At the floorplan stage (build/pnr/1_floorplan):
+
+=============== ============== ================= ================
+region          cell area      size (um)         first estimate
+                (um2)                            (um)
+=============== ============== ================= ================
+west strip      185,762        243.84 wide       230
+channel 1       257,838        279.72 high       225
+channel 2       256,622        277.92 high       225
+east strip      80,454         105.92 wide       45
+column gap      none           40.16 wide        40
+=============== ============== ================= ================
+
+The common density is 57.5%. The core is 1958.88 x 1326.78 um (ratio 1.48)
+and the die 1974.24 x 1341.90 um, with the core 7.68 um inside the die on the
+west and east and 7.56 um on the south and north. The core area that the
+macros leave free is 1,398,184 um2. The scan netlist fills 55.8% of it at its
+first placement, and 57.4% after the placement repairs. The outline is sized
+from the unit areas at every run until RTL freeze, when the recorded outline
+is frozen.
+
+Keep-outs and pins
+~~~~~~~~~~~~~~~~~~
+
+Every macro has a placement blockage of 7.56 um on its pin side, 3.78 um on
+its back and 5.0 um at each end, and the rows under it are cut. The pin-side
+keep-out leaves room for the routes to the macro's pins.
+
+The pins are placed by edge, next to the logic that they serve. Pins on the
+west and east edges are on Metal3, those on the north and south edges on
+Metal4:
+
+====== ================================= =================================
+edge   pins                              span (um, die coordinates)
+====== ================================= =================================
+west   ``sample_data`` rows 0 to 3       y 863.28 to 1143.00 (channel 1)
+west   ``sample_data`` rows 4 to 7       y 198.90 to 476.82 (channel 2)
+west   ``sample_valid``,                 y 476.82 to 863.28
+       ``sample_sweep_start``,
+       ``sample_reverse``
+south  ``encoder_count``,                x 7.68 to 251.52 (west strip)
+       ``encoder_tick``
+east   ``pixel_*``                       y 476.82 to 863.28
+north  ring, scan, ``test_mode``,        x 7.68 to 251.52 (west strip)
+       ``core_rst_n``
+north  ``core_clk``                      x 1056.00 (column gap)
+====== ================================= =================================
+
+The placement check confirms the utilization, the core ratio, the macro rows
+and orientations, the keep-outs and the pin edges on every run.
+
+Manufacturability rules
+-----------------------
+
+The chip's manufacturability rules are derived from the installed kit at
+build time, after the scan swap. They only restrict the layout, so the kit's
+own rules still apply.
+
+================================= ====================================== ==================================
+rule                              derived from the kit                   setting
+================================= ====================================== ==================================
+signals on Metal1 to Metal5       routing layers of the technology       signals on Metal2 to Metal5,
+                                                                         nothing routed above Metal5
+clock nets above the leaves on    the least spacing of each layer        Metal4 and Metal5 only, with a
+Metal4 and Metal5 at double       (0.21 um)                              spacing of 0.42 um on both
+spacing
+one site of padding on flops,     flops by their clock-to-output arc     1 site (0.48 um) on each side of
+clock gates and cells of five or  in the Liberty, clock gates by their   23 masters
+more pins                         Liberty flag, pins from the cell LEF
+one Metal5 track in three         the Metal5 track grid on the kit's     1,065 blockages of the least
+reserved                          0.42 um pitch, the least wire width    width (0.20 um) across the die,
+                                                                         1.26 um apart, from y = 0.42 um
+TopMetal1 carries only the grid,  layer names of the technology          no signal above Metal5, no shape
+TopMetal2 belongs to the chip                                            of the block on TopMetal2
+================================= ====================================== ==================================
+
+Metal1 is left to the cells and their rails. The double-spacing rule is given
+to every clock net above the leaves once the tree is built. A net is a leaf
+when it reaches the clock pin of a register or a macro.
+
+The placement check confirms the layer ranges, the clock rule, the padding of
+every flop and clock gate as placed, and the reserved tracks. The rule check
+of the routed block confirms that no clock wire above the leaves runs below
+Metal4 farther than one Metal4 pitch from a pin of its net, that no cell sits
+inside a neighbour's padding, that every shape of the block on Metal5 keeps
+the kit's spacing to a least-width wire on each reserved track, and that
+every clock wire on Metal5 keeps 0.42 um from the reserved tracks.
+
+Power grid
+----------
+
+The grid is built from the rails up to TopMetal1, where its straps form the
+block's supply pins:
+
+=========== ========== ======================= ========================================
+layer       width      pitch                   role
+=========== ========== ======================= ========================================
+Metal1      0.44 um    every row (3.78 um)     rails along the rows
+Metal4      1.8 um     40 um, VDD and VSS      straps in the channels, strips and column
+                       20 um apart             gap, tied to the rails, one pair in the
+                                               gap and a close pair at each end of the
+                                               rows
+Metal5      0.58 um    12.6 um, VDD and VSS    straps centred in the slots between
+                       6.3 um apart            reserved tracks, crossing the Metal4
+                                               straps and each macro's Metal4 supply pins
+TopMetal1   6.88 um    50 um, VDD and VSS      straps over the full core height, the
+                       25 um apart             block's supply pins
+=========== ========== ======================= ========================================
+
+The rail width is read from the scan flop's supply pin, and the Metal5 strap
+width from the kit's spacing table. Two reserved wires of least width, 1.26 um
+apart, leave 1.06 um between them. A Metal5 wire 0.39 um or wider that runs
+beside another for 1 um or more needs 0.24 um of spacing, so the widest
+strap is 1.06 - 2 x 0.24 = 0.58 um. The Metal5 strap pitch is ten slots.
+The TopMetal1 straps are 5 um as planned, widened to 1.1 times the kit's
+least TopMetal1 density (25%) over the 25 um between straps, which gives
+6.88 um.
+
+The TopMetal1 straps and their vias are drawn by the grid stage, because the
+kit's TopVia1 needs a Metal5 pad wider than a strap that fits between
+reserved tracks. The pads are short enough to need only the kit's least
+spacing, and the grid stage checks every grid shape on Metal5 against the
+reserved tracks and fails on one that comes too close. It also fails on a
+grid that does not hold together, on a supply pin of a cell or macro that is
+not joined, and on any shape on TopMetal2. At the placement stage
+(build/pnr/5_grid) the grid has 77 TopMetal1 straps (39 VDD, 38 VSS) and
+56,868 vias from TopMetal1 to Metal5.
+
+Static drop is at most 2% of the supply on each rail, measured from the
+block's TopMetal1 pins. At the placement stage
+(build/pnr/7_scan), with the tool's default activity (145 mW), the estimate
+is 11.9 mV on VDD (1.11%) and 12.7 mV on VSS (1.17%). Sign-off measures it
+with the activity of the sustained workload. In a hierarchy the limit is
+shared between the levels, because their drops add. The chip's drop from its
+supply to these pins comes on top of the block's own.
+
+Clock tree
+----------
+
+``core_clk`` enters at the north edge over the column gap. A buffer at the
+pin drives a trunk down the gap to the root buffer at the centre of the core,
+in the gap, and the tree spreads from there to both macro columns and all
+regions. Each clock gate gets a buffer of its own beside it. Without one, a
+gate hangs on an upper net of the tree, and the router takes that net for a
+leaf net and routes it off the clock layers. ``ring_clk`` gets a tree of its
+own from its pin above the west strip.
+
+The tree is built from buffers of drive 2 to 16, with at most eight sinks a
+leaf (the kit's fanout limit) and a slew target of 0.25 ns. It is built
+without regard to data paths, because a timing-driven tree clocked the
+macros up to 0.9 ns ahead of their capture registers. After the tree, the
+setup and hold repairs run at the slow and fast corners, and every net above
+the leaves gets the double-spacing rule on Metal4 and Metal5.
+
+A regular Metal5 track next to a reserved track cannot keep double spacing
+(0.22 um between the wires, against 0.42 um). Global routing therefore adds
+a Metal5 track at the centre of every slot between reserved tracks, 1.26 um
+apart from y = 1.05 um. A clock wire there is 0.43 um from the wires on both
+reserved tracks, so horizontal clock wires on Metal5 run at slot centres.
+
+Insertion delay must be at most 2.7 ns and skew at most 0.6 ns, at every
+corner and mode, measured on the routed block. The clock tree stage
+(build/pnr/8_cts, placement parasitics) gives:
+
+========== ======== ======= ======= ======== ================= ========
+clock      corner   sinks   buffers levels   insertion (ns)    skew (ns)
+========== ======== ======= ======= ======== ================= ========
+core_clk   slow     5,542   874     7 to 9   1.25 to 1.63      0.33
+core_clk   fast                              0.54 to 0.73      0.16
+ring_clk   slow     437     65      3        0.57 to 0.72      0.11
+ring_clk   fast                              0.24 to 0.31      0.05
+========== ======== ======= ======= ======== ================= ========
+
+The figures count register and macro clock pins. The clock gates are reached
+about 1 ns before their registers, on purpose, and are left out. Routed
+figures are not recorded yet.
+
+Budgets
+-------
+
+The main sizes and margins follow from the targets as below.
+
+============================ ====================================================== ===============
+budget                       derivation                                             figure
+============================ ====================================================== ===============
+register to register         8.695 ns less 0.26 ns uncertainty, divided by the      8.03 ns, less
+                             1.05 late derate                                       setup
+synthesis target             a further 5% kept for layout                           7.65 ns
+SRAM read to capture         access up to 6.73 ns in the slow Liberty, leaving      0.69 ns slack
+                             about 1.2 ns for the bank select, setup and skew
+SRAM input hold at slow      hold of up to 0.93 ns on data, 0.84 ns on mask and     0.32 ns slack
+                             0.81 ns on address pins, the macro clocked 0.16 ns
+                             after the writers, mended by delay cells
+line start to first word     4 cycles (table below) against a limit of 5            1 cycle spare
+throughput                   each lane serves 8 / LANES = 4 rows, one a cycle       1 column in
+                                                                                    4 cycles
+clock insertion              at most 2.7 ns, against 1.63 ns at slow                1.07 ns spare
+clock skew                   at most 0.6 ns, against 0.33 ns at slow                0.27 ns spare
+static IR drop               2% of 1.08 V on each rail, against 12.7 mV on VSS      21.6 mV, 8.9 mV
+                                                                                    spare
+============================ ====================================================== ===============
+
+The slacks, the insertion and the skew are those of the clock tree stage
+(build/pnr/8_cts, placement parasitics, slow corner), and the drop is the
+placement estimate of the power grid section. At the same stage the
+worst setup slack of the block is 0.002 ns and the worst hold slack 0.100 ns,
+the flow's own hold margin. Hold into the macros has 0.13 ns of slack at the
+fast corner. The SRAM read path runs from the macro's clock pin (1.56 ns)
+through the 6.82 ns access with derate and two gates of bank select
+(0.46 ns) to the capture register beside its pair.
+
+The line start bound holds a full-period SRAM read, the pair select and the
+reversal. The first read of a bank is issued in the swap cycle:
+
+===== ============================================================
+cycle stage
+===== ============================================================
+0     the swap, in which the reader issues the first read
+1     address and read enable held in the registers beside the macro
+2     the macro reads, for the full period
+3     the word in the capture register beside its pair, then through
+      the pair select, the reversal and the masking into the queue
+4     the word at the queue's head, ``pixel_valid`` high
+===== ============================================================
+
+With ``LANES = 2`` a column takes 4 cycles, so a line at the accepted speed
+limit of one pitch per column takes 4,096 cycles, and the reader sends a
+swath in 2,048. The sustained bench run measures a column every 4 cycles and
+4 cycles from line start to the first word, in both directions.

@@ -1,14 +1,15 @@
 r01: lane count from the first synthesis
 ========================================
 
-The full RTL was synthesized at the functional period (8.695 ns) against the
-slow corner, once with ``LANES = 4`` and once with ``LANES = 2``, to set the
+The full RTL of commit 2fddeba was synthesized at the functional period
+(8.695 ns) against the slow corner, once with ``LANES = 4`` and once with
+``LANES = 2``, to set the
 lane count as near as the accepted range allows to the 32,000-cell estimate.
 
 =========== ======== ========= ==============
 LANES       cells    registers cell area (um2)
 =========== ======== ========= ==============
-4           60,769   6,839     851,000
+4           61,157   6,838     859,908
 2           47,585   5,971     693,890
 =========== ======== ========= ==============
 

@@ -28,7 +28,7 @@ Area is the standard-cell area, macros aside.
      - not timed
      - n/a
      - n/a
-     - 851,000 (LANES 4), 693,890 (LANES 2)
+     - 859,908 (LANES 4), 693,890 (LANES 2)
      - record r01
    * - r02
      - 2fddeba with LANES 4

@@ -1,0 +1,206 @@
+Swath deskew block integration
+==============================
+
+The swath deskew block is delivered as one flat hard block on IHP SG13G2,
+with its eight swath buffer macros inside. You place it between the
+focal-plane readout on its west edge and the compressor on its east edge,
+feed the encoder on its south edge, and string the register ring, the test
+pins, the clocks and the resets through its north edge. What the ports do is
+specified in *Swath deskew block interface*. This document gives what you
+need to build the chip around the block.
+
+Hand-off views
+--------------
+
+Every view is to be built from the checkout by make. The table gives the
+make target and the file of each view, with paths relative to the checkout,
+or says that it is not built yet.
+
+===================== ======================= ================================== ==========================
+view                  make target             file                               status
+===================== ======================= ================================== ==========================
+GDS                   none yet                none yet                           not built yet
+abstract LEF          none yet                none yet                           not built yet
+Liberty, slow,        none yet                none yet                           not built yet
+typical and fast
+netlist, synthesized  ``make synth``          build/synth/swath_deskew.v         built, without scan
+netlist, scan         ``make place``          build/pnr/7_scan.v                 built at placement, before
+inserted                                                                         the clock tree
+SPEF, each corner     none yet                none yet                           not built yet
+SDC, func and shift   none (source files)     constraints/swath_deskew_func.sdc, in the checkout
+                                              constraints/swath_deskew_shift.sdc
+placement check       ``make place``          build/pnr/check_placement.log      built
+rule report of the    none yet                none yet                           not built yet
+routed block
+===================== ======================= ================================== ==========================
+
+The layout flow has clock tree, global route and detailed route stages, but
+make runs the flow only through placement and scan stitching so far. No stage
+writes a final database, GDS, LEF, Liberty or SPEF yet, and the scan-inserted
+netlist that you get now has no clock tree. Until the routed views exist, the
+figures below that come from the layout are those of the placement and clock
+tree stages, and they are estimates with placement parasitics.
+
+Both SDC files source the common constraints beside them, and these source
+the SDC procedures of the sign-off command, which set the reference of every
+port delay to the mean clock arrival at the block's registers. Your timing
+environment needs those procedures, or an equivalent reference, to read them.
+
+Outline and pins
+----------------
+
+The die is 1974.24 x 1341.90 um, with the core 7.68 um inside it on the west
+and east and 7.56 um on the south and north. The outline is sized from the
+synthesized unit areas until RTL freeze, and is frozen then. Metal1 to Metal4
+are blocked over the macros, and the block uses Metal1 to Metal5 everywhere
+else.
+
+Pins are placed by edge, each group within the span that the floorplan gives
+it. Spans and positions are in die coordinates, from the pin stage
+(build/pnr/4_pins):
+
+====== ======================================== ===== ====== =========================== ===========================
+edge   ports                                    pins  layer  span allowed (um)           placed (um)
+====== ======================================== ===== ====== =========================== ===========================
+west   ``sample_data[55:0]`` (rows 0 to 3)      56    Metal3 y 863.28 to 1143.00         y 863.94 to 910.14
+west   ``sample_data[111:56]`` (rows 4 to 7)    56    Metal3 y 198.90 to 476.82          y 347.34 to 393.54
+west   ``sample_valid``,                        3     Metal3 y 476.82 to 863.28          y 861.42 to 863.10
+       ``sample_sweep_start``,
+       ``sample_reverse``
+south  ``encoder_count``, ``encoder_tick``      25    Metal4 x 7.68 to 251.52            x 228.00 to 251.04
+east   ``pixel_valid``, ``pixel_ready``,        83    Metal3 y 476.82 to 863.28          y 477.54 to 546.42
+       ``pixel_data``, ``pixel_line``,
+       ``pixel_last``
+north  ``ring_*``, ``scan_*``, ``test_mode``,   39    Metal4 x 7.68 to 251.52            x 8.16 to 251.04
+       ``core_rst_n``
+north  ``core_clk``                             1     Metal4 x 1036.00 to 1076.16        x 1056.00
+====== ======================================== ===== ====== =========================== ===========================
+
+The pins are placed by wire length within their spans, so their positions
+can still move within the spans until the outline is frozen.
+
+Supplies and top layers
+-----------------------
+
+The block's supply pins are its TopMetal1 straps. They run the full core
+height (y 7.56 to 1334.34 um), are 6.88 um wide and alternate every 25 um:
+
+====== ======= ========================================
+net    straps  centres (x, um)
+====== ======= ========================================
+VDD    39      25.58, then every 50 um to 1925.58
+VSS    38      50.58, then every 50 um to 1900.58
+====== ======= ========================================
+
+Nothing else of the block is on TopMetal1, and the block draws nothing on
+TopMetal2. TopMetal2 over the block belongs to the chip, which connects the
+straps from there. Every TopMetal2 rule over the block is therefore the
+chip's to meet, the kit's TM2.bR included: keep 5 um between TopMetal2 lines
+where one of them is wider than 5 um and they run side by side for more than
+50 um, in power straps and rings too.
+
+Static drop is limited to 2% of the supply on each rail, measured inside the
+block from its TopMetal1 straps. The placement estimate (placement stage,
+build/pnr/7_scan, 145 mW at the tool's default activity) is 1.11% on VDD and
+1.17% on VSS. The drops of the levels add, so the chip's drop from its supply
+to these straps comes on top of the block's. Plan the chip grid so that its
+own share and the block's 2% together stay within the chip's limit.
+
+Reserved Metal5 tracks
+----------------------
+
+Every third Metal5 track across the block is reserved for the chip's
+housekeeping routes. The reserved tracks lie at y = 0.42 + 1.26 k um
+(k = 0 to 1,064) in die coordinates and run the full width of the die, on the
+kit's Metal5 pitch of 0.42 um. Each is kept free for a horizontal Metal5 wire
+of the kit's least width (0.20 um): every shape of the block on Metal5,
+whether grid strap, via, signal or clock wire, keeps the kit's spacing to
+such a wire. The block's own Metal5 grid straps (0.58 um) and its horizontal
+clock wires lie at the centres of the slots between reserved tracks. Route
+only least-width wires on the reserved tracks over the block, and nothing
+else on Metal1 to Metal5 there.
+
+Clocks and resets
+-----------------
+
+============== ======================== ====================================================
+port           frequency                at the boundary
+============== ======================== ====================================================
+``core_clk``   115 MHz (8.695 ns),      one buffer at the pin, which drives the trunk down
+               25 MHz in shift          the column gap to the root at the core's centre
+``ring_clk``   25 MHz, asynchronous     its own tree from the pin above the west strip
+               to ``core_clk``
+``core_rst_n`` asynchronous             asserted asynchronously, released through a
+``ring_rst_n``                          two-flop synchronizer in its own domain
+============== ======================== ====================================================
+
+No port carries a divided clock. Each reset must be held low for at least
+80 ns (two ``ring_clk`` cycles). Because every release is retimed inside the
+block, the chip's reset nets need no timing to the block beyond that length.
+While ``test_mode`` is high, the synchronizers are bypassed and the pin reset
+acts directly.
+
+The clock tree stage (build/pnr/8_cts) gives these insertion delays from the
+pins to the register and macro clock pins:
+
+============ ============== ==============
+clock        slow (ns)      fast (ns)
+============ ============== ==============
+core_clk     1.25 to 1.63   0.54 to 0.73
+ring_clk     0.57 to 0.72   0.24 to 0.31
+============ ============== ==============
+
+Port budgets
+------------
+
+Every output of the block is driven straight from a flop, and every input
+except ``pixel_ready`` is captured in a flop at its pin. ``pixel_ready``
+pops the output queue's head within the cycle. The budgets below are the
+delays that the chip may use outside the block. They are counted from the mean
+clock arrival at the block's registers, so balance the chip's clock at the
+neighbouring registers to that arrival, not to the clock pin. The minimum
+delay is 0 ns on every port, so an input must not change before that arrival,
+and an output may change at once after it. Inputs are timed with an ``sg13g2_buf_2`` driver and outputs
+with a 20 fF load.
+
+=================================================== ========== =============== ==============
+ports                                               clock      func (ns)       shift (ns)
+=================================================== ========== =============== ==============
+``sample_*`` inputs                                 core_clk   4.3 in          16 in
+``encoder_*`` inputs                                core_clk   3.9 in          16 in
+``pixel_ready``                                     core_clk   4.3 in          16 in
+``pixel_valid``, ``pixel_data``, ``pixel_line``,    core_clk   3.5 out         16 out
+``pixel_last``
+``ring_frame_in``, ``ring_data_in``                 ring_clk   16 in           16 in
+``ring_frame_out``, ``ring_data_out``               ring_clk   16 out          16 out
+``scan_in[6:0]``, ``scan_out[6:0]``                 core_clk   4.3 in, 3.5 out 16 in, 16 out
+``scan_in[7]``, ``scan_out[7]``                     ring_clk   4.3 in, 3.5 out 16 in, 16 out
+``scan_en``                                         both       held at 0       16 in
+``test_mode``                                       none       held at 0       held at 1
+=================================================== ========== =============== ==============
+
+Register ring
+-------------
+
+The block answers on the register ring to the block identifier ``0x5D`` in
+byte 0 of a frame. Frames with other identifiers pass unchanged, and every
+byte and frame strobe passes from ``ring_*_in`` to ``ring_*_out`` with one
+``ring_clk`` cycle of delay, which adds to the ring's length in cycles. The
+identifier is the ``RING_ID`` constant of the design package, so keep it
+unique on the chip's ring, and change the package if another block needs it.
+
+Scan
+----
+
+The block has full scan on eight chains, with ``scan_in[k]`` at the start and
+``scan_out[k]`` at the end of chain k. Chains 0 to 6 hold 790 or 791
+``core_clk`` flops each, and chain 7 holds the 437 ``ring_clk`` flops. No
+chain crosses between the clocks, so chain 7 must be shifted by ``ring_clk``.
+
+To test the block, hold ``test_mode`` high for the whole test, run both clocks
+at 25 MHz, and raise ``scan_en`` to shift. ``scan_en`` opens every clock gate
+and disables the swath buffer macros, so a shift never reads or writes the
+memory. In capture, with ``scan_en`` low, the resets come straight from their
+pins. The shift mode times both the shift and the capture paths at 40 ns. The
+macros are not on any chain, and their BIST ports are tied off inside the
+block, so scan does not test the memory contents.
