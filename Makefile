@@ -75,7 +75,7 @@ reset-x-failing:
 
 # Sign-off groups that need only the sources
 check-sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_sources
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_sources
 
 # Constraints and taps of the placed block
 early: pnr-place

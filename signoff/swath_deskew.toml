@@ -39,3 +39,8 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, and the tester releases the resets"
+
+[[coverage.exclude]]
+module = "bank_sequencer"
+text = ["default: begin"]
+reason = "the bank state register holds only the five encoded states from reset on, so the three spare codes never occur"
