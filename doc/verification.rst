@@ -1,0 +1,157 @@
+Verification
+============
+
+The block is verified by one self-checking testbench against a bit-exact
+reference model, both written from the specification. The model follows the
+core cycle by cycle and the register ring ring cycle by ring cycle. The
+testbench drives a scene: a mirror that moves at a chosen speed in pixel
+pitches per column, encoder ticks with counts taken from the true angle, and
+row samples taken from a smooth ground profile at the true angle plus the
+row's offset.
+
+Checks
+------
+
+Every run makes these checks:
+
+* Every word taken at the east port is compared with the model's next word:
+  data, line number and last flag, in order, each word exactly once. Pixels
+  outside a row's written range must be zero; pixels inside it that no write
+  reached are masked.
+* While ``pixel_ready`` stays high, ``pixel_valid`` and the head word are also
+  compared in every cycle, which fixes the swap cycle, the line start and the
+  gap-free lines. A word offered with ``pixel_ready`` low must hold.
+* The ring outputs are compared in every ring cycle, and the counters read
+  over the ring at the end of the run must equal the model's.
+* Every written pixel is held to the ground profile at the true angle of its
+  centre, with a tolerance of 32 output units plus the effect of the
+  tracker's own angle error.
+
+Runs
+----
+
+========================= ==================================================================
+run                       covers
+========================= ==================================================================
+``run=sustained``         six forward and reverse sweeps at one pitch per column, one column
+                          every 8/LANES cycles, ``pixel_ready`` high; prints the throughput
+                          and line start figures; power workload
+``run=stall +seed=2``     random single-cycle and long ``pixel_ready`` gaps
+``run=speeds``            1.0, 0.8, 0.5 and 0.25 pitch per column with row offsets up to 7.7
+                          pixels
+``run=speed_change``      a 0.5% speed change at a tick at 0.8 and at 0.25 pitch per column
+``run=overspeed``         1.25 pitch per column and columns closer than 8/LANES cycles;
+                          speed error count over the ring
+``run=ticks``             ticks too close, missed and skipped ticks, a mirror stopped for
+                          66,000 cycles; tick error count over the ring
+``run=drop``              a dropped sweep with the compressor stalled, a sweep with ENABLE
+                          clear, sweeps of 2,059 and 2,058 cycles; line numbers at the port
+``run=short``             sweeps starting before lock, inside and past the grid, and the
+                          first sweep after a core reset
+``run=alternate``         back-to-back sweeps of alternating direction with a new
+                          configuration waiting at each sweep start
+``run=fr_compare``        a forward and a reverse sweep over one scene compared pixel for
+                          pixel; a +0.5 pixel row offset at 0.5 pitch per column
+``run=ring``              every register written and read, frames for other blocks, frame
+                          strobes in mid-frame, commits while one is pending
+``run=reset``             each reset alone in mid-traffic and during a configuration
+                          transfer, both together, all at 80 ns, with an access in the first
+                          cycle after each reset ends
+========================= ==================================================================
+
+All twelve runs pass on the RTL in the simulator and in sign-off's bench
+check, at commit 7c6f2bd (2.8 s for all twelve runs).
+
+Coverage and mutants
+--------------------
+
+Sign-off's coverage and mutant checks were run on the RTL and testbench of
+commit 7c6f2bd:
+
+=============================== ========== ==========
+figure                          limit      measured
+=============================== ========== ==========
+line coverage                   90%        99.7%
+branch coverage                 90%        98.6%
+mutants caught, all modules     26 of 30   28 of 30
+mutants caught, control logic   14 of 20   19 of 20
+=============================== ========== ==========
+
+One coverage exclusion stands: the default arm of the bank sequencer's state
+case, because the state register holds only its five encoded states from
+reset on.
+
+Three mutants survive, and no test can catch them:
+
+* The serial divider's quotient without a reset. The quotient is read only
+  when the velocity is loaded, and the divider always writes it before that.
+* One bit of the captured column inverted. Its only reader takes the register
+  exactly one cycle after it loads, so the inversion at both ends cancels; a
+  copy of the RTL with this change passed all twelve runs.
+* The status crossing's ring-side load stuck on. The ring copy of the
+  counters then follows the core's held words about two ring cycles sooner,
+  and the interface states no refresh latency that a check could hold.
+
+Five branches stay uncovered, each reachable: the distance clamp of the
+address loop (a mirror far above the speed limit), the upper pixel clamp of
+the lane (samples near both ends of their range), the reset synchronizer's
+test-mode bypass, a second write inside a row's range after a stall and
+relock, and the saturation of the speed error count.
+
+Review cases
+------------
+
+Each of the second review's cases has a directed check that fails when the
+case's fault is put into a copy of the RTL, also with the model compare
+switched off:
+
+==== ===================== ==========================================================
+case run                   check
+==== ===================== ==========================================================
+S1   ``run=fr_compare``    a +0.5 pixel offset at 0.5 pitch per column, all 2,048
+                           pixels of the row held to the ground at their centres
+S2   ``run=speed_change``  no speed error, no skipped pixel and every pixel held to
+                           the ground across a 0.5% speed change at a tick
+S3   ``run=short``         the first written pixel after a preset inside the grid
+                           lies 0 to 45 pixels past the row's angle and matches
+                           the ground
+S4   ``run=reset``         a ring reset 0 to 7 ring cycles after a commit leaves the
+                           old or the complete new configuration
+S5   ``run=drop``          line numbers at the port advance by eight per sweep
+                           start, the dropped sweep included
+==== ===================== ==========================================================
+
+Scan and reset checks
+---------------------
+
+Two checks of the project's own run on the stitched netlist:
+
+* ``make scan-shift`` traces each chain in the netlist from ``scan_out`` back
+  to ``scan_in`` and shifts patterns through all eight chains at once in
+  test mode, at 25 MHz on both clocks. Each measured length must equal the
+  traced one: 790 or 791 flops on chains 0 to 6 and 437 on chain 7.
+* ``make reset-x`` runs the RTL and the netlist from all X through both
+  resets at their 80 ns minimum, and fails if ``pixel_valid``,
+  ``pixel_last``, ``ring_frame_out``, ``ring_data_out`` or ``scan_out`` is
+  unknown in any cycle of the 2,400 that follow.
+
+Each fails on its bad input in ``tests/cases``: a cut chain, and an output
+queue counter without its reset.
+
+What is not checked
+-------------------
+
+* Scan in the testbench: ``scan_en`` and ``test_mode`` are held low there.
+  The scan check shifts but runs no capture cycle and no fault grading.
+* Cycle timing while ``pixel_ready`` is low: only order and content are
+  checked then, and drop decisions are kept away from their boundary except
+  for the 2,058- and 2,059-cycle sweeps.
+* The exact cycle in which a configuration arrives, and STATUS and the
+  counters while they change or during a core reset.
+* Column intervals other than 8/LANES cycles, so the column interval's
+  saturation is untested.
+* Counter saturation, encoder counts of 2^23 or more, the 24-bit count wrap,
+  a PITCH of zero and offsets at the limits of their range.
+* The accepted speed near one pitch per column after a speed change at a
+  tick (review finding D1), which rests on the review's own model.
+* The reset X check covers both resets together only, with idle inputs.
