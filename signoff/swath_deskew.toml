@@ -3,10 +3,13 @@ include = "signoff/swath_deskew.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/pnr/11_final"
+
 [files]
 synth = "build/synth/swath_deskew.v"
-def = "build/pnr/11_final.def"
-gds = "build/pnr/11_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -44,3 +47,25 @@ reason = "test mode bypasses the reset synchronizers, and the tester releases th
 module = "bank_sequencer"
 text = ["default: begin"]
 reason = "the bank state register holds only the five encoded states from reset on, so the three spare codes never occur"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request", "u_config.acknowledge", "u_status.request", "u_status.acknowledge"]
+reason = "toggle request and acknowledge of the configuration and status handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.second_stage", "u_ring_reset.second_stage"]
+reason = "each domain's synchronized reset, taken by the other domain through a two-flop synchronizer to clear its half of the handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.committed"]
+to = ["u_front.u_control.waiting_anchor", "u_front.u_control.waiting_enable", "u_front.u_control.waiting_offset", "u_front.u_control.waiting_pitch"]
+reason = "the committed configuration is held until the acknowledge returns, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.held_dropped_sweeps", "u_status.held_speed_errors", "u_status.held_tick_errors"]
+to = ["u_status.ring_dropped_sweeps", "u_status.ring_speed_errors", "u_status.ring_tick_errors"]
+reason = "the counters are held until the acknowledge returns, and the ring side loads them on the synchronized request"
