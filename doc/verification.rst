@@ -60,13 +60,13 @@ run                       covers
 ========================= ==================================================================
 
 All twelve runs pass on the RTL in the simulator and in sign-off's bench
-check, at commit 7c6f2bd (2.8 s for all twelve runs).
+check, at commit 5f2178e (2.8 s for all twelve runs).
 
 Coverage and mutants
 --------------------
 
 Sign-off's coverage and mutant checks were run on the RTL and testbench of
-commit 7c6f2bd:
+commit 5f2178e:
 
 =============================== ========== ==========
 figure                          limit      measured
