@@ -9,7 +9,8 @@ PNR_THREADS ?= 4
 PNR_OUTLINE ?= sized
 PNR_FAILING_CASE ?= tests/cases/placement_turned_macro.tcl
 
-PNR_ENV = PDK_ROOT=$(PDK_ROOT) PNR_RESULTS=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
+FLOW_HOME ?= /opt/orfs/flow
+PNR_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PNR_RESULTS=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
 	PNR_RTL=$(PNR_RTL) PNR_THREADS=$(PNR_THREADS) PNR_OUTLINE=$(PNR_OUTLINE)
 PNR_RUN = $(PNR_ENV) $(PNR_EXE) -threads $(PNR_THREADS) -no_splash
 PNR_COMMON := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc)
@@ -56,3 +57,77 @@ pnr-place: $(PNR_DIR)/7_scan.odb
 pnr-picture: $(PNR_DIR)/place.png
 
 .PHONY: pnr-floorplan pnr-place pnr-check pnr-check-failing pnr-picture
+
+# Layout stages from the clock tree to the final views, pinned to cores, routing on more threads
+PNR_ROUTE_THREADS ?= 8
+PNR_PLACE_CORES ?= 0-$(shell echo $$(($(PNR_THREADS) - 1)))
+PNR_ROUTE_CORES ?= 0-$(shell echo $$(($(PNR_ROUTE_THREADS) - 1)))
+PNR_PLACE_RUN = $(PNR_ENV) taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) -threads $(PNR_THREADS) -no_splash
+PNR_ROUTE_RUN = $(PNR_ENV) taskset -c $(PNR_ROUTE_CORES) $(PNR_EXE) -threads $(PNR_ROUTE_THREADS) -no_splash
+
+$(PNR_DIR)/8_cts.odb: flow/cts.tcl $(PNR_DIR)/7_scan.odb
+	$(PNR_PLACE_RUN) -log $(PNR_DIR)/8_cts.log -exit flow/cts.tcl
+
+$(PNR_DIR)/9_groute.odb: flow/global_route.tcl $(PNR_DIR)/8_cts.odb
+	$(PNR_ROUTE_RUN) -log $(PNR_DIR)/9_groute.log -exit flow/global_route.tcl
+
+$(PNR_DIR)/10_route.odb: flow/route.tcl $(PNR_DIR)/9_groute.odb
+	$(PNR_ROUTE_RUN) -log $(PNR_DIR)/10_route.log -exit flow/route.tcl
+
+$(PNR_DIR)/11_final.odb: flow/final.tcl $(PNR_DIR)/10_route.odb
+	$(PNR_PLACE_RUN) -log $(PNR_DIR)/11_final.log -exit flow/final.tcl
+
+$(PNR_DIR)/12_eco.odb: flow/eco.tcl $(PNR_DIR)/11_final.odb
+	$(PNR_ROUTE_RUN) -log $(PNR_DIR)/12_eco.log -exit flow/eco.tcl
+
+# Stream of a routed stage, merged with the kit's cell and macro layouts by KLayout
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PNR_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+PNR_LAYOUTS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+PNR_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+$(PNR_DIR)/%.gds: $(PNR_DIR)/%.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd design=swath_deskew -rd def_file=$(PNR_DIR)/$*.def -rd gds_file=$@ \
+		-rd "lefs=$(PNR_LEFS)" -rd "libraries=$(PNR_LAYOUTS)" -rd layer_map=$(PNR_LAYER_MAP) 2>&1 | tee $(PNR_DIR)/$*_gds.log
+	test -s $@
+
+# Picture of the routed block
+$(PNR_DIR)/route.png: $(PNR_DIR)/12_eco.odb flow/picture.tcl
+	mkdir -p $(PNR_DIR)/runtime
+	chmod 700 $(PNR_DIR)/runtime
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(PNR_DIR))/runtime PDK_ROOT=$(PDK_ROOT) \
+		PNR_RESULTS=$(PNR_DIR) PNR_RTL=$(PNR_RTL) PICTURE_DEF=$(PNR_DIR)/12_eco.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.0 \
+		openroad -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl
+
+# Own checks of the routed block, and their failing cases, which must miss
+PNR_CHECK_STAGE ?= 12_eco
+PNR_RULE_CASE ?= tests/cases/routed_rule_breaks.tcl
+PNR_CLOCK_CASE ?= tests/cases/clock_late_branch.tcl
+PNR_CLOCK_CORNERS ?= slow typical fast
+PNR_CLOCK_MODES ?= func shift
+
+pnr-rules: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/check_rules.tcl
+	PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) $(PNR_PLACE_RUN) -log $(PNR_DIR)/check_rules.log -exit flow/check_rules.tcl
+
+pnr-rules-failing: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/check_rules.tcl $(PNR_RULE_CASE)
+	! PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) PNR_CHECK_EDIT=$(PNR_RULE_CASE) $(PNR_PLACE_RUN) \
+		-log $(PNR_DIR)/check_rules_failing.log -exit flow/check_rules.tcl
+
+pnr-clocks: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/check_clocks.tcl
+	status=0; for corner in $(PNR_CLOCK_CORNERS); do for mode in $(PNR_CLOCK_MODES); do \
+		PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+		$(PNR_ENV) PNR_SDC=constraints/swath_deskew_$$mode.sdc taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) -threads $(PNR_THREADS) \
+		-no_splash -log $(PNR_DIR)/check_clocks_$${mode}_$$corner.log -exit flow/check_clocks.tcl || status=1; \
+	done; done; exit $$status
+
+pnr-clocks-failing: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/check_clocks.tcl $(PNR_CLOCK_CASE)
+	! PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) PNR_CHECK_EDIT=$(PNR_CLOCK_CASE) CLOCK_CORNER=fast CLOCK_MODE=func \
+		$(PNR_ENV) PNR_SDC=constraints/swath_deskew_func.sdc taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) -threads $(PNR_THREADS) \
+		-no_splash -log $(PNR_DIR)/check_clocks_failing.log -exit flow/check_clocks.tcl
+
+pnr-route: $(PNR_DIR)/12_eco.odb
+pnr-gds: $(PNR_DIR)/11_final.gds $(PNR_DIR)/12_eco.gds
+pnr-route-picture: $(PNR_DIR)/route.png
+
+.PHONY: pnr-rules pnr-rules-failing pnr-clocks pnr-clocks-failing pnr-route pnr-gds pnr-route-picture
