@@ -7,6 +7,9 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set_wire_estimates
 
+# Estimate wires from the extraction rules, since the layers' own values read a long wire's load a third low
+set_extraction_rules_file $extraction_rules
+
 # Find the column gap between the macro columns
 foreach entry [swath_macros] {
     lassign $entry inst bank pair
@@ -15,16 +18,31 @@ foreach entry [swath_macros] {
 set gap_x [expr {([[dict get $macro_box 1 0] xMax] + [[dict get $macro_box 1 1] xMin]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
+# Give each clock gate a buffer of its own beside it. Without one the gates hang on the upper nets of
+# the tree, and the router takes a net that reaches a gate's clock pin for a leaf net, free of the clock layers.
+set kept {}
+foreach iterm [[$block findNet core_clk] getITerms] {
+    set gate [$iterm getInst]
+    if {[[$gate getMaster] getName] ni [clock_gate_cells]} {
+        continue
+    }
+    lassign [centre [$gate getBBox]] x y
+    lappend kept [insert_buffer -buffer_cell $clock_gate_buffer -load_pins [get_pins [$gate getName]/[[$iterm getMTerm] getName]] \
+        -location [list [microns $x] [microns $y]] -buffer_name clock_gate_feed -net_name clock_gate_feed]
+}
+puts "[llength $kept] clock gates with a buffer of their own"
+
 # Put a buffer at the clock pin and the root at the block's centre, in the column gap, so that the trunk
 # between them runs down the gap and the tree spreads from the middle. Both are kept through the repairs.
 set clock_pin [$block findBTerm core_clk]
+set row_height [[[[ord::get_db] findMaster $scan_flop] getSite] getHeight]
 lassign [centre [$clock_pin getBBox]] pin_x pin_y
 set root [insert_buffer -buffer_cell $clock_root_buffer -net core_clk \
     -location [list [microns $gap_x] [microns $centre_y]] -buffer_name clock_root -net_name clock_root]
 set entry [insert_buffer -buffer_cell $clock_root_buffer -net core_clk \
-    -location [list [microns $pin_x] [expr {[microns $pin_y] - 10.0}]] -buffer_name clock_entry -net_name clock_trunk]
+    -location [list [microns $pin_x] [microns [expr {[$core yMax] - $row_height / 2}]]] -buffer_name clock_entry -net_name clock_trunk]
 detailed_placement
-set_dont_touch [list $root $entry]
+set_dont_touch [concat $kept [list $root $entry]]
 
 # Build the trees on both clocks, behind the clock gates too. The tree is built without regard to the
 # data paths, because the timing-driven tree clocks the macros up to 0.9 ns ahead of their capture registers.
@@ -40,18 +58,50 @@ report_cts
 # Time with the tree's own latencies and the port budgets that follow it
 set ::clock_tree_built 1
 read_constraints
+release_test_mode
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 report_clock_skew -hold
 
-# Repair limits, setup and hold on the tree
+# Put a buffer on every port that switches, then repair limits, setup and hold on the tree
+buffer_ports
+detailed_placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement
+
+# Keep the clock rule to vias whose pads on the clock layers stay within one grid step of the wire across
+# the layer's direction, and add that step to the rule's spacing, which is measured from the wire. A pad
+# any wider comes within double spacing of the next wire or of a reserved track.
+set rule [$block findNonDefaultRule clock_double_spacing]
+set grid_step [[ord::get_db_tech] getManufacturingGrid]
+set rule_layers [lmap name $clock_layers {tech_layer $name}]
+set rule_vias {}
+foreach via [[ord::get_db_tech] getVias] {
+    set fits [$via isDefault]
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer in $rule_layers} {
+            set across [expr {[$layer getDirection] eq "HORIZONTAL" ? [$box getDY] : [$box getDX]}]
+            if {$across > [$layer getWidth] + 2 * $grid_step} {
+                set fits 0
+            }
+        }
+    }
+    if {$fits} {
+        $rule addUseVia $via
+        lappend rule_vias [$via getName]
+    }
+}
+foreach layer $rule_layers {
+    set layer_rule [$rule getLayerRule $layer]
+    $layer_rule setSpacing [expr {[$layer_rule getSpacing] + $grid_step}]
+}
+puts "clock rule vias: $rule_vias"
 
 # Give the clock nets above the leaves the double-spacing rule
 set upper 0
@@ -62,6 +112,34 @@ dict for {net leaf} [clock_nets] {
     }
 }
 puts "clock rule on $upper nets above the leaves"
+
+# Report the scan enable's buffer tree
+set tree_cells 0
+set widest 0
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+            incr tree_cells
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    set widest [expr {max($widest, $loads)}]
+}
+puts "scan_en tree: $tree_cells buffers and inverters, largest fanout $widest"
 
 # Report timing at both corners
 report_clock_latency

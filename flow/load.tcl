@@ -272,3 +272,164 @@ proc clock_nets {} {
     }
     return $nets
 }
+
+# Take test_mode out of timing once the tree is built. Both sign-off modes hold it constant, and timed
+# at the functional period its removal checks into the reset tree get hold cells that slow the reset.
+proc release_test_mode {} {
+    set_false_path -from [get_ports test_mode]
+}
+
+# List the clock nets above the leaves
+proc upper_clock_nets {} {
+    set upper {}
+    dict for {net leaf} [clock_nets] {
+        if {!$leaf} {
+            lappend upper $net
+        }
+    }
+    return $upper
+}
+
+# Collect a net's shapes as {layer x1 y1 x2 y2 via}, from its routed wire and its special wires
+proc net_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set shape_iterator [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $shape_iterator begin $wire
+        while {[$shape_iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                lassign [$shape getViaXY] x y
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] ne "NULL"} {
+                        lappend shapes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                            [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}] 1]
+                    }
+                }
+            } else {
+                lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] 0]
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                lassign [$sbox getViaXY] x y
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] ne "NULL"} {
+                        lappend shapes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                            [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}] 1]
+                    }
+                }
+            } else {
+                lappend shapes [list [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] 0]
+            }
+        }
+    }
+    return $shapes
+}
+
+# Count a clock net's shapes below the clock layers that lie farther than the reach from every cell and
+# port that the net connects
+proc low_clock_shapes {net reach} {
+    set lowest [[tech_layer [lindex $::clock_layers 0]] getRoutingLevel]
+    set ends {}
+    foreach iterm [$net getITerms] {
+        lappend ends [[$iterm getInst] getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend ends [$bterm getBBox]
+    }
+    set count 0
+    foreach shape [net_shapes $net] {
+        lassign $shape layer x1 y1 x2 y2
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $lowest} {
+            continue
+        }
+        set near 0
+        foreach box $ends {
+            if {$x1 <= [$box xMax] + $reach && [$box xMin] - $reach <= $x2 && \
+                    $y1 <= [$box yMax] + $reach && [$box yMin] - $reach <= $y2} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Set every net but the given ones aside as special, so that a router leaves it be, and return them
+proc set_aside_except {nets} {
+    set kept [dict create {*}[concat {*}[lmap net $nets {list $net 1}]]]
+    set aside {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && ![dict exists $kept $net]} {
+            $net setSpecial
+            lappend aside $net
+        }
+    }
+    return $aside
+}
+
+proc bring_back {nets} {
+    foreach net $nets {
+        $net clearSpecial
+    }
+}
+
+# Time scan_en against core_clk as early as it comes with ring_clk at the slow corner, where the two trees
+# differ most. The shift mode checks hold on it from both clocks, but the flow's constraints drop hold
+# between the clocks, ports included.
+proc hold_scan_enable_from_ring {} {
+    set lead [expr {[mean_clock_arrival ring_clk slow] - [mean_clock_arrival core_clk slow]}]
+    if {$lead < 0} {
+        set_input_delay {*}[at_mean_arrival core_clk] -min $lead -add_delay [get_ports scan_en]
+        puts [format "scan_en held against core_clk from %.3f ns" $lead]
+    }
+}
+
+# Write the extraction rules scaled to a corner and return their file. The RC corners lie about 11% from
+# nominal, so resistance and capacitance are each scaled by the square root of the corner's factor.
+proc corner_rules {corner} {
+    set scale [expr {sqrt([dict get $::corner_rc $corner])}]
+    file mkdir [file join $::results rc]
+    set rules_file [file join $::results rc $corner.rules]
+    set input [open $::extraction_rules]
+    set output [open $rules_file w]
+    set table ""
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\s*Metal\s+\d+\s+(\w+)} $line -> table]} {
+        } elseif {[regexp {^\s*[-0-9.e]+(\s+[-0-9.e]+){3}\s*$} $line]} {
+            lassign $line distance second capacitance resistance
+            if {$table ne "RESOVER"} {
+                set second [expr {$second * $scale}]
+                set capacitance [expr {$capacitance * $scale}]
+            }
+            set line [list $distance $second $capacitance [expr {$resistance * $scale}]]
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    puts [format "extraction rules for the %s corner scaled by %.4f: %s" $corner $scale $rules_file]
+    return $rules_file
+}
+
+# Extract each timing corner of the session with its own scaled rules
+proc extract_corners {corners} {
+    foreach corner $corners {
+        extract_parasitics -for_timing -ext_model_file [corner_rules $corner]
+        set spef [file join $::results rc $corner.spef]
+        write_spef $spef
+        lappend files $corner $spef
+    }
+    foreach {corner spef} $files {
+        read_spef -corner $corner $spef
+    }
+}

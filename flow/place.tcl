@@ -33,7 +33,80 @@ proc utilization {} {
 # Keep the scan netlist's figure, which the floorplan was sized for, before placement repairs it
 odb::dbDoubleProperty_create $block scan_netlist_utilization [utilization]
 
-global_placement -timing_driven -density $placement_density
+# Place once without timing, to see where the units that both channels share and the loose cells settle
+global_placement -density $placement_density
+
+# Hold every cell to its floorplan region: a unit by its name, a shared unit or a cell of no unit by where
+# it settled. The two channel regions meet in the middle of the macro rows between them.
+set core [$block getCoreArea]
+foreach entry [swath_macros] {
+    lassign $entry inst bank pair
+    dict set macro_box $bank $pair [$inst getBBox]
+}
+set west_end [expr {[[dict get $macro_box 0 0] xMin] - [dbu $keepout_ends]}]
+set east_start [expr {[[dict get $macro_box 0 1] xMax] + [dbu $keepout_ends]}]
+set middle [expr {([[dict get $macro_box 1 0] yMin] + [[dict get $macro_box 0 2] yMax]) / 2}]
+set region_boxes [dict create \
+    west [list [$core xMin] [$core yMin] $west_end [$core yMax]] \
+    east [list $east_start [$core yMin] [$core xMax] [$core yMax]] \
+    channel_1 [list $west_end $middle $east_start [$core yMax]] \
+    channel_2 [list $west_end [$core yMin] $east_start $middle]]
+set regions {}
+dict for {name box} $region_boxes {
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}$box
+    dict set regions $name $region
+}
+proc settled_region {inst} {
+    global region_boxes
+    lassign [centre [$inst getBBox]] x y
+    set nearest ""
+    dict for {name box} $region_boxes {
+        lassign $box x1 y1 x2 y2
+        set distance [expr {max(0, $x1 - $x, $x - $x2) + max(0, $y1 - $y, $y - $y2)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $name
+            set best $distance
+        }
+    }
+    return $nearest
+}
+set members {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    if {![string match u_* $name]} {
+        set region [settled_region $inst]
+    } else {
+        foreach {pattern region divisor} $unit_regions {
+            if {[regexp $pattern $name -> index]} {
+                break
+            }
+        }
+        if {$region eq "channel"} {
+            set region channel_[expr {$index / $divisor + 1}]
+        } elseif {$region eq "channels"} {
+            lassign [centre [$inst getBBox]] x y
+            set region [expr {$y >= $middle ? "channel_1" : "channel_2"}]
+        }
+    }
+    [dict get $regions $region] addInst $inst
+    dict incr members $region
+}
+puts "cells by region: $members"
+global_placement -density $placement_density
+
+# Free the regions and place again for timing from there, since the cells that later stages add need
+# rows in every region
+dict for {name region} $regions {
+    foreach inst [$region getRegionInsts] {
+        $region removeInst $inst
+    }
+    odb::dbRegion_destroy $region
+}
+global_placement -timing_driven -incremental -density $placement_density
 
 # Join the supply pins of cells that placement added, and legalize so that stitching sees final places
 global_connect

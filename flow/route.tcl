@@ -1,8 +1,10 @@
 # Detailed route
 
 source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
 open_stage 9_groute 1 {slow fast}
 apply_rules
+set block [ord::get_db_block]
 set_thread_count $route_threads
 
 # Fill the rows with plain fill cells before routing, since decap cells break the kit's Metal1 spacing
@@ -10,7 +12,65 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-detailed_route -output_drc [stage_file 10_route_drc rpt] -verbose 1
+# Stand in for the chip's routes with wires on the reserved tracks while the block is routed, so that
+# the clock nets keep their rule's double spacing to them. The wires take the place of the blockages,
+# which come back, and the wires out, before saving.
+set layer [tech_layer $reserved_layer]
+set die [$block getDieArea]
+set chip_routes [odb::dbNet_create $block chip_reserved_tracks]
+$chip_routes setSpecial
+set chip_wire [odb::dbSWire_create $chip_routes ROUTED]
+set reserved_boxes {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend reserved_boxes $corners
+        odb::dbSBox_create $chip_wire $layer {*}$corners STRIPE
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+puts "[llength $reserved_boxes] reserved tracks drawn for the route"
+
+# Route the clock nets above the leaves first, alone and on the clock layers, then everything else
+# around them
+set upper [upper_clock_nets]
+set aside [set_aside_except $upper]
+detailed_route -bottom_routing_layer [lindex $clock_layers 0] -top_routing_layer [lindex $clock_layers end] \
+    -output_drc [stage_file 10_route_clock_drc rpt] -verbose 1
+bring_back $aside
+puts "[llength $upper] clock nets above the leaves routed first"
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    -output_drc [stage_file 10_route_drc rpt] -verbose 1
+
+# Route again, on the clock layers, the clock nets that the signals pushed below them away from their
+# cells; other nets stay where they are unless they must make way
+set low {}
+foreach net $upper {
+    if {[low_clock_shapes $net [dbu 2.0]]} {
+        lappend low $net
+    }
+}
+puts "[llength $low] clock nets with wire below the clock layers: [lmap net $low {$net getName}]"
+if {[llength $low]} {
+    foreach net $low {
+        odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route -bottom_routing_layer [lindex $clock_layers 0] -top_routing_layer [lindex $clock_layers end] \
+        -output_drc [stage_file 10_route_clock_drc rpt] -verbose 1
+    set left 0
+    foreach net $low {
+        incr left [low_clock_shapes $net [dbu 2.0]]
+    }
+    puts "clock shapes below the clock layers after the second route: $left"
+}
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    -check_only -output_drc [stage_file 10_route_drc rpt]
+
+odb::dbNet_destroy $chip_routes
+foreach corners $reserved_boxes {
+    odb::dbObstruction_create $block $layer {*}$corners
+}
 check_antennas -report_file [stage_file 10_route_antenna rpt]
 
 save_stage 10_route

@@ -94,18 +94,31 @@ set synchronizer_modules {bit_synchronizer reset_synchronizer}
 set clock_ports {core_clk ring_clk}
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
+set clock_gate_buffer sg13g2_buf_4
 set clock_cluster_size 8
 set clock_max_skew 0.3
 set clock_max_slew 0.25
+
+# Repair margins: slack in ns, slew and load limits in percent
 set hold_margin 0.1
 set setup_margin 0.3
+set route_setup_margin 0.1
+set limit_margin 10
 
-# Global route: capacity kept back on each layer for pin access, less on Metal5, whose reserved tracks are blocked already
-set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.15}
+# Extraction rules of the open flow's IHP platform, which the estimates follow after the tree
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set extraction_rules [file join $flow_home platforms ihp-sg13g2 rcx_patterns.rules]
+
+# Global route: capacity kept back on each layer, more on the layers of pin access
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
-set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Detailed route
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 8
+
+# Clock checks on the routed block: limits, and the RC of each corner against the nominal rules
+set clock_insertion_limit 2.7
+set clock_skew_limit 0.6
+set corner_rc {slow 1.11 typical 1.0 fast 0.89}

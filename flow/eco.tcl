@@ -1,0 +1,55 @@
+# Routed ECO
+
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+open_stage 11_final 1 {slow fast}
+apply_rules
+release_test_mode
+hold_scan_enable_from_ring
+set block [ord::get_db_block]
+set_thread_count $route_threads
+
+# Time the routed block on wires extracted at each corner's RC
+extract_corners {slow fast}
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+tee -variable limits -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set limit_misses [regexp -all -line {VIOLATED} $limits]
+puts [format "routed: setup %.3f ns, hold %.3f ns, %d limit violations" $setup $hold $limit_misses]
+
+# Leave the block as routed when nothing is left to mend. The views are copied, not written again,
+# because extraction drops the router's patches from the database in memory.
+if {$setup >= 0 && $hold >= 0 && !$limit_misses} {
+    puts "nothing to mend: the ECO leaves the block as routed"
+    foreach suffix {odb def v} {
+        file copy -force [stage_file 11_final $suffix] [stage_file 12_eco $suffix]
+    }
+    exit 0
+}
+
+# Repair setup and hold on the extracted wires, then the limits of what that left, and route what changed
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -hold -hold_margin $hold_margin
+repair_design -cap_margin $limit_margin -slew_margin $limit_margin
+detailed_placement
+global_connect
+global_route -end_incremental
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    -output_drc [stage_file 12_eco_drc rpt] -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement
+check_antennas
+
+save_stage 12_eco
+write_verilog -remove_cells $fill_cells [stage_file 12_eco v]
+
+# Report the mended block on wires extracted again
+extract_corners {slow fast}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
