@@ -19,6 +19,7 @@ FORCE:
 include tools/tools.mk
 include tools/pnr.mk
 include tools/sim.mk
+include tools/views.mk
 
 # Testbench
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
@@ -85,8 +86,23 @@ early: pnr-place
 equiv-placed: pnr-place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/7_scan.v EQUIV_DIR=build/equiv_placed
 
+# Own checks of the final layout: placement, routed rules, clocks, scan shift and reset X
+FINAL_NETLIST := $(PNR_DIR)/12_eco.v
+
+signoff-own: pnr-route pnr-check pnr-check-failing pnr-rules pnr-rules-failing pnr-clocks pnr-clocks-failing
+	$(MAKE) scan-shift scan-shift-failing reset-x reset-x-failing SCAN_NETLIST=$(FINAL_NETLIST)
+
+# Hand-off views and the rule report
+handoff: views pnr-rules
+	cp $(PNR_DIR)/check_rules.log $(VIEW_DIR)/swath_deskew_rules.txt
+
+# Full sign-off of the final layout, after the own checks
+signoff: signoff-own pnr-gds handoff
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+
 # Continuous integration: sources, placement, equivalence, early sign-off
 ci: check-sources place equiv-placed early scan-shift scan-shift-failing reset-x reset-x-failing
 
 .PHONY: scan-shift scan-shift-failing reset-x reset-x-rtl reset-x-netlist reset-x-failing
+.PHONY: signoff-own handoff signoff
 .PHONY: all bench readme-picture place check-sources equiv-placed early ci FORCE
