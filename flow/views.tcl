@@ -34,7 +34,7 @@ puts "views: wrote $views/${design}_$corner.lib and .spef"
 # Write the abstract, netlist and constraints once, with the slow corner
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    write_verilog $views/$design.v
+    write_verilog -remove_cells $fill_cells $views/$design.v
     write_sdc $views/$design.sdc
     puts "views: wrote $views/$design.lef, .v and .sdc"
 }
