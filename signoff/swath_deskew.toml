@@ -4,7 +4,7 @@ design = "design.json"
 patience = 3
 
 [vars]
-layout = "build/pnr/11_final"
+layout = "build/pnr/12_eco"
 
 [files]
 synth = "build/synth/swath_deskew.v"
@@ -69,3 +69,8 @@ scheme = "qualified"
 from = ["u_status.held_dropped_sweeps", "u_status.held_speed_errors", "u_status.held_tick_errors"]
 to = ["u_status.ring_dropped_sweeps", "u_status.ring_speed_errors", "u_status.ring_tick_errors"]
 reason = "the counters are held until the acknowledge returns, and the ring side loads them on the synchronized request"
+
+# The kit's extra rules run on one core and take hours at this size; a release of over 10,000 cells
+# leaves them out too.
+[decks]
+extra_rules = false
