@@ -6,14 +6,14 @@ PNR_NETLIST ?= build/synth/swath_deskew.v
 PNR_SDC ?= constraints/swath_deskew_flow.sdc
 PNR_RTL ?= rtl
 PNR_THREADS ?= 4
-PNR_OUTLINE ?= sized
+PNR_OUTLINE ?= flow/outline.tcl
 PNR_FAILING_CASE ?= tests/cases/placement_turned_macro.tcl
 
 FLOW_HOME ?= /opt/orfs/flow
 PNR_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PNR_RESULTS=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
 	PNR_RTL=$(PNR_RTL) PNR_THREADS=$(PNR_THREADS) PNR_OUTLINE=$(PNR_OUTLINE)
 PNR_RUN = $(PNR_ENV) $(PNR_EXE) -threads $(PNR_THREADS) -no_splash
-PNR_COMMON := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc)
+PNR_COMMON := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc) $(wildcard flow/outline.tcl)
 
 $(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST)
 	mkdir -p $(PNR_DIR)
