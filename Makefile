@@ -34,15 +34,15 @@ bench:
 # Layout through global placement, its own check and the check's failing case
 place: pnr-place pnr-check pnr-check-failing pnr-picture
 
-# README picture, drawn from the stitched placement
-doc/images/placement.png: $(PNR_DIR)/7_scan.odb flow/picture.tcl
+# README picture, drawn from the final layout
+doc/images/layout.png: $(PNR_DIR)/12_eco.odb flow/picture.tcl
 	mkdir -p $(PNR_DIR)/runtime doc/images
 	chmod 700 $(PNR_DIR)/runtime
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(PNR_DIR))/runtime PDK_ROOT=$(PDK_ROOT) \
-		PNR_RESULTS=$(PNR_DIR) PNR_RTL=$(PNR_RTL) PICTURE_DEF=$(PNR_DIR)/7_scan.def PICTURE_PNG=$@ PICTURE_RESOLUTION=3.5 \
+		PNR_RESULTS=$(PNR_DIR) PNR_RTL=$(PNR_RTL) PICTURE_DEF=$(PNR_DIR)/12_eco.def PICTURE_PNG=$@ PICTURE_RESOLUTION=3.5 \
 		openroad -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl
 
-readme-picture: doc/images/placement.png
+readme-picture: doc/images/layout.png
 
 # Kit cell and SRAM models for simulation
 KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
@@ -76,7 +76,7 @@ reset-x-failing:
 
 # Sign-off groups that need only the sources
 check-sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_sources
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_sources
 
 # Constraints and taps of the placed block
 early: pnr-place

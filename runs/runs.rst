@@ -50,3 +50,13 @@ Area is the standard-cell area, macros aside.
      - n/a
      - 802,560
      - record r03
+   * - r04
+     - 2a3c048
+     - routed, ECO
+     - +0.003
+     - 0.00
+     - +0.139
+     - 668 over adjusted capacity, none physical
+     - 0
+     - 861,976
+     - record r04
