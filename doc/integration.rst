@@ -12,34 +12,32 @@ need to build the chip around the block.
 Hand-off views
 --------------
 
-Every view is to be built from the checkout by make. The table gives the
-make target and the file of each view, with paths relative to the checkout,
-or says that it is not built yet.
+Every view is built from the checkout by make. ``make handoff`` writes them
+into build/views, and ``make signoff`` builds them on the way to the full
+sign-off run.
 
-===================== ======================= ================================== ==========================
-view                  make target             file                               status
-===================== ======================= ================================== ==========================
-GDS                   none yet                none yet                           not built yet
-abstract LEF          none yet                none yet                           not built yet
-Liberty, slow,        none yet                none yet                           not built yet
-typical and fast
-netlist, synthesized  ``make synth``          build/synth/swath_deskew.v         built, without scan
-netlist, scan         ``make place``          build/pnr/7_scan.v                 built at placement, before
-inserted                                                                         the clock tree
-SPEF, each corner     none yet                none yet                           not built yet
-SDC, func and shift   none (source files)     constraints/swath_deskew_func.sdc, in the checkout
-                                              constraints/swath_deskew_shift.sdc
-placement check       ``make place``          build/pnr/check_placement.log      built
-rule report of the    none yet                none yet                           not built yet
-routed block
-===================== ======================= ================================== ==========================
+====================== ======================= =====================================
+view                   make target             file
+====================== ======================= =====================================
+GDS                    ``make handoff``        build/views/swath_deskew.gds
+abstract LEF           ``make handoff``        build/views/swath_deskew.lef
+Liberty, slow,         ``make handoff``        build/views/swath_deskew_slow.lib,
+typical and fast                               swath_deskew_typ.lib, swath_deskew_fast.lib
+SPEF, each corner      ``make handoff``        build/views/swath_deskew_slow.spef and
+                                               the same for typ and fast
+netlist, scan          ``make handoff``        build/views/swath_deskew.v
+inserted, routed
+SDC, func              ``make handoff``        build/views/swath_deskew.sdc
+SDC, func and shift    source files            constraints/swath_deskew_func.sdc,
+                                               constraints/swath_deskew_shift.sdc
+rule report            ``make handoff``        build/views/swath_deskew_rules.txt
+====================== ======================= =====================================
 
-The layout flow has clock tree, global route and detailed route stages, but
-make runs the flow only through placement and scan stitching so far. No stage
-writes a final database, GDS, LEF, Liberty or SPEF yet, and the scan-inserted
-netlist that you get now has no clock tree. Until the routed views exist, the
-figures below that come from the layout are those of the placement and clock
-tree stages, and they are estimates with placement parasitics.
+Each Liberty model and its SPEF are written in a session with only that
+corner loaded, so the fast model keeps the fast corner's clock-to-output. The
+clock ports' driving cell is left out of the models, because the chip's own
+clock tree drives the block. The timing model leaves out path exceptions with
+``-through`` or ``-to``, so it may be slightly tight on the reset inputs.
 
 Both SDC files source the common constraints beside them, and these source
 the SDC procedures of the sign-off command, which set the reference of every
@@ -100,9 +98,8 @@ where one of them is wider than 5 um and they run side by side for more than
 50 um, in power straps and rings too.
 
 Static drop is limited to 2% of the supply on each rail, measured inside the
-block from its TopMetal1 straps. The placement estimate (placement stage,
-build/pnr/7_scan, 145 mW at the tool's default activity) is 1.11% on VDD and
-1.17% on VSS. The drops of the levels add, so the chip's drop from its supply
+block from its TopMetal1 straps. Sign-off measured 0.12% (1.4 mV) at the
+sustained workload's 53.6 mW, fed at every TopMetal1 pin shape (run r05). The drops of the levels add, so the chip's drop from its supply
 to these straps comes on top of the block's. Plan the chip grid so that its
 own share and the block's 2% together stay within the chip's limit.
 
@@ -140,15 +137,16 @@ block, the chip's reset nets need no timing to the block beyond that length.
 While ``test_mode`` is high, the synchronizers are bypassed and the pin reset
 acts directly.
 
-The clock tree stage (build/pnr/8_cts) gives these insertion delays from the
-pins to the register and macro clock pins:
+The project's clock check on the routed block (run r05) gives these
+insertion delays from the pins to the register and macro clock pins, with
+the 5% derates:
 
-============ ============== ==============
-clock        slow (ns)      fast (ns)
-============ ============== ==============
-core_clk     1.25 to 1.63   0.54 to 0.73
-ring_clk     0.57 to 0.72   0.24 to 0.31
-============ ============== ==============
+============ ================= ================= =================
+clock        slow (ns)         typical (ns)      fast (ns)
+============ ================= ================= =================
+core_clk     1.77, skew 0.32   1.15, skew 0.21   0.79, skew 0.17
+ring_clk     0.77, skew 0.11   0.49, skew 0.07   0.33, skew 0.05
+============ ================= ================= =================
 
 Port budgets
 ------------

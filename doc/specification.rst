@@ -730,8 +730,12 @@ ring_clk   fast                              0.24 to 0.31      0.05
 ========== ======== ======= ======= ======== ================= ========
 
 The figures count register and macro clock pins. The clock gates are reached
-about 1 ns before their registers, on purpose, and are left out. Routed
-figures are not recorded yet.
+about 1 ns before their registers, on purpose, and are left out.
+
+On the routed block the project's clock check, with the 5% derates, gives
+1.77 ns of insertion and 0.32 ns of skew for ``core_clk`` at the slow corner,
+0.79 ns and 0.17 ns at the fast corner, and 0.77 ns and 0.11 ns for
+``ring_clk`` at slow, the same in both modes (run r05).
 
 Budgets
 -------

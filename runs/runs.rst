@@ -5,6 +5,8 @@ Each row is one run of the flow on the block as committed at the time. Slack
 is setup at the slow corner in the func mode (5% derate, 0.26 ns
 uncertainty); at placement it comes from the placement parasitics estimate.
 Hold, overflow and DRC are given from the stage at which they are measured.
+``runs/signoff.csv`` holds the sign-off figures that the record check holds
+later runs to; it is written by the sign-off command's ``--record`` option.
 Area is the standard-cell area, macros aside.
 
 .. list-table::
@@ -60,3 +62,13 @@ Area is the standard-cell area, macros aside.
      - 0
      - 861,976
      - record r04
+   * - r05
+     - 45807d0
+     - sign-off
+     - +0.035
+     - 0.00
+     - +0.147
+     - n/a
+     - 0
+     - 863,341
+     - record r05
