@@ -180,6 +180,31 @@ reaches the core 137 to 155 ns after its byte 2 is taken in.
 Read a 16-bit counter high byte, low byte, high byte, and repeat when the two
 high bytes differ, because the bytes come from separate frames.
 
+Events in the same cycle
+------------------------
+
+Where two requests meet on one resource, the outcome is as follows.
+
+===================================================== ==================================================
+events                                                outcome
+===================================================== ==================================================
+a sweep start finds no free bank                      the sweep is dropped whole and counted
+a sweep start and the reader's last read of a bank    the bank counts as free and is taken
+a swap and the reader's last read of the other bank   the swapped bank becomes the read bank in the next
+                                                      cycle, so line 0 follows the last word with no gap
+a committed set reaches the core in a sweep start     the set is used by that sweep if the core held it
+column                                                in the column's cycle 1, else by the next sweep
+a commit while one is pending                         held; several held commits make one
+a ring reset during a configuration transfer          the core keeps its old set or takes the new one;
+                                                      which one is not defined
+a counter increments as its value is sent to the      the ring side shows the old or the new value; the
+ring side                                             next transfer shows the new one
+a word is written into the output queue and the head  both happen; the queue never overflows, because
+leaves in the same cycle                              reads are issued against its occupancy
+two rows of one macro pair step in the same column    their pixels are written in consecutive cycles by
+                                                      the pair's lane, never in one cycle
+===================================================== ==================================================
+
 Resets
 ------
 
