@@ -137,28 +137,28 @@ value that the register holds in the cycle in which byte 2 is taken in.
 Registers
 ~~~~~~~~~
 
-====== ================ ==== ========== =============================================
-addr   name             type reset      meaning
-====== ================ ==== ========== =============================================
-0x00   VERSION          ro   0x01       register map version
-0x01   CONTROL          rw   0x00       bit 0 ENABLE; bit 1 COMMIT (write 1, reads 0)
-0x02   STATUS           ro   --         bit 0 core in reset, bit 1 commit pending,
-                                        bit 2 committed set valid
-0x04   PITCH0           rw   0x00       pixel pitch bits 7..0 (angle units)
-0x05   PITCH1           rw   0x00       pitch bits 15..8
-0x06   PITCH2           rw   0x10       pitch bits 23..16 (reset: 16 counts)
-0x08   ANCHOR0          rw   0x00       grid near edge, counts bits 7..0
-0x09   ANCHOR1          rw   0x00       bits 15..8
-0x0A   ANCHOR2          rw   0x00       bits 23..16
-0x10+2r OFFSETr_LO      rw   0x00       row r offset bits 7..0 (signed, 12 fraction bits)
-0x11+2r OFFSETr_HI      rw   0x00       row r offset bits 15..8
-0x20   DROPPED_LO       ro   0x00       dropped sweeps, bits 7..0
-0x21   DROPPED_HI       ro   0x00       bits 15..8
-0x22   SPEED_ERR_LO     ro   0x00       speed errors, bits 7..0
-0x23   SPEED_ERR_HI     ro   0x00       bits 15..8
-0x24   TICK_ERR_LO      ro   0x00       tick errors, bits 7..0
-0x25   TICK_ERR_HI      ro   0x00       bits 15..8
-====== ================ ==== ========== =============================================
+======= ================ ==== ========== =============================================
+addr    name             type reset      meaning
+======= ================ ==== ========== =============================================
+0x00    VERSION          ro   0x01       register map version
+0x01    CONTROL          rw   0x00       bit 0 ENABLE; bit 1 COMMIT (write 1, reads 0)
+0x02    STATUS           ro   --         bit 0 core in reset, bit 1 commit pending,
+                                         bit 2 committed set valid
+0x04    PITCH0           rw   0x00       pixel pitch bits 7..0 (angle units)
+0x05    PITCH1           rw   0x00       pitch bits 15..8
+0x06    PITCH2           rw   0x10       pitch bits 23..16 (reset: 16 counts)
+0x08    ANCHOR0          rw   0x00       grid near edge, counts bits 7..0
+0x09    ANCHOR1          rw   0x00       bits 15..8
+0x0A    ANCHOR2          rw   0x00       bits 23..16
+0x10+2r OFFSETr_LO       rw   0x00       row r offset bits 7..0 (signed, 12 fraction bits)
+0x11+2r OFFSETr_HI       rw   0x00       row r offset bits 15..8
+0x20    DROPPED_LO       ro   0x00       dropped sweeps, bits 7..0
+0x21    DROPPED_HI       ro   0x00       bits 15..8
+0x22    SPEED_ERR_LO     ro   0x00       speed errors, bits 7..0
+0x23    SPEED_ERR_HI     ro   0x00       bits 15..8
+0x24    TICK_ERR_LO      ro   0x00       tick errors, bits 7..0
+0x25    TICK_ERR_HI      ro   0x00       bits 15..8
+======= ================ ==== ========== =============================================
 
 Other addresses read zero and ignore writes. The counters are 16 bits,
 saturate at 65,535, and are cleared by a core reset; the ring side shows a
