@@ -15,26 +15,40 @@ PNR_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PNR_RESULTS=$(PNR_DIR) PNR
 PNR_RUN = $(PNR_ENV) $(PNR_EXE) -threads $(PNR_THREADS) -no_splash
 PNR_COMMON := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc) $(wildcard flow/outline.tcl)
 
-$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST)
+# Each stage reruns when its script or the common settings change in content
+STAMP_INPUTS_pnr_floorplan = flow/floorplan.tcl $(PNR_COMMON)
+STAMP_INPUTS_pnr_scan_swap = flow/scan_swap.tcl $(PNR_COMMON)
+STAMP_INPUTS_pnr_rules = flow/rules.tcl $(PNR_COMMON)
+STAMP_INPUTS_pnr_pins = flow/pins.tcl $(PNR_COMMON)
+STAMP_INPUTS_pnr_grid = flow/grid.tcl $(PNR_COMMON)
+STAMP_INPUTS_pnr_place = flow/place.tcl $(PNR_COMMON)
+STAMP_INPUTS_pnr_scan_stitch = flow/scan_stitch.tcl $(PNR_COMMON)
+STAMP_INPUTS_pnr_cts = flow/cts.tcl $(PNR_COMMON)
+STAMP_INPUTS_pnr_global_route = flow/global_route.tcl $(PNR_COMMON)
+STAMP_INPUTS_pnr_route = flow/route.tcl $(PNR_COMMON)
+STAMP_INPUTS_pnr_final = flow/final.tcl $(PNR_COMMON)
+STAMP_INPUTS_pnr_eco = flow/eco.tcl $(PNR_COMMON)
+
+$(PNR_DIR)/1_floorplan.odb: $(STAMPS)/pnr_floorplan.sum $(PNR_NETLIST)
 	mkdir -p $(PNR_DIR)
 	$(PNR_RUN) -log $(PNR_DIR)/1_floorplan.log -exit flow/floorplan.tcl
 
-$(PNR_DIR)/2_scan_swap.odb: flow/scan_swap.tcl $(PNR_DIR)/1_floorplan.odb
+$(PNR_DIR)/2_scan_swap.odb: $(STAMPS)/pnr_scan_swap.sum $(PNR_DIR)/1_floorplan.odb
 	$(PNR_RUN) -log $(PNR_DIR)/2_scan_swap.log -exit flow/scan_swap.tcl
 
-$(PNR_DIR)/3_rules.odb: flow/rules.tcl $(PNR_DIR)/2_scan_swap.odb
+$(PNR_DIR)/3_rules.odb: $(STAMPS)/pnr_rules.sum $(PNR_DIR)/2_scan_swap.odb
 	$(PNR_RUN) -log $(PNR_DIR)/3_rules.log -exit flow/rules.tcl
 
-$(PNR_DIR)/4_pins.odb: flow/pins.tcl $(PNR_DIR)/3_rules.odb
+$(PNR_DIR)/4_pins.odb: $(STAMPS)/pnr_pins.sum $(PNR_DIR)/3_rules.odb
 	$(PNR_RUN) -log $(PNR_DIR)/4_pins.log -exit flow/pins.tcl
 
-$(PNR_DIR)/5_grid.odb: flow/grid.tcl $(PNR_DIR)/4_pins.odb
+$(PNR_DIR)/5_grid.odb: $(STAMPS)/pnr_grid.sum $(PNR_DIR)/4_pins.odb
 	$(PNR_RUN) -log $(PNR_DIR)/5_grid.log -exit flow/grid.tcl
 
-$(PNR_DIR)/6_place.odb: flow/place.tcl $(PNR_DIR)/5_grid.odb
+$(PNR_DIR)/6_place.odb: $(STAMPS)/pnr_place.sum $(PNR_DIR)/5_grid.odb
 	$(PNR_RUN) -log $(PNR_DIR)/6_place.log -exit flow/place.tcl
 
-$(PNR_DIR)/7_scan.odb: flow/scan_stitch.tcl $(PNR_DIR)/6_place.odb
+$(PNR_DIR)/7_scan.odb: $(STAMPS)/pnr_scan_stitch.sum $(PNR_DIR)/6_place.odb
 	$(PNR_RUN) -log $(PNR_DIR)/7_scan.log -exit flow/scan_stitch.tcl
 
 # Own placement check, and its failing case, which must miss
@@ -65,19 +79,19 @@ PNR_ROUTE_CORES ?= 0-$(shell echo $$(($(PNR_ROUTE_THREADS) - 1)))
 PNR_PLACE_RUN = $(PNR_ENV) taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) -threads $(PNR_THREADS) -no_splash
 PNR_ROUTE_RUN = $(PNR_ENV) taskset -c $(PNR_ROUTE_CORES) $(PNR_EXE) -threads $(PNR_ROUTE_THREADS) -no_splash
 
-$(PNR_DIR)/8_cts.odb: flow/cts.tcl $(PNR_DIR)/7_scan.odb
+$(PNR_DIR)/8_cts.odb: $(STAMPS)/pnr_cts.sum $(PNR_DIR)/7_scan.odb
 	$(PNR_PLACE_RUN) -log $(PNR_DIR)/8_cts.log -exit flow/cts.tcl
 
-$(PNR_DIR)/9_groute.odb: flow/global_route.tcl $(PNR_DIR)/8_cts.odb
+$(PNR_DIR)/9_groute.odb: $(STAMPS)/pnr_global_route.sum $(PNR_DIR)/8_cts.odb
 	$(PNR_ROUTE_RUN) -log $(PNR_DIR)/9_groute.log -exit flow/global_route.tcl
 
-$(PNR_DIR)/10_route.odb: flow/route.tcl $(PNR_DIR)/9_groute.odb
+$(PNR_DIR)/10_route.odb: $(STAMPS)/pnr_route.sum $(PNR_DIR)/9_groute.odb
 	$(PNR_ROUTE_RUN) -log $(PNR_DIR)/10_route.log -exit flow/route.tcl
 
-$(PNR_DIR)/11_final.odb: flow/final.tcl $(PNR_DIR)/10_route.odb
+$(PNR_DIR)/11_final.odb: $(STAMPS)/pnr_final.sum $(PNR_DIR)/10_route.odb
 	$(PNR_PLACE_RUN) -log $(PNR_DIR)/11_final.log -exit flow/final.tcl
 
-$(PNR_DIR)/12_eco.odb: flow/eco.tcl $(PNR_DIR)/11_final.odb
+$(PNR_DIR)/12_eco.odb: $(STAMPS)/pnr_eco.sum $(PNR_DIR)/11_final.odb
 	$(PNR_ROUTE_RUN) -log $(PNR_DIR)/12_eco.log -exit flow/eco.tcl
 
 # Stream of a routed stage, merged with the kit's cell and macro layouts by KLayout
