@@ -72,3 +72,13 @@ Area is the standard-cell area, macros aside.
      - 0
      - 863,341
      - record r05
+   * - r06
+     - fb07078
+     - make signoff, clean clone
+     - +0.035
+     - 0.00
+     - +0.147
+     - n/a
+     - 0
+     - 863,341
+     - record r06
