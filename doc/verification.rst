@@ -38,8 +38,11 @@ run                       covers
                           and line start figures; power workload
 ``run=stall +seed=2``     random single-cycle and long ``pixel_ready`` gaps
 ``run=speeds``            1.0, 0.8, 0.5 and 0.25 pitch per column with row offsets up to 7.7
-                          pixels
-``run=speed_change``      a 0.5% speed change at a tick at 0.8 and at 0.25 pitch per column
+                          pixels; a last sweep with a column every 5 cycles, which must
+                          measure a column interval of 5
+``run=speed_change``      a 0.5% speed change at a tick at 0.8 and at 0.25 pitch per column,
+                          over a grid anchored 1,000 counts below 2^24, so the encoder
+                          count wraps inside the grid in both sweeps
 ``run=overspeed``         1.25 pitch per column and columns closer than 8/LANES cycles;
                           speed error count over the ring
 ``run=ticks``             ticks too close, missed and skipped ticks, a mirror stopped for
@@ -51,7 +54,8 @@ run                       covers
 ``run=alternate``         back-to-back sweeps of alternating direction with a new
                           configuration waiting at each sweep start
 ``run=fr_compare``        a forward and a reverse sweep over one scene compared pixel for
-                          pixel; a +0.5 pixel row offset at 0.5 pitch per column
+                          pixel; row offsets of +0.5 pixel, 0x7FFF and 0x8000 at 0.5 pitch
+                          per column
 ``run=ring``              every register written and read, frames for other blocks, frame
                           strobes in mid-frame, commits while one is pending
 ``run=reset``             each reset alone in mid-traffic and during a configuration
@@ -60,20 +64,20 @@ run                       covers
 ========================= ==================================================================
 
 All twelve runs pass on the RTL in the simulator and in sign-off's bench
-check, at commit 5f2178e (2.8 s for all twelve runs).
+check, at commit 2c7a63c (2.9 s of simulation for all twelve runs).
 
 Coverage and mutants
 --------------------
 
 Sign-off's coverage and mutant checks were run on the RTL and testbench of
-commit 5f2178e:
+commit 2c7a63c:
 
 =============================== ========== ==========
 figure                          limit      measured
 =============================== ========== ==========
 line coverage                   90%        99.7%
 branch coverage                 90%        98.6%
-mutants caught, all modules     26 of 30   28 of 30
+mutants caught, all modules     26 of 30   29 of 30
 mutants caught, control logic   14 of 20   19 of 20
 =============================== ========== ==========
 
@@ -81,16 +85,18 @@ One coverage exclusion stands: the default arm of the bank sequencer's state
 case, because the state register holds only its five encoded states from
 reset on.
 
-Three mutants survive, and no test can catch them:
+Two mutants survive, and no test can catch them:
 
-* The serial divider's quotient without a reset. The quotient is read only
-  when the velocity is loaded, and the divider always writes it before that.
 * One bit of the captured column inverted. Its only reader takes the register
   exactly one cycle after it loads, so the inversion at both ends cancels; a
   copy of the RTL with this change passed all twelve runs.
 * The status crossing's ring-side load stuck on. The ring copy of the
   counters then follows the core's held words about two ring cycles sooner,
   and the interface states no refresh latency that a check could hold.
+
+A third, the serial divider's quotient without a reset, is proved to change
+no output: the quotient is read only when the velocity is loaded, and the
+divider always writes it before that.
 
 Five branches stay uncovered, each reachable: the distance clamp of the
 address loop (a mirror far above the speed limit), the upper pixel clamp of
@@ -148,10 +154,9 @@ What is not checked
   for the 2,058- and 2,059-cycle sweeps.
 * The exact cycle in which a configuration arrives, and STATUS and the
   counters while they change or during a core reset.
-* Column intervals other than 8/LANES cycles, so the column interval's
+* Column intervals other than 4 and 5 cycles, so the column interval's
   saturation is untested.
-* Counter saturation, encoder counts of 2^23 or more, the 24-bit count wrap,
-  a PITCH of zero and offsets at the limits of their range.
+* Counter saturation and a PITCH of zero.
 * The accepted speed near one pitch per column after a speed change at a
   tick (review finding D1), which rests on the review's own model.
 * The reset X check covers both resets together only, with idle inputs.
