@@ -197,9 +197,8 @@ listed below with its fix and the test or run that covers it.
      - Angles are unsigned modulo 2^40. Count differences are signed 24-bit
        values, and the tick numerator and ``u`` are signed 40-bit values. The
        count may move at most 2^23 between ticks.
-     - Not covered by the testbench, whose counts stay below 2^23 and never
-       wrap. The RTL unit simulation of the front end ran the count across zero
-       inside the grid and a grid above 2^23.
+     - speed_change run: the encoder count wraps through 2^24 inside a grid
+       whose anchor lies above 2^23, in both directions.
    * - D3
      - The new configuration became active in the sweep start column's loop
        cycle, after the column had formed its angle. With the anchor moved by
@@ -266,8 +265,8 @@ listed below with its fix and the test or run that covers it.
      - minor
      - The sample port requires a constant column interval within a sweep and a
        step of at least 1/16 count per column.
-     - Not covered by a run: the bench sends columns at a constant interval of
-       8/LANES cycles.
+     - speeds run: a sweep with a column every 5 cycles. The slowest stated
+       speed is not run.
    * - D11
      - CONTROL written with ENABLE and COMMIT together, and a held commit with
        writes after it, had no stated outcome.
