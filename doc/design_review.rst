@@ -57,7 +57,7 @@ listed below with its fix and the test or run that covers it.
        queue).
      - stall run with random single-cycle and long ready gaps, every word
        checked once and in order. Port budget of pixel_ready in the func mode
-       (sign-off timing, open).
+       (sign-off timing, met in run r06).
    * - R5
      - One direction latch and a configuration switch at the sweep start made
        the reader reverse a forward swath and moved its last columns by the
@@ -74,7 +74,8 @@ listed below with its fix and the test or run that covers it.
      - serious
      - The shift mode holds only ``test_mode``, and ``scan_en`` is timed there
        with a 16 ns input delay (see D18).
-     - Sign-off timing in the shift mode (open until the full sign-off run).
+     - Sign-off timing in the shift mode (met in run r06, hold repaired on the
+       scan_en tree).
        Scan shift check through all eight chains.
    * - R7
      - A core reset alone came back with imaging disabled, and a commit written
@@ -99,7 +100,7 @@ listed below with its fix and the test or run that covers it.
      - Metal4 straps in the channels and strips, Metal5 straps centred in the
        slots, and TopMetal1 straps as the block pins (see D18).
      - Sign-off grid and IR drop checks, and the rule report on the routed
-       block (both open until routing).
+       block (both met in run r06).
    * - R10
      - No regular Metal5 track beside a reserved track keeps double spacing, so
        the horizontal clock trunk had no legal track.
@@ -107,7 +108,7 @@ listed below with its fix and the test or run that covers it.
      - Horizontal clock wires run at slot centres, and the rule script measures
        clock spacing to the reserved tracks (see D18).
      - Rule report on the routed block: clock layers and clock spacing to the
-       reserved tracks (open until routing).
+       reserved tracks (met in run r06).
    * - R11
      - The regions gave 60% utilization, and the west strip's units filled it.
      - serious
