@@ -24,4 +24,11 @@ placement with its check and failing case, equivalence of the stitched
 netlist, the early sign-off run, and the scan shift and reset X checks with
 their failing cases.
 
-Not run: the kit's extra DRC rules and its density rules.
+The kit's extra DRC rules were run once on the same GDS, from a copy of the
+configuration with ``extra_rules = true`` and ``--only drc``::
+
+    PASS  drc          3 of 3 items passed, 1388 s
+
+They stay out of the committed configuration, because they take 23 minutes
+on this block and a release of over 10,000 cells leaves them out too. The
+kit's density rules were not part of either run.
