@@ -106,6 +106,32 @@ $(PNR_DIR)/%.gds: $(PNR_DIR)/%.odb flow/gds.py
 		-rd "lefs=$(PNR_LEFS)" -rd "libraries=$(PNR_LAYOUTS)" -rd layer_map=$(PNR_LAYER_MAP) 2>&1 | tee $(PNR_DIR)/$*_gds.log
 	test -s $@
 
+# Metal and Activ fill of the final stream, added in the top cell of the stream only
+PNR_FILL_DIR ?= $(PNR_DIR)
+PNR_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist
+PNR_FILL_CASE ?= tests/cases/fill_on_track.py
+FILL_TRACKS = -rd def_file=$(PNR_DIR)/12_eco.def -rd tech_lef=$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+FILL_CHECK = klayout -zz -r flow/check_fill.py -rd design=swath_deskew -rd gds_file=$(PNR_FILL_DIR)/12_eco_fill.gds $(FILL_TRACKS) \
+	-rd "macros=$(PNR_MACROS)"
+
+$(PNR_FILL_DIR)/12_eco_fill.gds: $(PNR_DIR)/12_eco.gds flow/fill.py flow/reserved_tracks.py
+	mkdir -p $(PNR_FILL_DIR)
+	rm -f $@
+	klayout -zz -r flow/fill.py -rd design=swath_deskew -rd gds_in=$< -rd gds_out=$@ -rd layer_map=$(PNR_LAYER_MAP) $(FILL_TRACKS) \
+		-rd "macros=$(PNR_MACROS)" -rd threads=$(PNR_THREADS) 2>&1 | tee $(PNR_FILL_DIR)/12_eco_fill.log
+	test -s $@
+
+# Own fill keep-out check, and its failing case, which must miss
+pnr-fill-check: $(PNR_FILL_DIR)/12_eco_fill.gds flow/check_fill.py
+	$(FILL_CHECK)
+
+pnr-fill-check-failing: $(PNR_FILL_DIR)/12_eco_fill.gds flow/check_fill.py $(PNR_FILL_CASE)
+	! $(FILL_CHECK) -rd edit=$(PNR_FILL_CASE)
+
+pnr-fill: $(PNR_FILL_DIR)/12_eco_fill.gds
+
+.PHONY: pnr-fill pnr-fill-check pnr-fill-check-failing
+
 # Picture of the routed block
 $(PNR_DIR)/route.png: $(PNR_DIR)/12_eco.odb flow/picture.tcl
 	mkdir -p $(PNR_DIR)/runtime

@@ -15,7 +15,7 @@ $(VIEW_DIR)/swath_deskew_slow.lib: $(PNR_DIR)/$(VIEW_STAGE).odb flow/views.tcl
 		-log $(VIEW_DIR)/views_$$corner.log -exit flow/views.tcl || exit 1; \
 	done
 
-$(VIEW_DIR)/swath_deskew.gds: $(PNR_DIR)/$(VIEW_STAGE).gds
+$(VIEW_DIR)/swath_deskew.gds: $(PNR_FILL_DIR)/$(VIEW_STAGE)_fill.gds
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
