@@ -96,8 +96,8 @@ signoff-own: pnr-route pnr-check pnr-check-failing pnr-rules pnr-rules-failing p
 handoff: views pnr-rules
 	cp $(PNR_DIR)/check_rules.log $(VIEW_DIR)/swath_deskew_rules.txt
 
-# Full sign-off of the final layout, after the own checks
-signoff: signoff-own pnr-gds handoff
+# Full sign-off of the final layout with its fill, after the own checks
+signoff: signoff-own pnr-gds pnr-fill pnr-fill-check pnr-fill-check-failing handoff
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff
 
 # Continuous integration: sources, placement, equivalence, early sign-off

@@ -4,6 +4,13 @@ import sys
 
 import pya
 
+
+# Stop with an exit status, which a bare sys.exit with a message does not give under KLayout's -r
+def fail(message):
+    print(message)
+    sys.exit(1)
+
+
 # Inputs, given with -rd NAME=VALUE
 lef_files = lefs.split()
 library_files = libraries.split()
@@ -22,7 +29,7 @@ config.macro_resolution_mode = 2
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"FAIL: no cell {design} in {def_file}")
+    fail(f"FAIL: no cell {design} in {def_file}")
 used = {layout.cell(index).name for index in top.called_cells()}
 print(f"{len(used)} masters placed in {design}")
 
@@ -41,7 +48,7 @@ for cell in list(layout.top_cells()):
 # Stop on a placed master that is still empty
 empty = sorted(name for name in used if layout.cell(name).bbox().empty())
 if empty:
-    sys.exit(f"FAIL: {len(empty)} masters have no layout: {' '.join(empty[:10])}")
+    fail(f"FAIL: {len(empty)} masters have no layout: {' '.join(empty[:10])}")
 
 # Count the block's own pin shapes and labels on the metal layers
 pins = 0
@@ -55,7 +62,7 @@ for info in layout.layer_infos():
         labels += sum(1 for shape in shapes.each() if shape.is_text())
 print(f"{pins} pin shapes and {labels} labels on the block's own metal")
 if not pins or not labels:
-    sys.exit("FAIL: the block has no pin shapes or no labels")
+    fail("FAIL: the block has no pin shapes or no labels")
 
 layout.write(gds_file)
 print(f"wrote {gds_file}: {len(used)} masters, top cell {design}")

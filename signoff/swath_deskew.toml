@@ -5,11 +5,12 @@ patience = 3
 
 [vars]
 layout = "build/pnr/12_eco"
+stream = "build/pnr/12_eco_fill"
 
 [files]
 synth = "build/synth/swath_deskew.v"
 def = "$layout.def"
-gds = "$layout.gds"
+gds = "$stream.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
