@@ -117,6 +117,30 @@ clock wires lie at the centres of the slots between reserved tracks. Route
 only least-width wires on the reserved tracks over the block, and nothing
 else on Metal1 to Metal5 there.
 
+Metal fill
+----------
+
+The hand-off GDS carries filler shapes on Metal1 to Metal4 and Activ, in its
+top cell, away from the macros, from every cell on the front-end layers and
+from the reserved Metal5 tracks. With them the kit's density deck passes
+every rule but three, which are left to the chip:
+
+========= ============================================ ===================================
+rule      meaning                                      why the block leaves it
+========= ============================================ ===================================
+M5.j      global Metal5 density at least 35%           no Metal5 filler fits between the
+                                                       reserved tracks' keep-outs
+M5Fil.h   Metal5 density at least 25% in any           as M5.j; the chip's wires on the
+          800 x 800 um window                          reserved tracks add to it
+TM2.c     global TopMetal2 density at least 25%        TopMetal2 over the block is the
+                                                       chip's
+========= ============================================ ===================================
+
+The slots between the keep-outs of the reserved tracks are 0.64 um wide, and
+the kit's least Metal5 filler is 1.0 um wide, so Metal5 stays at its drawn
+density of about 15%. Fill Metal5 at chip level where the chip frees reserved
+tracks, or count the chip's own wires on them.
+
 Clocks and resets
 -----------------
 

@@ -72,6 +72,7 @@ to = ["u_status.ring_dropped_sweeps", "u_status.ring_speed_errors", "u_status.ri
 reason = "the counters are held until the acknowledge returns, and the ring side loads them on the synchronized request"
 
 # The kit's extra rules run on one core and take hours at this size; a release of over 10,000 cells
-# leaves them out too.
+# leaves them out too. Density is not judged: Metal5 and TopMetal2 density are the chip's, because no
+# Metal5 filler fits between the reserved tracks and TopMetal2 over the block belongs to the chip.
 [decks]
 extra_rules = false
