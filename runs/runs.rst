@@ -82,3 +82,13 @@ Area is the standard-cell area, macros aside.
      - 0
      - 863,341
      - record r06
+   * - r07
+     - afea274
+     - make signoff with fill, clean clone
+     - +0.035
+     - 0.00
+     - +0.147
+     - n/a
+     - 0
+     - 863,341
+     - record r07
