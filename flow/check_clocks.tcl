@@ -18,8 +18,8 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 
-# Extract with the corner's own RC
-extract_parasitics -for_timing -ext_model_file [corner_rules $corner]
+# Read the corner's own parasitics
+extract_corners $corner
 
 # Take the clock pins of registers and macros as the sinks. A clock gate's pin is a node of the tree,
 # which the tree builder clocks early on purpose, so it is left out.

@@ -394,42 +394,40 @@ proc hold_scan_enable_from_ring {} {
     }
 }
 
-# Write the extraction rules scaled to a corner and return their file. The RC corners lie about 11% from
-# nominal, so resistance and capacitance are each scaled by the square root of the corner's factor.
-proc corner_rules {corner} {
-    set scale [expr {sqrt([dict get $::corner_rc $corner])}]
-    file mkdir [file join $::results rc]
-    set rules_file [file join $::results rc $corner.rules]
-    set input [open $::extraction_rules]
-    set output [open $rules_file w]
-    set table ""
-    while {[gets $input line] >= 0} {
-        if {[regexp {^\s*Metal\s+\d+\s+(\w+)} $line -> table]} {
-        } elseif {[regexp {^\s*[-0-9.e]+(\s+[-0-9.e]+){3}\s*$} $line]} {
-            lassign $line distance second capacitance resistance
-            if {$table ne "RESOVER"} {
-                set second [expr {$second * $scale}]
-                set capacitance [expr {$capacitance * $scale}]
-            }
-            set line [list $distance $second $capacitance [expr {$resistance * $scale}]]
-        }
-        puts $output $line
+# Extract the block once with the nominal rules, then write a copy of the SPEF for each corner with its
+# capacitance unit scaled, and return the files by corner
+proc corner_parasitics {corners} {
+    dict for {layer ohms} $::cut_resistance {
+        [tech_layer $layer] setResistance $ohms
     }
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::extraction_rules
+    file mkdir [file join $::results rc]
+    set nominal [file join $::results rc nominal.spef]
+    write_spef $nominal
+    set input [open $nominal]
+    set text [read $input]
     close $input
-    close $output
-    puts [format "extraction rules for the %s corner scaled by %.4f: %s" $corner $scale $rules_file]
-    return $rules_file
-}
-
-# Extract each timing corner of the session with its own scaled rules
-proc extract_corners {corners} {
+    set files {}
     foreach corner $corners {
-        extract_parasitics -for_timing -ext_model_file [corner_rules $corner]
+        set scale [dict get $::corner_capacitance $corner]
         set spef [file join $::results rc $corner.spef]
-        write_spef $spef
+        set output [open $spef w]
+        puts -nonewline $output [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+        close $output
+        puts [format "parasitics at the %s corner: capacitance scaled by %.2f, %s" $corner $scale $spef]
         lappend files $corner $spef
     }
-    foreach {corner spef} $files {
-        read_spef -corner $corner $spef
+    return $files
+}
+
+# Read each timing corner of the session's parasitics
+proc extract_corners {corners} {
+    foreach {corner spef} [corner_parasitics $corners] {
+        if {[llength $corners] > 1} {
+            read_spef -corner $corner $spef
+        } else {
+            read_spef $spef
+        }
     }
 }

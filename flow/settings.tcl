@@ -7,15 +7,16 @@ set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_lef $kit_ref/sg13g2_sram/lef/$sram_master.lef
-set slow_libs [list \
-    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $kit_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
-set typical_libs [list \
-    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $kit_ref/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]
-set fast_libs [list \
-    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $kit_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+
+# Time with the standard cell views that sign-off reads, the open flow platform's copies, whose tables
+# differ from the kit's later release in libs.ref. The macro views are the kit's, because the platform's
+# copy writes one capacitance limit as a quoted string that reads as zero.
+set cell_lib_dir $flow_home/platforms/ihp-sg13g2/lib
+set sram_lib_dir $kit_ref/sg13g2_sram/lib
+set slow_libs [list $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib $sram_lib_dir/${sram_master}_slow_1p08V_125C.lib]
+set typical_libs [list $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib $sram_lib_dir/${sram_master}_typ_1p20V_25C.lib]
+set fast_libs [list $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_lib_dir/${sram_master}_fast_1p32V_m55C.lib]
 set corner_libs [dict create slow $slow_libs typical $typical_libs fast $fast_libs]
 set cell_gds $kit_ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set sram_gds $kit_ref/sg13g2_sram/gds/$sram_master.gds
@@ -105,9 +106,8 @@ set setup_margin 0.3
 set route_setup_margin 0.1
 set limit_margin 10
 
-# Extraction rules of the open flow's IHP platform, which the estimates follow after the tree
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set extraction_rules [file join $flow_home platforms ihp-sg13g2 rcx_patterns.rules]
+# Extraction rules of the kit, which the estimates follow after the tree
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Global route: capacity kept back on each layer, more on the layers of pin access
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
@@ -118,7 +118,11 @@ set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 8
 
-# Clock checks on the routed block: limits, and the RC of each corner against the nominal rules
+# Clock checks on the routed block
 set clock_insertion_limit 2.7
 set clock_skew_limit 0.6
-set corner_rc {slow 1.11 typical 1.0 fast 0.89}
+
+# Corner parasitics as sign-off takes them: one extraction with the kit's rules and its technology's cut
+# resistances, with capacitance scaled to the corner and resistance left nominal
+set corner_capacitance {slow 1.12 typical 1.0 fast 0.88}
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}

@@ -1,0 +1,67 @@
+# Worst endpoints of a routed stage, with the largest cell and wire delay on each path
+
+source [file join [file dirname [info script]] load.tcl]
+
+set stage [expr {[info exists ::env(PNR_CHECK_STAGE)] ? $::env(PNR_CHECK_STAGE) : "12_eco"}]
+set corner $::env(REPORT_CORNER)
+set check $::env(REPORT_CHECK)
+read_db [stage_file $stage odb]
+foreach lib [dict get $corner_libs $corner] {
+    read_liberty $lib
+}
+set ::clock_tree_built 1
+read_constraints
+
+# Read the given parasitics, or extract the corner's own
+if {[info exists ::env(REPORT_SPEF)]} {
+    read_spef $::env(REPORT_SPEF)
+    puts "parasitics from $::env(REPORT_SPEF)"
+} else {
+    extract_corners $corner
+}
+
+# Split each path into cell arcs and wires, and keep the largest of each
+proc path_row {path} {
+    set cell_delay 0.0
+    set cell_name ""
+    set wire_delay 0.0
+    set wire_name ""
+    set previous ""
+    foreach point [$path points] {
+        set pin [$point pin]
+        set arrival [$point arrival]
+        if {$previous ne ""} {
+            lassign $previous previous_pin previous_arrival
+            set delay [expr {($arrival - $previous_arrival) * 1e9}]
+            set same_instance [expr {![$pin is_top_level_port] && ![$previous_pin is_top_level_port] && \
+                [get_full_name [$pin instance]] eq [get_full_name [$previous_pin instance]]}]
+            if {$same_instance} {
+                if {$delay > $cell_delay} {
+                    set cell_delay $delay
+                    set cell_name "[get_full_name [$pin instance]] ([get_property [$pin instance] ref_name])"
+                }
+            } elseif {$delay > $wire_delay} {
+                set wire_delay $delay
+                set wire_name [get_full_name $pin]
+            }
+        }
+        set previous [list $pin $arrival]
+    }
+    return [list $cell_delay $cell_name $wire_delay $wire_name]
+}
+
+# Report the worst endpoints of every group
+set delay_type [expr {$check eq "hold" ? "min" : "max"}]
+set paths [find_timing_paths -path_delay $delay_type -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+puts "worst $check endpoints at the $corner corner"
+set count 0
+foreach path $paths {
+    if {[incr count] > 10} {
+        break
+    }
+    set start [get_full_name [$path startpoint]]
+    set end [get_full_name [$path endpoint]]
+    lassign [path_row $path] cell_delay cell_name wire_delay wire_name
+    puts [format "path %d | %s | %s | %s | %.3f | %.3f %s | %.3f %s" $count $start $end [$path path_group] \
+        [expr {[$path slack] * 1e9}] $cell_delay $cell_name $wire_delay $wire_name]
+}
