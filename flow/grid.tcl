@@ -49,8 +49,70 @@ puts [format "%s slot %.2f um between reserved tracks %.2f um apart, strap %.2f 
 set first_track [lindex [[$block findTrackGrid $layer] getGridY] 0]
 set strap_pitch [microns [expr {$strap_m5_slots * $period}]]
 set slot_centre [expr {$first_track + $period / 2}]
-set m5_offset [microns [expr {($slot_centre - [$core yMin]) % $period}]]
+set first_offset [microns [expr {($slot_centre - [$core yMin]) % $period}]]
 set m5_spacing [expr {$strap_pitch / 2 - $strap_width}]
+
+# Collect the macros' upright supply pin shapes as {net y1 y2}, in microns
+set macro_pins {}
+foreach entry [swath_macros] {
+    set inst [lindex $entry 0]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry pin_layer box
+            if {[$pin_layer getName] eq "Metal4"} {
+                lappend macro_pins [list [[$iterm getNet] getName] [microns [$box yMin]] [microns [$box yMax]]]
+            }
+        }
+    }
+}
+set macro_pins [lsort -unique $macro_pins]
+
+# Take the strap offset from the macro pins. A strap that ends over a pin's end gets no via array
+# there, so pick the slot, of the ten in a strap pitch, that leaves every strap either across a pin of
+# its net or clear of it, with the most room between strap edges and pin ends.
+proc strap_room {offset} {
+    set room 1e9
+    foreach pin $::macro_pins {
+        lassign $pin net low high
+        set base [expr {[microns [$::core yMin]] + $offset - $::strap_width / 2 + ($net eq "VSS" ? $::strap_pitch / 2 : 0)}]
+        set first [expr {int(floor(($low - $base) / $::strap_pitch))}]
+        for {set n $first} {$base + $n * $::strap_pitch <= $high} {incr n} {
+            set bottom [expr {$base + $n * $::strap_pitch}]
+            set top [expr {$bottom + $::strap_width}]
+            if {$top <= $low} {
+                continue
+            }
+            if {$bottom < $low || $top > $high} {
+                return -1
+            }
+            set room [expr {min($room, $bottom - $low, $high - $top)}]
+        }
+    }
+    return $room
+}
+set m5_offset ""
+set best_room -1
+for {set slot 0} {$slot < $strap_m5_slots} {incr slot} {
+    set offset [expr {$first_offset + $slot * [microns $period]}]
+    set room [strap_room $offset]
+    puts [format "strap offset %.2f um: %s" $offset [expr {$room < 0 ? "a strap ends over a macro pin" : [format "%.3f um to the nearest pin end" $room]}]]
+    if {$room > $best_room} {
+        set best_room $room
+        set m5_offset $offset
+    }
+}
+if {$m5_offset eq ""} {
+    fail "no strap offset leaves every macro supply pin crossed whole or clear"
+}
+if {[info exists ::env(PNR_CHECK_EDIT)]} {
+    puts "editing the grid with $::env(PNR_CHECK_EDIT)"
+    source $::env(PNR_CHECK_EDIT)
+}
+puts [format "%s straps from %.2f um above the core edge, %.3f um from the nearest macro pin end" \
+    $reserved_layer $m5_offset $best_room]
 
 # Put one power and ground pair of Metal4 straps across the column gap, the rest on its pitch
 set macros [swath_macros]
@@ -105,6 +167,114 @@ define_pdn_grid -name sram -macro -cells $sram_master -grid_over_boundary
 add_pdn_connect -grid sram -layers [list Metal4 $reserved_layer]
 
 pdngen -failed_via_report [stage_file 5_grid_failed_vias rpt]
+
+# Count the vias on each macro supply pin under each strap of its net. A crossing must get the full
+# array that a strap across a pin of that width gets, so a strap that only clips a pin fails here.
+set cut_layer [[tech_layer Metal4] getUpperLayer]
+set bucket [dbu 5.0]
+set cuts {}
+foreach net_name {VDD VSS} {
+    foreach sbox [[lindex [[$block findNet $net_name] getSWires] 0] getWires] {
+        if {![$sbox isVia]} {
+            continue
+        }
+        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+        lassign [$sbox getViaXY] x y
+        foreach via_box [$via getBoxes] {
+            if {[$via_box getTechLayer] eq $cut_layer} {
+                set cx1 [expr {[$via_box xMin] + $x}]
+                set cy1 [expr {[$via_box yMin] + $y}]
+                dict lappend cuts "$net_name [expr {$cx1 / $bucket}] [expr {$cy1 / $bucket}]" \
+                    [list $cx1 $cy1 [expr {[$via_box xMax] + $x}] [expr {[$via_box yMax] + $y}]]
+            }
+        }
+    }
+}
+set straps_m5 {}
+foreach net_name {VDD VSS} {
+    foreach sbox [[lindex [[$block findNet $net_name] getSWires] 0] getWires] {
+        if {![$sbox isVia] && [$sbox getTechLayer] eq $layer} {
+            lappend straps_m5 [list $net_name [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+    }
+}
+set crossings_found {}
+foreach entry [swath_macros] {
+    lassign $entry inst bank pair
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net_name [[$iterm getNet] getName]
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry pin_layer box
+            if {[$pin_layer getName] ne "Metal4"} {
+                continue
+            }
+            foreach strap $straps_m5 {
+                lassign $strap strap_net x1 y1 x2 y2
+                set left [expr {max($x1, [$box xMin])}]
+                set right [expr {min($x2, [$box xMax])}]
+                set bottom [expr {max($y1, [$box yMin])}]
+                set top [expr {min($y2, [$box yMax])}]
+                if {$strap_net ne $net_name || $left >= $right || $bottom >= $top} {
+                    continue
+                }
+                set count 0
+                for {set column [expr {$left / $bucket}]} {$column <= $right / $bucket} {incr column} {
+                    for {set row [expr {$bottom / $bucket}]} {$row <= $top / $bucket} {incr row} {
+                        if {![dict exists $cuts "$net_name $column $row"]} {
+                            continue
+                        }
+                        foreach cut [dict get $cuts "$net_name $column $row"] {
+                            lassign $cut cx1 cy1 cx2 cy2
+                            if {$cx1 >= $left && $cx2 <= $right && $cy1 >= $bottom && $cy2 <= $top} {
+                                incr count
+                            }
+                        }
+                    }
+                }
+                lappend crossings_found [list $bank $pair [[$iterm getMTerm] getName] [$box getDX] [expr {$y2 - $y1}] $count]
+            }
+        }
+    }
+}
+set full {}
+foreach crossing $crossings_found {
+    lassign $crossing bank pair pin width strap count
+    set key "$width $strap"
+    if {![dict exists $full $key] || $count > [dict get $full $key]} {
+        dict set full $key $count
+    }
+}
+set short_crossings 0
+set per_macro {}
+foreach crossing $crossings_found {
+    lassign $crossing bank pair pin width strap count
+    dict incr per_macro "$bank $pair $pin" $count
+    dict incr per_macro "$bank $pair crossings"
+    if {$count < [dict get $full "$width $strap"]} {
+        incr short_crossings
+        dict incr per_macro "$bank $pair short"
+    }
+}
+foreach entry [lsort -index 1 -integer [lsort -index 2 -integer [swath_macros]]] {
+    lassign $entry inst bank pair
+    set counts {}
+    foreach pin {VDD! VDDARRAY! VSS!} {
+        lappend counts "$pin [expr {[dict exists $per_macro "$bank $pair $pin"] ? [dict get $per_macro "$bank $pair $pin"] : 0}]"
+    }
+    set short [expr {[dict exists $per_macro "$bank $pair short"] ? [dict get $per_macro "$bank $pair short"] : 0}]
+    puts [format "macro bank %d pair %d: %d strap crossings, %d short of a full via array, vias %s" \
+        $bank $pair [dict get $per_macro "$bank $pair crossings"] $short [join $counts ", "]]
+}
+dict for {key count} $full {
+    lassign $key width strap
+    puts [format "a %.2f um strap across a %.2f um macro pin gets %d vias" [microns $strap] [microns $width] $count]
+}
+if {$short_crossings} {
+    fail "$short_crossings macro supply pin crossings have fewer vias than a full crossing"
+}
 
 # Draw the TopMetal1 straps as the block's supply pins. Their vias are placed here, since the kit's
 # TopVia1 needs a Metal5 pad wider than a strap that fits between reserved tracks; the pads are short
