@@ -186,9 +186,10 @@ listed below with its fix and the test or run that covers it.
      - The interface states the accepted speed as one pitch per column divided
        by one plus 2.5 times the largest relative speed change between ticks
        (0.975 pitch per column for 1%).
-     - Not covered by a run. The bench changes speed at 0.8 and 0.25 pitch per
-       column only; the limit near one pitch per column rests on the review's
-       model.
+     - speed_change run: 0.9825 pitch per column raised by 0.5% and 0.965
+       raised by 1% at a tick, no speed error and every pixel written. The
+       same run from 0.995 skips a pixel in four rows, as the review found.
+       The exact edge of the limit is not searched.
    * - D2
      - Count arithmetic did not wrap. A signed encoder count crossing zero gave
        a velocity of -22,069 counts a cycle, a grid across zero lost every
@@ -233,7 +234,10 @@ listed below with its fix and the test or run that covers it.
      - None. The history is not cleared at a sweep start, and the specification
        says so; in operation sweeps start and end outside the grid, and the
        interface gives the run-in needed before it.
-     - Not covered by a run.
+     - short run: with a column every 20 cycles, a sweep starting 0.2 pixel
+       inside the grid after a column of full-scale samples writes pixel 0
+       with that sample, and its last pixel takes the next sweep's first
+       sample, both equal to the model.
    * - D7
      - A stopped mirror was extrapolated for 65,535 cycles, so about 32 line
        times of invented pixels were written and sent before the error was
@@ -250,7 +254,9 @@ listed below with its fix and the test or run that covers it.
        land in the second sweep.
      - minor
      - A sweep start cancels a preset in progress.
-     - Not covered by a run.
+     - alternate run: a sweep started 4, 8 and 12 cycles after a start whose
+       preset would find every row done writes all 1,024 pixels of every
+       row.
    * - D9
      - The first cycle of a reciprocal computation was not defined, so a pixel
        written at its boundary differed by one cycle's reciprocal between model
@@ -288,8 +294,9 @@ listed below with its fix and the test or run that covers it.
      - minor
      - The ring side reads the counters as zero while the core is in reset. The
        byte tear stays; the interface gives the read order high, low, high.
-     - Not covered by a run: the bench checks counters only in settled states
-       outside a core reset.
+     - ring run: the counters read through a 2 us core reset are zero from
+       the fourth ring edge, and high, low, high reads across byte carries of
+       the tick error count give values that the counter held.
    * - D14
      - Eight rows stepping twice in one cycle with an early column gave no
        stated count.
@@ -313,8 +320,8 @@ listed below with its fix and the test or run that covers it.
      - minor
      - The stated 2,069 cycles is kept as a sufficient bound with 10 cycles of
        margin, and the 2,059-cycle threshold is stated beside it.
-     - Not covered by a run: the bench keeps drop decisions far from the
-       threshold.
+     - drop run: sweeps of 2,059 cycles claim the bank that is freed in the
+       same cycle, and one of 2,058 is dropped.
    * - D17
      - The first cycle after a reset in which a column, tick or ready is taken
        was not stated.
@@ -329,3 +336,37 @@ listed below with its fix and the test or run that covers it.
      - minor
      - Those sections are added to the specification.
      - None needed.
+   * - V1
+     - The resets were tested only from a defined state and at one point of
+       each transfer between the clocks, so a flop that a reset misses, or a
+       cycle of a transfer in which a core reset loses the configuration or
+       leaves stale counters, could go unseen.
+     - minor
+     - The interface states the outcome of each reset from any state and of a
+       core reset in any cycle of a configuration or counter transfer. No RTL
+       change was needed.
+     - Random start check (``make reset-random``): each reset, six seeds,
+       every flop and macro word drawn at random. reset run: a core reset in
+       each of core cycles 8 to 24 after a commit, and in each of the 48 core
+       cycles after a tick error is counted.
+   * - V2
+     - The ring copy of the counters was said to be refreshed continuously, so
+       a ring side that took the core's held words at once, before they had
+       settled, met the interface (the sign-off mutant of the status load
+       survived).
+     - minor
+     - The interface states the refresh window: a read returns a value that
+       the counter held 170 to 410 ns before byte 2 is taken in, zero from the
+       fourth ring edge of a core reset, and zero for at most 800 ns after a
+       ring reset.
+     - Every counter read of every run is held to the window. drop run: the
+       dropped count read back to back across a drop catches the mutant.
+   * - V3
+     - The reference model took the previous column's row angles when a preset
+       landed before the next column, so with columns more than 16 cycles
+       apart it skipped the first pixels that the RTL, as specified, writes.
+     - minor
+     - The model takes the sweep start column's own row angles with the newly
+       active offsets. Neither the specification nor the RTL changed.
+     - short run: sweeps with a column every 20 cycles, compared word for
+       word.

@@ -160,9 +160,25 @@ addr    name             type reset      meaning
 0x25    TICK_ERR_HI      ro   0x00       bits 15..8
 ======= ================ ==== ========== =============================================
 
-Other addresses read zero and ignore writes. The counters are 16 bits,
-saturate at 65,535, and are cleared by a core reset; the ring side shows a
-copy that is refreshed continuously from the core.
+Other addresses read zero and ignore writes.
+
+Counters
+~~~~~~~~
+
+The counters are 16 bits, saturate at 65,535, and are cleared by a core
+reset. The ring side holds a copy of all three, which the core refreshes
+about every 150 to 200 ns through a handshake of its own (see the
+specification, Configuration and status crossing). The three values of one
+refresh are taken in the same core cycle, and the ring side takes them more
+than one ``core_clk`` cycle and three ``ring_clk`` cycles later. At 115 MHz
+and 25 MHz a read therefore returns a value that the counter held 170 to
+410 ns before byte 2 of the read is taken in. A change never shows sooner
+than 170 ns after the core counted it, and always shows by 410 ns.
+
+Read a 16-bit counter high byte, low byte, high byte, and repeat when the two
+high bytes differ, because the bytes come from separate frames. A low byte
+read after a carry with a high byte read before it gives a wrong value (0x01FF
+for 0x00FF going to 0x0100).
 
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
@@ -176,9 +192,6 @@ writing 0x03 to CONTROL commits ENABLE set. A commit written while one is
 pending is held and carried out when the first ends; it copies the working
 registers as they are then, and several held commits make one. A commit
 reaches the core 137 to 155 ns after its byte 2 is taken in.
-
-Read a 16-bit counter high byte, low byte, high byte, and repeat when the two
-high bytes differ, because the bytes come from separate frames.
 
 Events in the same cycle
 ------------------------
@@ -214,20 +227,69 @@ cycles).
 
 While ``core_rst_n`` is low, ``pixel_valid`` is low, columns and ticks are
 ignored, and all core state, the counters included, is cleared. The ring
-keeps working, STATUS bit 0 reads 1, and the counters read zero. The core is
-out of reset from the second ``core_clk`` edge after ``core_rst_n`` rises
-(the third if the first edge misses it); a column, tick or ready before that
-is ignored. After the core leaves reset, the ring
-side sends the committed set again when it holds a valid one, so imaging
+keeps working. The core is out of reset from the second ``core_clk`` edge
+after ``core_rst_n`` rises (the third if the first edge misses it), and a
+column, tick or ready before that is ignored. After the core leaves reset, the
+ring side sends the committed set again when it holds a valid one, so imaging
 resumes with the last committed configuration from the next accepted sweep
 start. A commit written during a core reset stays pending until the core is
 out of reset.
+
+The ring side sees a core reset two ``ring_clk`` edges after ``core_rst_n``
+falls. In a read whose byte 2 is taken in at the third edge or later, STATUS
+bit 0 reads 1, and from the fourth edge the counters read zero. A read taken
+in earlier can still return the old values. The ring side sees the end of the
+reset two or three ``ring_clk`` edges after the core is out of reset. The
+counters then read zero until the core counts again.
 
 While ``ring_rst_n`` is low, ``ring_frame_out`` and ``ring_data_out`` are low
 and incoming bytes are dropped. The working registers return to their reset
 values; the committed set's words are kept and its valid flag is cleared. A
 pending commit ends either way: the core keeps its old set or takes the
 complete new one, and which one is not defined. The core keeps imaging with
-its configuration.
+its configuration and keeps its counters. The ring side's copy of the counters
+reads zero until the first refresh after the reset, which comes at most 800 ns
+after ``ring_rst_n`` rises.
 
 When both resets are asserted together, each side behaves as above.
+
+Reset from any state
+~~~~~~~~~~~~~~~~~~~~
+
+A reset of the minimum length gives the same result from any state of the
+flops and the macros, the state at power-up included. The side that is not
+reset may be in any state too:
+
+=============== ===============================================================
+reset           outcome, with the inputs idle
+=============== ===============================================================
+``core_rst_n``  ``pixel_valid`` is low from the moment ``core_rst_n`` falls and
+                stays low until a swath is sent. The counters read zero. A
+                commit written after the reset reaches the core, so STATUS
+                reads 0x04 once it has arrived. The first swath after the reset
+                has line base 0, and every pixel that no column wrote is sent
+                as zero, whatever the macros held.
+``ring_rst_n``  ``ring_frame_out`` and ``ring_data_out`` are low during the
+                reset and for the first two ``ring_clk`` edges after it, and then
+                pass every byte with one cycle of delay. Every register reads
+                its reset value, STATUS bits 1 and 2 read 0, and a commit
+                written after the reset reaches the core.
+both            both of the above, so the block starts exactly as after
+                power-up
+=============== ===============================================================
+
+Resets during a transfer between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset may begin in any ``core_clk`` cycle of a configuration transfer.
+Whatever the cycle, the core leaves reset with no configuration, the ring side
+sends the committed set again, and the core uses that set from the next
+accepted sweep start after it has arrived. The commit stays pending until
+then.
+
+A core reset may also begin in any ``core_clk`` cycle of a refresh of the
+counters. The refresh in flight is abandoned. Every read returns a value that
+the counter held inside the window given under Counters, or zero once the
+reset has begun, and from the fourth ``ring_clk`` edge of the reset only zero.
+After the reset the counters read zero, and the next change shows within the
+same 170 to 410 ns.

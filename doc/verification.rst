@@ -23,6 +23,11 @@ Every run makes these checks:
   gap-free lines. A word offered with ``pixel_ready`` low must hold.
 * The ring outputs are compared in every ring cycle, and the counters read
   over the ring at the end of the run must equal the model's.
+* Every counter byte read over the ring must be one that the model's counter
+  held 170 to 410 ns before byte 2 of the read was taken in (interface,
+  Counters). Zero is also accepted once a core reset has begun inside that
+  window, and for 800 ns after a ring reset. From the fourth ``ring_clk`` edge
+  of a core reset only zero is accepted.
 * Every written pixel is held to the ground profile at the true angle of its
   centre, with a tolerance of 32 output units plus the effect of the
   tracker's own angle error.
@@ -42,35 +47,64 @@ run                       covers
                           measure a column interval of 5
 ``run=speed_change``      a 0.5% speed change at a tick at 0.8 and at 0.25 pitch per column,
                           over a grid anchored 1,000 counts below 2^24, so the encoder
-                          count wraps inside the grid in both sweeps
+                          count wraps inside the grid in both sweeps; then 0.9825 pitch
+                          per column raised by 0.5% and 0.965 raised by 1%, each just
+                          below the accepted speed, with no speed error and no pixel
+                          skipped
 ``run=overspeed``         1.25 pitch per column and columns closer than 8/LANES cycles;
                           speed error count over the ring
 ``run=ticks``             ticks too close, missed and skipped ticks, a mirror stopped for
                           66,000 cycles; tick error count over the ring
 ``run=drop``              a dropped sweep with the compressor stalled, a sweep with ENABLE
-                          clear, sweeps of 2,059 and 2,058 cycles; line numbers at the port
+                          clear, sweeps of 2,059 and 2,058 cycles; line numbers at the port;
+                          the dropped count read back to back across two drops
 ``run=short``             sweeps starting before lock, inside and past the grid, and the
-                          first sweep after a core reset
+                          first sweep after a core reset; with a column every 20 cycles, a
+                          sweep starting 0.2 pixel inside the grid after a column of
+                          full-scale samples, and ended inside the grid by the next start
 ``run=alternate``         back-to-back sweeps of alternating direction with a new
-                          configuration waiting at each sweep start
+                          configuration waiting at each sweep start; a sweep started 4, 8
+                          and 12 cycles after a start whose preset would find every row
+                          done
 ``run=fr_compare``        a forward and a reverse sweep over one scene compared pixel for
                           pixel; row offsets of +0.5 pixel, 0x7FFF and 0x8000 at 0.5 pitch
                           per column
 ``run=ring``              every register written and read, frames for other blocks, frame
-                          strobes in mid-frame, commits while one is pending
+                          strobes in mid-frame, commits while one is pending; the tick error
+                          count read back to back while it rises every cycle, read high,
+                          low, high across byte carries, and read through a 2 us core
+                          reset and from the end of a ring reset
 ``run=reset``             each reset alone in mid-traffic and during a configuration
                           transfer, both together, all at 80 ns, with an access in the first
-                          cycle after each reset ends
+                          cycle after each reset ends; a core reset in each of core cycles 8
+                          to 24 after a commit, and in each of the 48 core cycles after a
+                          tick error is counted
 ========================= ==================================================================
 
-All twelve runs pass on the RTL in the simulator and in sign-off's bench
-check, at commit 2c7a63c (2.9 s of simulation for all twelve runs).
+Sign-off's bench check takes at most twelve runs, so the newer cases are
+parts of the runs above rather than runs of their own. All twelve runs pass
+on the RTL in the simulator and in sign-off's bench check.
+
+Resets from a random state
+--------------------------
+
+Sign-off runs the testbench in a simulator that cannot start from a random
+state, so ``make reset-random`` runs a testbench of its own
+(``tests/reset_random_tb.sv``) with every flop and macro word of the block
+drawn at random. The block runs from that state for 300 ns before the reset,
+and its own assertions are left out, because they hold only from a reset on.
+Each reset (core, ring, both) is run with six seeds, at a drawn phase of both
+clocks, and held to the outcomes of the interface's table (Reset from any
+state): ``pixel_valid`` low from the fall of the core reset, ring outputs low
+and the first two bytes dropped, every register at its reset value, counters
+at zero, a commit that arrives, and a first swath with line base 0 in which
+every pixel is zero, since none was written.
 
 Coverage and mutants
 --------------------
 
-Sign-off's coverage and mutant checks were run on the RTL and testbench of
-commit 2c7a63c:
+Sign-off's coverage and mutant checks were run on the RTL and on the
+testbench with the reset and refresh tests (run r12):
 
 =============================== ========== ==========
 figure                          limit      measured
@@ -78,23 +112,25 @@ figure                          limit      measured
 line coverage                   90%        99.7%
 branch coverage                 90%        98.6%
 mutants caught, all modules     26 of 30   29 of 30
-mutants caught, control logic   14 of 20   19 of 20
+mutants caught, control logic   14 of 20   20 of 20
 =============================== ========== ==========
 
 One coverage exclusion stands: the default arm of the bank sequencer's state
 case, because the state register holds only its five encoded states from
 reset on.
 
-Two mutants survive, and no test can catch them:
+One mutant survives, and no test can catch it: one bit of the captured
+column inverted. Its only reader takes the register exactly one cycle after it
+loads, so the inversion at both ends cancels; a copy of the RTL with this
+change passed all twelve runs.
 
-* One bit of the captured column inverted. Its only reader takes the register
-  exactly one cycle after it loads, so the inversion at both ends cancels; a
-  copy of the RTL with this change passed all twelve runs.
-* The status crossing's ring-side load stuck on. The ring copy of the
-  counters then follows the core's held words about two ring cycles sooner,
-  and the interface states no refresh latency that a check could hold.
+The status crossing's ring-side load stuck on used to survive too, because
+the interface gave no refresh latency. The ring copy then takes the core's
+held words at once, about 40 to 90 ns after the core captured them. The
+interface now gives the 170 to 410 ns window, and the drop run reads the
+dropped count back to back across a drop, so the change fails it.
 
-A third, the serial divider's quotient without a reset, is proved to change
+One more, the serial divider's quotient without a reset, is proved to change
 no output: the quotient is read only when the velocity is loaded, and the
 divider always writes it before that.
 
@@ -109,7 +145,8 @@ Review cases
 
 Each of the second review's cases has a directed check that fails when the
 case's fault is put into a copy of the RTL, also with the model compare
-switched off:
+switched off. The D cases below were added later, and were seen to fail on
+the bad inputs listed under Failing cases of the bench:
 
 ==== ===================== ==========================================================
 case run                   check
@@ -125,6 +162,18 @@ S4   ``run=reset``         a ring reset 0 to 7 ring cycles after a commit leaves
                            old or the complete new configuration
 S5   ``run=drop``          line numbers at the port advance by eight per sweep
                            start, the dropped sweep included
+D1   ``run=speed_change``  no speed error and every pixel written at 0.98741 and
+                           0.97465 pitch per column after 0.5% and 1% changes at a
+                           tick; at 0.99997 a pixel is skipped, as the review found
+D6   ``run=short``         pixel 0 of every row carries the full-scale sample of
+                           the column before its sweep start (at least 200 units
+                           below the ground), and exactly two pixels a row take a
+                           sample of another sweep, one at each end
+D8   ``run=alternate``     a start 4, 8 or 12 cycles after another is preset from
+                           its own column, and its sweep writes all 1,024 pixels
+D13  ``run=ring``          the counters read zero from the fourth ring edge of a
+                           core reset, and high, low, high reads across carries
+                           give a value the counter held
 ==== ===================== ==========================================================
 
 Scan and reset checks
@@ -144,6 +193,30 @@ Two checks of the project's own run on the stitched netlist:
 Each fails on its bad input in ``tests/cases``: a cut chain, and an output
 queue counter without its reset.
 
+Failing cases of the bench
+--------------------------
+
+Each newer check of the bench was seen to fail on a patched copy of the
+sources. ``make bench-failing`` applies each patch of ``tests/cases`` (named
+below without its ``.patch``) to a copy, runs the bench, and requires the failure:
+
+================================== ====================== ==========================================
+case                               run                    failure
+================================== ====================== ==========================================
+status_load_stuck                  ``run=drop``           a dropped count read too soon after the
+                                                          drop (the surviving mutant)
+status_copy_kept_in_core_reset     ``run=ring``           counters not zero in a core reset
+config_no_resend                   ``run=reset``          no set after a core reset in a transfer
+preset_not_cancelled               ``run=alternate``      a preset landing in the next sweep
+history_cleared_model              ``run=short``          the model, clearing the history at a sweep
+                                                          start, differs from the RTL
+``+limit_speed=0.995``             ``run=speed_change``   a pixel skipped and four speed errors at
+                                                          0.99997 pitch per column
+================================== ====================== ==========================================
+
+``make reset-random-failing`` removes the ring reset of the row offsets, and
+the random start check finds them.
+
 What is not checked
 -------------------
 
@@ -152,11 +225,16 @@ What is not checked
 * Cycle timing while ``pixel_ready`` is low: only order and content are
   checked then, and drop decisions are kept away from their boundary except
   for the 2,058- and 2,059-cycle sweeps.
-* The exact cycle in which a configuration arrives, and STATUS and the
-  counters while they change or during a core reset.
-* Column intervals other than 4 and 5 cycles, so the column interval's
+* The exact cycle in which a configuration arrives, and STATUS while it
+  changes. The counters are held to the refresh window, not to a cycle.
+* Column intervals other than 4, 5 and 20 cycles, so the column interval's
   saturation is untested.
 * Counter saturation and a PITCH of zero.
-* The accepted speed near one pitch per column after a speed change at a
-  tick (review finding D1), which rests on the review's own model.
-* The reset X check covers both resets together only, with idle inputs.
+* The accepted speed is run at two points just below it (0.5% and 1%
+  changes), not searched for its exact edge.
+* The reset X check covers both resets together only, with idle inputs. The
+  random start check covers each reset with idle inputs and no sweep in
+  progress, so it checks the ring alone without the core's imaging.
+* A ring reset in each ring cycle of the core side's acknowledge, and the
+  status refresh with a ring reset in flight, beyond the one ring reset of the
+  ring run.
