@@ -2,3 +2,65 @@
 
 # Simulate with the kit's cell and SRAM models, whose timing blocks are left out so that a netlist runs from X
 SIMULATE_UNTIMED := poppy sim --threads 4 -nospecify
+
+# Resets from a random start state of the block, each reset alone and both together
+# The block's own assertions hold only from a reset on, and the random state runs before the reset, so they are dropped.
+RESET_RANDOM_DIR := build/reset_random
+RESET_RANDOM_SEEDS := 1 2 3 4 5 6
+SIMULATE_RANDOM_START = $(SIMULATE) --two-state=random:$$seed --two-state-module swath_deskew --two-state-no-assert \
+	-f tb/swath_deskew.f tests/reset_random_tb.sv --top reset_random_tb --seed $$seed
+
+reset-random:
+	@mkdir -p $(RESET_RANDOM_DIR)
+	@for kind in core ring both; do for seed in $(RESET_RANDOM_SEEDS); do \
+		log=$(RESET_RANDOM_DIR)/$$kind.$$seed.log; \
+		$(SIMULATE_RANDOM_START) +reset=$$kind > $$log 2>&1; status=$$?; \
+		grep "^reset random: $$kind reset" $$log; \
+		if [ $$status -ne 0 ] || ! grep -q "^reset random: PASS" $$log; then tail -20 $$log; exit 1; fi; \
+	done; done
+
+# The row offsets without their ring reset, which the random start check must find
+reset-random-failing:
+	@rm -rf $(RESET_RANDOM_DIR)/failing && mkdir -p $(RESET_RANDOM_DIR)/failing
+	@cp -r rtl tb tests $(RESET_RANDOM_DIR)/failing/
+	patch -p1 -d $(RESET_RANDOM_DIR)/failing -i $(abspath tests/cases/reset_random_offset.patch)
+	cd $(RESET_RANDOM_DIR)/failing && seed=1 && ! $(SIMULATE_RANDOM_START) +reset=ring > reset_random.log 2>&1
+	grep -q "^reset random: FAIL .*OFFSET" $(RESET_RANDOM_DIR)/failing/reset_random.log
+	@echo "reset random: the offsets without their reset were found"
+
+# Bench runs on a patched copy of the sources, each of which must fail with its own message
+BENCH_CASES_DIR := build/bench_cases
+
+define bench_failing
+	@rm -rf $(BENCH_CASES_DIR)/$(1) && mkdir -p $(BENCH_CASES_DIR)/$(1)
+	@cp -r rtl model tb $(BENCH_CASES_DIR)/$(1)/
+	$(if $(2),patch -p1 -d $(BENCH_CASES_DIR)/$(1) -i $(abspath $(2)))
+	cd $(BENCH_CASES_DIR)/$(1) && ! $(SIMULATE_BENCH) $(3) +period_ns=8.695 > bench.log 2>&1
+	grep -q "$(4)" $(BENCH_CASES_DIR)/$(1)/bench.log
+	@echo "bench case $(1): failed as it must"
+endef
+
+bench-failing: bench-refresh-failing bench-reset-zero-failing bench-resend-failing bench-restart-failing \
+	bench-history-failing bench-speed-limit-failing
+
+bench-refresh-failing:
+	$(call bench_failing,refresh,tests/cases/status_load_stuck.patch,+run=drop,did not hold 170 to 410 ns before)
+
+bench-reset-zero-failing:
+	$(call bench_failing,reset_zero,tests/cases/status_copy_kept_in_core_reset.patch,+run=ring,in a core reset)
+
+bench-resend-failing:
+	$(call bench_failing,resend,tests/cases/config_no_resend.patch,+run=reset,MISMATCH reset cycle)
+
+bench-restart-failing:
+	$(call bench_failing,restart,tests/cases/preset_not_cancelled.patch,+run=alternate,MISMATCH alternate cycle)
+
+bench-history-failing:
+	$(call bench_failing,history,tests/cases/history_cleared_model.patch,+run=short,MISMATCH short)
+
+# A mirror at 0.995 pitch per column raised by 0.5% at a tick, above the accepted speed
+bench-speed-limit-failing:
+	$(call bench_failing,speed_limit,,+run=speed_change +limit_speed=0.995,full sweep tag 49)
+
+.PHONY: reset-random reset-random-failing bench-failing bench-refresh-failing bench-reset-zero-failing
+.PHONY: bench-resend-failing bench-restart-failing bench-history-failing bench-speed-limit-failing
