@@ -13,36 +13,85 @@ Hand-off views
 --------------
 
 Every view is built from the checkout by make. ``make handoff`` writes them
-into build/views, and ``make signoff`` builds them on the way to the full
-sign-off run.
+into build/views, checks them and adds the rule report, and ``make signoff``
+builds them on the way to the full sign-off run. Each timing model and its
+SPEF are written in a session with one mode and one corner loaded, so the
+fast model keeps the fast corner's clock-to-output.
 
-====================== ======================= =====================================
-view                   make target             file
-====================== ======================= =====================================
-GDS                    ``make handoff``        build/views/swath_deskew.gds
-abstract LEF           ``make handoff``        build/views/swath_deskew.lef
-Liberty, slow,         ``make handoff``        build/views/swath_deskew_slow.lib,
-typical and fast                               swath_deskew_typ.lib, swath_deskew_fast.lib
-SPEF, each corner      ``make handoff``        build/views/swath_deskew_slow.spef and
-                                               the same for typ and fast
-netlist, scan          ``make handoff``        build/views/swath_deskew.v
-inserted, routed
-SDC, func              ``make handoff``        build/views/swath_deskew.sdc
-SDC, func and shift    source files            constraints/swath_deskew_func.sdc,
-                                               constraints/swath_deskew_shift.sdc
-rule report            ``make handoff``        build/views/swath_deskew_rules.txt
-====================== ======================= =====================================
+======================== =========================================== ================================================
+view                     file in build/views                         contents
+======================== =========================================== ================================================
+GDS                      swath_deskew.gds                            the routed block with its metal fill
+abstract LEF             swath_deskew.lef                            pins, Metal1 to Metal4 closed, Metal5 closed
+                                                                     between the reserved tracks, TopMetal1 closed
+                                                                     between the supply straps
+netlist                  swath_deskew.v                              the routed, scan-inserted netlist without fill
+Liberty, func            swath_deskew_slow.lib,                      the functional mode at each corner
+                         swath_deskew_typical.lib,
+                         swath_deskew_fast.lib
+Liberty, shift           swath_deskew_shift_slow.lib,                scan shift and capture at 25 MHz
+                         swath_deskew_shift_fast.lib
+SPEF                     swath_deskew_slow.spef and the same for     the block's parasitics at each corner
+                         typical and fast
+SDC                      swath_deskew_func.sdc,                      each mode's constraints, self-contained
+                         swath_deskew_shift.sdc
+rule report              swath_deskew_rules.txt                      the routed block's own rule check
+======================== =========================================== ================================================
 
-Each Liberty model and its SPEF are written in a session with only that
-corner loaded, so the fast model keeps the fast corner's clock-to-output. The
-clock ports' driving cell is left out of the models, because the chip's own
-clock tree drives the block. The timing model leaves out path exceptions with
-``-through`` or ``-to``, so it may be slightly tight on the reset inputs.
+The parasitics are extracted once with the kit's rules and the cut
+resistances of its technology LEF, and the capacitance is scaled to the
+corner as sign-off does it (1.12 at slow, 1.0 at typical and 0.88 at fast,
+resistance unscaled). Each model is timed with the Liberty files that the
+layout flow uses for its corner.
 
-Both SDC files source the common constraints beside them, and these source
-the SDC procedures of the sign-off command, which set the reference of every
-port delay to the mean clock arrival at the block's registers. Your timing
-environment needs those procedures, or an equivalent reference, to read them.
+The SDC files need nothing beyond the netlist and the libraries. Every port
+budget of the source constraints counts from the mean clock arrival at the
+block's registers, and the written files name the register whose clock pin
+lies nearest that mean as the ``-reference_pin`` of each delay, resolved at
+the slow corner. Read them with the netlist and a SPEF to time the block
+alone. At chip level, count the budgets from these arrivals at the block's
+clock pins:
+
+============ ============ ============ ============
+clock        slow (ns)    typical (ns) fast (ns)
+============ ============ ============ ============
+core_clk     1.56         0.98         0.66
+ring_clk     0.55         0.35         0.24
+============ ============ ============ ============
+
+These are the means without a driver on the clock ports, as in the models.
+The source constraints drive every input with an ``sg13g2_buf_2``, which
+adds 0.09 ns at ``core_clk`` and 0.18 ns at ``ring_clk`` at the slow corner.
+The clock ports' driving cell is left out of the models, because the chip's
+own clock tree drives the block. The models leave out path exceptions with
+``-through`` or ``-to``, so they may be slightly tight on the reset inputs.
+
+The abstract leaves every reserved Metal5 track open across the block. Each
+slot between two reserved tracks is one obstruction, 0.21 um from a
+least-width wire on either track, and carries a design rule width of
+0.20 um. The block's own shapes in a slot keep the spacing that their real
+widths need, and without the design rule width a router would ask 0.24 um
+of the 0.64 um slot and leave the track unused. Your router can then place
+only least-width wires on the reserved tracks over the block.
+
+Three checks of the views run with ``make handoff``:
+
+===================================== ==========================================================
+target                                what it checks
+===================================== ==========================================================
+``make abstract-check``               no obstruction or pin shape on Metal5 comes nearer a
+                                      reserved track than the kit's spacing table allows,
+                                      Metal1 to Metal4 are closed, the supply pins lie on
+                                      TopMetal1 and nothing lies on TopMetal2
+``make views-route``                  a chip net routed over the abstract in a small top runs
+                                      as one least-width Metal5 wire along a reserved track
+``make views-check``                  both SDC files read on the netlist and the slow SPEF
+                                      without a single warning
+===================================== ==========================================================
+
+``make abstract-check-failing`` closes Metal5 over the whole block, as the
+bloated abstract did, and ``make views-check-failing`` adds a budget against
+a register that the netlist does not hold. Both checks must then fail.
 
 Outline and pins
 ----------------

@@ -1,40 +1,178 @@
 # Hand-off views
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] load.tcl]
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set views $::env(VIEW_DIR)
-file mkdir $views
+set work [file join $results views]
+file mkdir $views $work
+puts "views: $mode mode at the $corner corner"
 
-# Read the final layout and one corner's libraries
+# Read the final layout, one corner's libraries and its parasitics
 # Each corner gets a session of its own, because a timing model written with several corners
 # loaded takes the slow corner's clock-to-output for every corner.
-set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-set sram_corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-read_db $results/$::env(VIEW_STAGE).odb
-read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib
-read_liberty $kit_ref/sg13g2_sram/lib/${sram_master}_[dict get $sram_corner_names $corner].lib
-
-# Time the functional mode on the built tree
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-
-# Drop the clock ports' driving cell from the model
-# A timing model counts the clock port's driver into every arc, which the chip's own tree replaces.
-set_input_transition 0.0 [get_ports {core_clk ring_clk}]
-
-# Extract and write the parasitics
-extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
-write_spef $views/${design}_$corner.spef
-read_spef $views/${design}_$corner.spef
-
-# Write the timing model
-write_timing_model $views/${design}_$corner.lib
-puts "views: wrote $views/${design}_$corner.lib and .spef"
-
-# Write the abstract, netlist and constraints once, with the slow corner
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    write_verilog -remove_cells $fill_cells $views/$design.v
-    write_sdc $views/$design.sdc
-    puts "views: wrote $views/$design.lef, .v and .sdc"
+read_db [stage_file $::env(VIEW_STAGE) odb]
+foreach lib [dict get $corner_libs $corner] {
+    read_liberty $lib
 }
+set spef [dict get [corner_parasitics $corner] $corner]
+read_spef $spef
+
+# Read the mode's constraints on the built tree
+set ::clock_tree_built 1
+read_constraints
+
+# Read the parasitics again, because a load set by the constraints is timed wrongly until then
+read_spef $spef
+
+# Report the mean clock arrivals, from which the port budgets count
+foreach clock $clock_ports {
+    puts [format "views: mean arrival of %s at the registers %.3f ns" $clock [mean_clock_arrival $clock]]
+}
+
+# Write the constraints with every port budget resolved to its reference register
+set resolved [file join $work ${mode}_$corner.sdc]
+write_sdc -digits 6 $resolved
+if {$corner eq "slow"} {
+    file copy -force $resolved $views/${design}_$mode.sdc
+    puts "views: wrote $views/${design}_$mode.sdc"
+}
+
+# Leave the clock ports undriven in the timing model
+# A model counts the clock port's driving cell into every arc, and the chip's own tree replaces that driver.
+set channel [open $resolved]
+set text [read $channel]
+close $channel
+set dropped [regsub -all -line "^set_driving_cell .*\\\[get_ports \\{([join $clock_ports |])\\}\\\]\n" $text "" text]
+if {$dropped != [llength $clock_ports]} {
+    fail "found $dropped driving cells on the clock ports $clock_ports, not [llength $clock_ports]"
+}
+set model_sdc [file join $work ${mode}_${corner}_model.sdc]
+set channel [open $model_sdc w]
+puts -nonewline $channel $text
+close $channel
+
+# Write the timing model from those constraints in a mode of its own
+set_mode model
+read_sdc $model_sdc
+read_spef $spef
+foreach clock $clock_ports {
+    puts [format "views: mean arrival of %s without the port's driving cell %.3f ns" $clock [mean_clock_arrival $clock]]
+}
+set model_name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+write_timing_model -library_name $model_name $views/$model_name.lib
+puts "views: wrote $views/$model_name.lib"
+
+# Write the corner's parasitics with the functional model
+if {$mode eq "func"} {
+    file copy -force $spef $views/${design}_$corner.spef
+    puts "views: wrote $views/${design}_$corner.spef"
+}
+
+if {$mode ne "func" || $corner ne "slow"} {
+    exit
+}
+
+# Write the netlist without fill
+write_verilog -remove_cells $fill_cells $views/$design.v
+puts "views: wrote $views/$design.v"
+
+# Write the abstract with every layer in use closed, then open the reserved tracks and the supply pins
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set bloated [file join $work $design.lef]
+write_abstract_lef -bloat_occupied_layers $bloated
+set channel [open $bloated]
+set text [read $channel]
+close $channel
+
+proc obstruction {x1 y1 x2 y2} {
+    return [format "      RECT %.3f %.3f %.3f %.3f ;" [microns $x1] [microns $y1] [microns $x2] [microns $y2]]
+}
+
+# Close Metal1 to Metal4 over the whole block
+set obstructions {"  OBS"}
+foreach name {Metal1 Metal2 Metal3 Metal4} {
+    lappend obstructions "    LAYER $name ;" [obstruction [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+}
+
+# Find the reserved tracks from their blockages across the die
+set layer [tech_layer $reserved_layer]
+set reserved {}
+foreach blockage [$block getObstructions] {
+    set box [$blockage getBBox]
+    if {[$box getTechLayer] eq $layer && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+        lappend reserved [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
+set reserved [lsort -integer -unique $reserved]
+if {![llength $reserved]} {
+    fail "no reserved $reserved_layer tracks in the layout"
+}
+
+# Close each slot between the reserved tracks, keeping the kit's spacing to a least-width wire on each.
+# The slots are given the least width as their design rule width, because the block's own shapes in
+# them keep the spacing that their real widths need and a router would otherwise ask the wide slot's.
+set width [$layer getWidth]
+set keep [expr {$width / 2 + [$layer findV55Spacing $width [$die dx]]}]
+lappend obstructions "    LAYER $reserved_layer DESIGNRULEWIDTH [format %.3f [microns $width]] ;"
+set bottom [$die yMin]
+set slots 0
+foreach y [concat $reserved [expr {[$die yMax] + $keep}]] {
+    if {$y - $keep > $bottom} {
+        lappend obstructions [obstruction [$die xMin] $bottom [$die xMax] [expr {$y - $keep}]]
+        incr slots
+    }
+    set bottom [expr {$y + $keep}]
+}
+puts [format "abstract: %d slots closed on %s, %d reserved tracks open with %.3f um to each side" $slots \
+    $reserved_layer [llength $reserved] [microns [expr {$keep - $width / 2}]]]
+
+# Close the supply layer between the straps, which stay open as the supply pins
+set straps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] eq $supply_layer} {
+                    lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+}
+if {![llength $straps]} {
+    fail "no supply pins on $supply_layer"
+}
+lappend obstructions "    LAYER $supply_layer ;"
+set left [$die xMin]
+foreach strap [lsort -integer -index 0 $straps] {
+    lassign $strap x1 y1 x2 y2
+    if {$x1 > $left} {
+        lappend obstructions [obstruction $left [$die yMin] $x1 [$die yMax]]
+    }
+    if {$y1 > [$die yMin]} {
+        lappend obstructions [obstruction $x1 [$die yMin] $x2 $y1]
+    }
+    if {$y2 < [$die yMax]} {
+        lappend obstructions [obstruction $x1 $y2 $x2 [$die yMax]]
+    }
+    set left $x2
+}
+if {$left < [$die xMax]} {
+    lappend obstructions [obstruction $left [$die yMin] [$die xMax] [$die yMax]]
+}
+puts "abstract: [llength $straps] supply straps open on $supply_layer"
+lappend obstructions "  END"
+
+# Put the obstructions in place of the bloated ones
+if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n[join $obstructions \n]\n" text]} {
+    fail "no obstructions in $bloated"
+}
+set channel [open $views/$design.lef w]
+puts -nonewline $channel $text
+close $channel
+puts "views: wrote $views/$design.lef"
