@@ -66,6 +66,18 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/7_scan.odb flow/picture.tcl
 		PNR_RESULTS=$(PNR_DIR) PNR_RTL=$(PNR_RTL) PICTURE_DEF=$(PNR_DIR)/7_scan.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.0 \
 		openroad -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl
 
+# Grid stage with the straps put back where they clip macro supply pins, which its via count must fail
+PNR_GRID_CASE ?= tests/cases/grid_strap_on_pin_end.tcl
+
+pnr-grid-failing: $(PNR_DIR)/4_pins.odb flow/grid.tcl $(PNR_GRID_CASE)
+	mkdir -p $(PNR_DIR)/grid_failing
+	cp $(PNR_DIR)/4_pins.odb $(PNR_DIR)/3_rules.tcl $(PNR_DIR)/grid_failing/
+	! PNR_CHECK_EDIT=$(PNR_GRID_CASE) $(PNR_ENV) PNR_RESULTS=$(PNR_DIR)/grid_failing $(PNR_EXE) -threads $(PNR_THREADS) \
+		-no_splash -log $(PNR_DIR)/grid_failing.log -exit flow/grid.tcl
+	grep -q "^FAIL: .* macro supply pin crossings have fewer vias than a full crossing" $(PNR_DIR)/grid_failing.log
+
+.PHONY: pnr-grid-failing
+
 pnr-floorplan: $(PNR_DIR)/5_grid.odb
 pnr-place: $(PNR_DIR)/7_scan.odb
 pnr-picture: $(PNR_DIR)/place.png
@@ -165,6 +177,25 @@ pnr-clocks-failing: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/check_clocks.tcl $(PN
 	! PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) PNR_CHECK_EDIT=$(PNR_CLOCK_CASE) CLOCK_CORNER=fast CLOCK_MODE=func \
 		$(PNR_ENV) PNR_SDC=constraints/swath_deskew_func.sdc taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) -threads $(PNR_THREADS) \
 		-no_splash -log $(PNR_DIR)/check_clocks_failing.log -exit flow/check_clocks.tcl
+
+# Timing of the routed block at each corner in the functional mode, and its worst endpoints
+PNR_REPORT_CORNERS ?= slow typical fast
+
+pnr-corners: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/report_corners.tcl
+	for corner in $(PNR_REPORT_CORNERS); do \
+		PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) REPORT_CORNER=$$corner $(PNR_ENV) PNR_SDC=constraints/swath_deskew_func.sdc \
+		$(PNR_EXE) -threads $(PNR_THREADS) -no_splash -log $(PNR_DIR)/corner_$$corner.log -exit flow/report_corners.tcl || exit 1; \
+	done
+	grep -h "^corner " $(foreach corner,$(PNR_REPORT_CORNERS),$(PNR_DIR)/corner_$(corner).log)
+
+pnr-paths: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/report_paths.tcl
+	PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) REPORT_CORNER=slow REPORT_CHECK=setup $(PNR_ENV) PNR_SDC=constraints/swath_deskew_func.sdc \
+		$(PNR_EXE) -threads $(PNR_THREADS) -no_splash -log $(PNR_DIR)/paths_setup.log -exit flow/report_paths.tcl
+	PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) REPORT_CORNER=fast REPORT_CHECK=hold $(PNR_ENV) PNR_SDC=constraints/swath_deskew_func.sdc \
+		$(PNR_EXE) -threads $(PNR_THREADS) -no_splash -log $(PNR_DIR)/paths_hold.log -exit flow/report_paths.tcl
+	grep -h "^path " $(PNR_DIR)/paths_setup.log $(PNR_DIR)/paths_hold.log
+
+.PHONY: pnr-corners pnr-paths
 
 pnr-route: $(PNR_DIR)/12_eco.odb
 pnr-gds: $(PNR_DIR)/11_final.gds $(PNR_DIR)/12_eco.gds
