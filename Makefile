@@ -89,11 +89,22 @@ equiv-placed: pnr-place
 # Own checks of the final layout: placement, routed rules, clocks, scan shift and reset X
 FINAL_NETLIST := $(PNR_DIR)/12_eco.v
 
-signoff-own: pnr-route pnr-check pnr-check-failing pnr-rules pnr-rules-failing pnr-clocks pnr-clocks-failing
+signoff-own: pnr-route pnr-check pnr-check-failing pnr-grid-failing pnr-rules pnr-rules-failing pnr-clocks pnr-clocks-failing
 	$(MAKE) scan-shift scan-shift-failing reset-x reset-x-failing SCAN_NETLIST=$(FINAL_NETLIST)
 
-# Hand-off views and the rule report
-handoff: views pnr-rules
+# Own check of the hand-off abstract, and its failing case, which must miss
+ABSTRACT_CASE ?= tests/cases/abstract_metal5_closed.py
+ABSTRACT_CHECK = python3 flow/check_abstract.py --lef $(VIEW_DIR)/swath_deskew.lef --def $(PNR_DIR)/$(VIEW_STAGE).def \
+	--tech-lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+abstract-check: $(VIEW_DIR)/swath_deskew_slow.lib flow/check_abstract.py flow/reserved_tracks.py
+	$(ABSTRACT_CHECK)
+
+abstract-check-failing: $(VIEW_DIR)/swath_deskew_slow.lib flow/check_abstract.py $(ABSTRACT_CASE)
+	! $(ABSTRACT_CHECK) --edit $(ABSTRACT_CASE)
+
+# Hand-off views, their own checks and the rule report
+handoff: views views-check views-check-failing views-route abstract-check abstract-check-failing pnr-rules
 	cp $(PNR_DIR)/check_rules.log $(VIEW_DIR)/swath_deskew_rules.txt
 
 # Full sign-off of the final layout with its fill, after the own checks
@@ -101,8 +112,9 @@ signoff: signoff-own pnr-gds pnr-fill pnr-fill-check pnr-fill-check-failing hand
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff
 
 # Continuous integration: sources, placement, equivalence, early sign-off
-ci: check-sources place equiv-placed early scan-shift scan-shift-failing reset-x reset-x-failing
+ci: check-sources place equiv-placed early scan-shift scan-shift-failing reset-x reset-x-failing \
+	reset-random reset-random-failing bench-failing
 
 .PHONY: scan-shift scan-shift-failing reset-x reset-x-rtl reset-x-netlist reset-x-failing
-.PHONY: signoff-own handoff signoff
+.PHONY: signoff-own handoff signoff abstract-check abstract-check-failing
 .PHONY: all bench readme-picture place check-sources equiv-placed early ci FORCE
