@@ -29,15 +29,35 @@ if {$setup >= 0 && $hold >= 0 && !$limit_misses} {
 
 # Repair setup and hold on the extracted wires, then the limits of what that left, and route what changed
 remove_fillers
+set upper [upper_clock_nets]
 global_route -start_incremental
 repair_timing -setup -hold -hold_margin $hold_margin
-repair_design -cap_margin $limit_margin -slew_margin $limit_margin
+repair_design
+
+# Hold the clock tree's cells in place while the repairs are legalized, so that the routed clock nets
+# above the leaves stay whole and can be set aside
+set tree {}
+foreach net $upper {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend tree $inst
+        }
+    }
+}
 detailed_placement
+foreach inst [lsort -unique $tree] {
+    $inst setPlacementStatus PLACED
+}
 global_connect
 global_route -end_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
+
+# Route what changed around the clock nets above the leaves, and check the whole block
+route_around_clocks $upper [stage_file 12_eco_route_drc rpt]
 detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -output_drc [stage_file 12_eco_drc rpt] -verbose 1
+    -check_only -output_drc [stage_file 12_eco_drc rpt]
 filler_placement $fill_cells
 global_connect
 check_placement

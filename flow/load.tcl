@@ -431,3 +431,32 @@ proc extract_corners {corners} {
         }
     }
 }
+
+# Route the signals with the given clock nets set aside as they are, because a signal route that may move
+# them pushes some below the clock layers, where routing them again does not converge. A set-aside net is
+# kept only at the kit's spacing, so its wires on the clock layers are covered with blockages one spacing
+# wider on each side, which keep the clock rule's double spacing.
+proc route_around_clocks {clocks drc_file} {
+    set block [ord::get_db_block]
+    set lowest [[tech_layer [lindex $::clock_layers 0]] getRoutingLevel]
+    set blockages {}
+    foreach net $clocks {
+        foreach shape [net_shapes $net] {
+            lassign $shape layer x1 y1 x2 y2
+            if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < $lowest} {
+                continue
+            }
+            set extra [$layer getSpacing]
+            lappend blockages [odb::dbObstruction_create $block $layer [expr {$x1 - $extra}] [expr {$y1 - $extra}] \
+                [expr {$x2 + $extra}] [expr {$y2 + $extra}]]
+        }
+        $net setSpecial
+    }
+    puts "[llength $blockages] blockages keep the signals at double spacing from [llength $clocks] clock nets"
+    detailed_route -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers end] \
+        -output_drc $drc_file -verbose 1
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+    bring_back $clocks
+}

@@ -106,7 +106,59 @@ dict for {name region} $regions {
     }
     odb::dbRegion_destroy $region
 }
+
+# Find the macro output pins that reach a net through at most a few gates
+proc macro_sources {net depth} {
+    set found {}
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $driver
+        } elseif {$depth > 0} {
+            foreach pin [input_pins [$inst getMaster]] {
+                set input [[$inst findITerm $pin] getNet]
+                if {$input ne "NULL"} {
+                    lappend found {*}[macro_sources $input [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Fix each capture register of the reader under the read pins of its bit, midway between the two macro
+# rows that face the channel. The read from a swath buffer macro leaves them little more than a gate and
+# a wire, and timing-driven placement otherwise pulls some toward the output queue across the block.
+set held {}
+foreach inst [$block getInsts] {
+    if {![regexp $held_under_pins [string map {\\ ""} [$inst getName]]]} {
+        continue
+    }
+    set pins [macro_sources [[$inst findITerm D] getNet] 4]
+    if {![llength $pins]} {
+        fail "no macro output reaches [$inst getName]"
+    }
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [centre [[$pin getInst] getBBox]] macro_x macro_y
+        set x [expr {$x + [lindex [$pin getAvgXY] 1]}]
+        set y [expr {$y + $macro_y}]
+    }
+    set x [expr {$x / [llength $pins] - [[$inst getMaster] getWidth] / 2}]
+    set y [expr {$y / [llength $pins] - [[$inst getMaster] getHeight] / 2}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+}
+puts "[llength $held] capture registers fixed under their read pins"
 global_placement -timing_driven -incremental -density $placement_density
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 
 # Join the supply pins of cells that placement added, and legalize so that stitching sees final places
 global_connect

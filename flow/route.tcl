@@ -40,11 +40,13 @@ detailed_route -bottom_routing_layer [lindex $clock_layers 0] -top_routing_layer
     -output_drc [stage_file 10_route_clock_drc rpt] -verbose 1
 bring_back $aside
 puts "[llength $upper] clock nets above the leaves routed first"
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -output_drc [stage_file 10_route_drc rpt] -verbose 1
+
+# Route the signals around the clock nets above the leaves, which stay as they are
+route_around_clocks $upper [stage_file 10_route_drc rpt]
 
 # Route again, on the clock layers, the clock nets that the signals pushed below them away from their
-# cells; other nets stay where they are unless they must make way
+# cells, with every other net set aside as it is. A neighbour that had to make way would otherwise be
+# routed on the clock layers too, away from its pins.
 set low {}
 foreach net $upper {
     if {[low_clock_shapes $net [dbu 2.0]]} {
@@ -56,8 +58,10 @@ if {[llength $low]} {
     foreach net $low {
         odb::dbWire_destroy [$net getWire]
     }
+    set aside [set_aside_except $low]
     detailed_route -bottom_routing_layer [lindex $clock_layers 0] -top_routing_layer [lindex $clock_layers end] \
         -output_drc [stage_file 10_route_clock_drc rpt] -verbose 1
+    bring_back $aside
     set left 0
     foreach net $low {
         incr left [low_clock_shapes $net [dbu 2.0]]

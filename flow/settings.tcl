@@ -81,6 +81,7 @@ set strap_tm1_pitch 50.0
 
 # Placement
 set estimate_layers {Metal2 Metal3}
+set held_under_pins {^u_back\.u_reader\.capture\[}
 set placement_density 0.62
 set late_derate 1.05
 
@@ -100,11 +101,11 @@ set clock_cluster_size 8
 set clock_max_skew 0.3
 set clock_max_slew 0.25
 
-# Repair margins: slack in ns, slew and load limits in percent
+# Repair margins in ns. Setup is repaired ahead of the estimates' error before routing. Hold keeps 0.1 ns
+# in hand at the fast corner for the chip's flat timing, which costs few buffers.
 set hold_margin 0.1
 set setup_margin 0.3
 set route_setup_margin 0.1
-set limit_margin 10
 
 # Extraction rules of the kit, which the estimates follow after the tree
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
