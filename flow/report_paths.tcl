@@ -20,10 +20,24 @@ if {[info exists ::env(REPORT_SPEF)]} {
     extract_corners $corner
 }
 
-# Split each path into cell arcs and wires, and keep the largest of each
+# Split each path into cell arcs and wires, and keep the largest of each. The launch arc of a register or
+# macro, from its clock pin to the startpoint, counts as a cell arc.
 proc path_row {path} {
     set cell_delay 0.0
     set cell_name ""
+    set start [$path startpoint]
+    if {![$start is_top_level_port]} {
+        set property [expr {$::delay_type eq "min" ? "arrival_min_rise" : "arrival_max_rise"}]
+        foreach pin [get_pins -of_objects [$start instance]] {
+            if {[get_property $pin is_register_clock]} {
+                set launch [expr {[[lindex [$path points] 0] arrival] * 1e9 - [get_property $pin $property]}]
+                if {$launch > $cell_delay} {
+                    set cell_delay $launch
+                    set cell_name "[get_full_name [$start instance]] ([get_property [$start instance] ref_name])"
+                }
+            }
+        }
+    }
     set wire_delay 0.0
     set wire_name ""
     set previous ""
