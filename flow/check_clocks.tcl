@@ -83,6 +83,26 @@ foreach clock $clock_ports {
         incr misses
     }
 }
+# Check the slew at every sink's clock pin, held to its limit at the typical corner
+set worst_slew 0.0
+set worst_slew_pin ""
+foreach name $sinks {
+    set pin [get_pins $name]
+    foreach edge {rise fall} {
+        set slew [get_property $pin slew_max_$edge]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_slew_pin $name
+        }
+    }
+}
+set passed [expr {$corner ne "typical" || $worst_slew <= $clock_slew_limit}]
+puts [format "%s: clock pin slew %s %s: %.1f ps at %s%s" [expr {$passed ? "pass" : "MISS"}] $mode $corner \
+    [expr {1000 * $worst_slew}] $worst_slew_pin [expr {$corner eq "typical" ? [format " (limit %.0f)" [expr {1000 * $clock_slew_limit}]] : ""}]]
+if {!$passed} {
+    incr misses
+}
+
 if {$misses} {
     puts "clock check $mode $corner: $misses misses"
     exit 1

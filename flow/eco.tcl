@@ -19,7 +19,9 @@ puts [format "routed: setup %.3f ns, hold %.3f ns, %d limit violations" $setup $
 
 # Leave the block as routed when nothing is left to mend. The views are copied, not written again,
 # because extraction drops the router's patches from the database in memory.
-if {$setup >= 0 && $hold >= 0 && !$limit_misses} {
+set far_leaves [far_leaf_sinks $clock_leaf_reach]
+puts "[llength $far_leaves] leaf clock nets with sinks beyond $clock_leaf_reach um of their driver"
+if {$setup >= 0 && $hold >= 0 && !$limit_misses && ![llength $far_leaves]} {
     puts "nothing to mend: the ECO leaves the block as routed"
     foreach suffix {odb def v} {
         file copy -force [stage_file 11_final $suffix] [stage_file 12_eco $suffix]
@@ -31,6 +33,51 @@ if {$setup >= 0 && $hold >= 0 && !$limit_misses} {
 remove_fillers
 set upper [upper_clock_nets]
 global_route -start_incremental
+
+# Move each far sink to the nearest leaf of the same clock source whose driver is within reach and has a
+# load to spare. Only leaf nets change, so the tree above the leaves stays as routed.
+set leaves {}
+dict for {net leaf} [clock_nets] {
+    if {$leaf} {
+        lappend leaves $net
+    }
+}
+foreach entry $far_leaves {
+    lassign $entry net pins
+    set source [clock_source $net]
+    foreach pin $pins {
+        set iterm [$block findITerm [string map {\\ ""} $pin]]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm $pin]
+        }
+        lassign [centre [[$iterm getInst] getBBox]] sink_x sink_y
+        set best ""
+        foreach other $leaves {
+            if {$other eq $net || [llength [$other getITerms]] > $clock_cluster_size || [clock_source $other] ne $source} {
+                continue
+            }
+            foreach driver [$other getITerms] {
+                if {![$driver isOutputSignal]} {
+                    continue
+                }
+                lassign [centre [[$driver getInst] getBBox]] x y
+                set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+                if {$distance <= [dbu $clock_leaf_reach] && ($best eq "" || $distance < $best_distance)} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best eq ""} {
+            puts "leaf [$net getName]: no leaf within reach for $pin"
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        puts [format "leaf %s: %s moved to %s, %.1f um from its driver" [$net getName] $pin [$best getName] [microns $best_distance]]
+    }
+}
+
 repair_timing -setup -hold -hold_margin $hold_margin
 repair_design
 

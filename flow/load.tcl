@@ -460,3 +460,72 @@ proc route_around_clocks {clocks drc_file} {
     }
     bring_back $clocks
 }
+
+# Find the leaf clock nets with sinks farther than the reach from their driver, as {net far_pins x y}
+# with the far sinks' centre. The tree builder can join registers on both sides of a macro row into one
+# cluster, and the long leaf wire then slows the clock edge at the far ones.
+proc far_leaf_sinks {reach} {
+    set found {}
+    dict for {net leaf} [clock_nets] {
+        if {!$leaf} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [centre [$driver getBBox]] driver_x driver_y
+        set pins {}
+        set x 0
+        set y 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [centre [[$iterm getInst] getBBox]] sink_x sink_y
+            if {abs($sink_x - $driver_x) + abs($sink_y - $driver_y) > [dbu $reach]} {
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                set x [expr {$x + $sink_x}]
+                set y [expr {$y + $sink_y}]
+            }
+        }
+        if {[llength $pins]} {
+            lappend found [list $net $pins [microns [expr {$x / [llength $pins]}]] [microns [expr {$y / [llength $pins]}]]]
+        }
+    }
+    return $found
+}
+
+# Follow a clock net up through buffers to the net that a clock gate, another cell or a port drives
+proc clock_source {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return $net
+        }
+        set cell [lindex [get_lib_cells */[[$driver getMaster] getName]] 0]
+        if {![get_property $cell is_buffer]} {
+            return $net
+        }
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+            }
+        }
+        if {$input eq ""} {
+            return $net
+        }
+        set net $input
+    }
+}

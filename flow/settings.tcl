@@ -98,6 +98,7 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_gate_buffer sg13g2_buf_4
 set clock_cluster_size 8
+set clock_leaf_reach 150.0
 set clock_max_skew 0.3
 set clock_max_slew 0.25
 
@@ -122,6 +123,9 @@ set route_threads 8
 # Clock checks on the routed block
 set clock_insertion_limit 2.7
 set clock_skew_limit 0.6
+# Hold the clock pins' slew at typical 5% under sign-off's 150 ps, because the flow's timing read 148.7 ps
+# where sign-off read 155.8 ps at the same leaf
+set clock_slew_limit 0.142
 
 # Corner parasitics as sign-off takes them: one extraction with the kit's rules and its technology's cut
 # resistances, with capacitance scaled to the corner and resistance left nominal
