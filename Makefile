@@ -107,6 +107,17 @@ abstract-check-failing: $(VIEW_DIR)/swath_deskew_slow.lib flow/check_abstract.py
 handoff: views views-check views-check-failing views-route abstract-check abstract-check-failing pnr-rules
 	cp $(PNR_DIR)/check_rules.log $(VIEW_DIR)/swath_deskew_rules.txt
 
+# Integration tables of a named run: make integration-tables RUN=r16
+INTEGRATION_REPORT ?= build/signoff/report.json
+
+integration-tables:
+	$(if $(RUN),,$(error name the run that made the layout and the sign-off report, as in RUN=r16))
+	python3 scripts/integration_tables.py --run $(RUN) --def $(PNR_DIR)/12_eco.def \
+		--sdc constraints/swath_deskew_common.sdc --scan-log $(PNR_DIR)/7_scan.log --report $(INTEGRATION_REPORT) \
+		--pins doc/integration_pins.rst --clocks doc/integration_clocks.rst
+
+.PHONY: integration-tables
+
 # Full sign-off of the final layout with its fill, after the own checks
 signoff: signoff-own pnr-gds pnr-fill pnr-fill-check pnr-fill-check-failing handoff
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff
