@@ -9,6 +9,11 @@ pins, the clocks and the resets through its north edge. What the ports do is
 specified in *Swath deskew block interface*. This document gives what you
 need to build the chip around the block.
 
+The tables of pins, supplies, clock arrivals and scan chains are generated
+from the routed layout, the constraints, the scan stitching log and the
+sign-off report of the run that they name, by ``make integration-tables
+RUN=rNN``.
+
 Hand-off views
 --------------
 
@@ -50,29 +55,45 @@ block's registers, and the written files name the register whose clock pin
 lies nearest that mean as the ``-reference_pin`` of each delay, resolved at
 the slow corner. Read them with the netlist and a SPEF to time the block
 alone. At chip level, count the budgets from these arrivals at the block's
-clock pins:
+clock pins (views of run r16):
 
 ============ ============ ============ ============
 clock        slow (ns)    typical (ns) fast (ns)
 ============ ============ ============ ============
-core_clk     1.56         0.98         0.66
-ring_clk     0.55         0.35         0.24
+core_clk     1.64         1.03         0.69
+ring_clk     0.42         0.27         0.19
 ============ ============ ============ ============
 
 These are the means without a driver on the clock ports, as in the models.
 The source constraints drive every input with an ``sg13g2_buf_2``, which
-adds 0.09 ns at ``core_clk`` and 0.18 ns at ``ring_clk`` at the slow corner.
+adds 0.09 ns at ``core_clk`` and 0.27 ns at ``ring_clk`` at the slow corner.
 The clock ports' driving cell is left out of the models, because the chip's
 own clock tree drives the block. The models leave out path exceptions with
 ``-through`` or ``-to``, so they may be slightly tight on the reset inputs.
 
-The abstract leaves every reserved Metal5 track open across the block. Each
-slot between two reserved tracks is one obstruction, 0.21 um from a
-least-width wire on either track, and carries a design rule width of
-0.20 um. The block's own shapes in a slot keep the spacing that their real
-widths need, and without the design rule width a router would ask 0.24 um
-of the 0.64 um slot and leave the track unused. Your router can then place
-only least-width wires on the reserved tracks over the block.
+The abstract leaves every reserved Metal5 track open across the block and
+closes the rest of each layer that the block uses. Its obstructions in the
+views of run r16 are:
+
+========== ================================================ ==========================================
+layer      obstruction                                      open to the chip
+========== ================================================ ==========================================
+Metal1 to  one rectangle over the whole die                 nothing
+Metal4
+Metal5     1,066 rectangles across the full die width, with every reserved track, for one least-width
+           a design rule width of 0.20 um: one in each      (0.20 um) wire
+           0.64 um slot between two reserved tracks (y =
+           0.73 + 1.26 k to 1.37 + 1.26 k um), 0.11 um
+           at the south edge and 0.53 um at the north edge
+TopMetal1  everything but the 77 supply straps              the straps, which are the supply pins
+TopMetal2  none                                             the whole block
+========== ================================================ ==========================================
+
+Each Metal5 obstruction keeps 0.21 um from a least-width wire on either
+neighbouring track. The block's own shapes in a slot keep the spacing that
+their real widths need, and without the design rule width a router would
+ask 0.24 um of the 0.64 um slot and leave the track unused. Your router can
+then place only least-width wires on the reserved tracks over the block.
 
 Three checks of the views run with ``make handoff``:
 
@@ -103,76 +124,88 @@ are blocked over the macros, and the block uses Metal1 to Metal5 everywhere
 else.
 
 Pins are placed by edge, each group within the span that the floorplan gives
-it. Spans and positions are in die coordinates, from the pin stage
-(build/pnr/4_pins):
+it. Spans are in die coordinates:
 
-====== ======================================== ===== ====== =========================== ===========================
-edge   ports                                    pins  layer  span allowed (um)           placed (um)
-====== ======================================== ===== ====== =========================== ===========================
-west   ``sample_data[55:0]`` (rows 0 to 3)      56    Metal3 y 863.28 to 1143.00         y 863.94 to 910.14
-west   ``sample_data[111:56]`` (rows 4 to 7)    56    Metal3 y 198.90 to 476.82          y 347.34 to 393.54
-west   ``sample_valid``,                        3     Metal3 y 476.82 to 863.28          y 861.42 to 863.10
+====== ======================================== ===== ====== ===========================
+edge   ports                                    pins  layer  span allowed (um)
+====== ======================================== ===== ====== ===========================
+west   ``sample_data[55:0]`` (rows 0 to 3)      56    Metal3 y 863.28 to 1143.00
+west   ``sample_data[111:56]`` (rows 4 to 7)    56    Metal3 y 198.90 to 476.82
+west   ``sample_valid``,                        3     Metal3 y 476.82 to 863.28
        ``sample_sweep_start``,
        ``sample_reverse``
-south  ``encoder_count``, ``encoder_tick``      25    Metal4 x 7.68 to 251.52            x 228.00 to 251.04
-east   ``pixel_valid``, ``pixel_ready``,        83    Metal3 y 476.82 to 863.28          y 477.54 to 546.42
+south  ``encoder_count``, ``encoder_tick``      25    Metal4 x 7.68 to 251.52
+east   ``pixel_valid``, ``pixel_ready``,        83    Metal3 y 476.82 to 863.28
        ``pixel_data``, ``pixel_line``,
        ``pixel_last``
-north  ``ring_*``, ``scan_*``, ``test_mode``,   39    Metal4 x 7.68 to 251.52            x 8.16 to 251.04
+north  ``ring_*``, ``scan_*``, ``test_mode``,   39    Metal4 x 7.68 to 251.52
        ``core_rst_n``
-north  ``core_clk``                             1     Metal4 x 1036.00 to 1076.16        x 1056.00
-====== ======================================== ===== ====== =========================== ===========================
+north  ``core_clk``                             1     Metal4 x 1036.00 to 1076.16
+====== ======================================== ===== ====== ===========================
 
-The pins are placed by wire length within their spans, so their positions
-can still move within the spans until the outline is frozen.
+The pins are placed by wire length within their spans, so a rebuilt layout
+can move them within the spans. Take the positions from the run that you
+integrate. The clock column gives the clock that each pin is timed against
+in both modes. The resets have none, because they are asynchronous, and
+neither do ``scan_en`` and ``test_mode``, which the port budgets time by
+mode.
+
+.. include:: integration_pins.rst
+   :start-after: .. signal pins
+   :end-before: .. supply pins
 
 Supplies and top layers
 -----------------------
 
-The block's supply pins are its TopMetal1 straps. They run the full core
-height (y 7.56 to 1334.34 um), are 6.88 um wide and alternate every 25 um:
+The block's supply pins are its TopMetal1 straps, which run the full core
+height and alternate between VDD and VSS. Nothing else of the block is on
+TopMetal1, and the block draws nothing on TopMetal2. TopMetal2 over the
+block belongs to the chip, which connects the straps from there, so every
+TopMetal2 rule over the block is the chip's to meet (see Metal fill and
+TopMetal2).
 
-====== ======= ========================================
-net    straps  centres (x, um)
-====== ======= ========================================
-VDD    39      25.58, then every 50 um to 1925.58
-VSS    38      50.58, then every 50 um to 1900.58
-====== ======= ========================================
-
-Nothing else of the block is on TopMetal1, and the block draws nothing on
-TopMetal2. TopMetal2 over the block belongs to the chip, which connects the
-straps from there. Every TopMetal2 rule over the block is therefore the
-chip's to meet, the kit's TM2.bR included: keep 5 um between TopMetal2 lines
-where one of them is wider than 5 um and they run side by side for more than
-50 um, in power straps and rings too.
+.. include:: integration_pins.rst
+   :start-after: .. supply pins
 
 Static drop is limited to 2% of the supply on each rail, measured inside the
-block from its TopMetal1 straps. Sign-off measured 0.12% (1.4 mV) at the
-sustained workload's 53.6 mW, fed at every TopMetal1 pin shape (run r05). The drops of the levels add, so the chip's drop from its supply
-to these straps comes on top of the block's. Plan the chip grid so that its
-own share and the block's 2% together stay within the chip's limit.
+block from its TopMetal1 straps, which sign-off feeds at every pin shape.
+The drops of the levels add, so the chip's drop from its supply to these
+straps comes on top of the block's. Plan the chip grid so that its own
+share and the block's 2% together stay within the chip's limit.
 
 Reserved Metal5 tracks
 ----------------------
 
 Every third Metal5 track across the block is reserved for the chip's
-housekeeping routes. The reserved tracks lie at y = 0.42 + 1.26 k um
-(k = 0 to 1,064) in die coordinates and run the full width of the die, on the
-kit's Metal5 pitch of 0.42 um. Each is kept free for a horizontal Metal5 wire
-of the kit's least width (0.20 um): every shape of the block on Metal5,
-whether grid strap, via, signal or clock wire, keeps the kit's spacing to
-such a wire. The block's own Metal5 grid straps (0.58 um) and its horizontal
-clock wires lie at the centres of the slots between reserved tracks. Route
-only least-width wires on the reserved tracks over the block, and nothing
-else on Metal1 to Metal5 there.
+housekeeping routes, on the kit's Metal5 pitch of 0.42 um:
 
-Metal fill
-----------
+============================== ===================================================
+item                           value
+============================== ===================================================
+layer and direction            Metal5, horizontal
+track centres                  y = 0.42 + 1.26 k um, k = 0 to 1,064, in die
+                               coordinates
+length                         the full die width, x 0 to 1974.24 um
+wire on a track                one wire of the kit's least width (0.20 um)
+block shapes beside a track    the kit's spacing to that wire, and 0.42 um for
+                               clock wires
+block shapes between tracks    Metal5 grid straps (0.58 um) and horizontal clock
+                               wires, centred in the slots (y = 1.05 + 1.26 k um)
+============================== ===================================================
+
+Every shape of the block on Metal5, whether grid strap, via, signal or clock
+wire, keeps its spacing to a least-width wire on each track, and the rule
+report of the hand-off confirms it. Route only least-width wires on the
+reserved tracks over the block, and nothing else on Metal1 to Metal5 there.
+
+Metal fill and TopMetal2
+------------------------
 
 The hand-off GDS carries filler shapes on Metal1 to Metal4 and Activ, in its
 top cell, away from the macros, from every cell on the front-end layers and
 from the reserved Metal5 tracks. With them the kit's density deck passes
-every rule but three, which are left to the chip:
+every rule but three, which are left to the chip together with the
+TopMetal2 spacing rule:
 
 ========= ============================================ ===================================
 rule      meaning                                      why the block leaves it
@@ -183,6 +216,9 @@ M5Fil.h   Metal5 density at least 25% in any           as M5.j; the chip's wires
           800 x 800 um window                          reserved tracks add to it
 TM2.c     global TopMetal2 density at least 25%        TopMetal2 over the block is the
                                                        chip's
+TM2.bR    5 um between TopMetal2 lines where one is    as TM2.c; it holds in the chip's
+          wider than 5 um and they run side by side    power straps and rings over the
+          for more than 50 um                          block too
 ========= ============================================ ===================================
 
 The slots between the keep-outs of the reserved tracks are 0.64 um wide, and
@@ -190,8 +226,8 @@ the kit's least Metal5 filler is 1.0 um wide, so Metal5 stays at its drawn
 density of about 15%. Fill Metal5 at chip level where the chip frees reserved
 tracks, or count the chip's own wires on them.
 
-Clocks and resets
------------------
+Clocks
+------
 
 ============== ======================== ====================================================
 port           frequency                at the boundary
@@ -200,26 +236,38 @@ port           frequency                at the boundary
                25 MHz in shift          the column gap to the root at the core's centre
 ``ring_clk``   25 MHz, asynchronous     its own tree from the pin above the west strip
                to ``core_clk``
-``core_rst_n`` asynchronous             asserted asynchronously, released through a
-``ring_rst_n``                          two-flop synchronizer in its own domain
 ============== ======================== ====================================================
 
-No port carries a divided clock. Each reset must be held low for at least
-80 ns (two ``ring_clk`` cycles). Because every release is retimed inside the
-block, the chip's reset nets need no timing to the block beyond that length.
-While ``test_mode`` is high, the synchronizers are bypassed and the pin reset
-acts directly.
+No port carries a divided clock. Your clock tree sees the arrivals below as
+the insertion delay of the block:
 
-The project's clock check on the routed block (run r05) gives these
-insertion delays from the pins to the register and macro clock pins, with
-the 5% derates:
+.. include:: integration_clocks.rst
+   :start-after: .. clock arrivals
+   :end-before: .. scan chains
 
-============ ================= ================= =================
-clock        slow (ns)         typical (ns)      fast (ns)
-============ ================= ================= =================
-core_clk     1.77, skew 0.32   1.15, skew 0.21   0.79, skew 0.17
-ring_clk     0.77, skew 0.11   0.49, skew 0.07   0.33, skew 0.05
-============ ================= ================= =================
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain:
+
+============== ========== ============= ================================= ==========================================
+port           domain     minimum low   while low                         first transfer after the release
+============== ========== ============= ================================= ==========================================
+``core_rst_n`` core_clk   80 ns (two    ``pixel_valid`` low, columns and  at the second ``core_clk`` edge after
+                          ``ring_clk``  ticks ignored, core state and     ``core_rst_n`` rises (the third if the
+                          cycles)       counters cleared, the ring keeps  first edge misses it)
+                                        working
+``ring_rst_n`` ring_clk   80 ns (two    ``ring_*_out`` low, incoming      the byte of the third ``ring_clk`` edge
+                          ``ring_clk``  bytes dropped, working registers  after ``ring_rst_n`` rises
+                          cycles)       at their reset values, the core
+                                        keeps imaging
+============== ========== ============= ================================= ==========================================
+
+The resets may be asserted alone or together, in any state. Because every
+release is retimed inside the block, the chip's reset nets need no timing to
+the block beyond the minimum length. While ``test_mode`` is high, the
+synchronizers are bypassed and the pin reset acts directly.
 
 Port budgets
 ------------
@@ -264,9 +312,11 @@ Scan
 ----
 
 The block has full scan on eight chains, with ``scan_in[k]`` at the start and
-``scan_out[k]`` at the end of chain k. Chains 0 to 6 hold 790 or 791
-``core_clk`` flops each, and chain 7 holds the 437 ``ring_clk`` flops. No
-chain crosses between the clocks, so chain 7 must be shifted by ``ring_clk``.
+``scan_out[k]`` at the end of chain k. No chain crosses between the clocks,
+so each chain is shifted by the clock of its own domain:
+
+.. include:: integration_clocks.rst
+   :start-after: .. scan chains
 
 To test the block, hold ``test_mode`` high for the whole test, run both clocks
 at 25 MHz, and raise ``scan_en`` to shift. ``scan_en`` opens every clock gate
