@@ -370,3 +370,90 @@ listed below with its fix and the test or run that covers it.
        active offsets. Neither the specification nor the RTL changed.
      - short run: sweeps with a column every 20 cycles, compared word for
        word.
+   * - C1
+     - The frozen outline had no bound in the locked limits, so a later
+       floorplan could grow the die without a failing check.
+     - minor
+     - A goal of at most 2,650,000 um2 on the die area, against the frozen
+       2,649,230 um2. flow/outline.tcl is unchanged.
+     - Sign-off's goals check in every full run (r14).
+   * - C2
+     - The Metal5 straps clipped the ends of the short VDD! pins of bank 1
+       pairs 2 and 3 by 0.025 um, so 128 crossings had no via and two macros
+       drew their current through fewer vias than the others.
+     - minor
+     - The grid stage takes the strap offset from the macro supply pins, so
+       every strap crosses a pin of its net whole or misses it, and it counts
+       the vias of every crossing.
+     - Grid stage via count and ``make pnr-grid-failing`` (the old offset
+       fails with 128 short crossings), r09.
+   * - C3
+     - The worst setup paths were the swath buffer reads into the line
+       reader's capture registers. Timing-driven placement had pulled ten of
+       them 1.3 mm away from their macros toward the output queue, so 0.4 ns
+       of wire sat on a path that the macro's 6.8 ns clock-to-output leaves
+       little room in.
+     - major
+     - Placement fixes each capture register under its bit's read pins before
+       the timing-driven pass.
+     - pnr-paths report and sign-off's ten worst endpoints, r10.
+   * - C4
+     - The flow scaled resistance and capacitance by the square root of each
+       corner's spread and timed with the kit's later cell release, while
+       sign-off scales capacitance alone and times with the open flow
+       platform's cells. The flow read setup 25 ps and hold 17 ps away from
+       sign-off at slow, and the ECO kept 10% in hand on loads to cover it.
+     - minor
+     - The flow extracts and times each corner as sign-off does. The margin
+       that only covered the gap is removed.
+     - ``make pnr-corners`` against sign-off at each corner, r08.
+   * - C5
+     - With the trees built on sign-off's cell views, the signal route pushed
+       up to 11 clock nets below the clock layers, and routing them again on
+       the clock layers alone did not converge, because every neighbour that
+       made way was held to those layers too.
+     - major
+     - The signals are routed, in the route stage and the ECO, with the clock
+       nets above the leaves set aside and covered by blockages one spacing
+       wider than their wires, which keep the clock rule's double spacing.
+     - Routed rule check (``make pnr-rules``) on the ECO stage, r10.
+   * - C6
+     - The kit's extra DRC rules had run only on the unfilled stream.
+     - minor
+     - None needed in the layout.
+     - Sign-off's DRC with the extra rules on the filled stream, r13.
+   * - H1
+     - The abstract closed Metal5 over the whole block, so a chip net on a
+       reserved track had to go round it.
+     - major
+     - The abstract closes Metal1 to Metal4 and each Metal5 slot between the
+       reserved tracks with the kit's spacing to a least-width wire on the
+       track, and TopMetal1 only between the supply straps.
+     - ``make abstract-check`` and its failing case, and ``make views-route``
+       (a chip wire routed along a reserved track), r15.
+   * - H2
+     - Every corner's timing model was extracted with the nominal rules and
+       kept the clock port's driver, so the slow model's clock-to-output was
+       up to 136 ps optimistic.
+     - major
+     - Each corner's model and SPEF use that corner's parasitics as sign-off
+       takes them, and the models are written without the clock ports'
+       driving cell.
+     - r15 comparison of the slow model's port arcs with sign-off's port
+       timing.
+   * - H3
+     - Only the functional constraints were handed off, and they called
+       sign-off's own procedures, which an integrator does not have.
+     - minor
+     - Self-contained func and shift constraints with resolved reference
+       pins, and shift models at slow and fast.
+     - ``make views-check`` (each SDC read on the hand-off netlist and SPEF
+       without a warning) and its failing case, r15.
+   * - H4
+     - The integration notes gave the pins by group and left out the clock
+       arrivals by mode and the scan chains' domains.
+     - minor
+     - Tables of every pin, the clock arrivals at each corner and mode, the
+       scan chains, resets, reserved tracks, supplies and the rules left to
+       the chip, generated from the released layout where they are figures.
+     - ``make integration-tables`` on the release run, r16.

@@ -111,7 +111,7 @@ figure                          limit      measured
 =============================== ========== ==========
 line coverage                   90%        99.7%
 branch coverage                 90%        98.6%
-mutants caught, all modules     26 of 30   29 of 30
+mutants caught, all modules     26 of 30   29 of 30 (28 in r14 and r16)
 mutants caught, control logic   14 of 20   20 of 20
 =============================== ========== ==========
 
@@ -130,9 +130,11 @@ held words at once, about 40 to 90 ns after the core captured them. The
 interface now gives the 170 to 410 ns window, and the drop run reads the
 dropped count back to back across a drop, so the change fails it.
 
-One more, the serial divider's quotient without a reset, is proved to change
-no output: the quotient is read only when the velocity is loaded, and the
-divider always writes it before that.
+One more, the serial divider's quotient without a reset, changes no output:
+the quotient is read only when the velocity is loaded, and the divider always
+writes it before that. The mutant check proved this in the run of the source
+checks alone (r12), but counted the mutant as a survivor in the full sign-off
+runs r14 and r16, where no test catches it, so those give 28 of 30.
 
 Five branches stay uncovered, each reachable: the distance clamp of the
 address loop (a mirror far above the speed limit), the upper pixel clamp of
