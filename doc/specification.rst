@@ -544,7 +544,12 @@ holds the line reader and the output queue. The column gap
 between the two macro columns carries the clock trunk and the vertical routes
 between the channels. Metal1 to Metal4 are blocked over the macros, so all
 traffic between channels passes through the strips and the gap. The regions
-size the outline, and the placer is not fenced to them.
+size the outline and guide the first placement, and the timing-driven
+placement that follows is not fenced to them. The only exception is the line
+reader's capture registers, which are fixed under their bit's read pins,
+midway between the two macro rows of their channel, before that placement,
+because the macro's 6.8 ns access at slow leaves their paths little room
+for wire.
 
 Sizing the regions
 ~~~~~~~~~~~~~~~~~~
@@ -708,7 +713,16 @@ leaf (the kit's fanout limit) and a slew target of 0.25 ns. It is built
 without regard to data paths, because a timing-driven tree clocked the
 macros up to 0.9 ns ahead of their capture registers. After the tree, the
 setup and hold repairs run at the slow and fast corners, and every net above
-the leaves gets the double-spacing rule on Metal4 and Metal5.
+the leaves gets the double-spacing rule on Metal4 and Metal5. The tree
+builder can join registers on both sides of a macro row into one leaf, so
+the routed ECO moves every sink more than 150 um from its leaf driver to the
+nearest leaf of the same clock source with a load to spare.
+
+The nets above the leaves are routed first, alone, on Metal4 and Metal5.
+The signals are then routed with those nets set aside as they are and
+covered by blockages one spacing wider than their wires, which keep the
+double spacing, because a signal route that may move them pushes some below
+the clock layers.
 
 A regular Metal5 track next to a reserved track cannot keep double spacing
 (0.22 um between the wires, against 0.42 um). Global routing therefore adds
@@ -718,7 +732,7 @@ reserved tracks, so horizontal clock wires on Metal5 run at slot centres.
 
 Insertion delay must be at most 2.7 ns and skew at most 0.6 ns, at every
 corner and mode, measured on the routed block. The clock tree stage
-(build/pnr/8_cts, placement parasitics) gives:
+(build/pnr/8_cts, placement parasitics) gave in run r05:
 
 ========== ======== ======= ======= ======== ================= ========
 clock      corner   sinks   buffers levels   insertion (ns)    skew (ns)
@@ -732,10 +746,13 @@ ring_clk   fast                              0.24 to 0.31      0.05
 The figures count register and macro clock pins. The clock gates are reached
 about 1 ns before their registers, on purpose, and are left out.
 
-On the routed block the project's clock check, with the 5% derates, gives
-1.77 ns of insertion and 0.32 ns of skew for ``core_clk`` at the slow corner,
-0.79 ns and 0.17 ns at the fast corner, and 0.77 ns and 0.11 ns for
-``ring_clk`` at slow, the same in both modes (run r05).
+On the released block the project's clock check, with the 5% derates,
+gives 1.95 ns of insertion and 0.41 ns of skew for ``core_clk`` at the slow
+corner, 0.80 ns and 0.15 ns at the fast corner, and 0.74 ns and 0.08 ns for
+``ring_clk`` at slow, the same in both modes (run r16). The clock pins' slew
+at the typical corner must stay under 150 ps; the check holds it to 142 ps,
+because the flow's timing reads about 5% below sign-off's, and measures
+129.8 ps (sign-off 127 ps).
 
 Budgets
 -------
@@ -763,7 +780,7 @@ static IR drop               2% of 1.08 V on each rail, against 12.7 mV on VSS  
 ============================ ====================================================== ===============
 
 The slacks, the insertion and the skew are those of the clock tree stage
-(build/pnr/8_cts, placement parasitics, slow corner), and the drop is the
+of run r05 (build/pnr/8_cts, placement parasitics, slow corner), and the drop is the
 placement estimate of the power grid section. At the same stage the
 worst setup slack of the block is 0.002 ns and the worst hold slack 0.100 ns,
 the flow's own hold margin. Hold into the macros has 0.13 ns of slack at the
