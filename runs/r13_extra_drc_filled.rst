@@ -16,5 +16,8 @@ stream of dbfc2d2 passed as well, in 1,498 s. The extra rules stay out of
 the committed configuration, as at a release of over 10,000 cells; they
 take 24 minutes on one core.
 
-The density deck was not run again; its result of r07 (only M5.j, M5Fil.h
-and TM2.c, left to the chip) rests on the same fill step.
+The kit's density deck (``run_drc.py --density_only``) was run on the
+released filled stream of r16 as well, in 414 s. As in r07 it reports only
+the rules that the integration notes leave to the chip::
+
+    Violated rules are : {'TM2.c', 'M5.j', 'M5Fil.h'}

@@ -92,3 +92,93 @@ Area is the standard-cell area, macros aside.
      - 0
      - 863,341
      - record r07
+   * - r08
+     - 436ecb2 (on the layout of afea274)
+     - timing per corner, flow and sign-off
+     - +0.036 flow, +0.035 sign-off
+     - 0.00
+     - +0.147
+     - n/a
+     - 0
+     - 863,341
+     - record r08
+   * - r09
+     - 4b8c47f
+     - grid stage
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - record r09
+   * - r10
+     - dbfc2d2
+     - routed, ECO, sign-off (failed on clock slew)
+     - +0.211
+     - 0.00
+     - +0.133
+     - 0 physical
+     - 0
+     - 850,310
+     - record r10
+   * - r11
+     - 8203190
+     - testbench, random-start reset test
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - record r11
+   * - r12
+     - 8203190
+     - source checks of sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - record r12
+   * - r13
+     - 72e4789
+     - DRC with the extra rules, filled stream
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - record r13
+   * - r14
+     - 72e4789, recorded in 53ebd47
+     - sign-off
+     - +0.210
+     - 0.00
+     - +0.132
+     - n/a
+     - 0
+     - 850,313
+     - record r14
+   * - r15
+     - 336a3e4 (on the layout of afea274)
+     - hand-off views
+     - +0.036 views check
+     - 0.00
+     - +0.409 (slow)
+     - n/a
+     - n/a
+     - n/a
+     - record r15
+   * - r16
+     - 53ebd47, release 1.0
+     - make signoff, --release, make handoff, clean clone
+     - +0.210
+     - 0.00
+     - +0.132
+     - n/a
+     - 0
+     - 850,313
+     - record r16

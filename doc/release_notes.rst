@@ -1,0 +1,88 @@
+Swath deskew block release notes
+================================
+
+Version 1.0
+-----------
+
+Version 1.0 of the swath deskew block is commit 53ebd47. It is the first
+release for chip integration: a flat hard block on IHP SG13G2 that meets
+115 MHz at the slow corner with its eight swath buffer macros inside, signed
+off by the project's sign-off command from a clean clone (run r16). Later
+commits change only documents and run records.
+
+Contents
+~~~~~~~~
+
+``make handoff`` writes every view into ``build/views`` from a checkout of the
+release commit:
+
+======================= ======================================================
+view                    contents
+======================= ======================================================
+GDS                     the routed block with Metal1 to Metal4 and Activ fill
+abstract LEF            pins, Metal1 to Metal4 closed, Metal5 closed only
+                        between the reserved tracks, TopMetal1 supply straps
+netlist                 the routed, scan-inserted netlist without fill cells
+Liberty                 func at slow, typical and fast; shift at slow and fast
+SPEF                    slow, typical and fast, with sign-off's corner factors
+SDC                     func and shift, self-contained
+rule report             the routed block's own rule check
+======================= ======================================================
+
+*Swath deskew block integration* gives every pin, the clock arrivals for the
+chip's tree, the scan chains, resets, reserved tracks, supplies and the rules
+left to the chip. *Swath deskew block interface* specifies the ports and the
+register map.
+
+Figures
+~~~~~~~
+
+Sign-off of run r16, commit 53ebd47:
+
+=================================== =========================================
+figure                              value
+=================================== =========================================
+setup slack, func, slow / typical   +0.210 ns / +2.099 ns (period 8.695 ns)
+hold slack, fast                    +0.132 ns
+setup slack, shift, slow            +17.88 ns (period 40 ns)
+clock arrival, core_clk, slow       1.72 ns (mean at the registers)
+clock skew, clock slew at typical   0.227 ns, 127 ps
+static IR drop                      0.15% (1.76 mV)
+power, sustained workload           53.6 mW
+die                                 1974.24 x 1341.90 um, 2,649,233 um2
+cells                               55,890 placed, 850,313 um2
+DRC, LVS                            clean; extra DRC rules clean (r13)
+=================================== =========================================
+
+Changes since the first sign-off (r07)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The flow extracts and times each corner as sign-off does (r08).
+* Every macro supply pin under a Metal5 strap gets its full via array (r09).
+* The line reader's capture registers are placed under their read pins, and
+  the signals are routed around the clock nets; far clock sinks are moved to
+  a nearby leaf (r10, r14).
+* The reference model's preset for slow columns is corrected; the RTL is
+  unchanged since the freeze (r12).
+* Reset tests from a random state and in each cycle of a transfer, and the
+  counters' refresh window, are in the interface and the testbench (r11, r12).
+* The hand-off views keep the reserved tracks open, use each corner's RC and
+  come with self-contained constraints by mode (r15).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Metal5 and TopMetal2 density are left to the chip (rules M5.j, M5Fil.h and
+  TM2.c of the kit's density deck). The non-rectangular fill pieces were not
+  checked against the foundry's fill rules.
+* The kit's extra DRC rules are run outside the committed sign-off
+  configuration (r13).
+* One mutant of the RTL survives that no test can reach (*Swath deskew
+  verification*).
+* The worst setup path is the address loop of the front end, with about 1 ns
+  of wire from the normalizer to some row registers (r10).
+* The slow timing model was compared with sign-off's port timing on the
+  layout of r07, not on the released layout (r15). The shift, typical and
+  fast models were not compared.
+* The block is about 57,000 placed cells, 1.5 times the hand-off sheet's
+  estimate (r01).
