@@ -4,6 +4,7 @@
 lassign $argv top netlist stages folder
 set sources [lmap file [lrange $argv 4 end] { file normalize $file }]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set threads [expr {[info exists ::env(TOOL_THREADS)] ? $::env(TOOL_THREADS) : 4}]
 set libraries [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib]
@@ -19,7 +20,7 @@ puts "equiv: $netlist against the RTL of $top, in $work"
 
 # Write the RTL reference without the scan outputs, which the layout rewires
 set scan_ports [expr {$top eq "swath_deskew" ? {scan_out} : {}}]
-set reference [list gatesyn ref --top $top --threads 4 -o $inputs/reference.v --findings $inputs/reference.findings]
+set reference [list gatesyn ref --top $top --threads $threads -o $inputs/reference.v --findings $inputs/reference.findings]
 foreach library $libraries {
     lappend reference --lib $library
 }
@@ -93,7 +94,7 @@ puts $channel "clock: \[[join $clocks {, }]\]"
 puts $channel "control_rule: off"
 puts $channel "constants: $constants"
 puts $channel "hints: \['design/stages'\]"
-puts $channel "threads: 4"
+puts $channel "threads: $threads"
 puts $channel "budget_wall_s: 1800"
 puts $channel "report_json: 'report.json'"
 puts $channel "log_file: 'equiv.log'"

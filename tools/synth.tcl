@@ -28,7 +28,8 @@ set_keep_registers
 # Group the cells by unit while optimizing across units
 set_keep_hierarchy -all -across
 
-set_thread_count 4
+# Take the thread count from the environment where it is given
+set_thread_count [expr {[info exists env(TOOL_THREADS)] ? $env(TOOL_THREADS) : 4}]
 
 # Leave layout another 5% of every register path beyond the constraints' derate
 set_layout_estimate -figures {derate 0.05}
@@ -47,6 +48,14 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 puts "synth: [llength $gates] clock gates kept"
+
+# Keep both ties of every revision bit, the idle one too, so that a metal change can swap any bit. Before
+# synthesis the revision ties are the only tie cells in the design.
+set ties [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_tie*" *]
+if {[llength $ties]} {
+    set_dont_touch $ties
+}
+puts "synth: [llength $ties] revision ties kept"
 
 synthesize {*}$period -stages $out/stages
 
