@@ -31,6 +31,14 @@ bench:
 		tail -1 build/bench_$$run.log; \
 	done
 
+# REVISION at 0x11 in a copy of the RTL, which the ring run must find
+bench-failing: bench-revision-failing
+
+bench-revision-failing:
+	$(call bench_failing,revision,tests/cases/revision_metal_one.patch,+run=ring,REVISION 11 after reset)
+
+.PHONY: bench-revision-failing
+
 # Layout through global placement, its own check and the check's failing case
 place: pnr-place pnr-check pnr-check-failing pnr-picture
 

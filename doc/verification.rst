@@ -73,17 +73,38 @@ run                       covers
                           strobes in mid-frame, commits while one is pending; the tick error
                           count read back to back while it rises every cycle, read high,
                           low, high across byte carries, and read through a 2 us core
-                          reset and from the end of a ring reset
+                          reset and from the end of a ring reset; VERSION and REVISION
+                          (see below)
 ``run=reset``             each reset alone in mid-traffic and during a configuration
                           transfer, both together, all at 80 ns, with an access in the first
                           cycle after each reset ends; a core reset in each of core cycles 8
                           to 24 after a commit, and in each of the 48 core cycles after a
-                          tick error is counted
+                          tick error is counted; VERSION and REVISION after every ring reset
+                          and after the core reset in mid-traffic
 ========================= ==================================================================
 
 Sign-off's bench check takes at most twelve runs, so the newer cases are
 parts of the runs above rather than runs of their own. All twelve runs pass
 on the RTL in the simulator and in sign-off's bench check.
+
+Identification registers
+------------------------
+
+The ring run reads VERSION (0x00) and REVISION (0x03) after the first reset,
+after each of seven writes of other values to both addresses (0xFF, 0x00, the
+complement of each expected value, 0x01, 0x11 and 0x03), during a core reset,
+and after a core reset, a ring reset and both resets together. VERSION must
+read 0x02 and REVISION 0x10 each time. After the writes, STATUS and every writable register
+are read back, so a write to 0x00 or 0x03 that lands in another register
+fails against the model. The reset run reads both after each of its ring
+resets and after the core reset in mid-traffic. All other reads of 0x00 and
+0x03, in the sweep of unused addresses and the random reads, are compared
+with the model as well.
+
+The testbench hands the expected values to the model from ``MAP_VERSION`` and
+``MASK_REVISION`` near its top. For a metal revision, change
+``MASK_REVISION`` (0x11 for metal revision 1) and nothing else. The random start check holds REVISION to its base-layer release alone
+(bits 7 to 4), so it needs no change for a metal revision.
 
 Resets from a random state
 --------------------------
@@ -103,17 +124,26 @@ every pixel is zero, since none was written.
 Coverage and mutants
 --------------------
 
-Sign-off's coverage and mutant checks were run on the RTL and on the
-testbench with the reset and refresh tests (run r12):
+Sign-off's coverage and mutant checks were run on the release 1.0 RTL with
+the reset and refresh tests (run r12), and again on the release 1.1 RTL with
+REVISION and the identification checks above, by
+``signoff run signoff/swath_deskew.toml --only bench,mutants,coverage``.
+All twelve runs passed in that bench check:
 
-=============================== ========== ==========
-figure                          limit      measured
-=============================== ========== ==========
-line coverage                   90%        99.7%
-branch coverage                 90%        98.6%
-mutants caught, all modules     26 of 30   29 of 30 (28 in r14 and r16)
-mutants caught, control logic   14 of 20   20 of 20
-=============================== ========== ==========
+=============================== ========== ============================ ==================
+figure                          limit      release 1.0                  release 1.1
+=============================== ========== ============================ ==================
+line coverage                   90%        99.7%                        99.7% (755 of 757)
+branch coverage                 90%        98.6%                        98.6% (348 of 353)
+mutants caught, all modules     26 of 30   29 of 30 (28 in r14 and r16) 28 of 30
+mutants caught, control logic   14 of 20   20 of 20                     20 of 20
+=============================== ========== ============================ ==================
+
+The release 1.1 draw puts no mutant into the REVISION logic or its read
+select. Copies of the RTL with REVISION read at another address, a tie pair
+swapped, bit 3 or bit 7 inverted, REVISION read as zero during a core reset,
+VERSION at 0x00, and a write to 0x03 that reaches ENABLE or COMMIT each fail
+the ring run.
 
 One coverage exclusion stands: the default arm of the bank sequencer's state
 case, because the state register holds only its five encoded states from
@@ -134,7 +164,8 @@ One more, the serial divider's quotient without a reset, changes no output:
 the quotient is read only when the velocity is loaded, and the divider always
 writes it before that. The mutant check proved this in the run of the source
 checks alone (r12), but counted the mutant as a survivor in the full sign-off
-runs r14 and r16, where no test catches it, so those give 28 of 30.
+runs r14 and r16 and in the release 1.1 source checks, where no test catches
+it, so those give 28 of 30.
 
 Five branches stay uncovered, each reachable: the distance clamp of the
 address loop (a mirror far above the speed limit), the upper pixel clamp of
@@ -214,6 +245,7 @@ history_cleared_model              ``run=short``          the model, clearing th
                                                           start, differs from the RTL
 ``+limit_speed=0.995``             ``run=speed_change``   a pixel skipped and four speed errors at
                                                           0.99997 pitch per column
+revision_metal_one                 ``run=ring``           REVISION reads 0x11 where 0x10 is expected
 ================================== ====================== ==========================================
 
 ``make reset-random-failing`` removes the ring reset of the row offsets, and

@@ -20,7 +20,10 @@ module register_file
   input  logic [15:0] tick_errors
 );
 
-  localparam logic [7:0] VERSION = 8'h01;
+  localparam logic [7:0] VERSION = 8'h02;
+  localparam logic [3:0] BASE_RELEASE = 4'h1;
+  localparam logic [3:0] METAL_REVISION = 4'h0;
+  localparam logic [7:0] REVISION = {BASE_RELEASE, METAL_REVISION};
   localparam logic [23:0] PITCH_RESET = 24'h100000;
 
   logic enable;
@@ -28,10 +31,20 @@ module register_file
   logic [23:0] anchor;
   logic [ROWS-1:0][15:0] offset;
   logic [23:0] pitch;
+  logic [7:0] revision;
 
   // PITCH is held as its difference from the reset value so that every flop
   // resets to zero. The kit's scan flop has no set input.
   assign pitch = pitch_stored ^ PITCH_RESET;
+
+  // Tie each revision bit with its own cell pair
+  for (genvar i = 0; i < 8; i++) begin : g_revision
+    revision_bit #(
+      .VALUE(REVISION[i])
+    ) u_bit (
+      .value(revision[i])
+    );
+  end
 
   // Write working registers
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -82,6 +95,7 @@ module register_file
       7'h00: read_data = VERSION;
       7'h01: read_data = {7'b0, enable};
       7'h02: read_data = {5'b0, committed_valid, commit_pending, !core_running};
+      7'h03: read_data = revision;
       7'h04: read_data = pitch[7:0];
       7'h05: read_data = pitch[15:8];
       7'h06: read_data = pitch[23:16];

@@ -24,6 +24,7 @@ rtl/bank_sequencer.sv
 rtl/line_reader.sv
 rtl/output_queue.sv
 rtl/deskew_back.sv
+rtl/revision_bit.sv
 rtl/register_file.sv
 rtl/register_ring.sv
 rtl/config_crossing.sv

@@ -168,9 +168,17 @@ module reset_random_tb;
     check(value === expected, $sformatf("%s reads %02h, expected %02h", name, value, expected));
   endtask
 
+  // Hold REVISION to its base-layer release alone, so a metal revision needs no edit here
+  task automatic expect_release();
+    bit [7:0] value;
+    ring_read(7'h03, value);
+    check(value[7:4] === 4'h1, $sformatf("REVISION reads %02h, expected base-layer release 1", value));
+  endtask
+
   // Every ring register at its reset value
   task automatic ring_reset_values();
-    expect_register(7'h00, 8'h01, "VERSION");
+    expect_register(7'h00, 8'h02, "VERSION");
+    expect_release();
     expect_register(7'h01, 8'h00, "CONTROL");
     expect_register(7'h02, 8'h00, "STATUS");
     expect_register(7'h04, 8'h00, "PITCH0");
