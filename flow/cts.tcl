@@ -55,6 +55,16 @@ clock_tree_synthesis \
     -no_timing
 report_cts
 
+# Hold the spare flops from every later repair, now that the tree reaches their clock pins
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}*_flop* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "$spare_flops spare flops held"
+
 # Time with the tree's own latencies and the port budgets that follow it
 set ::clock_tree_built 1
 read_constraints

@@ -72,8 +72,11 @@ foreach entry $far_leaves {
             puts "leaf [$net getName]: no leaf within reach for $pin"
             continue
         }
+        set held [[$iterm getInst] isDoNotTouch]
+        [$iterm getInst] setDoNotTouch 0
         $iterm disconnect
         $iterm connect $best
+        [$iterm getInst] setDoNotTouch $held
         puts [format "leaf %s: %s moved to %s, %.1f um from its driver" [$net getName] $pin [$best getName] [microns $best_distance]]
     }
 }

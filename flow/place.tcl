@@ -107,6 +107,13 @@ dict for {name region} $regions {
     odb::dbRegion_destroy $region
 }
 
+# Add the spare clusters over every standard-cell area, fixed while the timing pass places the logic round them
+source [file join [file dirname [info script]] spares.tcl]
+set spares [create_spares]
+foreach inst $spares {
+    $inst setPlacementStatus FIRM
+}
+
 # Find the macro output pins that reach a net through at most a few gates
 proc macro_sources {net depth} {
     set found {}
@@ -156,12 +163,14 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $held] capture registers fixed under their read pins"
 global_placement -timing_driven -incremental -density $placement_density
-foreach inst $held {
+foreach inst [concat $held $spares] {
     $inst setPlacementStatus PLACED
 }
 
 # Join the supply pins of cells that placement added, and legalize so that stitching sees final places
 global_connect
+detailed_placement
+place_revision_ties
 detailed_placement
 check_placement
 utilization

@@ -131,3 +131,29 @@ set clock_slew_limit 0.142
 # resistances, with capacitance scaled to the corner and resistance left nominal
 set corner_capacitance {slow 1.12 typical 1.0 fast 0.88}
 set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# Spare cells: the mix of every cluster, by role and cell, taken from the gates that the design uses most.
+# Clusters in the channels, beside the macro rows' data and mask pins, carry the extra delay cells.
+set spare_mix {
+    flop0 sg13g2_sdfrbpq_1   flop1 sg13g2_sdfrbpq_1
+    inv0 sg13g2_inv_1        inv1 sg13g2_inv_1
+    nand0 sg13g2_nand2_1     nand1 sg13g2_nand2_1
+    nor0 sg13g2_nor2_1       nor1 sg13g2_nor2_1
+    aoi22 sg13g2_a22oi_1     oai21 sg13g2_o21ai_1     aoi21 sg13g2_a21oi_1
+    xnor sg13g2_xnor2_1      xor sg13g2_xor2_1        mux sg13g2_mux2_1
+    buffer sg13g2_buf_2
+    delay0 sg13g2_dlygate4sd3_1 delay1 sg13g2_dlygate4sd3_1 delay2 sg13g2_dlygate4sd3_1
+    diode0 sg13g2_antennanp  diode1 sg13g2_antennanp
+    low sg13g2_tielo         high sg13g2_tiehi
+}
+set spare_macro_side_mix {
+    delay3 sg13g2_dlygate4sd3_1 delay4 sg13g2_dlygate4sd3_1 delay5 sg13g2_dlygate4sd3_1
+}
+set spare_reach 150.0
+set spare_prefix spare_
+set spare_edge_margin 15.0
+set spare_sample_step 10.0
+set spare_cluster_width 30.0
+# Lay the lattice for the full reach, since the reach is measured to a cluster's nearest cell, which lies
+# closer than its site
+set spare_reach_margin 0.0
