@@ -21,7 +21,7 @@ STAMP_INPUTS_pnr_scan_swap = flow/scan_swap.tcl $(PNR_COMMON)
 STAMP_INPUTS_pnr_rules = flow/rules.tcl $(PNR_COMMON)
 STAMP_INPUTS_pnr_pins = flow/pins.tcl $(PNR_COMMON)
 STAMP_INPUTS_pnr_grid = flow/grid.tcl $(PNR_COMMON)
-STAMP_INPUTS_pnr_place = flow/place.tcl $(PNR_COMMON)
+STAMP_INPUTS_pnr_place = flow/place.tcl flow/spares.tcl $(PNR_COMMON)
 STAMP_INPUTS_pnr_scan_stitch = flow/scan_stitch.tcl $(PNR_COMMON)
 STAMP_INPUTS_pnr_cts = flow/cts.tcl $(PNR_COMMON)
 STAMP_INPUTS_pnr_global_route = flow/global_route.tcl $(PNR_COMMON)
@@ -122,6 +122,7 @@ $(PNR_DIR)/%.gds: $(PNR_DIR)/%.odb flow/gds.py
 PNR_FILL_DIR ?= $(PNR_DIR)
 PNR_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist
 PNR_FILL_CASE ?= tests/cases/fill_on_track.py
+PNR_FILL_OPTIONS ?=
 FILL_TRACKS = -rd def_file=$(PNR_DIR)/12_eco.def -rd tech_lef=$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 FILL_CHECK = klayout -zz -r flow/check_fill.py -rd design=swath_deskew -rd gds_file=$(PNR_FILL_DIR)/12_eco_fill.gds $(FILL_TRACKS) \
 	-rd "macros=$(PNR_MACROS)"
@@ -130,7 +131,7 @@ $(PNR_FILL_DIR)/12_eco_fill.gds: $(PNR_DIR)/12_eco.gds flow/fill.py flow/reserve
 	mkdir -p $(PNR_FILL_DIR)
 	rm -f $@
 	klayout -zz -r flow/fill.py -rd design=swath_deskew -rd gds_in=$< -rd gds_out=$@ -rd layer_map=$(PNR_LAYER_MAP) $(FILL_TRACKS) \
-		-rd "macros=$(PNR_MACROS)" -rd threads=$(PNR_THREADS) 2>&1 | tee $(PNR_FILL_DIR)/12_eco_fill.log
+		-rd "macros=$(PNR_MACROS)" -rd threads=$(PNR_THREADS) $(PNR_FILL_OPTIONS) 2>&1 | tee $(PNR_FILL_DIR)/12_eco_fill.log
 	test -s $@
 
 # Own fill keep-out check, and its failing case, which must miss
@@ -177,6 +178,21 @@ pnr-clocks-failing: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/check_clocks.tcl $(PN
 	! PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) PNR_CHECK_EDIT=$(PNR_CLOCK_CASE) CLOCK_CORNER=fast CLOCK_MODE=func \
 		$(PNR_ENV) PNR_SDC=constraints/swath_deskew_func.sdc taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) -threads $(PNR_THREADS) \
 		-no_splash -log $(PNR_DIR)/check_clocks_failing.log -exit flow/check_clocks.tcl
+
+# Own spare cell check, and its failing case, which must miss on the reach and on a spare flop off its chain
+PNR_SPARE_CASE ?= tests/cases/spare_cluster_lost.tcl
+
+pnr-spares: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/check_spares.tcl
+	PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) $(PNR_PLACE_RUN) -log $(PNR_DIR)/check_spares_$(PNR_CHECK_STAGE).log \
+		-exit flow/check_spares.tcl
+
+pnr-spares-failing: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/check_spares.tcl $(PNR_SPARE_CASE)
+	! PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) PNR_CHECK_EDIT=$(PNR_SPARE_CASE) $(PNR_PLACE_RUN) \
+		-log $(PNR_DIR)/check_spares_failing_$(PNR_CHECK_STAGE).log -exit flow/check_spares.tcl
+	grep -q "^MISS: largest wire distance" $(PNR_DIR)/check_spares_failing_$(PNR_CHECK_STAGE).log
+	grep -q "^  spare fault: .* is on no chain from scan_in" $(PNR_DIR)/check_spares_failing_$(PNR_CHECK_STAGE).log
+
+.PHONY: pnr-spares pnr-spares-failing
 
 # Timing of the routed block at each corner in the functional mode, and its worst endpoints
 PNR_REPORT_CORNERS ?= slow typical fast
