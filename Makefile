@@ -39,8 +39,9 @@ bench-revision-failing:
 
 .PHONY: bench-revision-failing
 
-# Layout through global placement, its own check and the check's failing case
+# Layout through global placement, its own checks and their failing cases
 place: pnr-place pnr-check pnr-check-failing pnr-picture
+	$(MAKE) pnr-spares pnr-spares-failing PNR_CHECK_STAGE=7_scan
 
 # README picture, drawn from the final layout
 doc/images/layout.png: $(PNR_DIR)/12_eco.odb flow/picture.tcl
@@ -97,7 +98,8 @@ equiv-placed: pnr-place
 # Own checks of the final layout: placement, routed rules, clocks, scan shift and reset X
 FINAL_NETLIST := $(PNR_DIR)/12_eco.v
 
-signoff-own: pnr-route pnr-check pnr-check-failing pnr-grid-failing pnr-rules pnr-rules-failing pnr-clocks pnr-clocks-failing
+signoff-own: pnr-route pnr-check pnr-check-failing pnr-grid-failing pnr-rules pnr-rules-failing pnr-clocks pnr-clocks-failing \
+	pnr-spares pnr-spares-failing
 	$(MAKE) scan-shift scan-shift-failing reset-x reset-x-failing SCAN_NETLIST=$(FINAL_NETLIST)
 
 # Own check of the hand-off abstract, and its failing case, which must miss
