@@ -55,6 +55,34 @@ clock_tree_synthesis \
     -no_timing
 report_cts
 
+# Put each clock gate's buffer back beside its gate, since the tree builder can move a gate next to its
+# registers, and a feed net across the block then runs past the reserved tracks on the clock layers
+set returned 0
+foreach inst [$block getInsts] {
+    if {![string match clock_gate_feed* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set gate [$load getInst]
+            if {$gate eq $inst || [[$gate getMaster] getName] ni [clock_gate_cells]} {
+                continue
+            }
+            lassign [centre [$gate getBBox]] gate_x gate_y
+            lassign [centre [$inst getBBox]] x y
+            if {abs($gate_x - $x) + abs($gate_y - $y) > [dbu $clock_leaf_reach] / 10} {
+                $inst setLocation [expr {$gate_x - [[$inst getMaster] getWidth] / 2}] [lindex [$gate getLocation] 1]
+                incr returned
+            }
+        }
+    }
+}
+detailed_placement
+puts "$returned clock gate buffers put back beside their gates"
+
 # Hold the spare flops from every later repair, now that the tree reaches their clock pins
 set spare_flops 0
 foreach inst [$block getInsts] {
