@@ -46,9 +46,12 @@ set_dont_touch [concat $kept [list $root $entry]]
 
 # Build the trees on both clocks, behind the clock gates too. The tree is built without regard to the
 # data paths, because the timing-driven tree clocks the macros up to 0.9 ns ahead of their capture registers.
+# Leaf clusters span at most the leaf reach, because a spare flop alone in its cluster's corner otherwise
+# joins a leaf across a macro corner and gets a slow clock edge.
 clock_tree_synthesis \
     -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_leaf_reach \
     -max_skew $clock_max_skew \
     -max_slew $clock_max_slew \
     -apply_ndr none \

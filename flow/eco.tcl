@@ -2,7 +2,11 @@
 
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-open_stage 11_final 1 {slow fast}
+
+# Mend the routed block, and in a second round what the first round's routes left
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set start [expr {$round == 1 ? "11_final" : "12_eco"}]
+open_stage $start 1 {slow fast}
 apply_rules
 release_test_mode
 hold_scan_enable_from_ring
@@ -15,16 +19,21 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 tee -variable limits -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set limit_misses [regexp -all -line {VIOLATED} $limits]
-puts [format "routed: setup %.3f ns, hold %.3f ns, %d limit violations" $setup $hold $limit_misses]
+puts [format "round %d, routed: setup %.3f ns, hold %.3f ns, %d limit violations" $round $setup $hold $limit_misses]
 
 # Leave the block as routed when nothing is left to mend. The views are copied, not written again,
 # because extraction drops the router's patches from the database in memory.
 set far_leaves [far_leaf_sinks $clock_leaf_reach]
 puts "[llength $far_leaves] leaf clock nets with sinks beyond $clock_leaf_reach um of their driver"
+if {$round > 1} {
+    set far_leaves {}
+}
 if {$setup >= 0 && $hold >= 0 && !$limit_misses && ![llength $far_leaves]} {
-    puts "nothing to mend: the ECO leaves the block as routed"
-    foreach suffix {odb def v} {
-        file copy -force [stage_file 11_final $suffix] [stage_file 12_eco $suffix]
+    puts "nothing to mend: round $round leaves the block as routed"
+    if {$start ne "12_eco"} {
+        foreach suffix {odb def v} {
+            file copy -force [stage_file $start $suffix] [stage_file 12_eco $suffix]
+        }
     }
     exit 0
 }
@@ -82,7 +91,7 @@ foreach entry $far_leaves {
 }
 
 repair_timing -setup -hold -hold_margin $hold_margin
-repair_design
+repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
 
 # Hold the clock tree's cells in place while the repairs are legalized, so that the routed clock nets
 # above the leaves stay whole and can be set aside
@@ -102,7 +111,14 @@ foreach inst [lsort -unique $tree] {
 }
 global_connect
 global_route -end_incremental
+
+# Leave the clock nets above the leaves out of the antenna repair, because they keep their routes and a
+# diode added to one would stay unconnected
+foreach net $upper {
+    $net setSpecial
+}
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
+bring_back $upper
 
 # Route what changed around the clock nets above the leaves, and check the whole block
 route_around_clocks $upper [stage_file 12_eco_route_drc rpt]

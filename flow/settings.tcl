@@ -108,6 +108,10 @@ set hold_margin 0.1
 set setup_margin 0.3
 set route_setup_margin 0.1
 
+# Slew and load margin of the routed ECO's repair, in percent. Routing the repaired nets moves the load of
+# their neighbours by up to 3.5%, which left a flop 0.1% over its capacitance limit after a second round.
+set eco_limit_margin 5
+
 # Extraction rules of the kit, which the estimates follow after the tree
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
