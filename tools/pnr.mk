@@ -105,6 +105,7 @@ $(PNR_DIR)/11_final.odb: $(STAMPS)/pnr_final.sum $(PNR_DIR)/10_route.odb
 
 $(PNR_DIR)/12_eco.odb: $(STAMPS)/pnr_eco.sum $(PNR_DIR)/11_final.odb
 	$(PNR_ROUTE_RUN) -log $(PNR_DIR)/12_eco.log -exit flow/eco.tcl
+	ECO_ROUND=2 $(PNR_ROUTE_RUN) -log $(PNR_DIR)/12_eco_round_2.log -exit flow/eco.tcl
 
 # Stream of a routed stage, merged with the kit's cell and macro layouts by KLayout
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
