@@ -39,3 +39,43 @@ views-route: $(VIEW_DIR)/swath_deskew_slow.lib flow/route_abstract.tcl
 	$(VIEW_CHECK_RUN) -log $(VIEW_DIR)/route_abstract.log -exit flow/route_abstract.tcl
 
 .PHONY: views-check views-check-failing views-route
+
+# Each timing model against sign-off's port timing of the same layout, and the failing case of a model
+# compared at another corner, which must miss. Sign-off's port slacks are timed again on its own layout,
+# parasitics and resolved constraints by OpenROAD, which sign-off runs, because the place-and-route tool
+# counts an output budget's reference register from the other edge.
+COMPARE_VIEWS ?= $(VIEW_DIR)
+COMPARE_SIGNOFF ?= build/signoff
+COMPARE_DIR ?= build/views_compare
+COMPARE_SESSIONS ?= func:slow:slow_1p08V_125C func:typical:typ_1p20V_25C func:fast:fast_1p32V_m40C \
+	shift:slow:slow_1p08V_125C shift:fast:fast_1p32V_m40C
+COMPARE_BOUND ?= 0.075
+COMPARE_FAILING_SESSIONS ?= func:fast:slow_1p08V_125C
+COMPARE_SCRIPTS = flow/signoff_ports.tcl flow/compare_models.tcl flow/compare_models.py
+
+views-compare: $(COMPARE_SCRIPTS)
+	mkdir -p $(COMPARE_DIR)
+	status=0; for session in $(COMPARE_SESSIONS); do \
+		mode=$$(echo $$session | cut -d: -f1); corner=$$(echo $$session | cut -d: -f2); signoff_corner=$$(echo $$session | cut -d: -f3); \
+		model=$(COMPARE_VIEWS)/swath_deskew_$$corner.lib; [ $$mode = func ] || model=$(COMPARE_VIEWS)/swath_deskew_$${mode}_$$corner.lib; \
+		work=$(COMPARE_DIR)/$${mode}_$$corner; rm -rf $$work; mkdir -p $$work; \
+		echo "views compare: $$mode $$corner, sign-off ports at $$signoff_corner"; \
+		COMPARE_SIGNOFF=$(COMPARE_SIGNOFF) COMPARE_MODE=$$mode COMPARE_CORNER=$$signoff_corner COMPARE_WORK=$$work \
+		taskset -c $(PNR_PLACE_CORES) openroad -threads $(PNR_THREADS) -no_splash -exit flow/signoff_ports.tcl \
+		> $$work/signoff_ports.log 2>&1 || { grep "^FAIL\|^Error" $$work/signoff_ports.log; status=1; continue; }; \
+		echo "views compare: $$mode $$corner, $$model in a small top"; \
+		COMPARE_MODEL=$$model COMPARE_WORK=$$work taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) -threads $(PNR_THREADS) -no_splash \
+		-log $$work/model_ports.log -exit flow/compare_models.tcl > /dev/null 2>&1 || { grep "^FAIL\|^Error" $$work/model_ports.log; status=1; }; \
+	done; \
+	python3 flow/compare_models.py --views $(COMPARE_VIEWS) --signoff $(COMPARE_SIGNOFF) --work $(COMPARE_DIR) \
+		--sessions "$(COMPARE_SESSIONS)" --bound $(COMPARE_BOUND) > $(COMPARE_DIR)/compare.log 2>&1 || status=1; \
+	cat $(COMPARE_DIR)/compare.log; exit $$status
+
+views-compare-failing: $(COMPARE_SCRIPTS)
+	mkdir -p $(COMPARE_DIR)/failing
+	! $(call logged,$(MAKE) --no-print-directory views-compare COMPARE_DIR=$(COMPARE_DIR)/failing \
+		COMPARE_SESSIONS=$(COMPARE_FAILING_SESSIONS),$(COMPARE_DIR)/failing.log)
+	grep -q "^FAIL: func fast: the model is characterized at 1.32 V" $(COMPARE_DIR)/failing.log
+	grep -q "^FAIL: func fast: .* ps$$" $(COMPARE_DIR)/failing.log
+
+.PHONY: views-compare views-compare-failing
