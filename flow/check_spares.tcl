@@ -522,7 +522,7 @@ set ring_flops 0
 set tied 0
 set in_use {}
 dict for {number roles} $clusters {
-    set low_name [format "%s%s_low" $spare_prefix $number]
+    set low_name [format "%s%s_tied" $spare_prefix $number]
     set low_net [$block findNet $low_name]
     if {$low_net eq "NULL"} {
         lappend faults "cluster $number has no net $low_name"
@@ -611,7 +611,7 @@ dict for {number roles} $clusters {
             continue
         }
         set name [plain_name $inst]
-        set low_net [$block findNet [format "%s%s_low" $spare_prefix $number]]
+        set low_net [$block findNet [format "%s%s_tied" $spare_prefix $number]]
         set pins {}
         foreach pin [list D $scan_enable_pin RESET_B [dict get $flops [$master getName]] $scan_data_pin Q] {
             set iterm [$inst findITerm $pin]

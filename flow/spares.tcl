@@ -235,7 +235,7 @@ proc spare_cluster {number site domains} {
         set mix [concat $mix $::spare_macro_side_mix]
     }
     set prefix [format "%s%02d_" $::spare_prefix $number]
-    set low_net [odb::dbNet_create $block ${prefix}low]
+    set low_net [odb::dbNet_create $block ${prefix}tied]
     set cells {}
     foreach {role cell} $mix {
         set master [$db findMaster $cell]

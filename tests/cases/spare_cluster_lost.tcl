@@ -45,7 +45,7 @@ dict for {number roles} $clusters {
     }
 }
 foreach number $lost {
-    set low_net [$block findNet [format "%s%s_low" $spare_prefix $number]]
+    set low_net [$block findNet [format "%s%s_tied" $spare_prefix $number]]
     $low_net setDoNotTouch 0
     dict for {role inst} [dict get $clusters $number] {
         $inst setDoNotTouch 0
@@ -69,7 +69,7 @@ set kept [$flop isDoNotTouch]
 $flop setDoNotTouch 0
 bypass $flop
 [$flop findITerm SCD] disconnect
-set low_net [$block findNet [format "%s%s_low" $spare_prefix $number]]
+set low_net [$block findNet [format "%s%s_tied" $spare_prefix $number]]
 set low_kept [$low_net isDoNotTouch]
 $low_net setDoNotTouch 0
 [$flop findITerm SCD] connect $low_net
