@@ -521,6 +521,11 @@ set spare_flops 0
 set ring_flops 0
 set tied 0
 set in_use {}
+foreach {role cell} $spare_mix {
+    if {$cell eq "sg13g2_tielo"} {
+        set tie_role $role
+    }
+}
 dict for {number roles} $clusters {
     set low_name [format "%s%s_tied" $spare_prefix $number]
     set low_net [$block findNet $low_name]
@@ -533,7 +538,7 @@ dict for {number roles} $clusters {
                 lappend drivers "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
             }
         }
-        if {$drivers ne [list "$low_name/L_LO"]} {
+        if {$drivers ne [list "$spare_prefix${number}_$tie_role/L_LO"]} {
             lappend faults "$low_name is driven by {$drivers}, not by its tielo"
         }
         foreach iterm [$low_net getITerms] {
