@@ -182,3 +182,23 @@ Area is the standard-cell area, macros aside.
      - 0
      - 850,313
      - record r16
+   * - r17
+     - 1d58eaf (on the layout of r16)
+     - hand-off models against sign-off
+     - n/a (port paths within -61 / +46 ps)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - record r17
+   * - r18
+     - 333e48e, base of release 1.1
+     - sign-off, with --record
+     - +0.427
+     - 0.00
+     - +0.111
+     - n/a
+     - 0
+     - 865,222
+     - record r18
