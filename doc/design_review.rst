@@ -457,3 +457,55 @@ listed below with its fix and the test or run that covers it.
        scan chains, resets, reserved tracks, supplies and the rules left to
        the chip, generated from the released layout where they are figures.
      - ``make integration-tables`` on the release run, r16.
+   * - E1
+     - A plain detailed route of an ECO's nets pushes clock nets above the
+       leaves below Metal4 or within double spacing, which the frozen
+       clock tree item does not see, since it compares cells and sinks.
+     - major
+     - The metal-only stage routes with the base flow's procedure: clock
+       nets above the leaves set aside under their blockages and the
+       reserved tracks kept. The variant must pass the routed rule report,
+       the fill check, scan shift and the reset X check.
+     - ``make eco-revision`` and ``make eco-logic``, which run those checks
+       on the variant, r19 and r20.
+   * - E2
+     - An ECO net into a macro's data or mask pin needs up to about 1 ns of
+       hold delay at slow, and a long reroute can break the antenna ratio.
+       Repair would add cells, which the frozen base layers forbid.
+     - major
+     - Every cluster has three delay cells and two unconnected diodes, and
+       the 34 channel clusters three more delay cells. The stage runs no
+       repair and refuses a patch that adds, removes, moves or resizes a
+       cell.
+     - The logic trial, on a spare flop near the edge of its cluster's
+       reach, r20; sign-off's frozen base layers on both trials.
+   * - E3
+     - Refilling after an ECO can move Activ fill, a front-end change that
+       the database comparison does not see, and nothing showed that a
+       rebuilt base reproduces the released front-end layers.
+     - major
+     - The stage fills Metal1 to Metal4 again and copies the front-end fill
+       from the base stream. The checksum of the released stream's layers
+       below Metal1 is recorded, and every variant and every rebuild of the
+       base is compared with it.
+     - ``make front-end-check`` and its failing case (one cell moved by a
+       site), r19 to r21.
+   * - E4
+     - A spare flop outside the chains cannot be set or observed once an
+       ECO uses it, and stitching it later changes the chain order.
+     - major
+     - Spare flops are stitched into their domain's chain in the base
+       build, with scan enable, synchronized reset and a clock leaf; only
+       D is tied.
+     - ``make pnr-spares`` (chain, tree and reset of every spare flop) and
+       its failing case, and scan shift through the longer chains, r18.
+   * - E5
+     - One percent of the cells, 28 clusters, cannot keep every logic cell
+       within 150 um of wire of a cluster with the frozen channels and
+       strips.
+     - minor
+     - The pitch follows from the 150 um reach in each area and the count
+       from the pitch: 57 clusters, 2.4% of the placed cells, within the
+       limit of 64,000 cells (specification, Cluster pitch).
+     - ``make pnr-spares`` (largest distance 140.9 um) and its failing
+       case, r18.

@@ -71,6 +71,16 @@ The clock ports' driving cell is left out of the models, because the chip's
 own clock tree drives the block. The models leave out path exceptions with
 ``-through`` or ``-to``, so they may be slightly tight on the reset inputs.
 
+The models' clock-to-output arcs carry no derate, while their setup and
+hold checks carry the block's 5%. Time them under the chip's own 5% derate
+on cell delays, as sign-off times the block. ``make views-compare`` places
+each of the five models in a small top with sign-off's clocks, derates,
+drivers and loads, and compares every port's worst setup and hold slack with
+sign-off's on the same layout. It fails on a difference over 75 ps. The
+models' own extraction reads wire capacitance a little above sign-off's, so
+a model is at most 61 ps pessimistic at slow on the longest port path
+(run r17).
+
 The abstract leaves every reserved Metal5 track open across the block and
 closes the rest of each layer that the block uses. Its obstructions in the
 views of run r16 are:
@@ -297,6 +307,21 @@ ports                                               clock      func (ns)       s
 ``scan_en``                                         both       held at 0       16 in
 ``test_mode``                                       none       held at 0       held at 1
 =================================================== ========== =============== ==============
+
+Spare cells and metal revisions
+-------------------------------
+
+From release 1.1 the block carries 57 clusters of spare cells over its
+standard-cell areas, so that a fix found after the chip's base layers are
+made needs new metal and via masks only. The block then changes only in
+metal and vias up to Metal5: its cells, pins, outline, clock tree, supply
+straps on TopMetal1 and reserved Metal5 tracks stay as released, and so does
+every layer below Metal1, fill included. Read REVISION (ring address 0x03)
+to tell the masks apart. It reads 0x10 in release 1.1, and a metal-only
+change raises its low four bits. Release 1.0 reads 0x00 there.
+
+A metal-only change comes with its own GDS, netlist, SPEF and timing
+models, written as for a release, and with the same pins and abstract.
 
 Register ring
 -------------

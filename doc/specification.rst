@@ -430,24 +430,26 @@ synchronizer, the last flop that is not one is moved to the end, so that no
 ``scan_out`` pin is driven by a stage that can be metastable. The RTL ties
 ``scan_out`` low, and stitching replaces the ties.
 
-The chains of the placement stage (build/pnr/7_scan) are:
+The chains of the placement stage (build/pnr/7_scan) of release 1.1, with
+the spare flops, are:
 
 ===== =========== ====== ===================
 chain clock       flops  wire length (um)
 ===== =========== ====== ===================
-0     core_clk    790    15,167
-1     core_clk    791    19,152
-2     core_clk    790    13,499
-3     core_clk    791    19,104
-4     core_clk    790    18,196
-5     core_clk    791    20,675
-6     core_clk    791    19,346
-7     ring_clk    437    10,912
+0     core_clk    805    17,603
+1     core_clk    806    15,923
+2     core_clk    806    16,387
+3     core_clk    806    16,330
+4     core_clk    806    19,063
+5     core_clk    806    21,685
+6     core_clk    806    20,180
+7     ring_clk    444    9,355
 ===== =========== ====== ===================
 
-All 5,971 flops are on a chain, 5,534 on ``core_clk`` and 437 on
-``ring_clk``. Shift runs at 25 MHz on both clocks, so a full load of the
-longest chain takes 791 cycles (31.6 us).
+All 6,085 flops are on a chain, 5,641 on ``core_clk`` and 444 on
+``ring_clk``, of which 114 are spare flops (107 and 7). Shift runs at
+25 MHz on both clocks, so a full load of the longest chain takes 806 cycles
+(32.2 us). Release 1.0 had 5,971 flops and a longest chain of 791.
 
 Clock gates, resets and macros in test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -806,3 +808,142 @@ With ``LANES = 2`` a column takes 4 cycles, so a line at the accepted speed
 limit of one pitch per column takes 4,096 cycles, and the reader sends a
 swath in 2,048. The sustained bench run measures a column every 4 cycles and
 4 cycles from line start to the first word, in both directions.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.1 the block carries spare cells, so that a fix found after
+the chip's base layers are made needs new metal and via masks only. The
+spares lie in clusters over every standard-cell area, and each bit of the
+REVISION register comes from a tie cell that a metal change can swap.
+
+Cluster mix
+~~~~~~~~~~~
+
+Every cluster holds the gates that the synthesized netlist uses most, two
+scan flops, delay cells, antenna diodes and its own ties. Clusters in the two
+channels hold three more delay cells, because they face the macros' data and
+mask pins, whose hold at the slow corner is up to 0.93 ns.
+
+=================== =========================== ===== ==================================
+role                cell                        count reason
+=================== =========================== ===== ==================================
+flop                ``sg13g2_sdfrbpq_1``        2     the design's scan flop
+inverter            ``sg13g2_inv_1``            2     4,746 in the netlist
+NAND, NOR           ``sg13g2_nand2_1``,         2, 2  4,732 and 3,614
+                    ``sg13g2_nor2_1``
+AOI, OAI            ``sg13g2_a22oi_1``,         1, 1, 5,029, 4,127 and 3,051
+                    ``sg13g2_o21ai_1``,         1
+                    ``sg13g2_a21oi_1``
+XNOR, XOR           ``sg13g2_xnor2_1``,         1, 1  3,247 and 1,761
+                    ``sg13g2_xor2_1``
+multiplexer         ``sg13g2_mux2_1``           1     1,095, a state change's select
+buffer              ``sg13g2_buf_2``            1     a longer net
+delay               ``sg13g2_dlygate4sd3_1``    3     0.54 to 0.73 ns each at slow
+                                                      (light load)
+delay, channels     ``sg13g2_dlygate4sd3_1``    3     with the first three, two chains
+                                                      of three for macro pins
+antenna diode       ``sg13g2_antennanp``        2     left unconnected
+tie low, tie high   ``sg13g2_tielo``,           1, 1  inputs tied low through the
+                    ``sg13g2_tiehi``                  cluster's own tie
+=================== =========================== ===== ==================================
+
+That makes 22 cells in a cluster and 25 in a channel cluster. The gates are
+enough for a small state change, such as a new status bit with its set and
+read logic. Two delay cells give about 1.2 ns at slow, so a channel cluster
+can hold two macro pins of 0.93 ns with margin.
+
+Every gate and delay input and the D pin of both flops are tied to the
+cluster's ``sg13g2_tielo``, and every output is left open. The flops are
+full members of the design's scan: scan enable on ``scan_en``, reset on the
+synchronized reset of their domain, clock pin on a leaf of the domain's tree
+from the clock tree stage on, and stitched into the domain's chain like any
+other flop. A change that uses a spare flop then moves only its D and Q
+wires, and never a clock wire, a chain's order or a sink count. The first
+flop of a cluster is on ``core_clk``. The second is on ``ring_clk`` where a
+``ring_clk`` flop lies within 150 um of the cluster, and on ``core_clk``
+elsewhere. Spare gates, ties, delay cells and diodes are held from every
+repair from the moment they are made, and the flops from the clock tree
+stage on, so no repair, resize or buffer removal touches them.
+
+Cluster pitch
+~~~~~~~~~~~~~
+
+No logic cell may lie more than 150 um of wire from a cluster. A cluster
+reaches a diamond of Manhattan radius r = 150 um. In an area S wide the
+clusters stand on k lines along the long side, e from the long edges, with
+pitch P along each line and the lines staggered by P/2. A point beyond the
+outer line is reached if P/2 + e is at most r, and a point between two lines
+if P/4 + s/2 is at most r, where s = (S - 2e)/(k - 1) is the line spacing.
+Both hold with the largest pitch at e = (S - r(k - 1))/(k + 1), and the
+layout takes the line count that needs the fewest clusters.
+
+============= ======== ===== ======= ======== ======== =========
+area          S (um)   lines e (um)  P (um)   long     clusters
+                                              side (um)
+============= ======== ===== ======= ======== ======== =========
+west strip    238.8    2     29.6    240.8    1326.8   6 + 7
+east strip    100.9    1     50.5    199.1    1326.8   7
+channel 1, 2  262.8    2     37.6    224.8    1609.1   8 + 9 each
+column gap    30.2     1     --      --       --       3
+============= ======== ===== ======= ======== ======== =========
+
+The column gap beside the macros is 30 um wide once the macros' keep-outs
+are left out, and is reached mostly from the channels. The layout samples
+every area on a 10 um grid and adds a cluster at the point that reaches most
+of the samples still out of reach, which puts one cluster in each of the
+three gap segments. The result is 57 clusters, 34 of them in the channels,
+and 1,356 spare cells: 2.41% of the 56,215 placed cells of release 1.1
+(2.60% of the cells at placement, before the tree and the repairs).
+One cluster to 1% of the cells, 28 clusters, would leave large parts of the
+channels beyond 150 um. The block stays well under its limit of 64,000
+cells.
+
+Wire distance is counted as Manhattan distance on an L-shaped path that
+crosses no macro, from a cell's centre to the nearest cell of a cluster.
+The lattice is laid for the full 150 um, because a cluster's nearest cell
+lies up to about 15 um nearer than its centre.
+
+The clusters are placed after the first global placement, on rows around
+their sites, padded by the manufacturability rules like any other cell, and
+fixed while the timing-driven pass places the logic round them. They are
+legalized with the rest and may move by a few sites in later legalization.
+
+REVISION ties
+~~~~~~~~~~~~~
+
+Each bit of REVISION is a ``revision_bit`` instance with one
+``sg13g2_tiehi`` and one ``sg13g2_tielo``. Synthesis keeps both, and the bit
+is driven by the one that its value selects. After placement the idle tie
+is put against the driving tie in the same row, and both are fixed, so the
+bit changes by moving its wire from one output pin to the other a few
+microns away, on Metal1 and Metal2 with their vias.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change starts from the routed database of the release and its
+filled stream. It may connect and disconnect the pins of spare cells, ties
+and existing cells, and change wires and vias on Metal1 to Metal5 and
+Via1 to Via4. It may not add, remove, move or resize any cell, filler cells
+included, and it may not touch the supply grid's TopMetal1 and TopVia1, the
+clock nets above the leaves or the reserved Metal5 tracks. Every layer
+below Metal1, contacts included, must stay exactly as released.
+
+The netlist patch is mapped by hand from the synthesis of the changed RTL
+onto spare cells and written as a list of pin connections (``eco/NAME``),
+with the RTL and testbench changes as patches beside it. The change is
+proved equal to the changed RTL. Hold that a new path misses is met with
+spare delay cells in series, never with new buffers, and a rerouted net
+that breaks the antenna rule gets a spare diode of the nearest cluster. No
+repair command runs in the change, because each adds or resizes cells.
+
+The change is routed with the base flow's own procedure. Only the nets whose
+pins changed lose their wires. The clock nets above the leaves are set aside
+under their blockages and the reserved tracks are kept. Metal1 to Metal4 are
+filled again, and the front-end fill is copied from the released stream. The
+variant is signed off with a configuration of its own, with a frozen table
+that keeps the base layers, pins, pin order, outline and clock tree, and the
+TopMetal1 and TopVia1 wires. It must also pass the routed rule report, the
+fill check, scan shift and the reset X check, and the front-end layers of
+its stream must have the checksum recorded at the release.
