@@ -43,6 +43,7 @@ NWELL = (31, 0)
 NBULAY = (32, 0)
 PWELL_BLOCK = (46, 21)
 ACTIV_FILLER = (1, 22)
+GATPOLY_FILLER = (5, 22)
 
 # Take the filler datatype of each metal from the kit's stream map
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -183,11 +184,8 @@ for name in METALS:
     print(f"{name}: {before[name] * 100:.2f}% drawn, {added[name] * 100:.2f}% fill added "
           f"({time.time() - start:.0f} s)", flush=True)
 
-# Fill Activ outside every cell and macro, clear of the front-end layers near their edges
-room = (inner - cells).merged()
-near = room.sized(um(max(AFIL_C, AFIL_C1, AFIL_D, AFIL_E, AFIL_I)))
 
-
+# Collect the front-end shapes near the open room
 def edge_shapes(layer_datatype):
     index = layout.find_layer(*layer_datatype)
     if index is None:
@@ -195,15 +193,43 @@ def edge_shapes(layer_datatype):
     return pya.Region(pya.RecursiveShapeIterator(layout, top, index, near, False))
 
 
-blocked = (edge_shapes(ACTIV).sized(um(AFIL_C1)) + (edge_shapes(CONT) + edge_shapes(GATPOLY)).sized(um(AFIL_C))
-           + (edge_shapes(NWELL) + edge_shapes(NBULAY)).sized(um(AFIL_D)) + edge_shapes(TRANS).sized(um(AFIL_E))
-           + edge_shapes(PWELL_BLOCK).sized(um(AFIL_I)))
-room -= blocked
-print(f"Activ: {room.area() * dbu * dbu / die_area * 100:.2f}% of the die open to fill", flush=True)
-placed = fill_boxes(room, [(AFIL_SIZE, AFIL_SIZE, AFIL_SPACE), (AFIL_A1, AFIL_A1, AFIL_B)], AFIL_B, ACTIV_FILLER)
-before["Activ"] = shapes_of(ACTIV).area() * dbu * dbu / die_area
-added["Activ"] = placed.area() * dbu * dbu / die_area
-print(f"Activ: {before['Activ'] * 100:.2f}% drawn, {added['Activ'] * 100:.2f}% fill added")
+# Copy the front-end fill of another stream in place of a new Activ fill. A metal-only change keeps every
+# layer below Metal1, and a new Activ fill would follow the moved wires' vias.
+front_end_from = globals().get("front_end_from", "")
+if front_end_from:
+    source = pya.Layout()
+    source.read(front_end_from)
+    source_top = source.cell(design)
+    if source_top is None:
+        print(f"FAIL: no cell {design} in {front_end_from}")
+        sys.exit(1)
+    copied = 0
+    for layer_datatype in (ACTIV_FILLER, GATPOLY_FILLER):
+        index = source.find_layer(*layer_datatype)
+        if index is None:
+            continue
+        shapes = source_top.shapes(index)
+        top.shapes(layout.layer(*layer_datatype)).insert(shapes)
+        copied += shapes.size()
+    if not copied:
+        print(f"FAIL: no front-end fill in {front_end_from}")
+        sys.exit(1)
+    before["Activ"] = shapes_of(ACTIV).area() * dbu * dbu / die_area
+    added["Activ"] = shapes_of(ACTIV_FILLER).area() * dbu * dbu / die_area
+    print(f"Activ and GatPoly: {copied} fill shapes copied from {front_end_from}", flush=True)
+else:
+    # Fill Activ outside every cell and macro, clear of the front-end layers near their edges
+    room = (inner - cells).merged()
+    near = room.sized(um(max(AFIL_C, AFIL_C1, AFIL_D, AFIL_E, AFIL_I)))
+    blocked = (edge_shapes(ACTIV).sized(um(AFIL_C1)) + (edge_shapes(CONT) + edge_shapes(GATPOLY)).sized(um(AFIL_C))
+               + (edge_shapes(NWELL) + edge_shapes(NBULAY)).sized(um(AFIL_D)) + edge_shapes(TRANS).sized(um(AFIL_E))
+               + edge_shapes(PWELL_BLOCK).sized(um(AFIL_I)))
+    room -= blocked
+    print(f"Activ: {room.area() * dbu * dbu / die_area * 100:.2f}% of the die open to fill", flush=True)
+    placed = fill_boxes(room, [(AFIL_SIZE, AFIL_SIZE, AFIL_SPACE), (AFIL_A1, AFIL_A1, AFIL_B)], AFIL_B, ACTIV_FILLER)
+    before["Activ"] = shapes_of(ACTIV).area() * dbu * dbu / die_area
+    added["Activ"] = placed.area() * dbu * dbu / die_area
+    print(f"Activ: {before['Activ'] * 100:.2f}% drawn, {added['Activ'] * 100:.2f}% fill added")
 
 # Report the global densities
 print(f"{'layer':8} {'before':>8} {'after':>8}")
