@@ -1,0 +1,36 @@
+# Metal-only ECO stage on the place-and-route tool
+
+ECO_BASE ?= build/pnr
+ECO_NAME ?= revision
+ECO_DIR = build/eco_$(ECO_NAME)
+ECO_PNR = $(ECO_DIR)/pnr
+ECO_PATCHES ?= eco/$(ECO_NAME)
+ECO_PATCH = $(ECO_PATCHES)/patch.tcl
+
+# Copy the released layout, which the stage starts from and sign-off's frozen check compares with
+$(ECO_PNR)/12_base.odb: $(ECO_BASE)/12_eco.odb $(ECO_BASE)/12_eco_fill.gds
+	test $(ECO_BASE)/12_eco_fill.gds -nt $(ECO_BASE)/12_eco.odb || \
+		{ echo "eco: $(ECO_BASE)/12_eco_fill.gds is older than the routed database; fill the base first"; exit 1; }
+	mkdir -p $(ECO_PNR)
+	cp $(ECO_BASE)/12_eco.def $(ECO_PNR)/12_base.def
+	cp $(ECO_BASE)/12_eco.v $(ECO_PNR)/12_base.v
+	cp $(ECO_BASE)/12_eco_fill.gds $(ECO_PNR)/12_base_fill.gds
+	cp $(ECO_BASE)/3_rules.tcl $(ECO_PNR)/3_rules.tcl
+	cp $(ECO_BASE)/12_eco.odb $@
+
+# Patch and route the copy, and drop what an earlier patch left downstream
+$(ECO_PNR)/eco.done: $(ECO_PNR)/12_base.odb $(ECO_PATCH) flow/eco_metal.tcl $(PNR_COMMON)
+	rm -f $@ $(ECO_PNR)/12_eco.* $(ECO_PNR)/12_eco_*
+	$(PNR_ENV) PNR_RESULTS=$(ECO_PNR) ECO_PATCH=$(ECO_PATCH) taskset -c $(PNR_ROUTE_CORES) $(PNR_EXE) \
+		-threads $(PNR_ROUTE_THREADS) -no_splash -log $(ECO_PNR)/12_eco.log -exit flow/eco_metal.tcl
+	touch $@
+
+eco-stage: $(ECO_PNR)/eco.done
+
+# Equivalence of the routed variant with the synthesis of the patched RTL, which make equiv proves equal to
+# that RTL. The routed netlist against the RTL alone leaves the multipliers undecided after half an hour.
+eco-equiv-layout:
+	$(call logged,tclsh tools/equiv_netlists.tcl swath_deskew $(ECO_DIR)/synth/swath_deskew.v $(ECO_PNR)/12_eco.v \
+		$(ECO_DIR)/equiv_layout,$(ECO_DIR)/equiv_layout.log)
+
+.PHONY: eco-stage eco-equiv-layout
