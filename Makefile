@@ -18,6 +18,7 @@ FORCE:
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/eco.mk
 include tools/sim.mk
 include tools/views.mk
 
@@ -129,8 +130,70 @@ integration-tables:
 .PHONY: integration-tables
 
 # Full sign-off of the final layout with its fill, after the own checks
-signoff: signoff-own pnr-gds pnr-fill pnr-fill-check pnr-fill-check-failing handoff
+signoff: signoff-own pnr-gds pnr-fill pnr-fill-check pnr-fill-check-failing front-end-check front-end-check-failing handoff
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+
+# Front-end layers of the filled stream against the release's record, and a stream with one cell moved,
+# which the check must fail. Record the released stream once, at the release, with make front-end-record.
+FRONT_END_RECORD := runs/front_end.sha256
+FRONT_END_STREAM ?= $(PNR_FILL_DIR)/12_eco_fill.gds
+FRONT_END_CASE ?= tests/cases/front_end_moved_cell.py
+FRONT_END_CHECK = klayout -zz -r flow/check_front_end.py -rd design=$(TOP) -rd record=$(FRONT_END_RECORD) \
+	-rd layer_table=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd gds_file=$(FRONT_END_STREAM)
+
+front-end-record:
+	$(FRONT_END_CHECK) -rd write=1
+
+front-end-check:
+	$(FRONT_END_CHECK)
+
+front-end-check-failing:
+	! $(FRONT_END_CHECK) -rd edit=$(FRONT_END_CASE) > $(PNR_FILL_DIR)/check_front_end_failing.log 2>&1
+	grep "^MISS: " $(PNR_FILL_DIR)/check_front_end_failing.log
+
+.PHONY: front-end-record front-end-check front-end-check-failing
+
+# Metal-only ECOs of the released layout, each in a build folder of its own: make eco-revision, make eco-logic.
+# Every step runs on the ECO's patched copy of the sources and its own folders, never on the base's.
+ECO_RTL = $(addprefix $(ECO_DIR)/,$(RTL_SOURCES))
+ECO_MAKE = $(MAKE) ECO_NAME=$(ECO_NAME) ECO_BASE=$(ECO_BASE) STAMPS=$(ECO_DIR)/stamps RTL_SOURCES="$(ECO_RTL)" \
+	SYNTH_DIR=$(ECO_DIR)/synth DFT_DIR=$(ECO_DIR)/dft PNR_DIR=$(ECO_PNR) -o $(ECO_PNR)/12_eco.odb -o $(ECO_PNR)/7_scan.odb
+
+eco-revision eco-logic: eco-%:
+	$(MAKE) eco ECO_NAME=$*
+
+# Copy the sources, apply the ECO's RTL and testbench patches, and describe the patched design
+$(ECO_DIR)/design.json: design.json $(ECO_PATCHES)/rtl.patch $(ECO_PATCHES)/bench.patch $(RTL_SOURCES) \
+		$(wildcard model/*.sv tb/*)
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/model $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)
+	cp -r rtl model tb $(ECO_DIR)/
+	patch -p1 -d $(ECO_DIR) -i $(abspath $(ECO_PATCHES)/rtl.patch)
+	patch -p1 -d $(ECO_DIR) -i $(abspath $(ECO_PATCHES)/bench.patch)
+	sed -E 's#"(rtl|model|tb)/#"$(ECO_DIR)/\1/#' design.json > $@
+
+# Every testbench run on the patched copy
+eco-bench:
+	@cd $(ECO_DIR) && for run in $(BENCH_RUNS); do \
+		echo "eco bench: $$run"; \
+		$(SIMULATE_BENCH) $$(echo $$run | tr ',' ' ') +period_ns=8.695 > bench_$$run.log 2>&1 || { tail -20 bench_$$run.log; exit 1; }; \
+		tail -1 bench_$$run.log; \
+	done
+
+# Build the variant and run its own checks, then sign it off
+eco-variant: $(ECO_DIR)/design.json
+	$(ECO_MAKE) synth eco-bench
+	$(ECO_MAKE) eco-stage
+	$(ECO_MAKE) $(ECO_PNR)/12_eco.gds pnr-fill PNR_FILL_OPTIONS="-rd front_end_from=$(ECO_PNR)/12_base_fill.gds"
+	$(ECO_MAKE) pnr-rules pnr-clocks pnr-spares pnr-fill-check front-end-check front-end-check-failing
+	$(ECO_MAKE) scan-shift reset-x SCAN_NETLIST=$(ECO_PNR)/12_eco.v
+	$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/synth/swath_deskew.v EQUIV_DIR=$(ECO_DIR)/equiv
+	$(ECO_MAKE) eco-equiv-layout
+
+eco: eco-variant
+	signoff run signoff/$(TOP)_eco_$(ECO_NAME).toml --out $(ECO_DIR)/signoff
+
+.PHONY: eco eco-variant eco-revision eco-logic eco-bench
 
 # Continuous integration: sources, placement, equivalence, early sign-off
 ci: check-sources place equiv-placed early scan-shift scan-shift-failing reset-x reset-x-failing \
