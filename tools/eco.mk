@@ -27,10 +27,22 @@ $(ECO_PNR)/eco.done: $(ECO_PNR)/12_base.odb $(ECO_PATCH) flow/eco_metal.tcl $(PN
 
 eco-stage: $(ECO_PNR)/eco.done
 
+# Stage with a patch that adds a cell, which it must refuse
+ECO_STAGE_CASE ?= tests/cases/eco_patch_adds_cell.tcl
+ECO_FAILING = $(ECO_DIR)/stage_failing
+
+eco-stage-failing: $(ECO_PNR)/12_base.odb flow/eco_metal.tcl $(ECO_STAGE_CASE)
+	rm -rf $(ECO_FAILING)
+	mkdir -p $(ECO_FAILING)
+	ln -s $(abspath $(ECO_PNR))/12_base.odb $(abspath $(ECO_PNR))/12_base.def $(abspath $(ECO_PNR))/3_rules.tcl $(ECO_FAILING)/
+	! $(PNR_ENV) PNR_RESULTS=$(ECO_FAILING) ECO_PATCH=$(ECO_STAGE_CASE) taskset -c $(PNR_ROUTE_CORES) $(PNR_EXE) \
+		-threads $(PNR_ROUTE_THREADS) -no_splash -log $(ECO_FAILING)/12_eco.log -exit flow/eco_metal.tcl
+	grep "^FAIL: patch changed cells" $(ECO_FAILING)/12_eco.log
+
 # Equivalence of the routed variant with the synthesis of the patched RTL, which make equiv proves equal to
 # that RTL. The routed netlist against the RTL alone leaves the multipliers undecided after half an hour.
 eco-equiv-layout:
 	$(call logged,tclsh tools/equiv_netlists.tcl swath_deskew $(ECO_DIR)/synth/swath_deskew.v $(ECO_PNR)/12_eco.v \
 		$(ECO_DIR)/equiv_layout,$(ECO_DIR)/equiv_layout.log)
 
-.PHONY: eco-stage eco-equiv-layout
+.PHONY: eco-stage eco-stage-failing eco-equiv-layout
