@@ -183,7 +183,7 @@ eco-bench:
 # Build the variant and run its own checks, then sign it off
 eco-variant: $(ECO_DIR)/design.json
 	$(ECO_MAKE) synth eco-bench
-	$(ECO_MAKE) eco-stage
+	$(ECO_MAKE) eco-stage eco-stage-failing
 	$(ECO_MAKE) $(ECO_PNR)/12_eco.gds pnr-fill PNR_FILL_OPTIONS="-rd front_end_from=$(ECO_PNR)/12_base_fill.gds"
 	$(ECO_MAKE) pnr-rules pnr-clocks pnr-spares pnr-fill-check front-end-check front-end-check-failing
 	$(ECO_MAKE) scan-shift reset-x SCAN_NETLIST=$(ECO_PNR)/12_eco.v

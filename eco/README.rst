@@ -62,7 +62,8 @@ command                           effect
 Brace instance names that hold brackets, as in
 ``{u_ring.u_registers.g_revision[0].u_bit.u_high}``. The stage fails on a
 patch that creates, removes, moves or resizes a cell, touches a clock net, or
-leaves a touched net without exactly one driver. A net that is left with its
+leaves a touched net without exactly one driver, and the ECO run shows the
+refusal once with a patch that places a buffer. A net that is left with its
 driver alone stays, as the idle tie's net of each REVISION bit does.
 
 The touched nets are routed with the routing stage's procedure: the clock nets

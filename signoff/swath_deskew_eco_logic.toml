@@ -20,7 +20,7 @@ reason = "STATUS bit 3 is made from a spare flop and spare gates, wired in metal
 # Only the nets of the patch are routed again, and no cell moves or changes size
 [[goal]]
 figure = "nets_rerouted"
-max = 12
+max = 11
 
 [[goal]]
 figure = "cells_moved"
