@@ -202,3 +202,33 @@ Area is the standard-cell area, macros aside.
      - 0
      - 865,222
      - record r18
+   * - r19
+     - 301c605 (on the layout of r18)
+     - trial ECO, metal revision 1, sign-off recorded and compared
+     - +0.427
+     - 0.00
+     - +0.111
+     - n/a
+     - 0
+     - 865,222
+     - record r19
+   * - r20
+     - 301c605 (on the layout of r18)
+     - trial ECO, commit done on spares, sign-off recorded and compared
+     - +0.427
+     - 0.00
+     - +0.111
+     - n/a
+     - 0
+     - 865,222
+     - record r20
+   * - r21
+     - 301c605, release 1.1
+     - make signoff, --release, make handoff, make views-compare, clean clone
+     - +0.427
+     - 0.00
+     - +0.111
+     - n/a
+     - 0
+     - 865,222
+     - record r21
