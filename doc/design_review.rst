@@ -478,7 +478,9 @@ listed below with its fix and the test or run that covers it.
        repair and refuses a patch that adds, removes, moves or resizes a
        cell.
      - The logic trial, on a spare flop near the edge of its cluster's
-       reach, r20; sign-off's frozen base layers on both trials.
+       reach, r20, which needed no delay cell (worst hold into the new flop
+       +0.264 ns); sign-off's frozen base layers on both trials. A patch
+       with delay cells in series has not been run.
    * - E3
      - Refilling after an ECO can move Activ fill, a front-end change that
        the database comparison does not see, and nothing showed that a

@@ -55,18 +55,21 @@ block's registers, and the written files name the register whose clock pin
 lies nearest that mean as the ``-reference_pin`` of each delay, resolved at
 the slow corner. Read them with the netlist and a SPEF to time the block
 alone. At chip level, count the budgets from these arrivals at the block's
-clock pins (views of run r16):
+clock pins (views of run r21):
 
 ============ ============ ============ ============
 clock        slow (ns)    typical (ns) fast (ns)
 ============ ============ ============ ============
-core_clk     1.64         1.03         0.69
-ring_clk     0.42         0.27         0.19
+core_clk     1.50         0.95         0.64
+ring_clk     0.58         0.37         0.25
 ============ ============ ============ ============
 
 These are the means without a driver on the clock ports, as in the models.
 The source constraints drive every input with an ``sg13g2_buf_2``, which
-adds 0.09 ns at ``core_clk`` and 0.27 ns at ``ring_clk`` at the slow corner.
+adds 0.09 ns at ``core_clk`` and 0.19 ns at ``ring_clk`` at the slow corner.
+In release 1.0 the means were 1.64 ns and 0.42 ns at slow. The tree of
+release 1.1 bounds each leaf cluster to 150 um, and the ``ring_clk``
+arrival rose with it; the levels of that tree were not compared.
 The clock ports' driving cell is left out of the models, because the chip's
 own clock tree drives the block. The models leave out path exceptions with
 ``-through`` or ``-to``, so they may be slightly tight on the reset inputs.

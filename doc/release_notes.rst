@@ -1,6 +1,88 @@
 Swath deskew block release notes
 ================================
 
+Version 1.1
+-----------
+
+Version 1.1 of the swath deskew block is commit 301c605 and the current
+release. It is an ECO-ready base: the function, outline, pins, floorplan and
+every target of 1.0 are kept, and the block gains spare cells, a metal
+revision register and a scripted metal-only ECO stage, so that a fix found
+after the chip's base layers are made needs new metal and via masks only.
+It was signed off from a clean clone (run r21).
+
+What changed
+~~~~~~~~~~~~
+
+* REVISION, read-only at ring address 0x03, reads 0x10: base-layer release 1
+  in bits 7 to 4 and metal revision 0 in bits 3 to 0. Each bit comes from its
+  own tie cell, with the opposite tie placed against it. VERSION reads 0x02.
+  These are the only RTL changes.
+* 57 clusters of spare cells (1,356 cells) over the west and east strips,
+  both channels and the column gap, on a pitch that keeps every logic cell
+  within 150 um of wire of a cluster (140.9 um measured). Each holds the
+  design's most used gates, two scan flops on their domain's chain, clock
+  tree and synchronized reset, three delay cells (six in the channels), two
+  unconnected antenna diodes and its own ties.
+* A metal-only ECO stage (``make eco-NAME``, ``eco/``) that rewires spares
+  and ties from a netlist patch, routes only the touched nets with the base
+  flow's procedure, fills Metal1 to Metal4 again and copies the front-end
+  fill from the released stream. Each ECO has its own sign-off configuration
+  with a frozen table, and the front-end checksum of the released stream is
+  recorded in ``runs/front_end.sha256``.
+* The scan chains are 805 to 806 flops on ``core_clk`` and 444 on
+  ``ring_clk``, with the spare flops.
+* Layout fixes: the clock gates' feed buffers stay beside their gates, leaf
+  clusters span at most 150 um, and the routed ECO keeps its antenna repair
+  off the clock nets above the leaves and mends in a second round what its
+  first round leaves (r18).
+* ``make views-compare`` compares every timing model with sign-off's port
+  timing on the released layout (r17, r21).
+
+Figures
+~~~~~~~
+
+Sign-off of run r21 against release 1.0 (r16):
+
+=================================== ================= =================
+figure                              1.0 (r16)         1.1 (r21)
+=================================== ================= =================
+setup slack, func, slow             +0.210 ns         +0.427 ns
+hold slack, fast                    +0.132 ns         +0.111 ns
+port register skew, slow            0.128 ns          0.156 ns
+clock skew (sign-off figure)        0.227 ns          0.305 ns
+clock slew at typical               127 ps            119 ps
+static IR drop                      0.15%             0.083%
+power, sustained workload           53.6 mW           53.6 mW
+cells                               55,890 placed     56,215 placed
+cell area                           850,313 um2       865,222 um2
+die                                 2,649,233 um2     2,649,233 um2
+DRC, LVS                            clean             clean
+=================================== ================= =================
+
+Trial ECOs
+~~~~~~~~~~
+
+Two metal-only changes were run through the stage as a trial and are not
+released: the metal revision 0 to 1 (r19) and a new STATUS bit on a spare
+flop (r20). Both reached ``SIGNOFF PASS`` with their frozen tables and passed
+the project's own checks.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Metal5 and TopMetal2 density are left to the chip, as in 1.0.
+* The kit's extra DRC rules were not run on release 1.1.
+* The slow timing model is up to 61 ps pessimistic against sign-off on the
+  longest port path, because the views' extraction reads wire capacitance
+  a little higher than sign-off's (r17).
+* The logic trial needed no spare delay cell, so a hold fix with delay cells
+  in series has not been run through the stage (r20).
+* One mutant of the RTL survives that no test can reach.
+* The worst setup path is the address loop of the front end.
+* The block is about 56,000 placed cells, 1.5 times the hand-off sheet's
+  estimate (r01).
+
 Version 1.0
 -----------
 
