@@ -32,11 +32,11 @@ bench:
 		tail -1 build/bench_$$run.log; \
 	done
 
-# REVISION at 0x11 in a copy of the RTL, which the ring run must find
+# REVISION at 0x21 in a copy of the RTL, which the ring run must find
 bench-failing: bench-revision-failing
 
 bench-revision-failing:
-	$(call bench_failing,revision,tests/cases/revision_metal_one.patch,+run=ring,REVISION 11 after reset)
+	$(call bench_failing,revision,tests/cases/revision_metal_one.patch,+run=ring,REVISION 21 after reset)
 
 .PHONY: bench-revision-failing
 
