@@ -2,16 +2,26 @@
 
 VIEW_DIR ?= build/views
 VIEW_STAGE ?= 12_eco
-VIEW_SESSIONS ?= func:slow func:typical func:fast shift:slow shift:fast
-VIEW_INPUTS = $(PNR_DIR)/$(VIEW_STAGE).odb flow/views.tcl flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc)
+VIEW_SIGNOFF ?= build/signoff
+VIEW_SESSIONS ?= func:slow:slow_1p08V_125C func:typical:typ_1p20V_25C func:fast:fast_1p32V_m40C \
+	shift:slow:slow_1p08V_125C shift:fast:fast_1p32V_m40C
+VIEW_INPUTS = $(PNR_DIR)/$(VIEW_STAGE).odb $(VIEW_SIGNOFF)/report.json flow/views.tcl flow/settings.tcl flow/load.tcl \
+	$(wildcard constraints/*.sdc)
+
+# The views take the parasitics of sign-off's run on the same layout, so sign-off runs first
+$(VIEW_SIGNOFF)/report.json:
+	@echo "FAIL: no sign-off run in $(VIEW_SIGNOFF), whose parasitics the views take: run sign-off on the layout first"
+	@exit 1
 
 # One session a mode and corner, so that each timing model has its own corner's delays
 $(VIEW_DIR)/swath_deskew_slow.lib: $(VIEW_INPUTS)
 	mkdir -p $(VIEW_DIR)
 	for session in $(VIEW_SESSIONS); do \
-		mode=$${session%%:*}; corner=$${session##*:}; \
+		mode=$$(echo $$session | cut -d: -f1); corner=$$(echo $$session | cut -d: -f2); \
+		signoff_corner=$$(echo $$session | cut -d: -f3); \
 		$(PNR_ENV) PNR_SDC=constraints/swath_deskew_$$mode.sdc VIEW_MODE=$$mode VIEW_CORNER=$$corner \
-		VIEW_DIR=$(VIEW_DIR) VIEW_STAGE=$(VIEW_STAGE) taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) -threads $(PNR_THREADS) \
+		VIEW_SIGNOFF=$(VIEW_SIGNOFF) VIEW_SIGNOFF_CORNER=$$signoff_corner VIEW_DIR=$(VIEW_DIR) VIEW_STAGE=$(VIEW_STAGE) \
+		taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) -threads $(PNR_THREADS) \
 		-no_splash -log $(VIEW_DIR)/views_$${mode}_$$corner.log -exit flow/views.tcl || exit 1; \
 	done
 
@@ -45,11 +55,10 @@ views-route: $(VIEW_DIR)/swath_deskew_slow.lib flow/route_abstract.tcl
 # parasitics and resolved constraints by OpenROAD, which sign-off runs, because the place-and-route tool
 # counts an output budget's reference register from the other edge.
 COMPARE_VIEWS ?= $(VIEW_DIR)
-COMPARE_SIGNOFF ?= build/signoff
+COMPARE_SIGNOFF ?= $(VIEW_SIGNOFF)
 COMPARE_DIR ?= build/views_compare
-COMPARE_SESSIONS ?= func:slow:slow_1p08V_125C func:typical:typ_1p20V_25C func:fast:fast_1p32V_m40C \
-	shift:slow:slow_1p08V_125C shift:fast:fast_1p32V_m40C
-COMPARE_BOUND ?= 0.075
+COMPARE_SESSIONS ?= $(VIEW_SESSIONS)
+COMPARE_BOUND ?= 0.010
 COMPARE_FAILING_SESSIONS ?= func:fast:slow_1p08V_125C
 COMPARE_SCRIPTS = flow/signoff_ports.tcl flow/compare_models.tcl flow/compare_models.py
 
