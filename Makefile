@@ -129,9 +129,11 @@ integration-tables:
 
 .PHONY: integration-tables
 
-# Full sign-off of the final layout with its fill, after the own checks
-signoff: signoff-own pnr-gds pnr-fill pnr-fill-check pnr-fill-check-failing front-end-check front-end-check-failing handoff
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+# Full sign-off of the final layout with its fill, after the own checks, and then the hand-off views,
+# which take its parasitics. The views are written whatever the verdict, and the target keeps its status.
+signoff: signoff-own pnr-gds pnr-fill pnr-fill-check pnr-fill-check-failing front-end-check front-end-check-failing
+	status=0; signoff run $(SIGNOFF_CONFIG) --out $(VIEW_SIGNOFF) || status=$$?; \
+	$(MAKE) --no-print-directory handoff && exit $$status
 
 # Front-end layers of the filled stream against the release's record, and a stream with one cell moved,
 # which the check must fail. Record the released stream once, at the release, with make front-end-record.

@@ -19,9 +19,9 @@ Hand-off views
 
 Every view is built from the checkout by make. ``make handoff`` writes them
 into build/views, checks them and adds the rule report, and ``make signoff``
-builds them on the way to the full sign-off run. Each timing model and its
-SPEF are written in a session with one mode and one corner loaded, so the
-fast model keeps the fast corner's clock-to-output.
+builds them after the full sign-off run, whose parasitics they take. Each
+timing model and its SPEF are written in a session with one mode and one
+corner loaded, so the fast model keeps the fast corner's clock-to-output.
 
 ======================== =========================================== ================================================
 view                     file in build/views                         contents
@@ -43,11 +43,16 @@ SDC                      swath_deskew_func.sdc,                      each mode's
 rule report              swath_deskew_rules.txt                      the routed block's own rule check
 ======================== =========================================== ================================================
 
-The parasitics are extracted once with the kit's rules and the cut
-resistances of its technology LEF, and the capacitance is scaled to the
-corner as sign-off does it (1.12 at slow, 1.0 at typical and 0.88 at fast,
-resistance unscaled). Each model is timed with the Liberty files that the
-layout flow uses for its corner.
+The SPEF files are those of the sign-off run on the same layout, and each
+timing model is written from its corner's file. Sign-off extracts once with
+the kit's rules and the cut resistances of its technology LEF, and scales
+the capacitance to the corner (1.12 at slow, 1.0 at typical and 0.88 at
+fast, resistance unscaled). ``make handoff`` stops when build/signoff holds
+no run of the layout, which it tells by the checksum of the routed DEF in
+the sign-off report. The views do not use the place-and-route tool's own
+extraction, because that reads 3% more capacitance on the same layout, most
+of it on short nets such as the port nets (run r22). Each model is timed
+with the Liberty files that the layout flow uses for its corner.
 
 The SDC files need nothing beyond the netlist and the libraries. Every port
 budget of the source constraints counts from the mean clock arrival at the
@@ -55,13 +60,13 @@ block's registers, and the written files name the register whose clock pin
 lies nearest that mean as the ``-reference_pin`` of each delay, resolved at
 the slow corner. Read them with the netlist and a SPEF to time the block
 alone. At chip level, count the budgets from these arrivals at the block's
-clock pins (views of run r21):
+clock pins (views of run r22, on the layout of release 1.1):
 
 ============ ============ ============ ============
 clock        slow (ns)    typical (ns) fast (ns)
 ============ ============ ============ ============
-core_clk     1.50         0.95         0.64
-ring_clk     0.58         0.37         0.25
+core_clk     1.490        0.946        0.635
+ring_clk     0.576        0.366        0.250
 ============ ============ ============ ============
 
 These are the means without a driver on the clock ports, as in the models.
@@ -79,10 +84,9 @@ hold checks carry the block's 5%. Time them under the chip's own 5% derate
 on cell delays, as sign-off times the block. ``make views-compare`` places
 each of the five models in a small top with sign-off's clocks, derates,
 drivers and loads, and compares every port's worst setup and hold slack with
-sign-off's on the same layout. It fails on a difference over 75 ps. The
-models' own extraction reads wire capacitance a little above sign-off's, so
-a model is at most 61 ps pessimistic at slow on the longest port path
-(run r17).
+sign-off's on the same layout. It fails on a difference over 10 ps. On the
+layout of release 1.1 every port path of every model follows sign-off
+within 3.1 ps, on setup and on hold (run r22).
 
 The abstract leaves every reserved Metal5 track open across the block and
 closes the rest of each layer that the block uses. Its obstructions in the

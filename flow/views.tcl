@@ -8,15 +8,57 @@ set work [file join $results views]
 file mkdir $views $work
 puts "views: $mode mode at the $corner corner"
 
-# Read the final layout, one corner's libraries and its parasitics
+# Check that sign-off timed this layout, by the checksum of the DEF in its report
+# The views take sign-off's parasitics, because the place-and-route tool's own extraction reads 3% more
+# capacitance than sign-off's from the same layout and rules.
+set signoff $::env(VIEW_SIGNOFF)
+set report [file join $signoff report.json]
+set layout [stage_file $::env(VIEW_STAGE) def]
+if {![file exists $report]} {
+    fail "no sign-off report in $signoff: run sign-off on $layout before the views"
+}
+set channel [open $report]
+set text [read $channel]
+close $channel
+if {![regexp "\"(?:\[^\"\]*/)?$::env(VIEW_STAGE)\\.def\": \"(\[0-9a-f\]+)\"" $text -> timed]} {
+    fail "$report names no $::env(VIEW_STAGE).def among its inputs"
+}
+set checksum [lindex [exec sha256sum $layout] 0]
+if {$checksum ne $timed} {
+    fail "sign-off in $signoff timed another layout than $layout (DEF sha256 $timed, not $checksum)"
+}
+set spef [file join $signoff parasitics $::env(VIEW_SIGNOFF_CORNER).spef]
+if {![file exists $spef]} {
+    fail "no sign-off parasitics at $::env(VIEW_SIGNOFF_CORNER) in $signoff"
+}
+puts "views: sign-off timed $layout, parasitics $spef"
+
+# Read the final layout, one corner's libraries and sign-off's parasitics at that corner
 # Each corner gets a session of its own, because a timing model written with several corners
 # loaded takes the slow corner's clock-to-output for every corner.
 read_db [stage_file $::env(VIEW_STAGE) odb]
 foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
 }
-set spef [dict get [corner_parasitics $corner] $corner]
 read_spef $spef
+
+# Check that the parasitics cover every driver on a routed net
+set bare 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL")} {
+            incr bare
+        }
+    }
+}
+tee -variable annotation -quiet {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    fail "no count of unannotated drivers in the parasitics report"
+}
+if {$unannotated != $bare} {
+    fail "$unannotated drivers have no parasitics, and $bare have no routed wire"
+}
+puts "views: parasitics on every routed driver, none on the $bare unrouted ones"
 
 # Read the mode's constraints on the built tree
 set ::clock_tree_built 1
