@@ -12,6 +12,12 @@ edited: each ECO keeps its changes as patches in a folder of its own here, and
 Running an ECO
 --------------
 
+The two trial ECOs here, ``revision`` and ``logic``, name nets of the
+release 1.1 synthesis and expect its REVISION value (0x10), so you run them
+in a checkout of release 1.1 (tag v1.1, commit 301c605), not on main. Main
+has moved on to the next base-layer release (REVISION 0x20), whose synthesis
+names its nets afresh, and that release maps the patches onto its own base.
+
 Build the released block first (``make signoff``), then run the ECO by its
 folder name, for example ``make eco-revision``. Every step runs in
 ``build/eco_NAME``:
