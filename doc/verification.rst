@@ -18,9 +18,11 @@ Every run makes these checks:
   data, line number and last flag, in order, each word exactly once. Pixels
   outside a row's written range must be zero; pixels inside it that no write
   reached are masked.
-* While ``pixel_ready`` stays high, ``pixel_valid`` and the head word are also
-  compared in every cycle, which fixes the swap cycle, the line start and the
-  gap-free lines. A word offered with ``pixel_ready`` low must hold.
+* ``pixel_valid`` and the head word are also compared in every cycle, with
+  ``pixel_ready`` high or low, which fixes the swap cycle, the line start, the
+  gap-free lines and the cycle in which a word reaches an empty head during a
+  stall. A word offered with ``pixel_ready`` low must hold its data, line
+  number and last flag until it is taken.
 * The ring outputs are compared in every ring cycle, and the counters read
   over the ring at the end of the run must equal the model's.
 * Every counter byte read over the ring must be one that the model's counter
@@ -41,10 +43,16 @@ run                       covers
 ``run=sustained``         six forward and reverse sweeps at one pitch per column, one column
                           every 8/LANES cycles, ``pixel_ready`` high; prints the throughput
                           and line start figures; power workload
-``run=stall +seed=2``     random single-cycle and long ``pixel_ready`` gaps
+``run=stall +seed=2``     random single-cycle and long ``pixel_ready`` gaps, and the last word
+                          of every line held for one, two or 31 cycles in turn; words held
+                          at the port and gaps between the reader's reads, of one and of
+                          more cycles, are counted in each direction, and each must occur
 ``run=speeds``            1.0, 0.8, 0.5 and 0.25 pitch per column with row offsets up to 7.7
-                          pixels; a last sweep with a column every 5 cycles, which must
-                          measure a column interval of 5
+                          pixels, with a tick every 201 cycles, so the tracker's loads fall
+                          in every cycle of the column period; a forward and a reverse sweep
+                          with a column every 5 cycles, which must measure a column interval
+                          of 5, then both directions at 0.8 pitch per column with a column
+                          every 20 cycles
 ``run=speed_change``      a 0.5% speed change at a tick at 0.8 and at 0.25 pitch per column,
                           over a grid anchored 1,000 counts below 2^24, so the encoder
                           count wraps inside the grid in both sweeps; then 0.9825 pitch
@@ -54,18 +62,23 @@ run                       covers
 ``run=overspeed``         1.25 pitch per column and columns closer than 8/LANES cycles;
                           speed error count over the ring
 ``run=ticks``             ticks too close, missed and skipped ticks, a mirror stopped for
-                          66,000 cycles; tick error count over the ring
+                          66,000 cycles; ticks 20 and 127 cycles after a tick while a reverse
+                          sweep writes; tick error count over the ring
 ``run=drop``              a dropped sweep with the compressor stalled, a sweep with ENABLE
                           clear, sweeps of 2,059 and 2,058 cycles; line numbers at the port;
                           the dropped count read back to back across two drops
 ``run=short``             sweeps starting before lock, inside and past the grid, and the
-                          first sweep after a core reset; with a column every 20 cycles, a
-                          sweep starting 0.2 pixel inside the grid after a column of
-                          full-scale samples, and ended inside the grid by the next start
+                          first sweep after a core reset, with every working register
+                          rewritten and ENABLE cleared without a commit during the sweep
+                          before that reset; with a column every 20 cycles, a sweep
+                          starting 0.2 pixel inside the grid after a column of full-scale
+                          samples, and ended inside the grid by the next start
 ``run=alternate``         back-to-back sweeps of alternating direction with a new
                           configuration waiting at each sweep start; a sweep started 4, 8
                           and 12 cycles after a start whose preset would find every row
-                          done
+                          done; a sweep start 14 cycles after byte 2 of a commit, so the
+                          new set arrives while the start's row offsets are converted and
+                          is used from the next sweep
 ``run=fr_compare``        a forward and a reverse sweep over one scene compared pixel for
                           pixel; row offsets of +0.5 pixel, 0x7FFF and 0x8000 at 0.5 pitch
                           per column
@@ -121,23 +134,106 @@ and the first two bytes dropped, every register at its reset value, counters
 at zero, a commit that arrives, and a first swath with line base 0 in which
 every pixel is zero, since none was written.
 
+Registers held under low enables
+--------------------------------
+
+Clock gating replaces the hold of each register group below by a clock gate on
+its load enable. A register that then reloads while its enable is low, or
+loads a cycle early or late, shows only where a run reads its effect in those
+cycles. Each group was checked with copies of the RTL in which its registers
+load in that way, each run through all twelve runs. The table names the run
+and check that fail on such a copy, and the patch of ``tests/cases`` where the
+case is kept (see Failing cases of the bench). Where no patch is named, the
+copy described failed the runs listed.
+
+================ ============================== ================================== ====================================
+group            registers and enable           run and check                      failing case
+================ ============================== ================================== ====================================
+ring registers   working registers, on a write  ``run=ring``: every register read  ANCHOR byte 0 loaded at every write:
+                 of their own address           back after writes to every other   all twelve runs
+                                                address
+committed copy   the carry of a commit          ``run=short``: every working       config_committed_reload
+                 (``ring_clk``)                 register rewritten without a
+                                                commit during a sweep, then a core
+                                                reset, and the resent set must be
+                                                the committed one
+waiting set      the cycle after the load       ``run=reset``: starts 6 cycles     loaded in every cycle:
+                 strobe                         after a core reset must find       ``run=reset``, ``run=alternate``
+                                                ENABLE clear
+active set and   the accepted sweep start       ``run=alternate``: a set committed offset_staged_on_column; pitch and
+staged offsets                                  during each sweep, and one         anchor loaded at every column:
+                                                arriving while the start's offsets ``run=alternate``, ``run=reset``
+                                                are converted
+sweep state      line base at an enabled start, ``run=drop``: a sweep with ENABLE  line base at every start:
+                 interval at the second column, clear; every run                   ``run=drop``, ``run=reset``;
+                 launch reciprocal in the loop                                     interval at every column: nine runs;
+                 cycle, preset centre at its                                       launch reciprocal in every cycle:
+                 start and cycle 12                                                seven runs
+output queue     head on ``take``, body         every run: a held word must not    output_queue_take_ready_only,
+                 pointers on ``take_body`` and  change, and the port is compared   output_queue_head_in_stall; head
+                 ``push_body``, entries on a    with the model in every cycle;     data reloaded in a stall:
+                 push at the tail               ``run=stall``: last words held 1,  ``run=stall``, ``run=drop``
+                                                2 and 31 cycles
+address loops    address and centre on a step   ``run=speeds``: a column every 4,  launch registers loaded on every
+                 or preset, pending in the loop 5 and 20 cycles in both            step: ``run=overspeed``,
+                 cycle, launch address and      directions; ``run=short``: every   ``run=alternate``; pending loaded in
+                 distance on a write            20 cycles                          every cycle: all twelve runs
+line reader      index on ``read_request``,     ``run=stall``: reader gaps of one  a stage, a capture or its pair
+                 each stage on the valid of the and of more cycles in both         select a cycle late: all twelve
+                 stage before, capture on       directions, counted; every run     runs; index moving in a stall:
+                 ``stage2_valid`` and its own                                      ``run=stall``, ``run=drop``
+                 pair
+swath buffer     written ranges, on a claim or  ``run=drop``, ``run=short``,       ranges also loaded by the other
+                 a write to their own bank and  ``run=alternate``: one bank read   bank's writes: those three runs
+                 row                            while the other is written
+encoder tracker  last count and interval,       ``run=ticks``: ticks 20 and 127    tracker_numerator_on_rejected_tick;
+                 dividend and divisor on an     cycles after a tick while a sweep  last count loaded at every tick:
+                 accepted tick; velocity at the writes                             ``run=ticks``
+                 division's end
+angle normalizer column angle, normalized angle every run                          each loaded a cycle late, or the
+                 and loop angle in cycles 1 and                                    loop angle for a rejected column:
+                 2 and at acceptance                                               all twelve runs
+reciprocal and   reciprocal in cycle 31,        ``run=speeds``: a tick every 201   reciprocal_loaded_early; a divider
+dividers         dividers on load or advance    cycles, so the loads fall in every step too many: all twelve runs
+                                                cycle of the column period
+bank sequencer   direction and line base, on a  the six runs in which a sweep      loaded at a claim of the other bank:
+                 claim of their own bank        starts while the last swath is     ``run=stall``, ``run=speed_change``,
+                                                still read                         ``run=drop``, ``run=short``,
+                                                                                   ``run=alternate``, ``run=reset``
+status crossing  held words on capture, ring    ``run=ring``, ``run=drop``:        status_load_stuck; held words loaded
+                 copy on load                   counters read back to back, held   in every cycle: ``run=ring``,
+                                                to the refresh window              ``run=reset``
+================ ============================== ================================== ====================================
+
+A copy of the line reader gated on exactly the enables above passed all twelve
+runs. The sample history is gated already, and every run compares its result.
+
+Some registers are read only in the cycle after they load, so a reload in the
+other cycles changes no output, and no run can fail on it. These are the
+column angle and the normalized angle, the macro address of the swath buffer,
+the reciprocal unit's step while it is idle, the launch bank, and the active
+ENABLE bit, which is read only in the sweep start's loop cycle. A waiting set
+loaded on the strobe itself, a cycle early, takes the same words, because they
+hold until the acknowledge returns.
+
 Coverage and mutants
 --------------------
 
 Sign-off's coverage and mutant checks were run on the release 1.0 RTL with
-the reset and refresh tests (run r12), and again on the release 1.1 RTL with
+the reset and refresh tests (run r12), again on the release 1.1 RTL with
 REVISION and the identification checks above, by
-``signoff run signoff/swath_deskew.toml --only bench,mutants,coverage``.
-All twelve runs passed in that bench check:
+``signoff run signoff/swath_deskew.toml --only bench,mutants,coverage``, and
+on the release 1.2 RTL with the hold checks above (``--only
+design,bench,coverage,mutants``). All twelve runs passed in each bench check:
 
-=============================== ========== ============================ ==================
-figure                          limit      release 1.0                  release 1.1
-=============================== ========== ============================ ==================
-line coverage                   90%        99.7%                        99.7% (755 of 757)
-branch coverage                 90%        98.6%                        98.6% (348 of 353)
-mutants caught, all modules     26 of 30   29 of 30 (28 in r14 and r16) 28 of 30
-mutants caught, control logic   14 of 20   20 of 20                     20 of 20
-=============================== ========== ============================ ==================
+=============================== ========== ============================ ================== ==================
+figure                          limit      release 1.0                  release 1.1        hold checks
+=============================== ========== ============================ ================== ==================
+line coverage                   90%        99.7%                        99.7% (755 of 757) 99.7% (755 of 757)
+branch coverage                 90%        98.6%                        98.6% (348 of 353) 98.6% (348 of 353)
+mutants caught, all modules     26 of 30   29 of 30 (28 in r14 and r16) 28 of 30           29 of 30
+mutants caught, control logic   14 of 20   20 of 20                     20 of 20           20 of 20
+=============================== ========== ============================ ================== ==================
 
 The release 1.1 draw puts no mutant into the REVISION logic or its read
 select. Copies of the RTL with REVISION read at another address, a tie pair
@@ -165,7 +261,8 @@ the quotient is read only when the velocity is loaded, and the divider always
 writes it before that. The mutant check proved this in the run of the source
 checks alone (r12), but counted the mutant as a survivor in the full sign-off
 runs r14 and r16 and in the release 1.1 source checks, where no test catches
-it, so those give 28 of 30.
+it, so those give 28 of 30. The run with the hold checks proved it again, and
+gives 29 of 30.
 
 Five branches stay uncovered, each reachable: the distance clamp of the
 address loop (a mirror far above the speed limit), the upper pixel clamp of
@@ -246,6 +343,18 @@ history_cleared_model              ``run=short``          the model, clearing th
 ``+limit_speed=0.995``             ``run=speed_change``   a pixel skipped and four speed errors at
                                                           0.99997 pitch per column
 revision_metal_one                 ``run=ring``           REVISION reads 0x21 where 0x20 is expected
+config_committed_reload            ``run=short``          no swath after the core reset, because the
+                                                          resent set is the uncommitted one
+offset_staged_on_column            ``run=alternate``      rows 4 to 7 of the sweep converted with
+                                                          the offsets of the arriving set
+reciprocal_loaded_early            ``run=speeds``         a pixel launched with the new reciprocal
+                                                          one cycle too soon
+tracker_numerator_on_rejected_tick ``run=ticks``          a velocity computed from a rejected tick
+output_queue_take_ready_only       ``run=stall``          ``pixel_valid`` low while a word waits for
+                                                          an empty head in a stall
+output_queue_head_in_stall         ``run=stall``          a head word lost behind a held one
+stall_last_words_off               ``run=stall``          no last word of a reverse line held for
+                                                          more than one cycle
 ================================== ====================== ==========================================
 
 ``make reset-random-failing`` removes the ring reset of the row offsets, and
@@ -256,9 +365,8 @@ What is not checked
 
 * Scan in the testbench: ``scan_en`` and ``test_mode`` are held low there.
   The scan check shifts but runs no capture cycle and no fault grading.
-* Cycle timing while ``pixel_ready`` is low: only order and content are
-  checked then, and drop decisions are kept away from their boundary except
-  for the 2,058- and 2,059-cycle sweeps.
+* Drop decisions are kept away from their boundary except for the 2,058- and
+  2,059-cycle sweeps.
 * The exact cycle in which a configuration arrives, and STATUS while it
   changes. The counters are held to the refresh window, not to a cycle.
 * Column intervals other than 4, 5 and 20 cycles, so the column interval's
