@@ -64,3 +64,44 @@ bench-speed-limit-failing:
 
 .PHONY: reset-random reset-random-failing bench-failing bench-refresh-failing bench-reset-zero-failing
 .PHONY: bench-resend-failing bench-restart-failing bench-history-failing bench-speed-limit-failing
+
+# Enable duty of the register groups in the sustained run, with the counters bound into the unchanged testbench
+DUTY_DIR ?= build/power
+
+enable-duty:
+	@mkdir -p $(DUTY_DIR)
+	$(SIMULATE_BENCH) tb/enable_duty.sv +run=sustained +period_ns=8.695 > $(DUTY_DIR)/enable_duty.log 2>&1 \
+		|| { tail -20 $(DUTY_DIR)/enable_duty.log; exit 1; }
+	grep -q "^BENCH PASS" $(DUTY_DIR)/enable_duty.log
+	@grep "^duty:" $(DUTY_DIR)/enable_duty.log
+
+.PHONY: enable-duty
+
+# Registers that must hold while their load enable is low, each loaded wrongly in a copy of the RTL,
+# and the stall run without its last-word stalls
+bench-failing: bench-committed-failing bench-offsets-failing bench-reciprocal-failing bench-tracker-failing \
+	bench-queue-take-failing bench-queue-head-failing bench-stall-cover-failing
+
+bench-committed-failing:
+	$(call bench_failing,committed,tests/cases/config_committed_reload.patch,+run=short,MISMATCH short cycle [0-9]*: pixel_valid 0. model 1)
+
+bench-offsets-failing:
+	$(call bench_failing,offsets,tests/cases/offset_staged_on_column.patch,+run=alternate,MISMATCH alternate cycle [0-9]*: head .*model line 92 word 0 )
+
+bench-reciprocal-failing:
+	$(call bench_failing,reciprocal,tests/cases/reciprocal_loaded_early.patch,+run=speeds,MISMATCH speeds cycle [0-9]*: head .*model line 8 word 47 )
+
+bench-tracker-failing:
+	$(call bench_failing,tracker,tests/cases/tracker_numerator_on_rejected_tick.patch,+run=ticks,MISMATCH ticks cycle [0-9]*: head .*model line 8 word 26 )
+
+bench-queue-take-failing:
+	$(call bench_failing,queue_take,tests/cases/output_queue_take_ready_only.patch,+run=stall +seed=2,MISMATCH stall cycle [0-9]*: pixel_valid 0. model 1)
+
+bench-queue-head-failing:
+	$(call bench_failing,queue_head,tests/cases/output_queue_head_in_stall.patch,+run=stall +seed=2,MISMATCH stall cycle [0-9]*: head .*model line 0 word 1 )
+
+bench-stall-cover-failing:
+	$(call bench_failing,stall_cover,tests/cases/stall_last_words_off.patch,+run=stall +seed=2,no last word of a reverse line held for more cycles)
+
+.PHONY: bench-committed-failing bench-offsets-failing bench-reciprocal-failing bench-tracker-failing
+.PHONY: bench-queue-take-failing bench-queue-head-failing bench-stall-cover-failing
