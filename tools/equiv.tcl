@@ -94,6 +94,16 @@ puts $channel "clock: \[[join $clocks {, }]\]"
 puts $channel "control_rule: off"
 puts $channel "constants: $constants"
 puts $channel "hints: \['design/stages'\]"
+
+# Add the keys that the synthesis hints ask for, such as clock gates read as enables
+set channel_hints [open $stages/hints.lec]
+foreach line [split [read $channel_hints] "\n"] {
+    if {[regexp {^# the job needs (\w+): (\S+)} $line -> key value]} {
+        puts $channel "$key: $value"
+        puts "equiv: $key $value, from the synthesis hints"
+    }
+}
+close $channel_hints
 puts $channel "threads: $threads"
 puts $channel "budget_wall_s: 1800"
 puts $channel "report_json: 'report.json'"

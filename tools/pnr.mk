@@ -11,7 +11,7 @@ PNR_FAILING_CASE ?= tests/cases/placement_turned_macro.tcl
 
 FLOW_HOME ?= /opt/orfs/flow
 PNR_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PNR_RESULTS=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
-	PNR_RTL=$(PNR_RTL) PNR_THREADS=$(PNR_THREADS) PNR_OUTLINE=$(PNR_OUTLINE)
+	PNR_RTL=$(PNR_RTL) PNR_THREADS=$(PNR_THREADS) PNR_OUTLINE=$(PNR_OUTLINE) PNR_GATING=$(GATING)
 PNR_RUN = $(PNR_ENV) $(PNR_EXE) -threads $(PNR_THREADS) -no_splash
 PNR_COMMON := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc) $(wildcard flow/outline.tcl)
 
@@ -210,7 +210,7 @@ pnr-paths: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/report_paths.tcl
 		$(PNR_EXE) -threads $(PNR_THREADS) -no_splash -log $(PNR_DIR)/paths_setup.log -exit flow/report_paths.tcl
 	PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) REPORT_CORNER=fast REPORT_CHECK=hold $(PNR_ENV) PNR_SDC=constraints/swath_deskew_func.sdc \
 		$(PNR_EXE) -threads $(PNR_THREADS) -no_splash -log $(PNR_DIR)/paths_hold.log -exit flow/report_paths.tcl
-	grep -h "^path " $(PNR_DIR)/paths_setup.log $(PNR_DIR)/paths_hold.log
+	grep -h "^path \|^gate path " $(PNR_DIR)/paths_setup.log $(PNR_DIR)/paths_hold.log
 
 .PHONY: pnr-corners pnr-paths
 

@@ -23,7 +23,10 @@ read_rtl -top $top {*}$sources
 # registers by name, and can't follow one that is dropped or joined for being constant or equal from reset.
 set_design_rules -same_polarity
 set_register_policy keep
-set_keep_registers
+set gating [expr {[info exists env(SYNTH_CLOCK_GATING)] && $env(SYNTH_CLOCK_GATING) ne ""}]
+if {!$gating} {
+    set_keep_registers
+}
 
 # Group the cells by unit while optimizing across units
 set_keep_hierarchy -all -across
@@ -57,7 +60,29 @@ if {[llength $ties]} {
 }
 puts "synth: [llength $ties] revision ties kept"
 
+# Gate register clocks from the RTL's enables in the clock gating trial, all but the registers listed
+if {$gating} {
+    set ungated {}
+    set channel [open $env(SYNTH_CLOCK_GATING)]
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match #* $line]} {
+            lappend ungated $line
+        }
+    }
+    close $channel
+    if {[llength $ungated]} {
+        set_clock_gating -cells sg13g2_slgcp_1 -except $ungated
+    } else {
+        set_clock_gating -cells sg13g2_slgcp_1
+    }
+    puts "synth: clock gating, [llength $ungated] register patterns left ungated"
+}
+
 synthesize {*}$period -stages $out/stages
+if {$gating} {
+    write_hints $out/hints
+}
 
 # Write the flat netlist, with unit paths in cell names
 write_netlist -flat -paths $out/$top.v

@@ -19,17 +19,17 @@ PNR_EXE ?= /usr/local/bin/laypnr
 logged = bash -o pipefail -c '$(1) 2>&1 | tee $(2)'
 
 # Synthesis of the block at the functional period, from the layout constraints
-SYNTH_DIR := build/synth
+SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/swath_deskew.v
-SYNTH_SDC := constraints/swath_deskew_flow.sdc
+SYNTH_SDC ?= constraints/swath_deskew_flow.sdc
 
 synth: $(SYNTH_NETLIST)
 
-STAMP_INPUTS_synth = tools/synth.tcl tools/unit_area.tcl $(RTL_SOURCES) $(wildcard constraints/*.sdc)
+STAMP_INPUTS_synth = tools/synth.tcl tools/unit_area.tcl $(RTL_SOURCES) $(wildcard constraints/*.sdc) $(SYNTH_GATING)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	mkdir -p $(SYNTH_DIR)
-	$(call logged,gatesyn tools/synth.tcl swath_deskew $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_SOURCES),$(SYNTH_DIR)/synth.log)
+	$(call logged,SYNTH_CLOCK_GATING=$(SYNTH_GATING) gatesyn tools/synth.tcl swath_deskew $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_SOURCES),$(SYNTH_DIR)/synth.log)
 	$(call logged,tclsh tools/unit_area.tcl $(SYNTH_DIR)/swath_deskew.cells.txt swath_deskew,$(SYNTH_DIR)/swath_deskew.units.txt)
 
 # Synthesis of one unit alone at the functional period: make synth-unit UNIT=deskew_front
@@ -44,8 +44,9 @@ synth-unit:
 # Equivalence with the RTL, of the synthesized netlist or of another one: make equiv EQUIV_NETLIST=NET EQUIV_DIR=DIR
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR ?= $(SYNTH_DIR)/equiv
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 
 equiv: $(EQUIV_NETLIST)
-	$(call logged,tclsh tools/equiv.tcl swath_deskew $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(RTL_SOURCES),$(EQUIV_DIR).log)
+	$(call logged,tclsh tools/equiv.tcl swath_deskew $(EQUIV_NETLIST) $(EQUIV_HINTS) $(EQUIV_DIR) $(RTL_SOURCES),$(EQUIV_DIR).log)
 
 .PHONY: synth synth-unit equiv
