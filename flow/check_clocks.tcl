@@ -18,8 +18,15 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 
-# Read the corner's own parasitics
-extract_corners $corner
+# Read the corner's own parasitics, or estimate them on the tree stage before routing, where skew is held
+# to a tighter limit to leave room for routing
+if {$stage eq "8_cts"} {
+    release_test_mode
+    estimate_parasitics -placement
+    set clock_skew_limit $tree_skew_limit
+} else {
+    extract_corners $corner
+}
 
 # Take the clock pins of registers and macros as the sinks. A clock gate's pin is a node of the tree,
 # which the tree builder clocks early on purpose, so it is left out.

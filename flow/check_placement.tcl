@@ -51,10 +51,26 @@ foreach inst [$block getInsts] {
 }
 set first [odb::dbDoubleProperty_find $block scan_netlist_utilization]
 set first_utilization [expr {$first eq "NULL" ? 0.0 : [$first getValue]}]
-result [within $first_utilization [expr {$target_utilization - $utilization_band}] \
+
+# Lower the window's floor in a clock gating build by one hold multiplexer for each flop behind a gate
+# that synthesis inferred, since the gate replaces that multiplexer in the frozen outline. The sample
+# history is gated in the RTL and had no multiplexer to lose.
+set floor_drop 0.0
+if {$gating} {
+    set mux_area [master_area [[ord::get_db] findMaster sg13g2_mux2_1]]
+    set gated 0
+    foreach gate [$block getInsts] {
+        if {[[$gate getMaster] getName] eq $clock_gate_cell && ![regexp $rtl_gated_units [$gate getName]]} {
+            incr gated [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
+        }
+    }
+    set floor_drop [expr {100.0 * $gated * $mux_area / ($core_area - $macro_area)}]
+    puts [format "note: %d flops behind inferred gates lower the floor by %.1f points" $gated $floor_drop]
+}
+result [within $first_utilization [expr {$target_utilization - $utilization_band - $floor_drop}] \
     [expr {$target_utilization + $utilization_band}]] \
-    [format "utilization of the scan netlist at first placement %.1f%% (target %.1f%% +- %.1f)" \
-    $first_utilization $target_utilization $utilization_band]
+    [format "utilization of the scan netlist at first placement %.1f%% (target %.1f%% -%.1f +%.1f)" \
+    $first_utilization $target_utilization [expr {$utilization_band + $floor_drop}] $utilization_band]
 puts [format "note: utilization after placement repairs %.1f%% (%.0f um2 of cells in %.0f um2 free)" \
     [expr {100.0 * $cell_area / ($core_area - $macro_area)}] $cell_area [expr {$core_area - $macro_area}]]
 set ratio [expr {double([$core dx]) / [$core dy]}]

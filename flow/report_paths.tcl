@@ -79,3 +79,18 @@ foreach path $paths {
     puts [format "path %d | %s | %s | %s | %.3f | %.3f %s | %.3f %s" $count $start $end [$path path_group] \
         [expr {[$path slack] * 1e9}] $cell_delay $cell_name $wire_delay $wire_name]
 }
+
+# Report the worst path into a clock gate's enable, which is timed to the gate's earlier clock
+set gate_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+        lappend gate_pins [get_pins "[$inst getName]/GATE"]
+    }
+}
+if {[llength $gate_pins]} {
+    set path [lindex [find_timing_paths -path_delay $delay_type -to $gate_pins -group_path_count 1 -sort_by_slack] 0]
+    lassign [path_row $path] cell_delay cell_name wire_delay wire_name
+    puts [format "gate path | %s | %s | %s | %.3f | %.3f %s | %.3f %s | %d gates" [get_full_name [$path startpoint]] \
+        [get_full_name [$path endpoint]] [$path path_group] [expr {[$path slack] * 1e9}] $cell_delay $cell_name \
+        $wire_delay $wire_name [llength $gate_pins]]
+}

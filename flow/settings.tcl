@@ -102,6 +102,19 @@ set clock_leaf_reach 150.0
 set clock_max_skew 0.3
 set clock_max_slew 0.25
 
+# Clock gating trial (PNR_GATING=trial). Every gate clocks one register word through one level of branch
+# buffers of at most eight flops each, so a gate serves at most 64 flops at the kit's fanout of 8. Skew
+# with derates is held at the tree stage to 0.5 ns, 0.1 ns inside the specification's 0.6 ns for routing.
+set gating [expr {[info exists ::env(PNR_GATING)] && $::env(PNR_GATING) ne ""}]
+set clock_gate_cell sg13g2_slgcp_1
+set gate_branch_size 8
+set gate_group_bits [expr {$gate_branch_size * $gate_branch_size}]
+set gate_branch_buffer sg13g2_buf_4
+set gate_reach 300.0
+set gate_feed_buffer sg13g2_buf_2
+set rtl_gated_units {^u_back\.u_history\.}
+set tree_skew_limit 0.5
+
 # Repair margins in ns. Setup is repaired ahead of the estimates' error before routing. Hold keeps 0.1 ns
 # in hand at the fast corner for the chip's flat timing, which costs few buffers.
 set hold_margin 0.1
