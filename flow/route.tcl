@@ -68,6 +68,48 @@ if {[llength $low]} {
     }
     puts "clock shapes below the clock layers after the second route: $left"
 }
+# Route again the clock nets with a shape on the reserved layer within double spacing of a reserved track,
+# with the tracks widened by one spacing for that route. A via pad wider than the clock rule's wire can
+# land there where the router finds no via of the rule.
+set spacing [$layer getSpacing]
+set track_centres [lsort -integer [lmap corners $reserved_boxes { expr {([lindex $corners 1] + [lindex $corners 3]) / 2} }]]
+set track_half [expr {([lindex [lindex $reserved_boxes 0] 3] - [lindex [lindex $reserved_boxes 0] 1]) / 2}]
+set track_first [lindex $track_centres 0]
+set track_period [expr {[lindex $track_centres 1] - $track_first}]
+set near {}
+foreach net $upper {
+    foreach shape [net_shapes $net] {
+        lassign $shape shape_layer x1 y1 x2 y2
+        if {$shape_layer ne $layer} {
+            continue
+        }
+        set index [expr {int(floor(double(($y1 + $y2) / 2 - $track_first) / $track_period + 0.5))}]
+        set centre [expr {$track_first + $index * $track_period}]
+        if {$y1 < $centre + $track_half + 2 * $spacing && $y2 > $centre - $track_half - 2 * $spacing} {
+            lappend near $net
+            break
+        }
+    }
+}
+puts "[llength $near] clock nets within double spacing of a reserved track: [lmap net $near {$net getName}]"
+if {[llength $near]} {
+    foreach net $near {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set widened {}
+    foreach corners $reserved_boxes {
+        lassign $corners x1 y1 x2 y2
+        lappend widened [odb::dbObstruction_create $block $layer $x1 [expr {$y1 - $spacing}] $x2 [expr {$y2 + $spacing}]]
+    }
+    set aside [set_aside_except $near]
+    detailed_route -bottom_routing_layer [lindex $clock_layers 0] -top_routing_layer [lindex $clock_layers end] \
+        -output_drc [stage_file 10_route_clock_drc rpt] -verbose 1
+    bring_back $aside
+    foreach obstruction $widened {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
 detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
     -check_only -output_drc [stage_file 10_route_drc rpt]
 

@@ -87,6 +87,8 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 
     # Start at the end nearer to scan_in, and end on a flop that is no synchronizer's first stage
     # and has a reset. A flop without reset would leave scan_out unknown after reset in functional mode.
+    # Nor may a spare flop end a chain, because it is held from the repairs and its net to scan_out
+    # gets no port buffer.
     lassign [centre [$input getBBox]] pin_x pin_y
     lassign [centre [[lindex $members 0] getBBox]] head_x head_y
     lassign [centre [[lindex $members end] getBBox]] tail_x tail_y
@@ -94,9 +96,10 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
         set members [lreverse $members]
     }
     for {set i [expr {[llength $members] - 1}]} {$i >= 0 && ([lindex $members $i] in $first_stages || \
+            [string match ${spare_prefix}* [[lindex $members $i] getName]] || \
             ![llength [sources [[[lindex $members $i] findITerm RESET_B] getNet]]])} {incr i -1} {}
     if {$i < 0} {
-        fail "chain $chain has no flop with a reset that is no first stage"
+        fail "chain $chain has no flop with a reset that is no first stage and no spare"
     }
     set members [concat [lreplace $members $i $i] [list [lindex $members $i]]]
 
