@@ -5,9 +5,30 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 all: place
 
+# Clock gating trial: make TARGET GATING=trial builds in build/gating from a copy of the RTL with the enables
+# of gating/enables.patch, infers clock gates in synthesis, and leaves the base build as it is. Synthesis
+# takes the functional period alone here, because under the layout constraints it infers no gate.
+GATING ?=
+ifeq ($(GATING),trial)
+GATING_DIR := build/gating
+GATING_RTL := $(GATING_DIR)/rtl
+STAMPS := $(GATING_DIR)/stamps
+RTL_SOURCES := $(patsubst rtl/%,$(GATING_RTL)/%,rtl/swath_deskew_pkg.sv $(filter-out rtl/swath_deskew_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+SYNTH_DIR := $(GATING_DIR)/synth
+SYNTH_GATING := gating/ungated.txt
+SYNTH_SDC := 8.695
+PNR_DIR := $(GATING_DIR)/pnr
+PNR_RTL := $(GATING_RTL)
+PNR_NETLIST := $(SYNTH_DIR)/swath_deskew_groups.v
+DFT_DIR := $(GATING_DIR)/dft
+EQUIV_HINTS := $(SYNTH_DIR)/hints
+else ifneq ($(GATING),)
+$(error GATING takes only the value trial)
+endif
+
 # Content stamps
 # A stage reruns when the checksum of its inputs changes, not when a file is only touched.
-STAMPS := build/stamps
+STAMPS ?= build/stamps
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS)
@@ -21,6 +42,7 @@ include tools/pnr.mk
 include tools/eco.mk
 include tools/sim.mk
 include tools/views.mk
+include tools/gating.mk
 
 # Testbench
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
@@ -58,7 +80,7 @@ readme-picture: doc/images/layout.png
 KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
 	sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v)
-DFT_DIR := build/dft
+DFT_DIR ?= build/dft
 SCAN_NETLIST ?= $(PNR_DIR)/7_scan.v
 
 # Scan shift through every chain: make scan-shift SCAN_NETLIST=NETLIST
@@ -204,3 +226,60 @@ ci: check-sources place equiv-placed early scan-shift scan-shift-failing reset-x
 .PHONY: scan-shift scan-shift-failing reset-x reset-x-rtl reset-x-netlist reset-x-failing
 .PHONY: signoff-own handoff signoff abstract-check abstract-check-failing
 .PHONY: all bench readme-picture place check-sources equiv-placed early ci FORCE
+
+# Power of a sign-off run by unit and class, from its instance table and the routed layout:
+# make power-breakdown POWER_SIGNOFF=DIR PNR_DIR=DIR, with the failing case's log in POWER_DIR
+POWER_SIGNOFF ?= build/signoff
+POWER_DIR ?= build/power
+POWER_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+POWER_CASE ?= tests/cases/power_unplaced_instance.py
+POWER_BREAKDOWN = python3 flow/power_breakdown.py --instances $(POWER_SIGNOFF)/power/instances.tsv \
+	--report $(POWER_SIGNOFF)/report.json --activity $(POWER_SIGNOFF)/activity/activity.tcl \
+	--def $(PNR_DIR)/12_eco.def --liberty $(POWER_LIBERTY)
+
+power-breakdown:
+	$(POWER_BREAKDOWN)
+
+# A table row that the layout lacks, which the breakdown must refuse
+power-breakdown-failing:
+	@mkdir -p $(POWER_DIR)
+	! $(POWER_BREAKDOWN) --edit $(POWER_CASE) > $(POWER_DIR)/breakdown_failing.log 2>&1
+	grep "^power breakdown: FAIL: spare_99_nand0 (sg13g2_nand2_1) of the table is not in the layout" $(POWER_DIR)/breakdown_failing.log
+
+.PHONY: power-breakdown power-breakdown-failing
+
+# Every testbench run on a copy of the sources with the enables of gating/enables.patch
+GATING_BENCH_DIR ?= build/gating_bench
+
+gating-bench:
+	@rm -rf $(GATING_BENCH_DIR) && mkdir -p $(GATING_BENCH_DIR)
+	@cp -r rtl model tb $(GATING_BENCH_DIR)/
+	patch -p1 -d $(GATING_BENCH_DIR) -i $(abspath gating/enables.patch)
+	@cd $(GATING_BENCH_DIR) && for run in $(BENCH_RUNS); do \
+		echo "gating bench: $$run"; \
+		$(SIMULATE_BENCH) $$(echo $$run | tr ',' ' ') +period_ns=8.695 > bench_$$run.log 2>&1 || { tail -20 bench_$$run.log; exit 1; }; \
+		tail -1 bench_$$run.log; \
+	done
+
+.PHONY: gating-bench
+
+# Clock gating trial, built and checked in its own folders: make gating-trial GATING=trial, then
+# make gating-signoff GATING=trial. Nothing of it is released.
+ifeq ($(GATING),trial)
+$(GATING_DIR)/design.json: design.json $(GATING_RTL)/.copied
+	sed -E 's#"rtl/#"$(GATING_RTL)/#' design.json > $@
+
+gating-trial: $(GATING_DIR)/design.json
+	$(MAKE) pnr-place pnr-check pnr-check-failing gating-tree-check
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_NETLIST) EQUIV_DIR=$(GATING_DIR)/equiv
+	$(MAKE) pnr-route pnr-gds pnr-fill pnr-rules pnr-clocks pnr-spares pnr-paths pnr-route-picture
+	$(MAKE) scan-shift reset-x-netlist SCAN_NETLIST=$(FINAL_NETLIST)
+
+GATING_SIGNOFF_CHECKS ?= slack,clocks,power,ir
+
+gating-signoff: $(GATING_DIR)/design.json
+	signoff run signoff/swath_deskew_gating.toml --only $(GATING_SIGNOFF_CHECKS) --out $(GATING_DIR)/signoff
+
+.PHONY: gating-trial gating-signoff
+endif
