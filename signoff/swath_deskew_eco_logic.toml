@@ -89,8 +89,11 @@ from = ["u_status.held_dropped_sweeps", "u_status.held_speed_errors", "u_status.
 to = ["u_status.ring_dropped_sweeps", "u_status.ring_speed_errors", "u_status.ring_tick_errors"]
 reason = "the counters are held until the acknowledge returns, and the ring side loads them on the synchronized request"
 
-# The kit's extra rules run on one core and take hours at this size; a release of over 10,000 cells
-# leaves them out too. Density is not judged: Metal5 and TopMetal2 density are the chip's, because no
-# Metal5 filler fits between the reserved tracks and TopMetal2 over the block belongs to the chip.
+# Run the kit's extra rules in every sign-off. They add the latch-up tie distances, slits in wide
+# metal, the least metal areas and end-cap enclosures, via spacing in large arrays and the width and
+# spacing of fill shapes. They run on one core and add about 25 minutes on the filled stream. A
+# release run leaves them out whatever this says. Density is not judged: Metal5 and TopMetal2 density
+# are the chip's, because no Metal5 filler fits between the reserved tracks and TopMetal2 over the
+# block belongs to the chip.
 [decks]
-extra_rules = false
+extra_rules = true
