@@ -73,9 +73,9 @@ reason = "the counters are held until the acknowledge returns, and the ring side
 
 # Run the kit's extra rules in every sign-off. They add the latch-up tie distances, slits in wide
 # metal, the least metal areas and end-cap enclosures, via spacing in large arrays and the width and
-# spacing of fill shapes. They run on one core and add about 25 minutes on the filled stream. A
-# release run leaves them out whatever this says. Density is not judged: Metal5 and TopMetal2 density
-# are the chip's, because no Metal5 filler fits between the reserved tracks and TopMetal2 over the
-# block belongs to the chip.
+# spacing of fill shapes. On the filled stream they take about 50 minutes on one core, and about 20
+# when sign-off has more than two cores to split them over. A release run leaves them out whatever
+# this says. Density is not judged: Metal5 and TopMetal2 density are the chip's, because no Metal5
+# filler fits between the reserved tracks and TopMetal2 over the block belongs to the chip.
 [decks]
 extra_rules = true
