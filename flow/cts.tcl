@@ -142,6 +142,7 @@ set_dont_touch [concat $kept [list $root $entry]]
 # keeps its one level of branch buffers, and the tree builder balances the gates by the delay behind them
 set tree_nets {}
 if {$gating} {
+    set_max_fanout $clock_cluster_size [current_design]
     set root_net [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]
     set tree_nets [list -clk_nets [list [get_full_name $root_net] [[[$block findBTerm ring_clk] getNet] getName]]]
 }

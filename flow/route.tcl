@@ -69,44 +69,66 @@ if {[llength $low]} {
     puts "clock shapes below the clock layers after the second route: $left"
 }
 # Route again the clock nets with a shape on the reserved layer within double spacing of a reserved track,
-# with the tracks widened by one spacing for that route. A via pad wider than the clock rule's wire can
-# land there where the router finds no via of the rule.
+# with that stretch of the track widened by one spacing for the route. A via pad wider than the clock
+# rule's wire can land there where the router finds no via of the rule.
 set spacing [$layer getSpacing]
 set track_centres [lsort -integer [lmap corners $reserved_boxes { expr {([lindex $corners 1] + [lindex $corners 3]) / 2} }]]
 set track_half [expr {([lindex [lindex $reserved_boxes 0] 3] - [lindex [lindex $reserved_boxes 0] 1]) / 2}]
 set track_first [lindex $track_centres 0]
 set track_period [expr {[lindex $track_centres 1] - $track_first}]
-set near {}
-foreach net $upper {
-    foreach shape [net_shapes $net] {
-        lassign $shape shape_layer x1 y1 x2 y2
-        if {$shape_layer ne $layer} {
-            continue
+set stretch [dbu 10.0]
+proc near_tracks {nets} {
+    global layer spacing track_first track_period track_half stretch
+    set near {}
+    set boxes {}
+    foreach net $nets {
+        set found 0
+        foreach shape [net_shapes $net] {
+            lassign $shape shape_layer x1 y1 x2 y2
+            if {$shape_layer ne $layer} {
+                continue
+            }
+            set index [expr {int(floor(double(($y1 + $y2) / 2 - $track_first) / $track_period + 0.5))}]
+            set centre [expr {$track_first + $index * $track_period}]
+            if {$y1 < $centre + $track_half + 2 * $spacing && $y2 > $centre - $track_half - 2 * $spacing} {
+                lappend boxes [list [expr {$x1 - $stretch}] [expr {$centre - $track_half - $spacing}] \
+                    [expr {$x2 + $stretch}] [expr {$centre + $track_half + $spacing}]]
+                set found 1
+            }
         }
-        set index [expr {int(floor(double(($y1 + $y2) / 2 - $track_first) / $track_period + 0.5))}]
-        set centre [expr {$track_first + $index * $track_period}]
-        if {$y1 < $centre + $track_half + 2 * $spacing && $y2 > $centre - $track_half - 2 * $spacing} {
+        if {$found} {
             lappend near $net
-            break
         }
     }
+    return [list $near $boxes]
 }
+lassign [near_tracks $upper] near stretches
 puts "[llength $near] clock nets within double spacing of a reserved track: [lmap net $near {$net getName}]"
 if {[llength $near]} {
     foreach net $near {
         odb::dbWire_destroy [$net getWire]
     }
-    set widened {}
-    foreach corners $reserved_boxes {
-        lassign $corners x1 y1 x2 y2
-        lappend widened [odb::dbObstruction_create $block $layer $x1 [expr {$y1 - $spacing}] $x2 [expr {$y2 + $spacing}]]
-    }
+    set widened [lmap box $stretches { odb::dbObstruction_create $block $layer {*}$box }]
     set aside [set_aside_except $near]
     detailed_route -bottom_routing_layer [lindex $clock_layers 0] -top_routing_layer [lindex $clock_layers end] \
         -output_drc [stage_file 10_route_clock_drc rpt] -verbose 1
     bring_back $aside
     foreach obstruction $widened {
         odb::dbObstruction_destroy $obstruction
+    }
+
+    # Route on the lower clock layer alone any net that still comes that near, which keeps it off the
+    # reserved layer altogether
+    set still [lindex [near_tracks $near] 0]
+    puts "[llength $still] clock nets still that near, routed on [lindex $clock_layers 0] alone: [lmap net $still {$net getName}]"
+    if {[llength $still]} {
+        foreach net $still {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set aside [set_aside_except $still]
+        detailed_route -bottom_routing_layer [lindex $clock_layers 0] -top_routing_layer [lindex $clock_layers 0] \
+            -output_drc [stage_file 10_route_clock_drc rpt] -verbose 1
+        bring_back $aside
     }
 }
 
