@@ -14,7 +14,9 @@ the same checksum as the DEF of the release run r16, whose filled stream
 was signed off without the extra rules). An earlier run on the filled
 stream of dbfc2d2 passed as well, in 1,498 s. The extra rules stay out of
 the committed configuration, as at a release of over 10,000 cells; they
-take 24 minutes on one core.
+took 24 minutes on a machine of more than two cores, over which sign-off
+split them into six parts (3,387 s together). On one core they take about
+51 minutes (r24).
 
 The kit's density deck (``run_drc.py --density_only``) was run on the
 released filled stream of r16 as well, in 414 s. As in r07 it reports only
