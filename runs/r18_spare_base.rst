@@ -64,9 +64,9 @@ hold slack, fast                    +0.132 ns    +0.111 ns    input port ``sampl
 clock skew, slow (own check)        0.41 ns      0.46 ns      new tree with bounded leaf clusters
 port register skew, slow            0.128 ns     0.156 ns     same
 clock slew at typical               127 ps       119 ps       bounded leaf clusters
-static IR drop                      0.15%        0.083%       worst point moved from the column gap
-                                                              to the clock root; not analysed
-                                                              further
+static IR drop                      0.15%        0.083%       the clock root's rail in both; the
+                                                              root's current halved with its net
+                                                              (cause found later, r24)
 synthesized cells                   47,585       47,322       REVISION, and synthesis across units
 placed cells                        55,890       56,215       1,356 spares; fewer repair buffers
 cell area                           850,313 um2  865,222 um2  spares
