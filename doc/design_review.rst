@@ -511,3 +511,69 @@ listed below with its fix and the test or run that covers it.
        limit of 64,000 cells (specification, Cluster pitch).
      - ``make pnr-spares`` (largest distance 140.9 um) and its failing
        case, r18.
+   * - P1
+     - With the group width set from a gate's own power, a small word (a
+       macro's 9-bit address) gets a gate of its own that drives ten clock
+       pins at the kit's fanout limit of 8, about 167 ps of slew at typical,
+       and the gate has one size and is held from repair.
+     - major
+     - Every gate drives one level of branch buffers of at most eight flops
+       each, and a gate is copied for each part of its word beyond 300 um,
+       so no gate drives more than eight buffers. The tree stage fails on a
+       gate that drives anything else. A word is gated only where the gate,
+       its feed buffer and its branch buffers cost less than the word's
+       clock power saves.
+     - r23 (the estimate per word, with the cost of gate, feed and branch
+       buffers); r25 (352 gates, 597 branch buffers, worst gate output
+       slew 307 ps at slow on the tree stage, sign-off's electrical check
+       on the trial).
+   * - P2
+     - One enable of sweep control loads 178 bits. Gated as one group, a
+       fix that adds a load condition to the pitch alone would need hold
+       multiplexers back on 154 bits, which a metal-only change cannot
+       place.
+     - major
+     - Every RTL register word gets a gate of its own after synthesis
+       (``flow/gate_groups.tcl``), so one word's load condition can be
+       changed by rewiring that gate's enable through spare gates. The
+       spare mix derived again from the gated netlist and a trial ECO on a
+       gated word belong to release 1.2.
+     - r25 (577 gates of synthesis, which share a word out over gates of
+       eight flops and mix words, become 180 gates of one word each);
+       release 1.2 for the spare mix and the ECO trial.
+   * - P3
+     - Gated branches of a few to hundreds of flops lead their flops by
+       0.26 to 1 ns; a tree balanced within 0.27 to 0.33 ns would pass the
+       0.6 ns limit only by chance.
+     - major
+     - Every gated branch has one shape (feed buffer, gate, one level of
+       branch buffers), the tree is built above the feed buffers and
+       balances the delay behind each gate, and the skew with derates is
+       checked on the tree stage against 0.5 ns.
+     - r25 (``make gating-tree-check GATING=trial``: 0.393 ns at slow on
+       the tree stage, 0.461 ns after routing, against 0.46 ns in 1.1;
+       sign-off's clock check on the trial).
+   * - P4
+     - The saving was counted from how often values change. The line
+       reader's capture and stage registers load in every cycle without an
+       enable, and the output queue head's valid loads in every cycle, so
+       about 2 mW of the expected saving would not appear.
+     - minor
+     - The share of cycles with each enable high is measured in the
+       sustained run (``make enable-duty``), and a word is gated only where
+       that share pays for its gate. The RTL states the enables of the
+       line reader's capture and stage registers and of the speed error
+       count (``gating/enables.patch``), and the head's valid stays on the
+       ungated tree (``gating/ungated.txt``).
+     - r23 (estimate 11.0 mW); r25 (41.95 mW against 53.62 mW, 11.7 mW
+       less, on the routed trial).
+   * - P5
+     - The equivalence job named no treatment of clock gates; inferred
+       gates have no counterpart in the RTL.
+     - minor
+     - The job takes the keys that the synthesis hints ask for
+       (``clock_gates: as_enables``) with the hints folder. The case was
+       not confirmed: the same netlist was also proved without the key.
+       Neither pass judges glitches on the gated clocks, the gate's latch
+       timing or its test enable, which timing and scan shift cover.
+     - r25 (both proofs of the trial's netlist of one gate a word).

@@ -232,3 +232,43 @@ Area is the standard-cell area, macros aside.
      - 0
      - 865,222
      - record r21
+   * - r22
+     - 6078632 (on the layout of r21)
+     - hand-off views from sign-off's parasitics, make views-compare at 10 ps
+     - +0.427
+     - 0.00
+     - +0.111
+     - n/a
+     - n/a
+     - 865,222
+     - record r22
+   * - r23
+     - 1e9bcfe (on the sign-off of r21)
+     - power breakdown and enable duty, no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - record r23
+   * - r24
+     - b6520a8 (DRC), r16 and r21 (IR)
+     - whole DRC deck on main's filled stream; IR cause
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - record r24
+   * - r25
+     - 4f7b16c, ``GATING=trial``
+     - clock gating trial, routed, whole sign-off and --record
+     - +0.407
+     - 0.00
+     - +0.133
+     - 1,617 edges at global route
+     - 0
+     - 836,520
+     - record r25
