@@ -276,10 +276,11 @@ gating-trial: $(GATING_DIR)/design.json
 	$(MAKE) pnr-route pnr-gds pnr-fill pnr-rules pnr-clocks pnr-spares pnr-paths pnr-route-picture
 	$(MAKE) scan-shift reset-x-netlist SCAN_NETLIST=$(FINAL_NETLIST)
 
-GATING_SIGNOFF_CHECKS ?= slack,clocks,power,ir
+# The trial runs slack, clocks, power, IR and electrical by default; an empty list runs every check
+GATING_SIGNOFF_CHECKS ?= slack,clocks,power,ir,electrical
 
 gating-signoff: $(GATING_DIR)/design.json
-	signoff run signoff/swath_deskew_gating.toml --only $(GATING_SIGNOFF_CHECKS) --out $(GATING_DIR)/signoff
+	signoff run signoff/swath_deskew_gating.toml $(if $(GATING_SIGNOFF_CHECKS),--only $(GATING_SIGNOFF_CHECKS)) --out $(GATING_DIR)/signoff
 
 .PHONY: gating-trial gating-signoff
 endif
