@@ -272,3 +272,13 @@ Area is the standard-cell area, macros aside.
      - 0
      - 836,520
      - record r25
+   * - r26
+     - 4327e7d, main's base (REVISION 0x20)
+     - make signoff from a clean clone, make views-compare (pixel_ready hold misses 10 ps)
+     - +0.506
+     - 0.00
+     - +0.110
+     - 35 edges at global route
+     - 0
+     - 868,480
+     - record r26
