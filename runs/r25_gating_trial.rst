@@ -150,7 +150,11 @@ row yet for the trial::
             error run: runs/signoff.csv has no row for swath_deskew_gating: run once with --record, and commit it
     SIGNOFF FAIL swath_deskew_gating (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
-A second whole run with ``--record`` wrote the trial's row. RECORD_RUN
+A second whole run with ``--record``, in ``build/gating/signoff_record``,
+wrote the trial's row into ``runs/signoff.csv`` and gave the same figures::
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS swath_deskew_gating: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 ==================================== ================= =================
 sign-off figure                      1.1 (r21)         trial

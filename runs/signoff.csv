@@ -50,3 +50,20 @@ swath_deskew_eco_revision,setup_slack_ns,0.427349
 swath_deskew_eco_revision,synth_cells,47349
 swath_deskew_eco_revision,timed_endpoints,40097
 swath_deskew_eco_revision,wire_length_um,3.16476e+06
+swath_deskew_gating,bench_column_cycles,4
+swath_deskew_gating,bench_lanes,2
+swath_deskew_gating,bench_line_start_cycles,4
+swath_deskew_gating,cell_area_um2,836516
+swath_deskew_gating,core_area_um2,2.599e+06
+swath_deskew_gating,die_area_um2,2.64923e+06
+swath_deskew_gating,excepted_endpoints,8362
+swath_deskew_gating,exceptions,9
+swath_deskew_gating,hold_slack_ns,0.133216
+swath_deskew_gating,lane_column_cycles,8
+swath_deskew_gating,max_delays_ns,48.695
+swath_deskew_gating,period_ns,8.695
+swath_deskew_gating,power_mw,41.9504
+swath_deskew_gating,setup_slack_ns,0.406765
+swath_deskew_gating,synth_cells,42349
+swath_deskew_gating,timed_endpoints,41020
+swath_deskew_gating,wire_length_um,3.11203e+06
