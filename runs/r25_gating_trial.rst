@@ -47,21 +47,21 @@ spread over up to 700 um. With the copies the worst gate output slew is
 sign-off's fanout check failed; the tree is now built with the fanout cap.
 
 ======================================= ============= =============
-figure                                  1.1 (r21)     trial
+figure                                  main's base   trial
 ======================================= ============= =============
 cells after synthesis                   47,261        42,754
 registers after synthesis               5,971         5,952
 flops behind a clock gate               736           3,824
 clock gates                             8             352
-placed cells                            56,215        52,809
+placed cells                            56,210        52,809
 utilization at first placement          55.8%         52.0%
-utilization after placement             58.9%         55.3%
+utilization after placement             58.8%         55.3%
 ======================================= ============= =============
 
-The 1.1 column of synthesis is main's base build of REVISION 0x20, which
-has the cells of 1.1 within a few. Synthesis keeps every register in the
-base build (``set_keep_registers``); the trial leaves that out, because a
-kept register keeps its enable multiplexer, and 19 constant or equal
+The base column is main's base build of REVISION 0x20 (r26), which differs
+from release 1.1 by a few cells. Synthesis keeps every register in the base
+build (``set_keep_registers``). The trial leaves that out, because synthesis
+keeps the multiplexer of a kept register's enable, and 19 constant or equal
 registers go. Sign-off's comparison with the RTL passed on the trial's
 netlist.
 
@@ -97,14 +97,14 @@ fast     0.844 ns           0.238 ns
 ======== ================== ==================
 
 These are within 2.7 ns and 0.6 ns, against 1.78 ns and 0.46 ns at slow in
-1.1. The clock pin slew at typical is within the own check's 142 ps.
+1.1 and 1.84 ns and 0.31 ns in main's base (r26). The clock pin slew at typical is within the own check's 142 ps.
 
 Routing
 -------
 
 The gated tree has 853 clock nets above the leaves, against 236 in main's
 base build: every gate adds its feed net and its own net to the branch
-buffers. Global routing overflowed on 1,617 edges (38 in the base build),
+buffers. Global routing overflowed on 1,617 edges (37 in main's base build),
 the worst at the block's centre in the column gap, at 131% of what
 detailed routing can fill, where the tree's upper levels meet the root.
 Detailed routing ended with no violation. Two faults were found and mended
@@ -169,9 +169,10 @@ cell area                            865,222 um2       836,520 um2
 ==================================== ================= =================
 
 The worst setup path is a history slot into a lane's product, and the worst
-hold path a write enable into a macro at fast, as in 1.1. The gates' own
-clock gating checks are among sign-off's setup and hold items, and pass.
-The IR drop's worst point is again on the clock root's rail.
+hold path a write enable into a macro at fast. Sign-off times the paths
+into the gates' enables with the other setup and hold paths; its worst
+shift-mode setup path ends at a gate's test enable (+17.8 ns). The IR
+drop's worst point is again on the clock root's rail.
 
 Equivalence
 -----------
