@@ -72,7 +72,8 @@ hold path from ``pixel_ready`` into ``u_back.u_queue.body_head[0]`` at
 0.54 ns, where sign-off's finds 0.59 ns on the same path: the tool times
 the last arc, through ``sg13g2_a221oi_1``, at 0.09 ns and sign-off at
 0.14 ns, with the same slews and load. The model is therefore pessimistic
-on that hold, the safe side for the chip. A model written by OpenROAD from
+on that hold, the safe side for the chip. ``make views-compare-failing``
+failed as it must. A model written by OpenROAD from
 the same DEF, constraints and parasitics was tried and differed from
 sign-off by up to 201 ps on other ports, for a cause not looked into, so
 it was not taken. The miss stands in ``signoff/pending`` under
