@@ -572,7 +572,7 @@ listed below with its fix and the test or run that covers it.
        gates have no counterpart in the RTL.
      - minor
      - The job takes the keys that the synthesis hints ask for
-       (``clock_gates: as_enables``) with the hints folder. The case was
+       (gates read as enables) with the hints folder. The case was
        not confirmed: the same netlist was also proved without the key.
        Neither pass judges glitches on the gated clocks, the gate's latch
        timing or its test enable, which timing and scan shift cover.

@@ -21,9 +21,9 @@ the speed error count (r23 shows why they pay). Synthesis inferred gates on
 (whose enables come from the loop's compare and add, the worst path of
 1.1), the head's valid, the tracker's interval counter and the column wait
 (high in 96 to 100% of cycles), and the one- and two-bit words that a gate
-does not pay for::
-
-    Note: [SEQ-011] module swath_deskew: 569 clock gates for 3088 bits, of which 0 keep a multiplexer; no gate for 33 bits in small sets and 0 with a late or untimed enable
+does not pay for. Synthesis put in 569 gates over 3,088 bits, and left 33
+bits in sets too small for a gate (the synthesis log excerpt is in
+``tools/README.rst``).
 
 Synthesis shares a word out over gates of eight flops and puts parts of two
 words behind one gate where they share an enable. ``flow/gate_groups.tcl``
@@ -60,8 +60,8 @@ utilization after placement             58.8%         55.3%
 
 The base column is main's base build of REVISION 0x20 (r26), which differs
 from release 1.1 by a few cells. Synthesis keeps every register in the base
-build (``set_keep_registers``). The trial leaves that out, because synthesis
-keeps the multiplexer of a kept register's enable, and 19 constant or equal
+build. The trial leaves that out, because synthesis keeps the multiplexer
+of a kept register's enable, and 19 constant or equal
 registers go. Sign-off's comparison with the RTL passed on the trial's
 netlist.
 
@@ -178,8 +178,9 @@ Equivalence
 -----------
 
 The netlist of one gate a word was proved equal to the patched RTL with
-the gates read as enables and the synthesis's hints (``clock_gates:
-as_enables``). The same netlist was also proved without that
+the gates read as enables and the synthesis's hints (the job key that
+reads them so is named in ``tools/README.rst``). The same netlist was also
+proved without that
 key, so the review's case that the job reads inferred gates as plain cells
 and fails was not confirmed. Either pass holds ``scan_en`` at 0 and
 leaves the glitch rule off, so neither judges a glitch on a gated clock,
