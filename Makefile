@@ -157,8 +157,9 @@ signoff: signoff-own pnr-gds pnr-fill pnr-fill-check pnr-fill-check-failing fron
 	status=0; signoff run $(SIGNOFF_CONFIG) --out $(VIEW_SIGNOFF) || status=$$?; \
 	$(MAKE) --no-print-directory handoff && exit $$status
 
-# Front-end layers of the filled stream against the release's record, and a stream with one cell moved,
-# which the check must fail. Record the released stream once, at the release, with make front-end-record.
+# Front-end layers of the filled stream against the recorded base, and a stream with one cell moved,
+# which the check must fail. Record the base's stream once for each base-layer release, with make
+# front-end-record.
 FRONT_END_RECORD := runs/front_end.sha256
 FRONT_END_STREAM ?= $(PNR_FILL_DIR)/12_eco_fill.gds
 FRONT_END_CASE ?= tests/cases/front_end_moved_cell.py

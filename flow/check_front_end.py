@@ -1,4 +1,4 @@
-# Front-end layers of a stream against the release
+# Front-end layers of a stream against the recorded base
 
 import hashlib
 import sys
@@ -96,5 +96,5 @@ for key in sorted(set(recorded) | set(sums)):
 for line in differ:
     print(f"MISS: {line}")
 if differ:
-    fail(f"{len(differ)} front-end layers differ from the release")
-print(f"PASS: the {len(sums)} front-end layers equal the release's")
+    fail(f"{len(differ)} front-end layers differ from the recorded base")
+print(f"PASS: the {len(sums)} front-end layers equal the recorded base")
