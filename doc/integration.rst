@@ -86,7 +86,11 @@ each of the five models in a small top with sign-off's clocks, derates,
 drivers and loads, and compares every port's worst setup and hold slack with
 sign-off's on the same layout. It fails on a difference over 10 ps. On the
 layout of release 1.1 every port path of every model follows sign-off
-within 3.1 ps, on setup and on hold (run r22).
+within 3.1 ps, on setup and on hold (run r22). On main's layout after it
+every port path follows within 2 ps but the hold of ``pixel_ready``, which
+the models give 17 to 39 ps smaller than sign-off, on the safe side (run
+r26): the tool that writes the models times one conditional cell arc on
+that path faster than sign-off's timer.
 
 The abstract leaves every reserved Metal5 track open across the block and
 closes the rest of each layer that the block uses. Its obstructions in the
