@@ -283,5 +283,15 @@ GATING_SIGNOFF_CHECKS ?= slack,clocks,power,ir,electrical
 gating-signoff: $(GATING_DIR)/design.json
 	signoff run signoff/swath_deskew_gating.toml $(if $(GATING_SIGNOFF_CHECKS),--only $(GATING_SIGNOFF_CHECKS)) --out $(GATING_DIR)/signoff
 
-.PHONY: gating-trial gating-signoff
+# Picture of the trial's routed layout for its run record
+doc/images/gating_trial.png: $(PNR_DIR)/12_eco.odb flow/picture.tcl
+	mkdir -p $(PNR_DIR)/runtime doc/images
+	chmod 700 $(PNR_DIR)/runtime
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(PNR_DIR))/runtime PDK_ROOT=$(PDK_ROOT) \
+		PNR_RESULTS=$(PNR_DIR) PNR_RTL=$(PNR_RTL) PICTURE_DEF=$(PNR_DIR)/12_eco.def PICTURE_PNG=$@ PICTURE_RESOLUTION=3.5 \
+		openroad -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl
+
+gating-picture: doc/images/gating_trial.png
+
+.PHONY: gating-trial gating-signoff gating-picture
 endif

@@ -10,6 +10,12 @@ with ``make gating-trial GATING=trial`` and judged with ``make
 gating-signoff GATING=trial GATING_SIGNOFF_CHECKS=`` (every check), on
 eight cores. Nothing of it is released or merged into the base build.
 
+.. image:: ../doc/images/gating_trial.png
+   :alt: Routed gating trial: the 1.1 floorplan with eight SRAM macros in four rows
+
+The picture is the trial's routed layout, drawn by ``make gating-picture
+GATING=trial``.
+
 What was gated
 --------------
 
