@@ -552,7 +552,8 @@ listed below with its fix and the test or run that covers it.
        checked on the tree stage against 0.5 ns.
      - r25 (``make gating-tree-check GATING=trial``: 0.393 ns at slow on
        the tree stage, 0.461 ns after routing, against 0.46 ns in 1.1;
-       sign-off's clock check on the trial).
+       sign-off's clock check on the trial). The gates hang 4 to 7 buffers
+       below the clock port, not at one level; release 1.2.
    * - P4
      - The saving was counted from how often values change. The line
        reader's capture and stage registers load in every cycle without an

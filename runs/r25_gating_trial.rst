@@ -103,7 +103,13 @@ fast     0.844 ns           0.238 ns
 ======== ================== ==================
 
 These are within 2.7 ns and 0.6 ns, against 1.78 ns and 0.46 ns at slow in
-1.1 and 1.84 ns and 0.31 ns in main's base (r26). The clock pin slew at typical is within the own check's 142 ps.
+1.1 and 1.84 ns and 0.31 ns in main's base (r26).
+
+Every gated branch has the same shape below its gate, but the gates do not
+hang at one level of the tree. The tree builder balances the delay behind
+each feed buffer, and hangs the 314 feed buffers of core_clk 4 to 7 buffers
+below the clock port (1, 38, 103 and 172 of them at each depth). The plan's
+one level is therefore not met by the trial; the skew limits are. The clock pin slew at typical is within the own check's 142 ps.
 
 Routing
 -------
