@@ -30,7 +30,10 @@ front-end-record`` wrote the new checksums, which were committed as
     SIGNOFF PASS swath_deskew: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The DRC group ran the kit's 862 rules, extra rules included, on the filled
-stream and found no marker. ``make handoff`` then wrote every view from
+stream and found no marker. The clone was brought once more to bf8393c,
+whose later commits change documents, messages, the pending list and a test
+that CI runs, and ``make signoff`` passed again in 40 minutes with the same
+figures (the layout was up to date by its content stamps). ``make handoff`` then wrote every view from
 sign-off's parasitics and passed its checks.
 
 ================================== ================ ================
