@@ -64,27 +64,32 @@ set_output_delay {*}$ring_reference -min 0.0 [get_ports {scan_out[7]}]
 # North: asynchronous resets
 set reset_inputs [get_ports {core_rst_n ring_rst_n}]
 
-# Bound the reset inputs to one core_clk period of the mode. They have no clock of their own, and every
-# release is retimed by the reset synchronizers (in test mode the tester releases them), so a removal
-# check would say nothing and is dropped.
-set_max_delay -ignore_clock_latency $core_period -from $reset_inputs
+# Time each reset input to one period of its own clock, as an input with no delay. Every release is
+# retimed by the reset synchronizers (in test mode the tester releases them), so a removal check would
+# say nothing and is dropped. A bound by set_max_delay would put every register clear behind an
+# exception, and synthesis then keeps the enable multiplexer of every register that the clear resets.
+set_input_delay {*}$core_reference -max 0.0 [get_ports core_rst_n]
+set_input_delay {*}$core_reference -min 0.0 [get_ports core_rst_n]
+set_input_delay {*}$ring_reference -max 0.0 [get_ports ring_rst_n]
+set_input_delay {*}$ring_reference -min 0.0 [get_ports ring_rst_n]
 set_false_path -hold -from $reset_inputs
 
 # Crossings between core_clk and ring_clk
 set crossing_bound 40.0
 
-# Bound every path from a ring_clk register into core_clk to one ring period, and drop its hold check
-# because the clocks have no phase relation. Single bits cross into two-flop synchronizers. The
-# configuration words are held stable by the handshake. config_crossing toggles the request one ring_clk
-# cycle (40 ns) after it loads the words, and the core takes them three core_clk periods after the request
-# reaches its synchronizer, so no sooner than 66 ns after the words leave. With a 40 ns bound every word has
-# settled before the request even leaves. Ports are left out, because shift mode times scan_en against
-# both clocks.
-set_max_delay -ignore_clock_latency $crossing_bound -from [all_registers -clock ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [all_registers -clock ring_clk] -to [get_clocks core_clk]
+# Bound every path from ring_clk into core_clk to one ring period, and drop its hold check because the
+# clocks have no phase relation. Single bits cross into two-flop synchronizers. The configuration words
+# are held stable by the handshake. config_crossing toggles the request one ring_clk cycle (40 ns) after
+# it loads the words, and the core takes them three core_clk periods after the request reaches its
+# synchronizer, so no sooner than 66 ns after the words leave. With a 40 ns bound every word has settled
+# before the request even leaves. The bounds run from clock to clock, ports timed against the other clock
+# included, because a bound from every register of a clock also covers each enable path inside that
+# clock, and synthesis then gates no register.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Bound core_clk registers into ring_clk in the same way. status_crossing toggles its request one core_clk
 # cycle after it captures the counters, and the ring side takes them three ring_clk periods after the
 # request reaches its synchronizer, so no sooner than 128 ns after the capture.
-set_max_delay -ignore_clock_latency $crossing_bound -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -14,18 +14,18 @@ set scan_output 3.5
 
 source [file join [file dirname [info script]] swath_deskew_common.sdc]
 
-# North: scan enable and test mode, against both clocks
-set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_reference -max 4.3 -add_delay $test_inputs
-set_input_delay {*}$core_reference -min 0.0 -add_delay $test_inputs
-set_input_delay {*}$ring_reference -max 4.3 -add_delay $test_inputs
-set_input_delay {*}$ring_reference -min 0.0 -add_delay $test_inputs
+# North: scan enable, against both clocks
+set_input_delay {*}$core_reference -max 4.3 -add_delay [get_ports scan_en]
+set_input_delay {*}$core_reference -min 0.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_reference -max 4.3 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_reference -min 0.0 -add_delay [get_ports scan_en]
+
+# North: test mode, against core_clk alone. It selects the register clears in the reset synchronizers, and
+# a clear timed against two clocks counts as untimed, so synthesis keeps the enable multiplexers behind it.
+# Its paths into ring_clk registers fall under the crossing bound below.
+set_input_delay {*}$core_reference -max 4.3 [get_ports test_mode]
+set_input_delay {*}$core_reference -min 0.0 [get_ports test_mode]
 
 # Leave scan enable and test mode free, unlike the sign-off modes, so that the shift paths get hold repair
-# and the enable nets get buffer trees. Both reach registers of both clocks, and at the functional periods
-# a delay against one clock says nothing about a register of the other, so bound every path between the
-# clocks, ports included, like a crossing. Shift mode times these ports against each clock at 40 ns.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# and the enable nets get buffer trees. Their paths into the other clock's registers fall under the
+# crossing bounds.
