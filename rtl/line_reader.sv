@@ -113,30 +113,39 @@ module line_reader
     end
   end
 
+  // Load each stage only behind a read, since nothing uses an invalid stage
   always_ff @(posedge core_clk) begin
-    stage1_bank <= read_bank;
-    stage1_pair <= read_pair;
-    stage1_reverse <= read_reverse;
-    stage1_in_range <= in_range;
-    stage1_line <= read_line_base + 16'(line);
-    stage1_last <= (word == 8'hFF);
-    stage2_bank <= stage1_bank;
-    stage2_pair <= stage1_pair;
-    stage2_reverse <= stage1_reverse;
-    stage2_in_range <= stage1_in_range;
-    stage2_line <= stage1_line;
-    stage2_last <= stage1_last;
-    stage3_pair <= stage2_pair;
-    stage3_reverse <= stage2_reverse;
-    stage3_in_range <= stage2_in_range;
-    stage3_line <= stage2_line;
-    stage3_last <= stage2_last;
+    if (read_request) begin
+      stage1_bank <= read_bank;
+      stage1_pair <= read_pair;
+      stage1_reverse <= read_reverse;
+      stage1_in_range <= in_range;
+      stage1_line <= read_line_base + 16'(line);
+      stage1_last <= (word == 8'hFF);
+    end
+    if (stage1_valid) begin
+      stage2_bank <= stage1_bank;
+      stage2_pair <= stage1_pair;
+      stage2_reverse <= stage1_reverse;
+      stage2_in_range <= stage1_in_range;
+      stage2_line <= stage1_line;
+      stage2_last <= stage1_last;
+    end
+    if (stage2_valid) begin
+      stage3_pair <= stage2_pair;
+      stage3_reverse <= stage2_reverse;
+      stage3_in_range <= stage2_in_range;
+      stage3_line <= stage2_line;
+      stage3_last <= stage2_last;
+    end
   end
 
-  // Capture a full-period read beside each macro pair
+  // Capture a full-period read beside each macro pair, only after a read of that pair
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_capture
     always_ff @(posedge core_clk) begin
-      capture[pair] <= stage2_bank ? read_data[1][pair] : read_data[0][pair];
+      if (stage2_valid && (stage2_pair == 2'(pair))) begin
+        capture[pair] <= stage2_bank ? read_data[1][pair] : read_data[0][pair];
+      end
     end
   end
 

@@ -422,7 +422,9 @@ module sweep_control
       dropped_sweeps <= 16'd0;
     end else begin
       speed_events <= row_speed_count + 4'(early);
-      speed_errors <= speed_sum[16] ? COUNTER_MAX : speed_sum[15:0];
+      if (speed_events != 4'd0) begin
+        speed_errors <= speed_sum[16] ? COUNTER_MAX : speed_sum[15:0];
+      end
       if (tick_error && (tick_errors != COUNTER_MAX)) begin
         tick_errors <= tick_errors + 16'd1;
       end
