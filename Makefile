@@ -5,27 +5,6 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 all: place
 
-# Clock gating trial: make TARGET GATING=trial builds in build/gating from a copy of the RTL with the enables
-# of gating/enables.patch, infers clock gates in synthesis, and leaves the base build as it is. Synthesis
-# takes the functional period alone here, because under the layout constraints it infers no gate.
-GATING ?=
-ifeq ($(GATING),trial)
-GATING_DIR := build/gating
-GATING_RTL := $(GATING_DIR)/rtl
-STAMPS := $(GATING_DIR)/stamps
-RTL_SOURCES := $(patsubst rtl/%,$(GATING_RTL)/%,rtl/swath_deskew_pkg.sv $(filter-out rtl/swath_deskew_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-SYNTH_DIR := $(GATING_DIR)/synth
-SYNTH_GATING := gating/ungated.txt
-SYNTH_SDC := 8.695
-PNR_DIR := $(GATING_DIR)/pnr
-PNR_RTL := $(GATING_RTL)
-PNR_NETLIST := $(SYNTH_DIR)/swath_deskew_groups.v
-DFT_DIR := $(GATING_DIR)/dft
-EQUIV_HINTS := $(SYNTH_DIR)/hints
-else ifneq ($(GATING),)
-$(error GATING takes only the value trial)
-endif
-
 # Content stamps
 # A stage reruns when the checksum of its inputs changes, not when a file is only touched.
 STAMPS ?= build/stamps
@@ -42,7 +21,6 @@ include tools/pnr.mk
 include tools/eco.mk
 include tools/sim.mk
 include tools/views.mk
-include tools/gating.mk
 
 # Testbench
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
@@ -249,49 +227,3 @@ power-breakdown-failing:
 	grep "^power breakdown: FAIL: spare_99_nand0 (sg13g2_nand2_1) of the table is not in the layout" $(POWER_DIR)/breakdown_failing.log
 
 .PHONY: power-breakdown power-breakdown-failing
-
-# Every testbench run on a copy of the sources with the enables of gating/enables.patch
-GATING_BENCH_DIR ?= build/gating_bench
-
-gating-bench:
-	@rm -rf $(GATING_BENCH_DIR) && mkdir -p $(GATING_BENCH_DIR)
-	@cp -r rtl model tb $(GATING_BENCH_DIR)/
-	patch -p1 -d $(GATING_BENCH_DIR) -i $(abspath gating/enables.patch)
-	@cd $(GATING_BENCH_DIR) && for run in $(BENCH_RUNS); do \
-		echo "gating bench: $$run"; \
-		$(SIMULATE_BENCH) $$(echo $$run | tr ',' ' ') +period_ns=8.695 > bench_$$run.log 2>&1 || { tail -20 bench_$$run.log; exit 1; }; \
-		tail -1 bench_$$run.log; \
-	done
-
-.PHONY: gating-bench
-
-# Clock gating trial, built and checked in its own folders: make gating-trial GATING=trial, then
-# make gating-signoff GATING=trial. Nothing of it is released.
-ifeq ($(GATING),trial)
-$(GATING_DIR)/design.json: design.json $(GATING_RTL)/.copied
-	sed -E 's#"rtl/#"$(GATING_RTL)/#' design.json > $@
-
-gating-trial: $(GATING_DIR)/design.json
-	$(MAKE) pnr-place pnr-check pnr-check-failing gating-tree-check
-	$(MAKE) equiv EQUIV_NETLIST=$(PNR_NETLIST) EQUIV_DIR=$(GATING_DIR)/equiv
-	$(MAKE) pnr-route pnr-gds pnr-fill pnr-rules pnr-clocks pnr-spares pnr-paths pnr-route-picture
-	$(MAKE) scan-shift reset-x-netlist SCAN_NETLIST=$(FINAL_NETLIST)
-
-# The trial runs slack, clocks, power, IR and electrical by default; an empty list runs every check
-GATING_SIGNOFF_CHECKS ?= slack,clocks,power,ir,electrical
-
-gating-signoff: $(GATING_DIR)/design.json
-	signoff run signoff/swath_deskew_gating.toml $(if $(GATING_SIGNOFF_CHECKS),--only $(GATING_SIGNOFF_CHECKS)) --out $(GATING_DIR)/signoff
-
-# Picture of the trial's routed layout for its run record
-doc/images/gating_trial.png: $(PNR_DIR)/12_eco.odb flow/picture.tcl
-	mkdir -p $(PNR_DIR)/runtime doc/images
-	chmod 700 $(PNR_DIR)/runtime
-	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(PNR_DIR))/runtime PDK_ROOT=$(PDK_ROOT) \
-		PNR_RESULTS=$(PNR_DIR) PNR_RTL=$(PNR_RTL) PICTURE_DEF=$(PNR_DIR)/12_eco.def PICTURE_PNG=$@ PICTURE_RESOLUTION=3.5 \
-		openroad -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl
-
-gating-picture: doc/images/gating_trial.png
-
-.PHONY: gating-trial gating-signoff gating-picture
-endif

@@ -52,21 +52,18 @@ foreach inst [$block getInsts] {
 set first [odb::dbDoubleProperty_find $block scan_netlist_utilization]
 set first_utilization [expr {$first eq "NULL" ? 0.0 : [$first getValue]}]
 
-# Lower the window's floor in a clock gating build by one hold multiplexer for each flop behind a gate
-# that synthesis inferred, since the gate replaces that multiplexer in the frozen outline. The sample
-# history is gated in the RTL and had no multiplexer to lose.
-set floor_drop 0.0
-if {$gating} {
-    set mux_area [master_area [[ord::get_db] findMaster sg13g2_mux2_1]]
-    set gated 0
-    foreach gate [$block getInsts] {
-        if {[[$gate getMaster] getName] eq $clock_gate_cell && ![regexp $rtl_gated_units [$gate getName]]} {
-            incr gated [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
-        }
+# Lower the window's floor by one hold multiplexer for each flop behind a clock gate, since the gate
+# replaces that multiplexer in the outline frozen in release 1.0. The sample history was gated then too,
+# and lost none.
+set mux_area [master_area [[ord::get_db] findMaster sg13g2_mux2_1]]
+set gated 0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] eq $clock_gate_cell && ![regexp $rtl_gated_units [$gate getName]]} {
+        incr gated [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
     }
-    set floor_drop [expr {100.0 * $gated * $mux_area / ($core_area - $macro_area)}]
-    puts [format "note: %d flops behind inferred gates lower the floor by %.1f points" $gated $floor_drop]
 }
+set floor_drop [expr {100.0 * $gated * $mux_area / ($core_area - $macro_area)}]
+puts [format "note: %d flops behind clock gates lower the floor by %.1f points" $gated $floor_drop]
 result [within $first_utilization [expr {$target_utilization - $utilization_band - $floor_drop}] \
     [expr {$target_utilization + $utilization_band}]] \
     [format "utilization of the scan netlist at first placement %.1f%% (target %.1f%% -%.1f +%.1f)" \

@@ -19,8 +19,7 @@ set gap_x [expr {([[dict get $macro_box 1 0] xMax] + [[dict get $macro_box 1 1] 
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
 # Split each gated word into branches of at most eight flops by halving the group across its longer side,
-# and give each branch a buffer at its centre, held from the tree builder and the repairs. Only the
-# clock gating trial does this.
+# and give each branch a buffer at its centre, held from the tree builder and the repairs
 proc branch_groups {pins size {span 0}} {
     set xs [lmap pin $pins { lindex $pin 1 }]
     set ys [lmap pin $pins { lindex $pin 2 }]
@@ -41,72 +40,70 @@ proc branch_groups {pins size {span 0}} {
 }
 
 set branches {}
-if {$gating} {
-    # Copy a gate for each part of its word that lies beyond the gate's reach, since the gate has one
-    # size and can't drive a long wire
-    set copies 0
-    foreach gate [$block getInsts] {
-        if {[[$gate getMaster] getName] ne $clock_gate_cell} {
-            continue
-        }
-        set pins {}
-        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [centre [[$iterm getInst] getBBox]] x y
-                lappend pins [list $iterm $x $y]
-            }
-        }
-        set parts [branch_groups $pins $gate_group_bits [dbu $gate_reach]]
-        foreach part [lrange $parts 1 end] {
-            incr copies
-            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$copies"]
-            foreach pin {CLK GATE SCE} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            set net [odb::dbNet_create $block "[$copy getName]_clock"]
-            [$copy findITerm GCLK] connect $net
-            foreach pin $part {
-                [lindex $pin 0] disconnect
-                [lindex $pin 0] connect $net
-            }
-            $copy setLocation [lindex [lindex $part 0] 1] [lindex [lindex $part 0] 2]
-            $copy setPlacementStatus PLACED
+# Copy a gate for each part of its word that lies beyond the gate's reach, since the gate has one
+# size and can't drive a long wire
+set copies 0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne $clock_gate_cell} {
+        continue
+    }
+    set pins {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [centre [[$iterm getInst] getBBox]] x y
+            lappend pins [list $iterm $x $y]
         }
     }
-    detailed_placement
-    puts "$copies clock gates copied for parts of words beyond a gate's reach"
-
-    foreach gate [$block getInsts] {
-        if {[[$gate getMaster] getName] ne $clock_gate_cell} {
-            continue
+    set parts [branch_groups $pins $gate_group_bits [dbu $gate_reach]]
+    foreach part [lrange $parts 1 end] {
+        incr copies
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$copies"]
+        foreach pin {CLK GATE SCE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
-        set pins {}
-        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [centre [[$iterm getInst] getBBox]] x y
-                lappend pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
-            }
+        set net [odb::dbNet_create $block "[$copy getName]_clock"]
+        [$copy findITerm GCLK] connect $net
+        foreach pin $part {
+            [lindex $pin 0] disconnect
+            [lindex $pin 0] connect $net
         }
-        set gate_x 0
-        set gate_y 0
-        set groups [branch_groups $pins $gate_branch_size]
-        foreach group $groups {
-            set x [expr {([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]]) / [llength $group]}]
-            set y [expr {([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]]) / [llength $group]}]
-            lappend branches [insert_buffer -buffer_cell $gate_branch_buffer \
-                -load_pins [get_pins [lmap pin $group { lindex $pin 0 }]] -location [list [microns $x] [microns $y]] \
-                -buffer_name "[$gate getName]_branch" -net_name "[$gate getName]_branch"]
-            set gate_x [expr {$gate_x + $x / [llength $groups]}]
-            set gate_y [expr {$gate_y + $y / [llength $groups]}]
-        }
-
-        # Move the gate to the middle of its branches, since it has one size and can't drive a long wire
-        $gate setLocation [expr {round($gate_x - [[$gate getMaster] getWidth] / 2)}] [expr {round($gate_y)}]
+        $copy setLocation [lindex [lindex $part 0] 1] [lindex [lindex $part 0] 2]
+        $copy setPlacementStatus PLACED
     }
-    detailed_placement
-    set_dont_touch $branches
-    puts "[llength $branches] branch buffers under the clock gates"
 }
+detailed_placement
+puts "$copies clock gates copied for parts of words beyond a gate's reach"
+
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne $clock_gate_cell} {
+        continue
+    }
+    set pins {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [centre [[$iterm getInst] getBBox]] x y
+            lappend pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+        }
+    }
+    set gate_x 0
+    set gate_y 0
+    set groups [branch_groups $pins $gate_branch_size]
+    foreach group $groups {
+        set x [expr {([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]]) / [llength $group]}]
+        set y [expr {([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]]) / [llength $group]}]
+        lappend branches [insert_buffer -buffer_cell $gate_branch_buffer \
+            -load_pins [get_pins [lmap pin $group { lindex $pin 0 }]] -location [list [microns $x] [microns $y]] \
+            -buffer_name "[$gate getName]_branch" -net_name "[$gate getName]_branch"]
+        set gate_x [expr {$gate_x + $x / [llength $groups]}]
+        set gate_y [expr {$gate_y + $y / [llength $groups]}]
+    }
+
+    # Move the gate to the middle of its branches, since it has one size and can't drive a long wire
+    $gate setLocation [expr {round($gate_x - [[$gate getMaster] getWidth] / 2)}] [expr {round($gate_y)}]
+}
+detailed_placement
+set_dont_touch $branches
+puts "[llength $branches] branch buffers under the clock gates"
 
 # Give each clock gate a buffer of its own beside it. Without one the gates hang on the upper nets of
 # the tree, and the router takes a net that reaches a gate's clock pin for a leaf net, free of the clock layers.
@@ -117,7 +114,7 @@ foreach iterm [[$block findNet core_clk] getITerms] {
         continue
     }
     lassign [centre [$gate getBBox]] x y
-    lappend kept [insert_buffer -buffer_cell [expr {$gating ? $gate_feed_buffer : $clock_gate_buffer}] -load_pins [get_pins [$gate getName]/[[$iterm getMTerm] getName]] \
+    lappend kept [insert_buffer -buffer_cell $gate_feed_buffer -load_pins [get_pins [$gate getName]/[[$iterm getMTerm] getName]] \
         -location [list [microns $x] [microns $y]] -buffer_name clock_gate_feed -net_name clock_gate_feed]
 }
 puts "[llength $kept] clock gates with a buffer of their own"
@@ -138,15 +135,12 @@ set_dont_touch [concat $kept [list $root $entry]]
 # data paths, because the timing-driven tree clocks the macros up to 0.9 ns ahead of their capture registers.
 # Leaf clusters span at most the leaf reach, because a spare flop alone in its cluster's corner otherwise
 # joins a leaf across a macro corner and gets a slow clock edge.
-# In the clock gating trial, build only the trees above the gates' feed buffers, so that each gated branch
-# keeps its one level of branch buffers, and the tree builder balances the gates by the delay behind them
-set tree_nets {}
-if {$gating} {
-    set_max_fanout $clock_cluster_size [current_design]
-    set root_net [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]
-    set tree_nets [list -clk_nets [list [get_full_name $root_net] [[[$block findBTerm ring_clk] getNet] getName]]]
-}
-clock_tree_synthesis {*}$tree_nets \
+# Build only the trees above the gates' feed buffers, so that each gated branch keeps its one level of
+# branch buffers, and the tree builder balances the gates by the delay behind them.
+set_max_fanout $clock_cluster_size [current_design]
+set root_net [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]
+set tree_nets [list [get_full_name $root_net] [[[$block findBTerm ring_clk] getNet] getName]]
+clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_leaf_reach \
@@ -203,44 +197,42 @@ report_clock_latency
 report_clock_skew
 report_clock_skew -hold
 
-# Check every gated branch's shape in the clock gating trial. The skew is checked on the saved stage.
-if {$gating} {
-    set misses 0
-    set worst_gate_slew 0.0
-    foreach gate [$block getInsts] {
-        if {[[$gate getMaster] getName] ne $clock_gate_cell} {
+# Check every gated branch's shape. The skew is checked on the saved stage.
+set misses 0
+set worst_gate_slew 0.0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne $clock_gate_cell} {
+        continue
+    }
+    set output [$gate findITerm GCLK]
+    set loads 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {$iterm eq $output} {
             continue
         }
-        set output [$gate findITerm GCLK]
-        set loads 0
-        foreach iterm [[$output getNet] getITerms] {
-            if {$iterm eq $output} {
-                continue
-            }
-            incr loads
-            set buffer [$iterm getInst]
-            set flops_under 0
-            foreach load [[[$buffer findITerm X] getNet] getITerms] {
-                if {[$load isInputSignal]} {
-                    incr flops_under
-                }
-            }
-            if {![string match *_branch* [$buffer getName]] || $flops_under > $gate_branch_size} {
-                puts "MISS: [$gate getName] drives [$buffer getName] with $flops_under loads, not a branch buffer of at most $gate_branch_size flops"
-                incr misses
+        incr loads
+        set buffer [$iterm getInst]
+        set flops_under 0
+        foreach load [[[$buffer findITerm X] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                incr flops_under
             }
         }
-        if {$loads > $gate_branch_size} {
-            puts "MISS: [$gate getName] drives $loads branch buffers"
+        if {![string match *_branch* [$buffer getName]] || $flops_under > $gate_branch_size} {
+            puts "MISS: [$gate getName] drives [$buffer getName] with $flops_under loads, not a branch buffer of at most $gate_branch_size flops"
             incr misses
         }
-        set slew [get_property [get_pins [$gate getName]/GCLK] slew_max_rise]
-        set worst_gate_slew [expr {max($worst_gate_slew, $slew)}]
     }
-    puts [format "gate outputs: worst slew %.1f ps at the slow corner" [expr {1000 * $worst_gate_slew}]]
-    if {$misses} {
-        fail "$misses misses in the gated branches"
+    if {$loads > $gate_branch_size} {
+        puts "MISS: [$gate getName] drives $loads branch buffers"
+        incr misses
     }
+    set slew [get_property [get_pins [$gate getName]/GCLK] slew_max_rise]
+    set worst_gate_slew [expr {max($worst_gate_slew, $slew)}]
+}
+puts [format "gate outputs: worst slew %.1f ps at the slow corner" [expr {1000 * $worst_gate_slew}]]
+if {$misses} {
+    fail "$misses misses in the gated branches"
 }
 
 # Put a buffer on every port that switches, then repair limits, setup and hold on the tree

@@ -96,16 +96,14 @@ set synchronizer_modules {bit_synchronizer reset_synchronizer}
 set clock_ports {core_clk ring_clk}
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
-set clock_gate_buffer sg13g2_buf_4
 set clock_cluster_size 8
 set clock_leaf_reach 150.0
 set clock_max_skew 0.3
 set clock_max_slew 0.25
 
-# Clock gating trial (PNR_GATING=trial). Every gate clocks one register word through one level of branch
-# buffers of at most eight flops each, so a gate serves at most 64 flops at the kit's fanout of 8. Skew
-# with derates is held at the tree stage to 0.5 ns, 0.1 ns inside the specification's 0.6 ns for routing.
-set gating [expr {[info exists ::env(PNR_GATING)] && $::env(PNR_GATING) ne ""}]
+# Clock gates. Every gate clocks one register word through one level of branch buffers of at most eight
+# flops each, so a gate serves at most 64 flops at the kit's fanout of 8. Skew with derates is held at the
+# tree stage to 0.5 ns, 0.1 ns inside the specification's 0.6 ns for routing.
 set clock_gate_cell sg13g2_slgcp_1
 set gate_branch_size 8
 set gate_group_bits [expr {$gate_branch_size * $gate_branch_size}]

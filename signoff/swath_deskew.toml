@@ -8,7 +8,7 @@ layout = "build/pnr/12_eco"
 stream = "build/pnr/12_eco_fill"
 
 [files]
-synth = "build/synth/swath_deskew.v"
+synth = "build/synth/swath_deskew_groups.v"
 def = "$layout.def"
 gds = "$stream.gds"
 
