@@ -2,7 +2,7 @@
 
 PNR_EXE ?= /usr/local/bin/laypnr
 PNR_DIR ?= build/pnr
-PNR_NETLIST ?= build/synth/swath_deskew.v
+PNR_NETLIST ?= $(SYNTH_DIR)/swath_deskew_groups.v
 PNR_SDC ?= constraints/swath_deskew_flow.sdc
 PNR_RTL ?= rtl
 PNR_THREADS ?= 4
@@ -11,7 +11,7 @@ PNR_FAILING_CASE ?= tests/cases/placement_turned_macro.tcl
 
 FLOW_HOME ?= /opt/orfs/flow
 PNR_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PNR_RESULTS=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
-	PNR_RTL=$(PNR_RTL) PNR_THREADS=$(PNR_THREADS) PNR_OUTLINE=$(PNR_OUTLINE) PNR_GATING=$(GATING)
+	PNR_RTL=$(PNR_RTL) PNR_THREADS=$(PNR_THREADS) PNR_OUTLINE=$(PNR_OUTLINE)
 PNR_RUN = $(PNR_ENV) $(PNR_EXE) -threads $(PNR_THREADS) -no_splash
 PNR_COMMON := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc) $(wildcard flow/outline.tcl)
 
@@ -28,6 +28,18 @@ STAMP_INPUTS_pnr_global_route = flow/global_route.tcl $(PNR_COMMON)
 STAMP_INPUTS_pnr_route = flow/route.tcl $(PNR_COMMON)
 STAMP_INPUTS_pnr_final = flow/final.tcl $(PNR_COMMON)
 STAMP_INPUTS_pnr_eco = flow/eco.tcl $(PNR_COMMON)
+
+# Give every register word a clock gate of its own, with its test enable on scan_en
+STAMP_INPUTS_gate_groups = flow/gate_groups.tcl flow/settings.tcl flow/load.tcl
+
+$(PNR_NETLIST): $(SYNTH_NETLIST) $(STAMPS)/gate_groups.sum
+	mkdir -p $(PNR_DIR)
+	$(PNR_ENV) PNR_NETLIST=$(SYNTH_NETLIST) GROUPS_NETLIST=$@ taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) \
+		-threads $(PNR_THREADS) -no_splash -log $(SYNTH_DIR)/gate_groups.log -exit flow/gate_groups.tcl
+
+gate-groups: $(PNR_NETLIST)
+
+.PHONY: gate-groups
 
 $(PNR_DIR)/1_floorplan.odb: $(STAMPS)/pnr_floorplan.sum $(PNR_NETLIST)
 	mkdir -p $(PNR_DIR)
@@ -93,6 +105,14 @@ PNR_ROUTE_RUN = $(PNR_ENV) taskset -c $(PNR_ROUTE_CORES) $(PNR_EXE) -threads $(P
 
 $(PNR_DIR)/8_cts.odb: $(STAMPS)/pnr_cts.sum $(PNR_DIR)/7_scan.odb
 	$(PNR_PLACE_RUN) -log $(PNR_DIR)/8_cts.log -exit flow/cts.tcl
+
+# Skew with derates on the tree stage, before routing, at the slow corner
+pnr-tree-check: $(PNR_DIR)/8_cts.odb flow/check_clocks.tcl
+	$(PNR_ENV) PNR_SDC=constraints/swath_deskew_func.sdc PNR_CHECK_STAGE=8_cts CLOCK_MODE=func CLOCK_CORNER=slow \
+		taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) -threads $(PNR_THREADS) -no_splash -log $(PNR_DIR)/check_clocks_8_cts.log \
+		-exit flow/check_clocks.tcl
+
+.PHONY: pnr-tree-check
 
 $(PNR_DIR)/9_groute.odb: $(STAMPS)/pnr_global_route.sum $(PNR_DIR)/8_cts.odb
 	$(PNR_ROUTE_RUN) -log $(PNR_DIR)/9_groute.log -exit flow/global_route.tcl

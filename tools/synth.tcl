@@ -60,7 +60,8 @@ if {[llength $ties]} {
 }
 puts "synth: [llength $ties] revision ties kept"
 
-# Gate register clocks from the RTL's enables in the clock gating trial, all but the registers listed
+# Gate register clocks from the RTL's enables, all but the registers listed. A unit synthesized alone is
+# left ungated, with every register kept.
 if {$gating} {
     set ungated {}
     set channel [open $env(SYNTH_CLOCK_GATING)]

@@ -18,10 +18,12 @@ PNR_EXE ?= /usr/local/bin/laypnr
 # Keep a log beside each result and fail with the tool, not with tee
 logged = bash -o pipefail -c '$(1) 2>&1 | tee $(2)'
 
-# Synthesis of the block at the functional period, from the layout constraints
+# Synthesis of the block from the layout constraints, with clock gates inferred from the enables of every
+# register but those listed
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/swath_deskew.v
 SYNTH_SDC ?= constraints/swath_deskew_flow.sdc
+SYNTH_GATING ?= flow/ungated_registers.txt
 
 synth: $(SYNTH_NETLIST)
 
@@ -44,7 +46,7 @@ synth-unit:
 # Equivalence with the RTL, of the synthesized netlist or of another one: make equiv EQUIV_NETLIST=NET EQUIV_DIR=DIR
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR ?= $(SYNTH_DIR)/equiv
-EQUIV_HINTS ?= $(SYNTH_DIR)/stages
+EQUIV_HINTS ?= $(SYNTH_DIR)/hints
 
 equiv: $(EQUIV_NETLIST)
 	$(call logged,tclsh tools/equiv.tcl swath_deskew $(EQUIV_NETLIST) $(EQUIV_HINTS) $(EQUIV_DIR) $(RTL_SOURCES),$(EQUIV_DIR).log)
