@@ -820,24 +820,31 @@ REVISION register comes from a tie cell that a metal change can swap.
 Cluster mix
 ~~~~~~~~~~~
 
-Every cluster holds the gates that the synthesized netlist uses most, two
-scan flops, delay cells, antenna diodes and its own ties. Clusters in the two
-channels hold three more delay cells, because they face the macros' data and
-mask pins, whose hold at the slow corner is up to 0.93 ns.
+Every cluster holds the gates that the gated netlist uses most, an AND and
+an OR for a clock gate's enable, two scan flops, delay cells, antenna diodes
+and its own ties. Clusters in the two channels hold three more delay cells,
+because they face the macros' data and mask pins, whose hold at the slow
+corner is up to 0.93 ns. The counts below are of the synthesized netlist
+with one clock gate to a register word (this run).
 
 =================== =========================== ===== ==================================
 role                cell                        count reason
 =================== =========================== ===== ==================================
-flop                ``sg13g2_sdfrbpq_1``        2     the design's scan flop
-inverter            ``sg13g2_inv_1``            2     4,746 in the netlist
-NAND, NOR           ``sg13g2_nand2_1``,         2, 2  4,732 and 3,614
+flop                ``sg13g2_sdfrbpq_1``        2     the design's scan flop, 5,952
+                                                      flops in the netlist
+inverter            ``sg13g2_inv_1``            2     3,945 in the netlist, and a new
+                                                      term of the other polarity
+NAND, NOR           ``sg13g2_nand2_1``,         2, 2  4,719 and 3,444
                     ``sg13g2_nor2_1``
-AOI, OAI            ``sg13g2_a22oi_1``,         1, 1, 5,029, 4,127 and 3,051
+AND, OR             ``sg13g2_and2_1``,          1, 1  679 and 643, a gated word's new
+                    ``sg13g2_or2_1``                  load condition in one cell
+AOI, OAI            ``sg13g2_a22oi_1``,         1, 1, 4,254, 3,768 and 2,838
                     ``sg13g2_o21ai_1``,         1
                     ``sg13g2_a21oi_1``
-XNOR, XOR           ``sg13g2_xnor2_1``,         1, 1  3,247 and 1,761
+XNOR, XOR           ``sg13g2_xnor2_1``,         1, 1  3,238 and 1,761
                     ``sg13g2_xor2_1``
-multiplexer         ``sg13g2_mux2_1``           1     1,095, a state change's select
+multiplexer         ``sg13g2_mux2_1``           1     7, the hold path of a spare flop
+                                                      that loads on a condition
 buffer              ``sg13g2_buf_2``            1     a longer net
 delay               ``sg13g2_dlygate4sd3_1``    3     0.54 to 0.73 ns each at slow
                                                       (light load)
@@ -848,23 +855,45 @@ tie low, tie high   ``sg13g2_tielo``,           1, 1  inputs tied low through th
                     ``sg13g2_tiehi``                  cluster's own tie
 =================== =========================== ===== ==================================
 
-That makes 22 cells in a cluster and 25 in a channel cluster. The gates are
-enough for a small state change, such as a new status bit with its set and
-read logic. Two delay cells give about 1.2 ns at slow, so a channel cluster
-can hold two macro pins of 0.93 ns with margin.
+That makes 24 cells in a cluster and 27 in a channel cluster.
+
+A gated register word loads in the cycles in which its clock gate's
+``GATE`` pin is high. A change to the word's load condition moves that pin
+to the output of a spare AND or OR, whose inputs are the old enable and the
+new term. A term of the other polarity passes through a spare inverter
+first, so the enable path gains exactly one cell. The enable is timed to the
+gate's clock pin, which is earlier than the flops' pins, and a NAND or NOR
+would need an inverter behind it on that path. The NAND and NOR with one
+inverted input (2,159 and 1,330 in the netlist) are left out, because the
+AND, the OR and an inverter make the same functions.
+
+Synthesis keeps only 7 multiplexers, against 1,095 in release 1.1, because
+the gated registers lost their hold multiplexers. One multiplexer stays in
+the mix, because a spare flop is never gated, and a spare register that
+loads on a condition holds its value through a multiplexer on its D pin.
+The other gates are enough for a small state change, such as a new status
+bit with its set and read logic. Two delay cells give about 1.2 ns at slow,
+so a channel cluster can hold two macro pins of 0.93 ns with margin.
+
+The mix holds no clock gate. A spare gate would need a clock wire to its
+clock pin and new clock wires to the flops that it clocks, and a metal-only
+change never touches the clock nets above the leaves.
 
 Every gate and delay input and the D pin of both flops are tied to the
 cluster's ``sg13g2_tielo``, and every output is left open. The flops are
 full members of the design's scan: scan enable on ``scan_en``, reset on the
-synchronized reset of their domain, clock pin on a leaf of the domain's tree
-from the clock tree stage on, and stitched into the domain's chain like any
-other flop. A change that uses a spare flop then moves only its D and Q
-wires, and never a clock wire, a chain's order or a sink count. The first
-flop of a cluster is on ``core_clk``. The second is on ``ring_clk`` where a
-``ring_clk`` flop lies within 150 um of the cluster, and on ``core_clk``
-elsewhere. Spare gates, ties, delay cells and diodes are held from every
-repair from the moment they are made, and the flops from the clock tree
-stage on, so no repair, resize or buffer removal touches them.
+synchronized reset of their domain, clock pin on an ungated leaf of the
+domain's tree from the clock tree stage on, and stitched into the domain's
+chain like any other flop. No clock gate lies between a spare flop and its
+clock port, and no chain ends on a spare flop, because a spare flop is held
+from the repairs and the net to ``scan_out`` would get no port buffer. A
+change that uses a spare flop then moves only its D and Q wires, and never
+a clock wire, a chain's order or a sink count. The first flop of a cluster
+is on ``core_clk``. The second is on ``ring_clk`` where a ``ring_clk`` flop
+lies within 150 um of the cluster, and on ``core_clk`` elsewhere. Spare
+gates, ties, delay cells and diodes are held from every repair from the
+moment they are made, and the flops from the clock tree stage on, so no
+repair, resize or buffer removal touches them.
 
 Cluster pitch
 ~~~~~~~~~~~~~
@@ -878,26 +907,32 @@ if P/4 + s/2 is at most r, where s = (S - 2e)/(k - 1) is the line spacing.
 Both hold with the largest pitch at e = (S - r(k - 1))/(k + 1), and the
 layout takes the line count that needs the fewest clusters.
 
-============= ======== ===== ======= ======== ======== =========
-area          S (um)   lines e (um)  P (um)   long     clusters
-                                              side (um)
-============= ======== ===== ======= ======== ======== =========
-west strip    238.8    2     29.6    240.8    1326.8   6 + 7
-east strip    100.9    1     50.5    199.1    1326.8   7
-channel 1, 2  262.8    2     37.6    224.8    1609.1   8 + 9 each
-column gap    30.2     1     --      --       --       3
-============= ======== ===== ======= ======== ======== =========
+============= ======== ===== ======= ======== ========== =========
+area          S (um)   lines e (um)  P (um)   long side  clusters
+                                              (um)
+============= ======== ===== ======= ======== ========== =========
+west strip    238.8    2     29.6    240.8    1326.8     6 + 7
+east strip    100.9    1     50.5    199.1    1326.8     7
+channel 1     264.6    2     38.2    223.6    1609.1     8 + 9
+channel 2     262.8    2     37.6    224.8    1609.1     8 + 9
+column gap    30.2     1     --      --       --         3
+============= ======== ===== ======= ======== ========== =========
 
 The column gap beside the macros is 30 um wide once the macros' keep-outs
 are left out, and is reached mostly from the channels. The layout samples
 every area on a 10 um grid and adds a cluster at the point that reaches most
 of the samples still out of reach, which puts one cluster in each of the
 three gap segments. The result is 57 clusters, 34 of them in the channels,
-and 1,356 spare cells: 2.41% of the 56,215 placed cells of release 1.1
-(2.60% of the cells at placement, before the tree and the repairs).
-One cluster to 1% of the cells, 28 clusters, would leave large parts of the
-channels beyond 150 um. The block stays well under its limit of 64,000
-cells.
+and 1,470 spare cells: 2.81% of the 52,368 placed cells at the clock tree
+stage of this run (3.02% of the 48,670 cells at placement). Release 1.1 had
+1,356 spare cells, 2.41% of its routed block (r18). The largest wire
+distance from a logic cell to a cluster is 136.3 um at both stages. The
+gated block has fewer cells than release 1.1, so the share rises. Clusters
+of 24 to 27 cells, 45 to 70 of them, make 1.9 to 3.6% of a gated block of
+52,000 to 56,000 cells, and the spare check notes a share outside that
+band. One cluster to 1% of the cells, 28 clusters, would leave large parts
+of the channels beyond 150 um. The block stays well under its limit of
+64,000 cells.
 
 Wire distance is counted as Manhattan distance on an L-shaped path that
 crosses no macro, from a cell's centre to the nearest cell of a cluster.

@@ -464,11 +464,46 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     }
     dict set chain_faults $chain $fault
     dict set chain_clocks $chain $clocks
+    dict set chain_ends $chain [expr {[llength $members] ? [lindex $members end] : ""}]
     puts "chain $chain: [llength $members] flops, $spares of them spare, on {$clocks}[expr {$fault eq "" ? "" : \
         ", $fault"}]"
 }
 if {!$chain} {
     fail "no scan_in ports"
+}
+
+# List the clock gates on the path from a clock net up to its port, through each driver's clock arc
+set gate_cells [clock_gate_cells]
+proc gates_above {net} {
+    global gate_cells
+    set gates {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return $gates
+        }
+        if {[[$driver getMaster] getName] in $gate_cells} {
+            lappend gates [plain_name $driver]
+        }
+        set input ""
+        foreach pin [input_pins [$driver getMaster]] {
+            set iterm [$driver findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+                break
+            }
+        }
+        if {$input eq ""} {
+            return $gates
+        }
+        set net $input
+    }
+    fail "no clock port within 64 cells above [$net getName]"
 }
 
 # Tell whether a net has a driver, and count its loads
@@ -609,6 +644,7 @@ dict for {number roles} $clusters {
 
 # Check that each spare flop has D tied and the scan enable, reset, clock and chain of its domain
 set off_chain 0
+set gated_flops 0
 dict for {number roles} $clusters {
     dict for {role inst} $roles {
         set master [$inst getMaster]
@@ -645,8 +681,14 @@ dict for {number roles} $clusters {
             lappend faults "$name/$scan_enable_pin comes from {$enable}, not scan_en"
         }
 
-        # Check the clock: the port's net before the tree, a leaf of the port's tree after it
+        # Check the clock: the port's net before the tree, an ungated leaf of the port's tree after it
         set clock_net [dict get $pins [dict get $flops [$master getName]]]
+        set gates [gates_above $clock_net]
+        if {[llength $gates]} {
+            lappend faults "$name is clocked from [$clock_net getName] behind clock gate [join $gates ", "],\
+                not from an ungated leaf"
+            incr gated_flops
+        }
         set domain [sources $clock_net]
         if {![dict exists $synchronizers $domain]} {
             lappend faults "$name is clocked by {$domain}"
@@ -706,6 +748,17 @@ if {[llength $in_use]} {
 }
 result [expr {![llength $faults]}] "$tied spare inputs tied to their cluster's tielo, [llength $in_use] spares in use,\
     $spare_flops spare flops ($ring_flops on ring_clk), $off_chain off their chains, [llength $faults] faults"
+
+# Count the spare flops behind a clock gate and the chains that end on a spare flop
+set spare_ends {}
+dict for {chain last} $chain_ends {
+    if {$last ne "" && [dict exists $spare_cells $last]} {
+        lappend spare_ends "$chain ([plain_name $last])"
+    }
+}
+result [expr {!$gated_flops && ![llength $spare_ends]}] "$gated_flops of $spare_flops spare flops behind a clock gate,\
+    [llength $spare_ends] of [dict size $chain_ends] chains ending on a spare flop[expr {[llength $spare_ends] ? \
+    ": [join $spare_ends ", "]" : ""}]"
 
 # Check the REVISION ties: both present, one driving, beside each other. Antenna diodes do not count as loads.
 set ties {}

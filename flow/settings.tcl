@@ -147,13 +147,15 @@ set clock_slew_limit 0.142
 set corner_capacitance {slow 1.12 typical 1.0 fast 0.88}
 set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
-# Spare cells: the mix of every cluster, by role and cell, taken from the gates that the design uses most.
+# Spare cells: the mix of every cluster, by role and cell, taken from the gates that the gated netlist uses
+# most, with an AND and an OR that put a new term on a clock gate's enable in one cell of the right polarity.
 # Clusters in the channels, beside the macro rows' data and mask pins, carry the extra delay cells.
 set spare_mix {
     flop0 sg13g2_sdfrbpq_1   flop1 sg13g2_sdfrbpq_1
     inv0 sg13g2_inv_1        inv1 sg13g2_inv_1
     nand0 sg13g2_nand2_1     nand1 sg13g2_nand2_1
     nor0 sg13g2_nor2_1       nor1 sg13g2_nor2_1
+    and sg13g2_and2_1        or sg13g2_or2_1
     aoi22 sg13g2_a22oi_1     oai21 sg13g2_o21ai_1     aoi21 sg13g2_a21oi_1
     xnor sg13g2_xnor2_1      xor sg13g2_xor2_1        mux sg13g2_mux2_1
     buffer sg13g2_buf_2
