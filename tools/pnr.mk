@@ -200,18 +200,25 @@ pnr-clocks-failing: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/check_clocks.tcl $(PN
 		$(PNR_ENV) PNR_SDC=constraints/swath_deskew_func.sdc taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) -threads $(PNR_THREADS) \
 		-no_splash -log $(PNR_DIR)/check_clocks_failing.log -exit flow/check_clocks.tcl
 
-# Own spare cell check, and its failing case, which must miss on the reach and on a spare flop off its chain
+# Own spare cell check, and its failing cases, which must miss on the reach and on a spare flop off its
+# chain, and on spare flops behind a clock gate and at a chain's end
 PNR_SPARE_CASE ?= tests/cases/spare_cluster_lost.tcl
+PNR_SPARE_MOVED_CASE ?= tests/cases/spare_flops_moved.tcl
 
 pnr-spares: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/check_spares.tcl
 	PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) $(PNR_PLACE_RUN) -log $(PNR_DIR)/check_spares_$(PNR_CHECK_STAGE).log \
 		-exit flow/check_spares.tcl
 
-pnr-spares-failing: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/check_spares.tcl $(PNR_SPARE_CASE)
+pnr-spares-failing: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/check_spares.tcl $(PNR_SPARE_CASE) $(PNR_SPARE_MOVED_CASE)
 	! PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) PNR_CHECK_EDIT=$(PNR_SPARE_CASE) $(PNR_PLACE_RUN) \
 		-log $(PNR_DIR)/check_spares_failing_$(PNR_CHECK_STAGE).log -exit flow/check_spares.tcl
 	grep -q "^MISS: largest wire distance" $(PNR_DIR)/check_spares_failing_$(PNR_CHECK_STAGE).log
 	grep -q "^  spare fault: .* is on no chain from scan_in" $(PNR_DIR)/check_spares_failing_$(PNR_CHECK_STAGE).log
+	! PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) PNR_CHECK_EDIT=$(PNR_SPARE_MOVED_CASE) $(PNR_PLACE_RUN) \
+		-log $(PNR_DIR)/check_spares_moved_$(PNR_CHECK_STAGE).log -exit flow/check_spares.tcl
+	grep -q "^  spare fault: spare_00_flop0 is clocked from .* behind clock gate" $(PNR_DIR)/check_spares_moved_$(PNR_CHECK_STAGE).log
+	grep -q "^MISS: 1 of [0-9]* spare flops behind a clock gate, 1 of [0-9]* chains ending on a spare flop: 0 (spare_01_flop0)" \
+		$(PNR_DIR)/check_spares_moved_$(PNR_CHECK_STAGE).log
 
 .PHONY: pnr-spares pnr-spares-failing
 
