@@ -105,19 +105,34 @@ detailed_placement
 set_dont_touch $branches
 puts "[llength $branches] branch buffers under the clock gates"
 
-# Give each clock gate a buffer of its own beside it. Without one the gates hang on the upper nets of
-# the tree, and the router takes a net that reaches a gate's clock pin for a leaf net, free of the clock layers.
+# Feed neighbouring clock gates of each clock through one shared buffer at their centre, at most eight
+# gates within the feed reach that drive about as many branch buffers, so that the gates behind one feed
+# buffer lag it alike and the tree builder can balance them as one sink. Without a feed buffer the gates hang on the upper nets of the tree, and the
+# router takes a net that reaches a gate's clock pin for a leaf net, free of the clock layers.
 set kept {}
-foreach iterm [[$block findNet core_clk] getITerms] {
-    set gate [$iterm getInst]
-    if {[[$gate getMaster] getName] ni [clock_gate_cells]} {
-        continue
+foreach clock $clock_ports {
+    set classes {}
+    foreach iterm [[$block findNet $clock] getITerms] {
+        set gate [$iterm getInst]
+        if {[[$gate getMaster] getName] in [clock_gate_cells]} {
+            lassign [centre [$gate getBBox]] x y
+            set branches [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
+            set class [expr {$branches <= 2 ? $branches : ($branches <= 4 ? 4 : 8)}]
+            dict lappend classes $class [list "[$gate getName]/[[$iterm getMTerm] getName]" $x $y]
+        }
     }
-    lassign [centre [$gate getBBox]] x y
-    lappend kept [insert_buffer -buffer_cell $gate_feed_buffer -load_pins [get_pins [$gate getName]/[[$iterm getMTerm] getName]] \
-        -location [list [microns $x] [microns $y]] -buffer_name clock_gate_feed -net_name clock_gate_feed]
+    set groups {}
+    dict for {class pins} $classes {
+        lappend groups {*}[branch_groups $pins $gate_feed_group [dbu $gate_feed_reach]]
+    }
+    foreach group $groups {
+        set x [expr {([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]]) / [llength $group]}]
+        set y [expr {([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]]) / [llength $group]}]
+        lappend kept [insert_buffer -buffer_cell $gate_feed_buffer -load_pins [get_pins [lmap pin $group { lindex $pin 0 }]] \
+            -location [list [microns $x] [microns $y]] -buffer_name clock_gate_feed -net_name clock_gate_feed]
+    }
 }
-puts "[llength $kept] clock gates with a buffer of their own"
+puts "[llength $kept] feed buffers for the clock gates"
 
 # Put a buffer at the clock pin and the root at the block's centre, in the column gap, so that the trunk
 # between them runs down the gap and the tree spreads from the middle. Both are kept through the repairs.
@@ -150,33 +165,37 @@ clock_tree_synthesis -clk_nets $tree_nets \
     -no_timing
 report_cts
 
-# Put each clock gate's buffer back beside its gate, since the tree builder can move a gate next to its
-# registers, and a feed net across the block then runs past the reserved tracks on the clock layers
+# Put each feed buffer back at the centre of its gates, since the tree builder can move it, and a feed net
+# across the block then runs past the reserved tracks on the clock layers
 set returned 0
 foreach inst [$block getInsts] {
     if {![string match clock_gate_feed* [$inst getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set feed [$iterm getNet]
         }
-        foreach load [[$iterm getNet] getITerms] {
-            set gate [$load getInst]
-            if {$gate eq $inst || [[$gate getMaster] getName] ni [clock_gate_cells]} {
-                continue
-            }
-            lassign [centre [$gate getBBox]] gate_x gate_y
-            lassign [centre [$inst getBBox]] x y
-            if {abs($gate_x - $x) + abs($gate_y - $y) > [dbu $clock_leaf_reach] / 10} {
-                $inst setLocation [expr {$gate_x - [[$inst getMaster] getWidth] / 2}] [lindex [$gate getLocation] 1]
-                incr returned
-            }
+    }
+    set xs {}
+    set ys {}
+    foreach load [$feed getITerms] {
+        if {[$load isInputSignal]} {
+            lassign [centre [[$load getInst] getBBox]] x y
+            lappend xs $x
+            lappend ys $y
         }
+    }
+    set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+    set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+    lassign [centre [$inst getBBox]] buffer_x buffer_y
+    if {abs($buffer_x - $x) + abs($buffer_y - $y) > [dbu $clock_leaf_reach] / 10} {
+        $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2)}] [expr {round($y)}]
+        incr returned
     }
 }
 detailed_placement
-puts "$returned clock gate buffers put back beside their gates"
+puts "$returned feed buffers put back at the centre of their gates"
 
 # Hold the spare flops from every later repair, now that the tree reaches their clock pins
 set spare_flops 0

@@ -236,10 +236,12 @@ proc centre {box} {
 }
 
 # Walk the clock networks from the clock ports through buffers, inverters and clock gates. A net is a
-# leaf when it reaches the clock pin of a register or a macro.
+# leaf when it reaches the clock pin of a register, a macro or a clock gate, or leaves a clock gate. The
+# nets around a gate are short, inside one word's neighbourhood, and need no rule of their own.
 proc clock_nets {} {
     set block [ord::get_db_block]
     set flops [flop_cells]
+    set gates [clock_gate_cells]
     set nets {}
     set queue {}
     foreach port $::clock_ports {
@@ -253,14 +255,20 @@ proc clock_nets {} {
         }
         set leaf 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
             set inst [$iterm getInst]
             set master [$inst getMaster]
+            if {[$iterm isOutputSignal]} {
+                if {[$master getName] in $gates} {
+                    set leaf 1
+                }
+                continue
+            }
             if {[$master isBlock] || [dict exists $flops [$master getName]]} {
                 set leaf 1
                 continue
+            }
+            if {[$master getName] in $gates} {
+                set leaf 1
             }
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

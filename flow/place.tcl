@@ -7,6 +7,14 @@ set block [ord::get_db_block]
 
 set_wire_estimates
 
+# Weight every clock gate's output net, so that placement keeps each gated word's flops together and the
+# gate, which has one size, reaches them without a copy
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] eq $clock_gate_cell} {
+        [[$gate findITerm GCLK] getNet] setWeight $gate_net_weight
+    }
+}
+
 # Measure utilization as standard-cell area over the core area that the macros leave free
 proc utilization {} {
     set block [ord::get_db_block]
@@ -29,6 +37,17 @@ proc utilization {} {
         $percent $cells $cell_area $core_area $macro_area]
     return $percent
 }
+
+# Keep cells out of the column gap between the middle macro rows. Its 40 um are the only short way
+# between the channels there, and every cell placed in it takes vertical tracks from that traffic.
+foreach entry [swath_macros] {
+    lassign $entry inst bank pair
+    dict set middle_box $bank $pair [$inst getBBox]
+}
+set gap_box [list [[dict get $middle_box 1 0] xMax] [[dict get $middle_box 0 2] yMin] \
+    [[dict get $middle_box 1 1] xMin] [[dict get $middle_box 1 0] yMax]]
+odb::dbBlockage_create $block {*}$gap_box
+puts "placement blockage over the column gap: [lmap value $gap_box {microns $value}]"
 
 # Keep the scan netlist's figure, which the floorplan was sized for, before placement repairs it
 odb::dbDoubleProperty_create $block scan_netlist_utilization [utilization]

@@ -108,8 +108,11 @@ set clock_gate_cell sg13g2_slgcp_1
 set gate_branch_size 8
 set gate_group_bits [expr {$gate_branch_size * $gate_branch_size}]
 set gate_branch_buffer sg13g2_buf_4
-set gate_reach 300.0
-set gate_feed_buffer sg13g2_buf_2
+set gate_reach 150.0
+set gate_feed_buffer sg13g2_buf_4
+set gate_feed_reach 150.0
+set gate_feed_group 8
+set gate_net_weight 8
 set rtl_gated_units {^u_back\.u_history\.}
 set tree_skew_limit 0.5
 
