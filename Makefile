@@ -227,3 +227,17 @@ power-breakdown-failing:
 	grep "^power breakdown: FAIL: spare_99_nand0 (sg13g2_nand2_1) of the table is not in the layout" $(POWER_DIR)/breakdown_failing.log
 
 .PHONY: power-breakdown power-breakdown-failing
+
+# Liberty table lookup of a cell arc, and its failing case, a pin and an arc that the cell lacks
+LIBERTY_ARC_DIR ?= build/liberty_arc
+LIBERTY_ARC_LIB ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LIBERTY_ARC_CASE ?= tests/cases/liberty_arc_missing.txt
+
+liberty-arc-failing: flow/liberty_arc.py $(LIBERTY_ARC_CASE)
+	mkdir -p $(LIBERTY_ARC_DIR)
+	! python3 flow/liberty_arc.py $(LIBERTY_ARC_LIB) --lookups $(LIBERTY_ARC_CASE) > $(LIBERTY_ARC_DIR)/failing.log 2>&1
+	grep -q "^liberty arc: FAIL: sg13g2_a221oi_1 D1 rise to Y .*: sg13g2_a221oi_1 has no pin D1" $(LIBERTY_ARC_DIR)/failing.log
+	grep -q "^liberty arc: FAIL: sg13g2_a221oi_1 B1 rise to A1 .*: sg13g2_a221oi_1 has no arc from B1 to A1" $(LIBERTY_ARC_DIR)/failing.log
+	grep -q "^liberty arc: 2 of 3 lookups failed" $(LIBERTY_ARC_DIR)/failing.log
+
+.PHONY: liberty-arc-failing

@@ -89,8 +89,11 @@ layout of release 1.1 every port path of every model follows sign-off
 within 3.1 ps, on setup and on hold (run r22). On main's layout after it
 every port path follows within 2 ps but the hold of ``pixel_ready``, which
 the models give 17 to 39 ps smaller than sign-off, on the safe side (run
-r26): the tool that writes the models times one conditional cell arc on
-that path faster than sign-off's timer.
+r26). On that path an ``sg13g2_a221oi_1`` selects between two inputs with a
+signal and its inverse. The tool that writes the models counts these two
+inputs as switching together and takes 25 to 53 ps off the delay that the
+cell's Liberty table gives, while sign-off's timer follows the table
+(this run).
 
 The abstract leaves every reserved Metal5 track open across the block and
 closes the rest of each layer that the block uses. Its obstructions in the
