@@ -102,6 +102,10 @@ foreach clock $clock_ports {
     puts [format "views: mean arrival of %s without the port's driving cell %.3f ns" $clock [mean_clock_arrival $clock]]
 }
 set model_name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+# Take the timing model settings that the make include names
+if {[info exists ::env(VIEW_HOOK)] && $::env(VIEW_HOOK) ne ""} {
+    source $::env(VIEW_HOOK)
+}
 write_timing_model -library_name $model_name $views/$model_name.lib
 puts "views: wrote $views/$model_name.lib"
 
