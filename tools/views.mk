@@ -5,7 +5,8 @@ VIEW_STAGE ?= 12_eco
 VIEW_SIGNOFF ?= build/signoff
 VIEW_SESSIONS ?= func:slow:slow_1p08V_125C func:typical:typ_1p20V_25C func:fast:fast_1p32V_m40C \
 	shift:slow:slow_1p08V_125C shift:fast:fast_1p32V_m40C
-VIEW_INPUTS = $(PNR_DIR)/$(VIEW_STAGE).odb $(VIEW_SIGNOFF)/report.json flow/views.tcl flow/settings.tcl flow/load.tcl \
+VIEW_HOOK ?= tools/views_hook.tcl
+VIEW_INPUTS = $(PNR_DIR)/$(VIEW_STAGE).odb $(VIEW_SIGNOFF)/report.json flow/views.tcl flow/settings.tcl flow/load.tcl $(VIEW_HOOK) \
 	$(wildcard constraints/*.sdc)
 
 # The views take the parasitics of sign-off's run on the same layout, so sign-off runs first
@@ -21,6 +22,7 @@ $(VIEW_DIR)/swath_deskew_slow.lib: $(VIEW_INPUTS)
 		signoff_corner=$$(echo $$session | cut -d: -f3); \
 		$(PNR_ENV) PNR_SDC=constraints/swath_deskew_$$mode.sdc VIEW_MODE=$$mode VIEW_CORNER=$$corner \
 		VIEW_SIGNOFF=$(VIEW_SIGNOFF) VIEW_SIGNOFF_CORNER=$$signoff_corner VIEW_DIR=$(VIEW_DIR) VIEW_STAGE=$(VIEW_STAGE) \
+		VIEW_HOOK=$(VIEW_HOOK) \
 		taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) -threads $(PNR_THREADS) \
 		-no_splash -log $(VIEW_DIR)/views_$${mode}_$$corner.log -exit flow/views.tcl || exit 1; \
 	done
