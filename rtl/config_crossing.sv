@@ -5,6 +5,7 @@ module config_crossing
 (
   input  logic ring_clk,
   input  logic ring_rst_n,
+  input  logic scan_en,
   input  logic core_running,
   input  config_t working_config,
   input  logic commit,
@@ -18,6 +19,7 @@ module config_crossing
 );
 
   config_t committed;
+  logic committed_clock;
   logic request;
   logic acknowledge;
   logic acknowledge_synced;
@@ -41,10 +43,15 @@ module config_crossing
 
   // Load the committed copy
   // The words have no reset, so a ring reset never tears a set that the core may be taking.
-  always_ff @(posedge ring_clk) begin
-    if (carry) begin
-      committed <= working_config;
-    end
+  clock_gate u_committed_gate (
+    .clk         (ring_clk),
+    .enable      (carry),
+    .test_enable (scan_en),
+    .gated_clk   (committed_clock)
+  );
+
+  always_ff @(posedge committed_clock) begin
+    committed <= working_config;
   end
 
   // Hold commits and queue sends

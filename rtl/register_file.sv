@@ -5,6 +5,7 @@ module register_file
 (
   input  logic ring_clk,
   input  logic ring_rst_n,
+  input  logic scan_en,
   input  logic write_enable,
   input  logic [6:0] write_address,
   input  logic [7:0] write_data,
@@ -46,33 +47,80 @@ module register_file
     );
   end
 
-  // Write working registers
+  // Write the ENABLE bit
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       enable <= 1'b0;
-      pitch_stored <= '0;
-      anchor <= '0;
-      offset <= '0;
-    end else if (write_enable) begin
-      case (write_address)
-        7'h01: enable <= write_data[0];
-        7'h04: pitch_stored[7:0] <= write_data ^ PITCH_RESET[7:0];
-        7'h05: pitch_stored[15:8] <= write_data ^ PITCH_RESET[15:8];
-        7'h06: pitch_stored[23:16] <= write_data ^ PITCH_RESET[23:16];
-        7'h08: anchor[7:0] <= write_data;
-        7'h09: anchor[15:8] <= write_data;
-        7'h0A: anchor[23:16] <= write_data;
-        default: ;
-      endcase
-      for (int row = 0; row < ROWS; row++) begin
-        if (write_address == 7'h10 + 7'(2 * row)) begin
-          offset[row][7:0] <= write_data;
-        end
-        if (write_address == 7'h11 + 7'(2 * row)) begin
-          offset[row][15:8] <= write_data;
-        end
+    end else if (write_enable && (write_address == 7'h01)) begin
+      enable <= write_data[0];
+    end
+  end
+
+  // Write each byte of PITCH, ANCHOR and OFFSET on a clock gated by a write of its own address
+  for (genvar index = 0; index < 3; index++) begin : g_pitch
+    logic byte_clock;
+    logic [7:0] pitch_byte;
+
+    clock_gate u_gate (
+      .clk         (ring_clk),
+      .enable      (write_enable && (write_address == 7'h04 + 7'(index))),
+      .test_enable (scan_en),
+      .gated_clk   (byte_clock)
+    );
+
+    always_ff @(posedge byte_clock or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        pitch_byte <= '0;
+      end else begin
+        pitch_byte <= write_data ^ PITCH_RESET[8*index +: 8];
       end
     end
+
+    assign pitch_stored[8*index +: 8] = pitch_byte;
+  end
+
+  for (genvar index = 0; index < 3; index++) begin : g_anchor
+    logic byte_clock;
+    logic [7:0] anchor_byte;
+
+    clock_gate u_gate (
+      .clk         (ring_clk),
+      .enable      (write_enable && (write_address == 7'h08 + 7'(index))),
+      .test_enable (scan_en),
+      .gated_clk   (byte_clock)
+    );
+
+    always_ff @(posedge byte_clock or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        anchor_byte <= '0;
+      end else begin
+        anchor_byte <= write_data;
+      end
+    end
+
+    assign anchor[8*index +: 8] = anchor_byte;
+  end
+
+  for (genvar index = 0; index < 2 * ROWS; index++) begin : g_offset
+    logic byte_clock;
+    logic [7:0] offset_byte;
+
+    clock_gate u_gate (
+      .clk         (ring_clk),
+      .enable      (write_enable && (write_address == 7'h10 + 7'(index))),
+      .test_enable (scan_en),
+      .gated_clk   (byte_clock)
+    );
+
+    always_ff @(posedge byte_clock or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        offset_byte <= '0;
+      end else begin
+        offset_byte <= write_data;
+      end
+    end
+
+    assign offset[index / 2][8*(index % 2) +: 8] = offset_byte;
   end
 
   // Pulse commit for one cycle

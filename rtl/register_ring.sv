@@ -5,6 +5,7 @@ module register_ring
 (
   input  logic ring_clk,
   input  logic ring_rst_n,
+  input  logic scan_en,
   input  logic ring_frame_in,
   input  logic [7:0] ring_data_in,
   output logic ring_frame_out,
@@ -22,6 +23,7 @@ module register_ring
   logic addressed;
   logic write_pending;
   logic [6:0] register_address;
+  logic register_address_clock;
   logic byte_one;
   logic read_now;
   logic write_enable;
@@ -50,19 +52,32 @@ module register_ring
     if (!ring_rst_n) begin
       addressed <= 1'b0;
       write_pending <= 1'b0;
-      register_address <= '0;
     end else begin
       addressed <= ring_frame_out && (ring_data_out == RING_ID);
       write_pending <= byte_one && ring_data_out[7];
-      if (byte_one) begin
-        register_address <= ring_data_out[6:0];
-      end
+    end
+  end
+
+  // Take the register address from byte 1
+  clock_gate u_register_address_gate (
+    .clk         (ring_clk),
+    .enable      (byte_one),
+    .test_enable (scan_en),
+    .gated_clk   (register_address_clock)
+  );
+
+  always_ff @(posedge register_address_clock or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      register_address <= '0;
+    end else begin
+      register_address <= ring_data_out[6:0];
     end
   end
 
   register_file u_registers (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .scan_en(scan_en),
     .write_enable(write_enable),
     .write_address(register_address),
     .write_data(ring_data_out),

@@ -9,6 +9,7 @@ module status_crossing (
   input  logic [15:0] tick_errors,
   input  logic ring_clk,
   input  logic ring_rst_n,
+  input  logic scan_en,
   input  logic core_running,
   output logic [15:0] ring_dropped_sweeps,
   output logic [15:0] ring_speed_errors,
@@ -28,6 +29,10 @@ module status_crossing (
   logic core_running_delayed;
   logic armed;
   logic load;
+  logic refresh;
+  logic dropped_sweeps_clock;
+  logic speed_errors_clock;
+  logic tick_errors_clock;
 
   // Core side
   assign capture = ring_running && (request == acknowledge_synced) && !captured;
@@ -94,19 +99,50 @@ module status_crossing (
   assign load = armed && core_running && (request_delayed != acknowledge);
 
   // Refresh the ring copy, cleared while the core is in reset
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  assign refresh = !core_running || load;
+
+  clock_gate u_dropped_sweeps_gate (
+    .clk         (ring_clk),
+    .enable      (refresh),
+    .test_enable (scan_en),
+    .gated_clk   (dropped_sweeps_clock)
+  );
+
+  clock_gate u_speed_errors_gate (
+    .clk         (ring_clk),
+    .enable      (refresh),
+    .test_enable (scan_en),
+    .gated_clk   (speed_errors_clock)
+  );
+
+  clock_gate u_tick_errors_gate (
+    .clk         (ring_clk),
+    .enable      (refresh),
+    .test_enable (scan_en),
+    .gated_clk   (tick_errors_clock)
+  );
+
+  always_ff @(posedge dropped_sweeps_clock or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ring_dropped_sweeps <= '0;
+    end else begin
+      ring_dropped_sweeps <= core_running ? held_dropped_sweeps : '0;
+    end
+  end
+
+  always_ff @(posedge speed_errors_clock or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       ring_speed_errors <= '0;
+    end else begin
+      ring_speed_errors <= core_running ? held_speed_errors : '0;
+    end
+  end
+
+  always_ff @(posedge tick_errors_clock or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       ring_tick_errors <= '0;
-    end else if (!core_running) begin
-      ring_dropped_sweeps <= '0;
-      ring_speed_errors <= '0;
-      ring_tick_errors <= '0;
-    end else if (load) begin
-      ring_dropped_sweeps <= held_dropped_sweeps;
-      ring_speed_errors <= held_speed_errors;
-      ring_tick_errors <= held_tick_errors;
+    end else begin
+      ring_tick_errors <= core_running ? held_tick_errors : '0;
     end
   end
 

@@ -155,6 +155,7 @@ module swath_deskew
   config_crossing u_config (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n_sync),
+    .scan_en(scan_en),
     .core_running(core_running),
     .working_config(working_config),
     .commit(commit),
@@ -176,6 +177,7 @@ module swath_deskew
     .tick_errors(tick_errors),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n_sync),
+    .scan_en(scan_en),
     .core_running(core_running),
     .ring_dropped_sweeps(ring_dropped_sweeps),
     .ring_speed_errors(ring_speed_errors),
@@ -186,6 +188,7 @@ module swath_deskew
   register_ring u_ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n_sync),
+    .scan_en(scan_en),
     .ring_frame_in(ring_frame_in),
     .ring_data_in(ring_data_in),
     .ring_frame_out(ring_frame_out),
