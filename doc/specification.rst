@@ -370,7 +370,27 @@ ring side likewise drops the bytes of the first two ``ring_clk`` edges after
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
 ``scan_en`` on the test enable. The sample history of each row is gated by the
-column accept.
+column accept. Synthesis gates the other ``core_clk`` register words from their
+enables, and the RTL states a gate of its own for each of these words:
+
+* The ``ring_clk`` words: the committed configuration copy, each byte of
+  PITCH, ANCHOR and OFFSET, the ring copies of the three error counters and
+  the ring node's register address. Synthesis infers no gate on ``ring_clk``
+  under the layout constraints.
+* The address, centre, launch address and launch distance of each row
+  address loop. Their exact loads come from the loop's compare and add, which
+  must close in one cycle and which no gate enable may take. Each gate opens
+  on an earlier condition that holds every load, and the exact load stays
+  inside the word as its hold.
+
+The launch words load only on a write, so their gates open in every column
+cycle of a writing sweep. A synced loop steps only when a new angle arrives,
+which happens in a column cycle, or in the cycle after a step, when the centre
+has moved. Row offsets change only while the loop is idle. The address and
+centre gates therefore open on a preset, while the loop catches up, in every
+column cycle and in the cycle after every step. A step toggles the address's
+low bit, which a flop of its own compares with its value one cycle earlier.
+Assertions in the loop check that every load falls inside its gate's enable.
 
 Timing modes and scan
 ---------------------
@@ -454,9 +474,9 @@ All 6,085 flops are on a chain, 5,641 on ``core_clk`` and 444 on
 Clock gates, resets and macros in test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The eight clock gates, one for each row of the sample history, are
-``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper. ``scan_en``
-drives their test enable, so every flop is clocked during shift.
+Every clock gate, whether stated in the RTL or inferred by synthesis, is an
+``sg13g2_slgcp_1`` cell. ``scan_en`` drives its test enable, so every flop is
+clocked during shift.
 
 While ``test_mode`` is high, each reset synchronizer passes its pin reset
 straight to its domain, so the tester asserts and releases the resets

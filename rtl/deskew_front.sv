@@ -5,6 +5,7 @@ module deskew_front
 (
   input  logic                  core_clk,
   input  logic                  core_rst_n,
+  input  logic                  scan_en,
   input  logic                  sample_valid,
   input  logic [111:0]          sample_data,
   input  logic                  sample_sweep_start,
@@ -174,6 +175,7 @@ module deskew_front
     ) u_loop (
       .core_clk(core_clk),
       .core_rst_n(core_rst_n),
+      .scan_en(scan_en),
       .angle(loop_angle),
       .row_offset(row_offset[row]),
       .pitch(loop_pitch),

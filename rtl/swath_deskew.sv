@@ -99,6 +99,7 @@ module swath_deskew
   deskew_front u_front (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .sample_valid(sample_valid),
     .sample_data(sample_data),
     .sample_sweep_start(sample_sweep_start),

@@ -139,10 +139,22 @@ module enable_duty (
       u_address (
       core_clk, !u_front.g_row[row].u_loop.hold
                 && (u_front.g_row[row].u_loop.preset_load || u_front.g_row[row].u_loop.step));
+    enable_counter #("loops", "u_front/g_row/u_loop/address", row, 11,
+                     "stated: preset_load || catching || column_cycle || moved") u_address_stated (
+      core_clk, u_front.g_row[row].u_loop.advance_enable);
+    enable_counter #("loops", "u_front/g_row/u_loop/centre", row, 35,
+                     "stated: preset_load || catching || column_cycle || moved") u_centre_stated (
+      core_clk, u_front.g_row[row].u_loop.advance_enable);
     enable_counter #("loops", "u_front/g_row/u_loop/pending", row, 1, "column_cycle") u_pending (
       core_clk, u_front.g_row[row].u_loop.column_cycle);
     enable_counter #("loops", "u_front/g_row/u_loop/launch_address, launch_distance", row, 35, "write") u_launch (
       core_clk, u_front.g_row[row].u_loop.write);
+    enable_counter #("loops", "u_front/g_row/u_loop/launch_address", row, 10, "stated: column_cycle && write_enable")
+      u_launch_address_stated (
+      core_clk, u_front.g_row[row].u_loop.launch_enable);
+    enable_counter #("loops", "u_front/g_row/u_loop/launch_distance", row, 25, "stated: column_cycle && write_enable")
+      u_launch_distance_stated (
+      core_clk, u_front.g_row[row].u_loop.launch_enable);
   end
 
   // Line reader capture and stage registers
