@@ -53,8 +53,8 @@ set first [odb::dbDoubleProperty_find $block scan_netlist_utilization]
 set first_utilization [expr {$first eq "NULL" ? 0.0 : [$first getValue]}]
 
 # Lower the window's floor by one hold multiplexer for each flop behind a clock gate, since the gate
-# replaces that multiplexer in the outline frozen in release 1.0. The sample history was gated then too,
-# and lost none.
+# replaces that multiplexer in the outline frozen in release 1.0. The gates of the sample history and
+# the row loops replaced none.
 set mux_area [master_area [[ord::get_db] findMaster sg13g2_mux2_1]]
 set gated 0
 foreach gate [$block getInsts] {

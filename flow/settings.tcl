@@ -113,7 +113,9 @@ set gate_feed_buffer sg13g2_buf_4
 set gate_feed_reach 150.0
 set gate_feed_group 8
 set gate_net_weight 8
-set rtl_gated_units {^u_back\.u_history\.}
+# Gates whose flops kept their hold multiplexers: the sample history's, gated in release 1.0 already, and
+# the row loops', whose exact loads stay inside behind an earlier gate enable
+set rtl_gated_units {^u_back\.u_history\.|^u_front\.g_row_\d+_\.u_loop\.}
 set tree_skew_limit 0.5
 
 # Repair margins in ns. Setup is repaired ahead of the estimates' error before routing. Hold keeps 0.1 ns
