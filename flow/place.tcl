@@ -38,15 +38,17 @@ proc utilization {} {
     return $percent
 }
 
-# Keep cells out of the column gap between the middle macro rows. Its 40 um are the only short way
-# between the channels there, and every cell placed in it takes vertical tracks from that traffic.
+# Keep cells out of the column gap between the middle macro rows while the logic is placed. Its 40 um are
+# the only short way between the channels there, and every cell placed in it takes vertical tracks from
+# that traffic. The blockage goes once the cells are placed, because global routing counts it against the
+# tracks above it too, and the clock root belongs in the gap.
 foreach entry [swath_macros] {
     lassign $entry inst bank pair
     dict set middle_box $bank $pair [$inst getBBox]
 }
 set gap_box [list [[dict get $middle_box 1 0] xMax] [[dict get $middle_box 0 2] yMin] \
     [[dict get $middle_box 1 1] xMin] [[dict get $middle_box 1 0] yMax]]
-odb::dbBlockage_create $block {*}$gap_box
+set gap_blockage [odb::dbBlockage_create $block {*}$gap_box]
 puts "placement blockage over the column gap: [lmap value $gap_box {microns $value}]"
 
 # Keep the scan netlist's figure, which the floorplan was sized for, before placement repairs it
@@ -189,6 +191,7 @@ foreach inst [concat $held $spares] {
 # Join the supply pins of cells that placement added, and legalize so that stitching sees final places
 global_connect
 detailed_placement
+odb::dbBlockage_destroy $gap_blockage
 place_revision_ties
 detailed_placement
 check_placement
