@@ -197,50 +197,6 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "$returned feed buffers put back at the centre of their gates"
 
-# Hang every clock gate at one depth below its clock port. The tree builder finds its own levels and hangs
-# some feed buffers a level higher than the rest, so each of those gets a buffer in front of it.
-proc tree_depths {net depth} {
-    set depths {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[string match clock_gate_feed* [$inst getName]]} {
-            dict set depths $inst $depth
-        } elseif {[get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    set depths [dict merge $depths [tree_depths [$output getNet] [expr {$depth + 1}]]]
-                }
-            }
-        }
-    }
-    return $depths
-}
-set levelled {}
-foreach clock $clock_ports {
-    set depths [tree_depths [[$block findBTerm $clock] getNet] 0]
-    if {![dict size $depths]} {
-        continue
-    }
-    set deepest [tcl::mathfunc::max {*}[dict values $depths]]
-    dict for {feed depth} $depths {
-        lassign [centre [$feed getBBox]] x y
-        if {$depth < $deepest} {
-            unset_dont_touch [get_cells [$feed getName]]
-        }
-        for {} {$depth < $deepest} {incr depth} {
-            lappend levelled [insert_buffer -buffer_cell $gate_feed_buffer -load_pins [get_pins [$feed getName]/A] \
-                -location [list [microns $x] [microns $y]] -buffer_name clock_gate_level -net_name clock_gate_level]
-        }
-        $feed setDoNotTouch 1
-    }
-    puts "$clock: every clock gate behind [expr {$deepest + 1}] buffers from the port, [llength $levelled] level buffers so far"
-}
-detailed_placement
-set_dont_touch $levelled
-
 # Hold the spare flops from every later repair, now that the tree reaches their clock pins
 set spare_flops 0
 foreach inst [$block getInsts] {

@@ -38,10 +38,11 @@ proc utilization {} {
     return $percent
 }
 
-# Keep cells out of the column gap between the middle macro rows while the logic is placed. Its 40 um are
-# the only short way between the channels there, and every cell placed in it takes vertical tracks from
-# that traffic. The blockage goes once the cells are placed, because global routing counts it against the
-# tracks above it too, and the clock root belongs in the gap.
+# Keep the logic out of the column gap between the middle macro rows while it is placed. Its 40 um are the
+# only short way between the channels there, and every cell placed in it takes vertical tracks from that
+# traffic. The gap's spare cluster is placed there with the blockage lifted, since repairs and the clock
+# root come later, and the blockage goes for good once the cells are placed, because global routing
+# counts it against the tracks above it too.
 foreach entry [swath_macros] {
     lassign $entry inst bank pair
     dict set middle_box $bank $pair [$inst getBBox]
@@ -130,10 +131,12 @@ dict for {name region} $regions {
 
 # Add the spare clusters over every standard-cell area, fixed while the timing pass places the logic round them
 source [file join [file dirname [info script]] spares.tcl]
+odb::dbBlockage_destroy $gap_blockage
 set spares [create_spares]
 foreach inst $spares {
     $inst setPlacementStatus FIRM
 }
+set gap_blockage [odb::dbBlockage_create $block {*}$gap_box]
 
 # Find the macro output pins that reach a net through at most a few gates
 proc macro_sources {net depth} {
@@ -183,7 +186,9 @@ foreach inst [$block getInsts] {
     lappend held $inst
 }
 puts "[llength $held] capture registers fixed under their read pins"
+
 global_placement -timing_driven -incremental -density $placement_density
+odb::dbBlockage_destroy $gap_blockage
 foreach inst [concat $held $spares] {
     $inst setPlacementStatus PLACED
 }
@@ -191,7 +196,6 @@ foreach inst [concat $held $spares] {
 # Join the supply pins of cells that placement added, and legalize so that stitching sees final places
 global_connect
 detailed_placement
-odb::dbBlockage_destroy $gap_blockage
 place_revision_ties
 detailed_placement
 check_placement

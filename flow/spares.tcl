@@ -1,8 +1,7 @@
 # Spare cell clusters
 
 # Find the standard-cell areas between the macro columns and rows: {name orientation x1 y1 x2 y2}, with the
-# long side along the orientation and the macros' keep-outs left out. The column gap between the middle
-# macro rows holds no cell, since placement keeps it clear for the wires between the channels.
+# long side along the orientation and the macros' keep-outs left out
 proc spare_areas {} {
     set core [[ord::get_db_block] getCoreArea]
     set xs {}
@@ -30,6 +29,7 @@ proc spare_areas {} {
         [list channel_1 x [lindex $column_0 0] [expr {[lindex $row_2 1] + $pin_side}] \
             [lindex $column_1 1] [expr {[lindex $row_3 0] - $pin_side}]] \
         [list gap_south y $gap_x1 [$core yMin] $gap_x2 [lindex $row_0 1]] \
+        [list gap_middle y $gap_x1 [lindex $row_1 0] $gap_x2 [lindex $row_2 1]] \
         [list gap_north y $gap_x1 [lindex $row_3 0] $gap_x2 [$core yMax]]]
 }
 
