@@ -360,6 +360,91 @@ stall_last_words_off               ``run=stall``          no last word of a reve
 ``make reset-random-failing`` removes the ring reset of the row offsets, and
 the random start check finds them.
 
+Stall run in the two simulators
+-------------------------------
+
+The stall run lasts 34,087 cycles in the project's simulator and 34,395 in
+sign-off's Verilator run, and passes in both (this run). The other eleven
+runs have the same length in both. The cause is in the testbench, at 0 ns.
+The clocks are declared without a value and set low by their clock
+processes (``core_clk = 0``, ``ring_clk = 0``). In a four-state simulator
+that step from X to 0 is a falling edge, so the stimulus process
+(``always @(negedge core_clk)``) and the ring byte driver (``always
+@(negedge ring_clk)``) each run once at 0 ns and take seven numbers from the
+testbench's one random generator: the encoder count, the direction and four
+data words, and one ring byte. Verilator starts the clocks at 0, sees no
+edge, and takes none. From then on the two simulators draw the same
+sequence seven numbers apart. The run's random ``pixel_ready`` first
+differs in cycle 39, and the stall gaps, and with them the run's length,
+differ from there on. Both simulators give the clock a period of 8.696 ns,
+because the half period of 4.3475 ns rounds to the testbench's 1 ps
+precision, so the period is not the cause.
+
+The evidence, all from the same sources:
+
+================================================== ==============
+run of ``run=stall +seed=2``                        cycles
+================================================== ==============
+project's simulator                                 34,087
+Verilator, variables starting at 0 (sign-off)       34,395
+Verilator, variables starting at 1                  34,087
+project's simulator, clocks declared low            34,395
+Verilator, clocks declared low, either start value  34,395
+================================================== ==============
+
+Every progress line of each 34,087-cycle run matches the other, and so does
+every line of each 34,395-cycle run. ``tests/cases/bench_clock_start_edge.sv``,
+bound into the unchanged testbench, fails in the project's simulator
+because the generator no longer holds its seed at 1 ns. It passes once the
+clocks are declared low (``logic core_clk = 1'b0;`` and ``logic ring_clk =
+1'b0;``), which is the change proposed for the testbench. It has not been
+made, and until it is, the two simulators run different stimulus in every
+run, of which only the stall run's length shows it.
+
+Equivalence of the gated netlist
+--------------------------------
+
+``make equiv`` proves the netlist of one clock gate a word equal to the RTL.
+Synthesis asks the equivalence checker, through its hints, to read each
+library clock gate as the enable of the flops behind it, so the gated
+flops are compared as enabled registers on their clock. Registers are
+matched by behaviour, not one to one by name.
+
+A pass leaves three things to other checks:
+
+=============================== ======================================== ==========================================
+left unproved                   why                                      covered by
+=============================== ======================================== ==========================================
+the gate's latch timing         a gate is read as an ideal enable        the clock gating setup and hold checks
+                                                                         of sign-off's timing
+the gate's test enable          ``scan_en`` is held at 0                 the scan shift check, which clocks every
+                                                                         gated flop with ``scan_en`` high
+glitches on gated clocks        the glitch rule is off, because the      sign-off's gate-level simulation of the
+                                block has two clocks                     netlist with the testbench
+=============================== ======================================== ==========================================
+
+``make equiv-failing`` shows the job failing on a wrong gate. The script
+``tests/cases/clock_gate_enable_wrong.py`` copies the gate groups netlist
+and changes the enable of ``u_front.u_control.row_offset_gate_0`` (the
+28-bit offset of row 0) in one of two ways:
+
+* ``moved``: the gate takes the enable of row 1's offset
+  (``row_offset_gate_1``)
+* ``inverted``: the gate takes the input of the inverter that drives its
+  enable, or an added inverter where there is none
+
+The job fails on each, on the trial's netlist and on the base netlist
+alike, but without a trace (this run). The checker finds the 28 offset bits
+that differ and names the changed gate as the one change that mends them
+all, but it finds no run from a shared state in which the outputs part.
+Such a run needs a ring write, its commit across the clocks and a sweep's
+offset step, which is the likely reason. The checker therefore ends with no
+answer, which the job counts as a failure. The target requires that failure
+and the gate's name in the diagnosis. The same case with both resets named
+to the checker used up its time budget with no answer too. Neither wrong
+enable passed, but a failure on its own does not tell a wrong gate from a
+proof that ran out of time, so read the diagnosis of any failure.
+
 What is not checked
 -------------------
 
