@@ -105,3 +105,13 @@ bench-stall-cover-failing:
 
 .PHONY: bench-committed-failing bench-offsets-failing bench-reciprocal-failing bench-tracker-failing
 .PHONY: bench-queue-take-failing bench-queue-head-failing bench-stall-cover-failing
+
+# The testbench's clocks start unknown and fall at 0 ns in a four-state simulator, so the stimulus draws
+# random numbers before the first cycle and the two simulators run apart. This check fails on the locked
+# testbench, as a listed miss, and passes once the clocks are declared low.
+bench-clock-start:
+	@mkdir -p $(BENCH_CASES_DIR)/clock_start
+	$(SIMULATE_BENCH) tests/cases/bench_clock_start_edge.sv +run=stall +seed=2 +period_ns=8.695 \
+		> $(BENCH_CASES_DIR)/clock_start/bench.log 2>&1 || { grep "clock start" $(BENCH_CASES_DIR)/clock_start/bench.log; exit 1; }
+
+.PHONY: bench-clock-start

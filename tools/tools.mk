@@ -51,4 +51,24 @@ EQUIV_HINTS ?= $(SYNTH_DIR)/hints
 equiv: $(EQUIV_NETLIST)
 	$(call logged,tclsh tools/equiv.tcl swath_deskew $(EQUIV_NETLIST) $(EQUIV_HINTS) $(EQUIV_DIR) $(RTL_SOURCES),$(EQUIV_DIR).log)
 
+# The gate groups netlist with one clock gate's enable moved to another word's or inverted, each of which the job
+# must fail on and name that gate: make equiv-failing SYNTH_DIR=DIR EQUIV_FAILING_DIR=DIR
+EQUIV_GROUPS ?= $(SYNTH_DIR)/swath_deskew_groups.v
+EQUIV_FAILING_DIR ?= $(SYNTH_DIR)/equiv_failing
+EQUIV_FAILING_GATE := u_front.u_control.row_offset_gate_0
+
+equiv-failing: equiv-gate-moved-failing equiv-gate-inverted-failing
+
+equiv-gate-moved-failing equiv-gate-inverted-failing: equiv-gate-%-failing:
+	@test -f $(EQUIV_GROUPS) || { echo "equiv failing: no netlist $(EQUIV_GROUPS)"; exit 1; }
+	@mkdir -p $(EQUIV_FAILING_DIR)
+	python3 tests/cases/clock_gate_enable_wrong.py $* $(EQUIV_GROUPS) $(EQUIV_FAILING_DIR)/$*.v $(EQUIV_FAILING_GATE)
+	! $(call logged,tclsh tools/equiv.tcl swath_deskew $(EQUIV_FAILING_DIR)/$*.v $(EQUIV_HINTS) $(EQUIV_FAILING_DIR)/$* \
+		$(RTL_SOURCES),$(EQUIV_FAILING_DIR)/$*.log)
+	grep -q "Verdict: INCONCLUSIVE (exit 2)" $(EQUIV_FAILING_DIR)/$*.log
+	grep -q "diagnosis: suspect: $(EQUIV_FAILING_GATE) (sg13g2_slgcp_1)" $(EQUIV_FAILING_DIR)/$*.log
+	@echo "equiv case $*: the job failed and named $(EQUIV_FAILING_GATE)"
+
+.PHONY: equiv-failing equiv-gate-moved-failing equiv-gate-inverted-failing
+
 .PHONY: synth synth-unit equiv
