@@ -64,14 +64,9 @@ set_output_delay {*}$ring_reference -min 0.0 [get_ports {scan_out[7]}]
 # North: asynchronous resets
 set reset_inputs [get_ports {core_rst_n ring_rst_n}]
 
-# Time each reset input to one period of its own clock, as an input with no delay. Every release is
-# retimed by the reset synchronizers (in test mode the tester releases them), so a removal check would
-# say nothing and is dropped. A bound by set_max_delay would put every register clear behind an
-# exception, and synthesis then keeps the enable multiplexer of every register that the clear resets.
-set_input_delay {*}$core_reference -max 0.0 [get_ports core_rst_n]
-set_input_delay {*}$core_reference -min 0.0 [get_ports core_rst_n]
-set_input_delay {*}$ring_reference -max 0.0 [get_ports ring_rst_n]
-set_input_delay {*}$ring_reference -min 0.0 [get_ports ring_rst_n]
+# Bound each reset input to one core_clk period of the mode; each mode's file gives the bound. They have
+# no clock of their own, and every release is retimed by the reset synchronizers (in test mode the tester
+# releases them), so a removal check would say nothing and is dropped.
 set_false_path -hold -from $reset_inputs
 
 # Crossings between core_clk and ring_clk

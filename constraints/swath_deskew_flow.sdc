@@ -14,6 +14,14 @@ set scan_output 3.5
 
 source [file join [file dirname [info script]] swath_deskew_common.sdc]
 
+# North: resets, timed here as inputs with no delay against their own clock, which bounds them to one
+# period as the sign-off modes do. A bound by set_max_delay would put every register clear behind an
+# exception, and synthesis then keeps the enable multiplexer of every register that the clear resets.
+set_input_delay {*}$core_reference -max 0.0 [get_ports core_rst_n]
+set_input_delay {*}$core_reference -min 0.0 [get_ports core_rst_n]
+set_input_delay {*}$ring_reference -max 0.0 [get_ports ring_rst_n]
+set_input_delay {*}$ring_reference -min 0.0 [get_ports ring_rst_n]
+
 # North: scan enable, against both clocks
 set_input_delay {*}$core_reference -max 4.3 -add_delay [get_ports scan_en]
 set_input_delay {*}$core_reference -min 0.0 -add_delay [get_ports scan_en]

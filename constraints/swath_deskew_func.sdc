@@ -21,6 +21,9 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] swath_deskew_common.sdc]
 
+# North: asynchronous resets, bounded as the asynchronous inputs they are
+set_max_delay -ignore_clock_latency $core_period -from $reset_inputs
+
 # North: scan enable and test mode
 set_input_delay {*}$core_reference -max 4.3 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_reference -min 0.0 [get_ports {scan_en test_mode}]

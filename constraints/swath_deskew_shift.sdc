@@ -18,6 +18,9 @@ set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] swath_deskew_common.sdc]
 
+# North: asynchronous resets, bounded as the asynchronous inputs they are
+set_max_delay -ignore_clock_latency $core_period -from $reset_inputs
+
 # North: scan enable, against both clocks, which run together at 25 MHz in shift
 set_input_delay {*}$core_reference -max 16.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$core_reference -min 0.0 -add_delay [get_ports scan_en]
