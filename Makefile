@@ -156,23 +156,30 @@ front-end-check-failing:
 
 .PHONY: front-end-record front-end-check front-end-check-failing
 
-# Metal-only ECOs of the released layout, each in a build folder of its own: make eco-revision, make eco-logic.
+# Metal-only ECOs of the released layout, each in a build folder of its own: make eco-revision, eco-logic,
+# eco-enable or eco-hold.
 # Every step runs on the ECO's patched copy of the sources and its own folders, never on the base's.
 ECO_RTL = $(addprefix $(ECO_DIR)/,$(RTL_SOURCES))
 ECO_MAKE = $(MAKE) ECO_NAME=$(ECO_NAME) ECO_BASE=$(ECO_BASE) STAMPS=$(ECO_DIR)/stamps RTL_SOURCES="$(ECO_RTL)" \
 	SYNTH_DIR=$(ECO_DIR)/synth DFT_DIR=$(ECO_DIR)/dft PNR_DIR=$(ECO_PNR) -o $(ECO_PNR)/12_eco.odb -o $(ECO_PNR)/7_scan.odb
 
-eco-revision eco-logic: eco-%:
+ECO_NAMES := revision logic enable hold
+
+$(addprefix eco-,$(ECO_NAMES)): eco-%:
 	$(MAKE) eco ECO_NAME=$*
 
-# Copy the sources, apply the ECO's RTL and testbench patches, and describe the patched design
-$(ECO_DIR)/design.json: design.json $(ECO_PATCHES)/rtl.patch $(ECO_PATCHES)/bench.patch $(RTL_SOURCES) \
-		$(wildcard model/*.sv tb/*)
+# Copy the sources, apply the ECO's RTL and testbench patches, and describe the patched design. An ECO
+# that leaves the function as it is has no RTL patch, and one that the testbench cannot see has no
+# testbench patch. ECO_RTL_FROM names the base's RTL where it is not the checkout's.
+ECO_SOURCE_PATCHES = $(wildcard $(ECO_PATCHES)/rtl.patch $(ECO_PATCHES)/bench.patch)
+ECO_RTL_FROM ?= rtl
+
+$(ECO_DIR)/design.json: design.json $(ECO_SOURCE_PATCHES) $(wildcard $(ECO_RTL_FROM)/*.sv model/*.sv tb/*)
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/model $(ECO_DIR)/tb
 	mkdir -p $(ECO_DIR)
-	cp -r rtl model tb $(ECO_DIR)/
-	patch -p1 -d $(ECO_DIR) -i $(abspath $(ECO_PATCHES)/rtl.patch)
-	patch -p1 -d $(ECO_DIR) -i $(abspath $(ECO_PATCHES)/bench.patch)
+	cp -r $(ECO_RTL_FROM)/. $(ECO_DIR)/rtl
+	cp -r model tb $(ECO_DIR)/
+	$(foreach patch,$(ECO_SOURCE_PATCHES),patch -p1 -d $(ECO_DIR) -i $(abspath $(patch)) &&) true
 	sed -E 's#"(rtl|model|tb)/#"$(ECO_DIR)/\1/#' design.json > $@
 
 # Every testbench run on the patched copy
@@ -185,8 +192,8 @@ eco-bench:
 
 # Build the variant and run its own checks, then sign it off
 eco-variant: $(ECO_DIR)/design.json
-	$(ECO_MAKE) synth eco-bench
-	$(ECO_MAKE) eco-stage eco-stage-failing
+	$(ECO_MAKE) synth gate-groups eco-bench
+	$(ECO_MAKE) eco-stage eco-stage-failing $(if $(wildcard tests/cases/eco_$(ECO_NAME)_timing.tcl),eco-timing-failing)
 	$(ECO_MAKE) $(ECO_PNR)/12_eco.gds pnr-fill PNR_FILL_OPTIONS="-rd front_end_from=$(ECO_PNR)/12_base_fill.gds"
 	$(ECO_MAKE) pnr-rules pnr-clocks pnr-spares pnr-fill-check front-end-check front-end-check-failing
 	$(ECO_MAKE) scan-shift reset-x SCAN_NETLIST=$(ECO_PNR)/12_eco.v
@@ -194,9 +201,9 @@ eco-variant: $(ECO_DIR)/design.json
 	$(ECO_MAKE) eco-equiv-layout
 
 eco: eco-variant
-	signoff run signoff/$(TOP)_eco_$(ECO_NAME).toml --out $(ECO_DIR)/signoff
+	signoff run signoff/$(TOP)_eco_$(ECO_NAME).toml -D eco=$(ECO_DIR) --out $(ECO_DIR)/signoff
 
-.PHONY: eco eco-variant eco-revision eco-logic eco-bench
+.PHONY: eco eco-variant eco-bench $(addprefix eco-,$(ECO_NAMES))
 
 # Continuous integration: sources, placement, equivalence, early sign-off
 ci: check-sources place equiv-placed early scan-shift scan-shift-failing reset-x reset-x-failing \

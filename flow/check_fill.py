@@ -15,6 +15,7 @@ FILLER = 22
 METAL5 = 67
 TOP_METALS = [126, 134]
 FRONT_END = [1, 5]
+BASE_LAYERS = [1, 5, 6, 14, 31]
 
 layout = pya.Layout()
 layout.read(gds_file)
@@ -75,8 +76,12 @@ result(off_grid == 0, f"{off_grid} fill vertices off the {GRID} um grid")
 macro_names = set(macros.split())
 outlines = pya.Region()
 cells = pya.Region()
+base_layers = [index for index in (layout.find_layer(layer, 0) for layer in BASE_LAYERS) if index is not None]
 for instance in top.each_inst():
-    cells.insert(instance.bbox())
+    # Leave out the via cells, which draw nothing below Metal1, so a via that a metal-only change adds may
+    # lie over the released front-end fill
+    if any(not instance.cell.bbox(index).empty() for index in base_layers):
+        cells.insert(instance.bbox())
     if instance.cell.name in macro_names:
         outlines.insert(instance.bbox())
 over = sum(region.overlapping(outlines).count() for region in fill.values())

@@ -12,10 +12,15 @@ puts "eco: $patch on a copy of the released routed block"
 
 # Report the worst setup and hold slack at each corner
 proc corner_slacks {when} {
+    set slacks {}
     foreach corner {slow fast} {
-        puts [format "eco: %s, %s corner: setup %.3f ns, hold %.3f ns" $when $corner \
-            [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+        set setup [sta::worst_slack -max -corner $corner]
+        set hold [sta::worst_slack -min -corner $corner]
+        puts [format "eco: %s, %s corner: setup %.3f ns, hold %.3f ns" $when $corner $setup $hold]
+        dict set slacks $corner setup $setup
+        dict set slacks $corner hold $hold
     }
+    return $slacks
 }
 
 # Count the slew, capacitance and fanout violations
@@ -26,7 +31,7 @@ proc limit_violations {when} {
 
 # Time the base on wires extracted at each corner's RC
 extract_corners {slow fast}
-corner_slacks before
+set base_slacks [corner_slacks before]
 limit_violations before
 
 # Record every cell as placed, to hold the patch and the router to metal
@@ -349,15 +354,37 @@ if {$gone} {
 
 # Time the changed block on wires extracted again
 extract_corners {slow fast}
-corner_slacks after
+set eco_slacks [corner_slacks after]
 foreach name $touched {
     set wire [[$block findNet $name] getWire]
     puts [format "eco: %s, %.1f um of wire, %.1f um in the base" $name \
         [expr {$wire eq "NULL" ? 0.0 : [microns [$wire getLength]]}] [dict get $base_lengths $name]]
 }
 foreach name $touched {
-    puts "eco: worst paths through $name"
+    puts "eco: worst setup through $name"
     report_checks -through [get_nets $name] -path_delay max -format end -digits 3
-    report_checks -through [get_nets $name] -path_delay min -format end -digits 3
+    foreach corner {slow fast} {
+        puts "eco: worst hold through $name at the $corner corner"
+        report_checks -through [get_nets $name] -path_delay min -corner $corner -format end -digits 3
+    }
 }
 limit_violations after
+
+# Refuse a change that leaves a negative slack worse than the base's. Hold that a new path misses is met
+# with spare delay cells in the patch.
+set missed 0
+foreach corner {slow fast} {
+    foreach check {setup hold} {
+        set before [dict get $base_slacks $corner $check]
+        set after [dict get $eco_slacks $corner $check]
+        if {$after < 0 && $after < $before} {
+            puts [format "eco: %s missed at the %s corner: %.3f ns, %.3f ns in the base" $check $corner $after $before]
+            report_checks -corner $corner -path_delay [expr {$check eq "setup" ? "max" : "min"}] -format full_clock_expanded \
+                -fields {capacitance slew} -digits 3
+            incr missed
+        }
+    }
+}
+if {$missed} {
+    fail "the change misses setup or hold at $missed corner checks; see the paths above"
+}
