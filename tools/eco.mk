@@ -2,7 +2,7 @@
 
 ECO_BASE ?= build/pnr
 ECO_NAME ?= revision
-ECO_DIR = build/eco_$(ECO_NAME)
+ECO_DIR ?= build/eco_$(ECO_NAME)
 ECO_PNR = $(ECO_DIR)/pnr
 ECO_PATCHES ?= eco/$(ECO_NAME)
 ECO_PATCH = $(ECO_PATCHES)/patch.tcl
@@ -27,6 +27,21 @@ $(ECO_PNR)/eco.done: $(ECO_PNR)/12_base.odb $(ECO_PATCH) flow/eco_metal.tcl $(PN
 
 eco-stage: $(ECO_PNR)/eco.done
 
+# Stage with a patch that leaves the ECO's new path without its delay cells, which it must refuse on hold,
+# for an ECO that has such a case
+ECO_TIMING_CASE = tests/cases/eco_$(ECO_NAME)_timing.tcl
+ECO_TIMING_FAILING = $(ECO_DIR)/timing_failing
+
+eco-timing-failing: $(ECO_PNR)/12_base.odb flow/eco_metal.tcl $(ECO_TIMING_CASE)
+	rm -rf $(ECO_TIMING_FAILING)
+	mkdir -p $(ECO_TIMING_FAILING)
+	ln -s $(abspath $(ECO_PNR))/12_base.odb $(abspath $(ECO_PNR))/12_base.def $(abspath $(ECO_PNR))/3_rules.tcl \
+		$(ECO_TIMING_FAILING)/
+	! $(PNR_ENV) PNR_RESULTS=$(ECO_TIMING_FAILING) ECO_PATCH=$(ECO_TIMING_CASE) taskset -c $(PNR_ROUTE_CORES) $(PNR_EXE) \
+		-threads $(PNR_ROUTE_THREADS) -no_splash -log $(ECO_TIMING_FAILING)/12_eco.log -exit flow/eco_metal.tcl
+	grep "^eco: hold missed at the fast corner" $(ECO_TIMING_FAILING)/12_eco.log
+	grep "^FAIL: the change misses setup or hold" $(ECO_TIMING_FAILING)/12_eco.log
+
 # Stage with a patch that adds a cell, which it must refuse
 ECO_STAGE_CASE ?= tests/cases/eco_patch_adds_cell.tcl
 ECO_FAILING = $(ECO_DIR)/stage_failing
@@ -43,6 +58,6 @@ eco-stage-failing: $(ECO_PNR)/12_base.odb flow/eco_metal.tcl $(ECO_STAGE_CASE)
 # that RTL. The routed netlist against the RTL alone leaves the multipliers undecided after half an hour.
 eco-equiv-layout:
 	$(call logged,tclsh tools/equiv_netlists.tcl swath_deskew $(ECO_DIR)/synth/swath_deskew.v $(ECO_PNR)/12_eco.v \
-		$(ECO_DIR)/equiv_layout,$(ECO_DIR)/equiv_layout.log)
+		$(ECO_DIR)/equiv_layout $(ECO_DIR)/synth/hints,$(ECO_DIR)/equiv_layout.log)
 
-.PHONY: eco-stage eco-stage-failing eco-equiv-layout
+.PHONY: eco-stage eco-stage-failing eco-timing-failing eco-equiv-layout

@@ -1,7 +1,7 @@
 # Swath deskew equivalence of two netlists
 
-# Take the top, the reference netlist, the netlist to prove and the work folder
-lassign $argv top reference netlist folder
+# Take the top, the reference netlist, the netlist to prove, the work folder and the reference's synthesis hints
+lassign $argv top reference netlist folder hints
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set threads [expr {[info exists ::env(TOOL_THREADS)] ? $::env(TOOL_THREADS) : 4}]
 set libraries [list \
@@ -46,6 +46,18 @@ puts $channel "mode: replace"
 puts $channel "clock: \[core_clk, ring_clk\]"
 puts $channel "control_rule: off"
 puts $channel "constants: {scan_en: 0}"
+
+# Add the keys that the reference's synthesis hints ask for, such as clock gates read as enables
+if {$hints ne ""} {
+    set channel_hints [open $hints/hints.lec]
+    foreach line [split [read $channel_hints] "\n"] {
+        if {[regexp {^# the job needs (\w+): (\S+)} $line -> key value]} {
+            puts $channel "$key: $value"
+            puts "equiv: $key $value, from the synthesis hints"
+        }
+    }
+    close $channel_hints
+}
 puts $channel "threads: $threads"
 puts $channel "budget_wall_s: 1800"
 puts $channel "report_json: 'report.json'"
