@@ -518,15 +518,15 @@ listed below with its fix and the test or run that covers it.
        and the gate has one size and is held from repair.
      - major
      - Every gate drives one level of branch buffers of at most eight flops
-       each, and a gate is copied for each part of its word beyond 300 um,
+       each, and a gate is copied for each part of its word beyond 150 um,
        so no gate drives more than eight buffers. The tree stage fails on a
        gate that drives anything else. A word is gated only where the gate,
        its feed buffer and its branch buffers cost less than the word's
        clock power saves.
      - r23 (the estimate per word, with the cost of gate, feed and branch
-       buffers); r25 (352 gates, 597 branch buffers, worst gate output
-       slew 307 ps at slow on the tree stage, sign-off's electrical check
-       on the trial).
+       buffers); r25 (the trial); r27 and r29 (335 gates, 652 branch
+       buffers, worst gate output slew 210 ps at slow on the tree stage,
+       sign-off's electrical check on release 1.2).
    * - P2
      - One enable of sweep control loads 178 bits. Gated as one group, a
        fix that adds a load condition to the pitch alone would need hold
@@ -539,8 +539,11 @@ listed below with its fix and the test or run that covers it.
        spare mix derived again from the gated netlist and a trial ECO on a
        gated word belong to release 1.2.
      - r25 (577 gates of synthesis, which share a word out over gates of
-       eight flops and mix words, become 180 gates of one word each);
-       release 1.2 for the spare mix and the ECO trial.
+       eight flops and mix words, become 180 gates of one word each); r27
+       (214 gates of one word each in release 1.2, the spare mix derived
+       again with an AND and an OR for a gate's enable); r30 (an ECO that
+       adds a load condition to ANCHOR2 by rewiring its gate's enable
+       through spare gates).
    * - P3
      - Gated branches of a few to hundreds of flops lead their flops by
        0.26 to 1 ns; a tree balanced within 0.27 to 0.33 ns would pass the
@@ -549,11 +552,13 @@ listed below with its fix and the test or run that covers it.
      - Every gated branch has one shape (feed buffer, gate, one level of
        branch buffers), the tree is built above the feed buffers and
        balances the delay behind each gate, and the skew with derates is
-       checked on the tree stage against 0.5 ns.
+       checked on the tree stage against 0.5 ns. The gates stand at the
+       tree builder's depths, not at one level (G3).
      - r25 (``make gating-tree-check GATING=trial``: 0.393 ns at slow on
        the tree stage, 0.461 ns after routing, against 0.46 ns in 1.1;
-       sign-off's clock check on the trial). The gates hang 4 to 7 buffers
-       below the clock port, not at one level; release 1.2.
+       sign-off's clock check on the trial); r27 and r29 (0.354 ns at the
+       tree stage, 0.400 / 0.255 / 0.192 ns routed at slow, typical and
+       fast, sign-off's clock check).
    * - P4
      - The saving was counted from how often values change. The line
        reader's capture and stage registers load in every cycle without an
@@ -564,17 +569,86 @@ listed below with its fix and the test or run that covers it.
        sustained run (``make enable-duty``), and a word is gated only where
        that share pays for its gate. The RTL states the enables of the
        line reader's capture and stage registers and of the speed error
-       count (``gating/enables.patch``), and the head's valid stays on the
-       ungated tree (``gating/ungated.txt``).
-     - r23 (estimate 11.0 mW); r25 (41.95 mW against 53.62 mW, 11.7 mW
-       less, on the routed trial).
+       count, and the head's valid stays on the ungated tree
+       (``flow/ungated_registers.txt``).
+     - r23 (estimate 11.0 mW); r25 (41.95 mW on the routed trial); r27
+       (the duty of each enable stated in the RTL); r29 (39.07 mW against
+       53.62 mW in release 1.2).
    * - P5
      - The equivalence job named no treatment of clock gates; inferred
        gates have no counterpart in the RTL.
      - minor
      - The job takes the keys that the synthesis hints ask for
-       (gates read as enables) with the hints folder. The case was
-       not confirmed: the same netlist was also proved without the key.
-       Neither pass judges glitches on the gated clocks, the gate's latch
-       timing or its test enable, which timing and scan shift cover.
-     - r25 (both proofs of the trial's netlist of one gate a word).
+       (gates read as enables) with the hints folder. The trial's netlist
+       was also proved without the key, so the case itself was not
+       confirmed; a netlist with a wrong gate enable fails the job (G4).
+       No pass judges glitches on the gated clocks, the gate's latch
+       timing or its test enable, which gate-level simulation, timing and
+       scan shift cover.
+     - r25 (both proofs of the trial's netlist); r28 and ``make
+       equiv-failing``.
+   * - G1
+     - The trial's gates come from another constraint set: with the
+       block's own constraints synthesis inferred no gate, so it was
+       synthesized against the period alone.
+     - major
+     - Synthesis runs with the layout constraints. Three causes were found
+       and removed: crossing bounds from every register of a clock, resets
+       bounded by set_max_delay, and ``test_mode`` timed against both
+       clocks. The crossings are bounded from clock to clock, and the flow
+       constraints time the resets as inputs (the sign-off modes keep
+       set_max_delay, which sign-off requires of an asynchronous input).
+       No variant gated a ``ring_clk`` word, so the RTL states those gates,
+       one a word; the cause of that was not found.
+     - r27 (the constraint variants and what synthesis reported); sign-off's
+       sdc, constrained and exceptions checks on release 1.2 (r29).
+   * - G2
+     - Gate copies crowd the column gap: 172 copies, 853 clock nets above
+       the leaves, global routing over capacity on 1,617 edges, 2.0 mW in
+       copies and feed buffers.
+     - major
+     - Placement weights each gate's output net, so a word's flops stay
+       together (121 copies); neighbouring gates that drive as many branch
+       buffers share a feed buffer (170); the nets at a gate take no clock
+       rule (117 nets under it); the logic is kept out of the column gap
+       while it is placed.
+     - r27 (the weight against copies and overflow, 13 edges before repair,
+       and the seed variation, which stays open: 8 to 836 edges over five
+       seeds); r29.
+   * - G3
+     - The trial's gates hang 4 to 7 buffers below the clock port, not at
+       one depth.
+     - minor
+     - Not met. The tree builder finds its own levels and hangs a gate
+       higher where its branch needs an earlier edge; a buffer put in front
+       of every higher gate gave one depth on one placement but took 192
+       buffers on the next and raised the skew with derates over 0.5 ns.
+       The gates stand behind 5, 6 and 7 buffers from ``core_clk`` (73,
+       219 and 11 gates), with skew and hold met at every corner.
+     - r27 (the trial of one depth and why it was taken out); r29 (skew
+       and hold at slow, typical and fast).
+   * - G4
+     - No run showed the equivalence job failing on a wrong gate.
+     - minor
+     - ``make equiv-failing`` moves one gate's enable to another word's, or
+       inverts it, and requires the job to fail and name that gate. It
+       fails with no answer rather than a difference, so a failure must be
+       read in its diagnosis.
+     - r28 (trial and base netlists).
+   * - G5
+     - The README named tags that a clone does not carry.
+     - minor
+     - The README and the ECO notes name the release commits.
+     - README, Release.
+   * - G6
+     - Two causes were open: the models' ``pixel_ready`` hold and the stall
+       run's length in the two simulators.
+     - minor
+     - The arc was computed from the Liberty table: sign-off follows it,
+       and the place-and-route tool takes up to 53 ps off because it times
+       a signal and its inverse on one cell as switching together. The
+       views now turn that off. The stall run's length comes from the
+       locked testbench's clocks, which start unknown and fall at 0 ns in a
+       four-state simulator; the change proposed for the testbench is not
+       made, and its check (``make bench-clock-start``) is a listed miss.
+     - r28; r29 (``make views-compare`` on release 1.2).

@@ -573,6 +573,15 @@ midway between the two macro rows of their channel, before that placement,
 because the macro's 6.8 ns access at slow leaves their paths little room
 for wire.
 
+Placement weights every clock gate's output net by 8, which keeps each
+gated word's flops together, so that one gate reaches them. It keeps the
+logic out of the column gap between the middle macro rows while the cells
+are placed, because that gap is the only short way between the channels
+there and every cell in it takes tracks from that traffic. The blockage is
+lifted for the gap's spare cluster and again once the cells are placed,
+since the clock root and the repairs belong there and global routing counts
+a placement blockage against the tracks above it.
+
 Sizing the regions
 ~~~~~~~~~~~~~~~~~~
 
@@ -725,10 +734,23 @@ Clock tree
 ``core_clk`` enters at the north edge over the column gap. A buffer at the
 pin drives a trunk down the gap to the root buffer at the centre of the core,
 in the gap, and the tree spreads from there to both macro columns and all
-regions. Each clock gate gets a buffer of its own beside it. Without one, a
-gate hangs on an upper net of the tree, and the router takes that net for a
-leaf net and routes it off the clock layers. ``ring_clk`` gets a tree of its
-own from its pin above the west strip.
+regions. ``ring_clk`` gets a tree of its own from its pin above the west
+strip.
+
+Every clock gate serves one register word. Below it the tree stage splits
+the word's flops by place into branches of at most eight flops, each under a
+branch buffer (``sg13g2_buf_4``) at its centre, and puts the gate at the
+centre of its branches. A gate has one size, so a word that spreads beyond
+150 um gets a copy of its gate for each part, on the same enable. Above the
+gates, neighbouring gates within 150 um that drive about as many branch
+buffers (one, two, up to four, up to eight) share a feed buffer
+(``sg13g2_buf_4``), at most eight gates each, and the tree is built above
+the feed buffers and the ungated flops alone. The tree builder balances
+each feed buffer by the delay behind it, so it hangs the gates at the depth
+that their branches need rather than at one depth. The nets at a gate, from
+its feed buffer and to its branch buffers, stay within one word's
+neighbourhood and count as leaves. The skew with derates at the tree stage
+must be at most 0.5 ns at slow, 0.1 ns inside the routed limit.
 
 The tree is built from buffers of drive 2 to 16, with at most eight sinks a
 leaf (the kit's fanout limit) and a slew target of 0.25 ns. It is built
@@ -845,7 +867,7 @@ an OR for a clock gate's enable, two scan flops, delay cells, antenna diodes
 and its own ties. Clusters in the two channels hold three more delay cells,
 because they face the macros' data and mask pins, whose hold at the slow
 corner is up to 0.93 ns. The counts below are of the synthesized netlist
-with one clock gate to a register word (this run).
+with one clock gate to a register word (r27).
 
 =================== =========================== ===== ==================================
 role                cell                        count reason
@@ -943,14 +965,12 @@ are left out, and is reached mostly from the channels. The layout samples
 every area on a 10 um grid and adds a cluster at the point that reaches most
 of the samples still out of reach, which puts one cluster in each of the
 three gap segments. The result is 57 clusters, 34 of them in the channels,
-and 1,470 spare cells: 2.81% of the 52,368 placed cells at the clock tree
-stage of this run (3.02% of the 48,670 cells at placement). Release 1.1 had
-1,356 spare cells, 2.41% of its routed block (r18). The largest wire
-distance from a logic cell to a cluster is 136.3 um at both stages. The
-gated block has fewer cells than release 1.1, so the share rises. Clusters
-of 24 to 27 cells, 45 to 70 of them, make 1.9 to 3.6% of a gated block of
-52,000 to 56,000 cells, and the spare check notes a share outside that
-band. One cluster to 1% of the cells, 28 clusters, would leave large parts
+and 1,470 spare cells: 2.78% of the 52,837 placed cells of release 1.2
+(r29). Release 1.1 had 1,356 spare cells, 2.41% of its routed block (r18).
+The largest wire distance from a logic cell to a cluster is 135.2 um. The
+gated block has fewer cells than release 1.1 and each cluster two more, so
+the share rises above the 1.6 to 2.5% that the plan expected, and the spare
+check notes it. One cluster to 1% of the cells, 28 clusters, would leave large parts
 of the channels beyond 150 um. The block stays well under its limit of
 64,000 cells.
 
