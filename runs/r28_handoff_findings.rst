@@ -195,7 +195,15 @@ ring write, its commit across the clocks and a sweep's offset step, which
 is the likely reason. The same case with both resets named to the checker
 used up its time budget with no answer too. So the case fails as it must,
 but a failure alone does not tell a wrong gate from a proof that ran out of
-time: read its diagnosis. EQUIV_FINAL
+time: read its diagnosis. On release 1.2's netlist (cc44088, with the ring
+and loop gates stated in the RTL) ``make equiv-failing`` passed too: each
+wrong copy ended with::
+
+    Verdict: INCONCLUSIVE (exit 2)
+    equiv case moved: the job failed and named u_front.u_control.row_offset_gate_0
+
+after about nine minutes each, and the correct groups netlist proved equal
+to the RTL (``make equiv``).
 
 A pass leaves the gate's latch timing to the clock gating checks of
 sign-off's timing, its test enable (held at 0 by the job) to the scan shift
