@@ -72,3 +72,20 @@ equiv-gate-moved-failing equiv-gate-inverted-failing: equiv-gate-%-failing:
 .PHONY: equiv-failing equiv-gate-moved-failing equiv-gate-inverted-failing
 
 .PHONY: synth synth-unit equiv
+
+# A row loop's centre gate held open, which changes no output, proved equal to the unchanged RTL: make
+# equiv-centre-gate-open, in a folder of its own. The netlist of the patched RTL is taken as built, so
+# that the proof's reference stays the unchanged RTL.
+CENTRE_GATE_DIR ?= build/centre_gate_open
+CENTRE_GATE_RTL = $(patsubst rtl/%,$(CENTRE_GATE_DIR)/rtl/%,$(RTL_SOURCES))
+
+equiv-centre-gate-open: tests/cases/loop_centre_gate_open.patch
+	rm -rf $(CENTRE_GATE_DIR)/rtl && mkdir -p $(CENTRE_GATE_DIR)
+	cp -r rtl $(CENTRE_GATE_DIR)/rtl
+	patch -p1 -d $(CENTRE_GATE_DIR) -i $(abspath tests/cases/loop_centre_gate_open.patch)
+	$(MAKE) synth gate-groups SYNTH_DIR=$(CENTRE_GATE_DIR)/synth STAMPS=$(CENTRE_GATE_DIR)/stamps \
+		PNR_DIR=$(CENTRE_GATE_DIR)/pnr RTL_SOURCES="$(CENTRE_GATE_RTL)"
+	$(MAKE) equiv EQUIV_NETLIST=$(CENTRE_GATE_DIR)/synth/swath_deskew_groups.v EQUIV_HINTS=$(CENTRE_GATE_DIR)/synth/hints \
+		EQUIV_DIR=$(CENTRE_GATE_DIR)/equiv -o $(CENTRE_GATE_DIR)/synth/swath_deskew_groups.v
+
+.PHONY: equiv-centre-gate-open
