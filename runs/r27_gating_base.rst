@@ -91,7 +91,9 @@ passed, and sign-off's lock, design, bench and coverage groups passed
 (99.74% of lines, 98.66% of branches). Mutants are 27 of 30 (control 20 of
 20), against 29 of 30 before: survivor 15 holds the centre gate's enable of
 one row at 1, which changes no output because the exact load stays inside,
-and sign-off's proof of that ran out of time; survivor 20 (the divider's
+and sign-off's proof of that ran out of time (so did the project's own
+equivalence job on the netlist of every row's centre gate held open, ``make
+equiv-centre-gate-open``, which ended with no answer); survivor 20 (the divider's
 quotient without reset) was proved harmless in earlier runs and not in
 these; survivor 21 is the captured sample bit that no test reaches. The
 sign-off bar is 26 of 30.
