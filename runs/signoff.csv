@@ -5,16 +5,16 @@ swath_deskew,bench_line_start_cycles,4
 swath_deskew,cell_area_um2,831813
 swath_deskew,core_area_um2,2.599e+06
 swath_deskew,die_area_um2,2.64923e+06
-swath_deskew,excepted_endpoints,17485
-swath_deskew,exceptions,8
+swath_deskew,excepted_endpoints,21212
+swath_deskew,exceptions,10
 swath_deskew,hold_slack_ns,0.124073
 swath_deskew,lane_column_cycles,8
-swath_deskew,max_delays_ns,40
+swath_deskew,max_delays_ns,48.695
 swath_deskew,period_ns,8.695
 swath_deskew,power_mw,39.0745
 swath_deskew,setup_slack_ns,0.35866
 swath_deskew,synth_cells,42813
-swath_deskew,timed_endpoints,41023
+swath_deskew,timed_endpoints,41025
 swath_deskew,wire_length_um,3.07117e+06
 swath_deskew_eco_logic,bench_column_cycles,4
 swath_deskew_eco_logic,bench_lanes,2
