@@ -72,19 +72,29 @@ set_false_path -hold -from $reset_inputs
 # Crossings between core_clk and ring_clk
 set crossing_bound 40.0
 
+# Start the crossing bounds at the clocks, or at the clocks' registers in shift mode. A bound from every
+# register of a clock also covers each enable path inside that clock, and synthesis then gates no register,
+# so the layout and the functional mode start at the clocks, ports timed against the other clock included.
+# Shift mode times scan_en against both clocks, which run together there, and leaves the ports out.
+if {$crossing_starts eq "registers"} {
+    set ring_start [all_registers -clock ring_clk]
+    set core_start [all_registers -clock core_clk]
+} else {
+    set ring_start [get_clocks ring_clk]
+    set core_start [get_clocks core_clk]
+}
+
 # Bound every path from ring_clk into core_clk to one ring period, and drop its hold check because the
 # clocks have no phase relation. Single bits cross into two-flop synchronizers. The configuration words
 # are held stable by the handshake. config_crossing toggles the request one ring_clk cycle (40 ns) after
 # it loads the words, and the core takes them three core_clk periods after the request reaches its
 # synchronizer, so no sooner than 66 ns after the words leave. With a 40 ns bound every word has settled
-# before the request even leaves. The bounds run from clock to clock, ports timed against the other clock
-# included, because a bound from every register of a clock also covers each enable path inside that
-# clock, and synthesis then gates no register.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# before the request even leaves.
+set_max_delay -ignore_clock_latency $crossing_bound -from $ring_start -to [get_clocks core_clk]
+set_false_path -hold -from $ring_start -to [get_clocks core_clk]
 
-# Bound core_clk registers into ring_clk in the same way. status_crossing toggles its request one core_clk
-# cycle after it captures the counters, and the ring side takes them three ring_clk periods after the
-# request reaches its synchronizer, so no sooner than 128 ns after the capture.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Bound core_clk into ring_clk in the same way. status_crossing toggles its request one core_clk cycle
+# after it captures the counters, and the ring side takes them three ring_clk periods after the request
+# reaches its synchronizer, so no sooner than 128 ns after the capture.
+set_max_delay -ignore_clock_latency $crossing_bound -from $core_start -to [get_clocks ring_clk]
+set_false_path -hold -from $core_start -to [get_clocks ring_clk]

@@ -12,6 +12,8 @@ set ring_output 16.0
 set scan_input 4.3
 set scan_output 3.5
 
+set crossing_starts clocks
+
 source [file join [file dirname [info script]] swath_deskew_common.sdc]
 
 # North: resets, timed here as inputs with no delay against their own clock, which bounds them to one

@@ -19,6 +19,8 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold test mode off in functional mode. Test mode bypasses the reset synchronizers for scan.
 set_case_analysis 0 [get_ports test_mode]
 
+set crossing_starts clocks
+
 source [file join [file dirname [info script]] swath_deskew_common.sdc]
 
 # North: asynchronous resets, bounded as the asynchronous inputs they are

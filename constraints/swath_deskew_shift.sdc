@@ -16,6 +16,8 @@ set scan_output 16.0
 # its net to every scan flop, clock gate and macro enable is timed.
 set_case_analysis 1 [get_ports test_mode]
 
+set crossing_starts registers
+
 source [file join [file dirname [info script]] swath_deskew_common.sdc]
 
 # North: asynchronous resets, bounded as the asynchronous inputs they are

@@ -5,7 +5,7 @@ swath_deskew,bench_line_start_cycles,4
 swath_deskew,cell_area_um2,831813
 swath_deskew,core_area_um2,2.599e+06
 swath_deskew,die_area_um2,2.64923e+06
-swath_deskew,excepted_endpoints,21212
+swath_deskew,excepted_endpoints,8378
 swath_deskew,exceptions,10
 swath_deskew,hold_slack_ns,0.124073
 swath_deskew,lane_column_cycles,8
