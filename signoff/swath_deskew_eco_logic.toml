@@ -7,7 +7,7 @@ patience = 3
 eco = "build/eco_logic"
 
 [files]
-synth = "$eco/synth/swath_deskew.v"
+synth = "$eco/synth/swath_deskew_groups.v"
 def = "$eco/pnr/12_eco.def"
 gds = "$eco/pnr/12_eco_fill.gds"
 
@@ -20,7 +20,7 @@ reason = "STATUS bit 3 is made from a spare flop and spare gates, wired in metal
 # Only the nets of the patch are routed again, and no cell moves or changes size
 [[goal]]
 figure = "nets_rerouted"
-max = 11
+max = 12
 
 [[goal]]
 figure = "cells_moved"

@@ -7,7 +7,7 @@ patience = 3
 eco = "build/eco_revision"
 
 [files]
-synth = "$eco/synth/swath_deskew.v"
+synth = "$eco/synth/swath_deskew_groups.v"
 def = "$eco/pnr/12_eco.def"
 gds = "$eco/pnr/12_eco_fill.gds"
 

@@ -34,7 +34,7 @@ through both resets.
          7'h04: value = pitch[7:0];
 --- a/tb/swath_deskew_tb.sv
 +++ b/tb/swath_deskew_tb.sv
-@@ -1570,6 +1570,8 @@
+@@ -1695,6 +1695,8 @@
      check_identity("after reset");
      ring_read(7'h06, value);
      if (value !== 8'h10) fail($sformatf("PITCH2 reset %02h", value));
@@ -43,7 +43,7 @@ through both resets.
      $display("PROGRESS %s: every register written and read", run_name);
      for (int pass = 0; pass < 3; pass++) begin
        foreach (rw[i]) begin
-@@ -1642,7 +1644,7 @@
+@@ -1767,7 +1769,7 @@
      ring_wait_idle();
      wait_transfer();
      ring_read(7'h02, value);
@@ -52,7 +52,7 @@ through both resets.
      ring_read(7'h01, value);
      if (value !== 8'h01) fail($sformatf("CONTROL %02h, expected 01", value));
      start_scene(1.0, first_start_px(1.0));
-@@ -1655,9 +1657,32 @@
+@@ -1780,9 +1782,32 @@
      drain(6000);
      expect_counters(0, 0, 0);
      counter_checks();
@@ -85,7 +85,7 @@ through both resets.
    // VERSION and REVISION in and after a core reset, after a ring reset and after both
    // Each reset falls between ring edges, because one that falls on an edge races the check of the ring outputs.
    task automatic identity_through_resets();
-@@ -1875,7 +1900,7 @@
+@@ -2000,7 +2025,7 @@
        pulse_core_reset();
        wait_transfer();
        ring_read(7'h02, status);

@@ -1,45 +1,45 @@
-# Commit done on the spares of cluster 04
+# Commit done on the spares of cluster 05
 
 # Hold commit done in the cluster's ring_clk flop
 eco_net commit_done_next
-eco_disconnect spare_04_flop1 D
-eco_connect spare_04_flop1 D commit_done_next
+eco_disconnect spare_05_flop1 D
+eco_connect spare_05_flop1 D commit_done_next
 
-# Invert committed valid (_0951_) and commit done
-eco_net committed_valid_n
-eco_disconnect spare_04_inv0 A
-eco_connect spare_04_inv0 A _0951_
-eco_connect spare_04_inv0 Y committed_valid_n
-eco_net commit_done_n
-eco_disconnect spare_04_inv1 A
-eco_connect spare_04_inv1 A spare_04_flop1_scan
-eco_connect spare_04_inv1 Y commit_done_n
+# Find no commit pending: none held (_0851_) and none busy (_0980_)
+eco_net commit_idle
+eco_disconnect spare_05_nor0 A
+eco_disconnect spare_05_nor0 B
+eco_connect spare_05_nor0 A _0851_
+eco_connect spare_05_nor0 B _0980_
+eco_connect spare_05_nor0 Y commit_idle
 
-# Set commit done once a commit is valid and none is pending (u_ring._112_)
-eco_disconnect spare_04_oai21 A1
-eco_disconnect spare_04_oai21 A2
-eco_disconnect spare_04_oai21 B1
-eco_connect spare_04_oai21 A1 u_ring._112_
-eco_connect spare_04_oai21 A2 committed_valid_n
-eco_connect spare_04_oai21 B1 commit_done_n
-eco_connect spare_04_oai21 Y commit_done_next
+# Set commit done once a commit is valid (_0855_) and none is pending
+eco_net commit_done_next_n
+eco_disconnect spare_05_aoi21 A1
+eco_disconnect spare_05_aoi21 A2
+eco_disconnect spare_05_aoi21 B1
+eco_connect spare_05_aoi21 A1 _0855_
+eco_connect spare_05_aoi21 A2 commit_idle
+eco_connect spare_05_aoi21 B1 spare_05_flop1_scan
+eco_connect spare_05_aoi21 Y commit_done_next_n
+eco_disconnect spare_05_inv0 A
+eco_connect spare_05_inv0 A commit_done_next_n
+eco_connect spare_05_inv0 Y commit_done_next
 
-# Add commit done at address 0x02 (u_ring._085_) to the other bit 3 terms of the read (u_ring._176_)
-eco_net status_bit3_n
-eco_disconnect spare_04_aoi21 A1
-eco_disconnect spare_04_aoi21 A2
-eco_disconnect spare_04_aoi21 B1
-eco_connect spare_04_aoi21 A1 spare_04_flop1_scan
-eco_connect spare_04_aoi21 A2 u_ring._085_
-eco_connect spare_04_aoi21 B1 u_ring._176_
-eco_connect spare_04_aoi21 Y status_bit3_n
+# Select commit done at address 0x02 (u_ring._058_)
+eco_net status_commit_done_n
+eco_disconnect spare_05_nand0 A
+eco_disconnect spare_05_nand0 B
+eco_connect spare_05_nand0 A spare_05_flop1_scan
+eco_connect spare_05_nand0 B u_ring._058_
+eco_connect spare_05_nand0 Y status_commit_done_n
 
-# Invert the sum with a NAND of one net, and put it in place of the old terms at REVISION bit 3's gate
-eco_net status_bit3
-eco_disconnect spare_04_nand0 A
-eco_disconnect spare_04_nand0 B
-eco_connect spare_04_nand0 A status_bit3_n
-eco_connect spare_04_nand0 B status_bit3_n
-eco_connect spare_04_nand0 Y status_bit3
-eco_disconnect u_ring._481_ B1
-eco_connect u_ring._481_ B1 status_bit3
+# Add it to the other read terms of bit 3 (u_ring._196_, low when one is set) ahead of the ring output mux
+eco_net status_bit3_terms
+eco_disconnect spare_05_and A
+eco_disconnect spare_05_and B
+eco_connect spare_05_and A u_ring._196_
+eco_connect spare_05_and B status_commit_done_n
+eco_connect spare_05_and X status_bit3_terms
+eco_disconnect u_ring._495_ A2
+eco_connect u_ring._495_ A2 status_bit3_terms

@@ -2,7 +2,7 @@ Commit done: STATUS bit 3 is set once a commit has reached the core, and only a 
 
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
-@@ -32,6 +32,7 @@
+@@ -33,6 +33,7 @@
    logic [ROWS-1:0][15:0] offset;
    logic [23:0] pitch;
    logic [7:0] revision;
@@ -10,7 +10,7 @@ Commit done: STATUS bit 3 is set once a commit has reached the core, and only a 
  
    // PITCH is held as its difference from the reset value so that every flop
    // resets to zero. The kit's scan flop has no set input.
-@@ -84,6 +85,15 @@
+@@ -132,6 +133,15 @@
      end
    end
  
@@ -26,7 +26,7 @@ Commit done: STATUS bit 3 is set once a commit has reached the core, and only a 
    assign working_config.offset = offset;
    assign working_config.anchor = anchor;
    assign working_config.pitch = pitch;
-@@ -94,7 +104,7 @@
+@@ -142,7 +152,7 @@
      case (read_address)
        7'h00: read_data = VERSION;
        7'h01: read_data = {7'b0, enable};

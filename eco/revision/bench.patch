@@ -1,4 +1,4 @@
-The testbench expects REVISION 0x11.
+The testbench expects REVISION 0x21.
 
 --- a/tb/swath_deskew_tb.sv
 +++ b/tb/swath_deskew_tb.sv
@@ -6,8 +6,8 @@ The testbench expects REVISION 0x11.
  
    // Identification registers: map version, and base-layer release and metal revision
    localparam bit [7:0] MAP_VERSION = 8'h02;
--  localparam bit [7:0] MASK_REVISION = 8'h10;
-+  localparam bit [7:0] MASK_REVISION = 8'h11;
+-  localparam bit [7:0] MASK_REVISION = 8'h20;
++  localparam bit [7:0] MASK_REVISION = 8'h21;
  
    // Clocks and pins
    real period_ns;
