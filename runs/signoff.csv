@@ -16,40 +16,74 @@ swath_deskew,setup_slack_ns,0.35866
 swath_deskew,synth_cells,42813
 swath_deskew,timed_endpoints,41025
 swath_deskew,wire_length_um,3.07117e+06
+swath_deskew_eco_enable,bench_column_cycles,4
+swath_deskew_eco_enable,bench_lanes,2
+swath_deskew_eco_enable,bench_line_start_cycles,4
+swath_deskew_eco_enable,cell_area_um2,831813
+swath_deskew_eco_enable,core_area_um2,2.599e+06
+swath_deskew_eco_enable,die_area_um2,2.64923e+06
+swath_deskew_eco_enable,excepted_endpoints,8378
+swath_deskew_eco_enable,exceptions,10
+swath_deskew_eco_enable,hold_slack_ns,0.124073
+swath_deskew_eco_enable,lane_column_cycles,8
+swath_deskew_eco_enable,max_delays_ns,48.695
+swath_deskew_eco_enable,period_ns,8.695
+swath_deskew_eco_enable,power_mw,39.0746
+swath_deskew_eco_enable,setup_slack_ns,0.35866
+swath_deskew_eco_enable,synth_cells,43085
+swath_deskew_eco_enable,timed_endpoints,41025
+swath_deskew_eco_enable,wire_length_um,3.07137e+06
+swath_deskew_eco_hold,bench_column_cycles,4
+swath_deskew_eco_hold,bench_lanes,2
+swath_deskew_eco_hold,bench_line_start_cycles,4
+swath_deskew_eco_hold,cell_area_um2,831813
+swath_deskew_eco_hold,core_area_um2,2.599e+06
+swath_deskew_eco_hold,die_area_um2,2.64923e+06
+swath_deskew_eco_hold,excepted_endpoints,8378
+swath_deskew_eco_hold,exceptions,10
+swath_deskew_eco_hold,hold_slack_ns,0.124073
+swath_deskew_eco_hold,lane_column_cycles,8
+swath_deskew_eco_hold,max_delays_ns,48.695
+swath_deskew_eco_hold,period_ns,8.695
+swath_deskew_eco_hold,power_mw,39.0772
+swath_deskew_eco_hold,setup_slack_ns,0.35866
+swath_deskew_eco_hold,synth_cells,42813
+swath_deskew_eco_hold,timed_endpoints,41025
+swath_deskew_eco_hold,wire_length_um,3.07124e+06
 swath_deskew_eco_logic,bench_column_cycles,4
 swath_deskew_eco_logic,bench_lanes,2
 swath_deskew_eco_logic,bench_line_start_cycles,4
-swath_deskew_eco_logic,cell_area_um2,865222
+swath_deskew_eco_logic,cell_area_um2,831813
 swath_deskew_eco_logic,core_area_um2,2.599e+06
 swath_deskew_eco_logic,die_area_um2,2.64923e+06
-swath_deskew_eco_logic,excepted_endpoints,8380
-swath_deskew_eco_logic,exceptions,9
-swath_deskew_eco_logic,hold_slack_ns,0.110616
+swath_deskew_eco_logic,excepted_endpoints,8378
+swath_deskew_eco_logic,exceptions,10
+swath_deskew_eco_logic,hold_slack_ns,0.124073
 swath_deskew_eco_logic,lane_column_cycles,8
 swath_deskew_eco_logic,max_delays_ns,48.695
 swath_deskew_eco_logic,period_ns,8.695
-swath_deskew_eco_logic,power_mw,53.6239
-swath_deskew_eco_logic,setup_slack_ns,0.427349
-swath_deskew_eco_logic,synth_cells,47298
-swath_deskew_eco_logic,timed_endpoints,40099
-swath_deskew_eco_logic,wire_length_um,3.16547e+06
+swath_deskew_eco_logic,power_mw,39.0746
+swath_deskew_eco_logic,setup_slack_ns,0.35866
+swath_deskew_eco_logic,synth_cells,42654
+swath_deskew_eco_logic,timed_endpoints,41027
+swath_deskew_eco_logic,wire_length_um,3.0716e+06
 swath_deskew_eco_revision,bench_column_cycles,4
 swath_deskew_eco_revision,bench_lanes,2
 swath_deskew_eco_revision,bench_line_start_cycles,4
-swath_deskew_eco_revision,cell_area_um2,865222
+swath_deskew_eco_revision,cell_area_um2,831813
 swath_deskew_eco_revision,core_area_um2,2.599e+06
 swath_deskew_eco_revision,die_area_um2,2.64923e+06
-swath_deskew_eco_revision,excepted_endpoints,8380
-swath_deskew_eco_revision,exceptions,9
-swath_deskew_eco_revision,hold_slack_ns,0.110616
+swath_deskew_eco_revision,excepted_endpoints,8378
+swath_deskew_eco_revision,exceptions,10
+swath_deskew_eco_revision,hold_slack_ns,0.124073
 swath_deskew_eco_revision,lane_column_cycles,8
 swath_deskew_eco_revision,max_delays_ns,48.695
 swath_deskew_eco_revision,period_ns,8.695
-swath_deskew_eco_revision,power_mw,53.6237
-swath_deskew_eco_revision,setup_slack_ns,0.427349
-swath_deskew_eco_revision,synth_cells,47349
-swath_deskew_eco_revision,timed_endpoints,40097
-swath_deskew_eco_revision,wire_length_um,3.16476e+06
+swath_deskew_eco_revision,power_mw,39.0745
+swath_deskew_eco_revision,setup_slack_ns,0.35866
+swath_deskew_eco_revision,synth_cells,42844
+swath_deskew_eco_revision,timed_endpoints,41025
+swath_deskew_eco_revision,wire_length_um,3.07117e+06
 swath_deskew_gating,bench_column_cycles,4
 swath_deskew_gating,bench_lanes,2
 swath_deskew_gating,bench_line_start_cycles,4
