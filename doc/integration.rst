@@ -86,14 +86,12 @@ each of the five models in a small top with sign-off's clocks, derates,
 drivers and loads, and compares every port's worst setup and hold slack with
 sign-off's on the same layout. It fails on a difference over 10 ps. On the
 layout of release 1.1 every port path of every model follows sign-off
-within 3.1 ps, on setup and on hold (run r22). On main's layout after it
-every port path follows within 2 ps but the hold of ``pixel_ready``, which
-the models give 17 to 39 ps smaller than sign-off, on the safe side (run
-r26). On that path an ``sg13g2_a221oi_1`` selects between two inputs with a
-signal and its inverse. The tool that writes the models counts these two
-inputs as switching together and takes 25 to 53 ps off the delay that the
-cell's Liberty table gives, while sign-off's timer follows the table
-(this run).
+within 3.1 ps, on setup and on hold (run r22). On release 1.2 every port
+path of all five models follows sign-off within 10 ps (run r29). The tool
+that writes the models times each cell input on its own, as the Liberty
+tables and sign-off do; by default it counted a signal and its inverse on
+one cell as switching together, which had made the models' ``pixel_ready``
+hold up to 39 ps smaller than sign-off's (r28).
 
 The abstract leaves every reserved Metal5 track open across the block and
 closes the rest of each layer that the block uses. Its obstructions in the

@@ -1,11 +1,90 @@
 Swath deskew block release notes
 ================================
 
+Version 1.2
+-----------
+
+Version 1.2 of the swath deskew block is commit bb93069 and the current
+release. It recovers power by clock gating: the function, ports, outline,
+floorplan, spare clusters, ECO stage and every target of 1.1 are kept, and
+the block draws 39.07 mW on the sustained workload against 53.62 mW in 1.1
+(run r29).
+
+What changed
+~~~~~~~~~~~~
+
+* Synthesis infers a clock gate from the enable of every register word but
+  the lanes', the input capture's and a few one-bit words, and the RTL
+  states the gates of the ``ring_clk`` words and the row address loops and
+  the enables of the line reader and the speed error count. Every gate
+  (``sg13g2_slgcp_1``) serves one register word, has its test enable on
+  ``scan_en`` and drives one level of branch buffers of at most eight
+  flops: 335 gates (214 words and 121 copies for words beyond 150 um) over
+  4,472 of the 5,960 flops.
+* The constraints bound the clock crossings from clock to clock, and the
+  flow constraints time the resets as inputs, so that synthesis can gate
+  under the block's own constraints; the sign-off modes bound the resets
+  by set_max_delay as before.
+* Placement keeps each gated word's flops together and the logic out of
+  the column gap between the middle macro rows; neighbouring gates share
+  feed buffers.
+* Each spare cluster holds an AND and an OR for a gate's enable (24 cells,
+  27 in a channel), derived again from the gated netlist, and the spare
+  check fails a spare flop behind a gate or at a chain's end.
+* REVISION reads 0x20 (base-layer release 2, metal revision 0); VERSION
+  stays 0x02.
+* The timing models time each cell input on its own, as sign-off does,
+  and the hand-off views take sign-off's parasitics.
+* Every sign-off runs the kit's whole DRC deck, extra rules included.
+
+Figures
+~~~~~~~
+
+Sign-off of run r29 against release 1.1 (r21):
+
+=================================== ================= =================
+figure                              1.1 (r21)         1.2 (r29)
+=================================== ================= =================
+power, sustained workload           53.62 mW          39.07 mW
+setup slack, func, slow             +0.427 ns         +0.359 ns
+hold slack, fast                    +0.111 ns         +0.124 ns
+clock skew (sign-off figure)        0.305 ns          0.236 ns
+clock slew at typical               119 ps            112 ps
+static IR drop                      0.083%            0.141%
+cells                               56,215 placed     52,837 placed
+cell area                           865,222 um2       831,813 um2
+die                                 2,649,233 um2     2,649,233 um2
+DRC, LVS                            clean, extra      clean, whole deck
+                                    rules left out
+=================================== ================= =================
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+Four ECOs run through the stage on the 1.2 base and are not released: the
+metal revision 0x20 to 0x21, a commit-done status bit on a spare flop, a
+new load condition of one gated word through its gate's enable, and a
+macro data pin closed for hold with spare delay cells (run r30).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The clock gates stand at three depths of the tree, where the tree
+  builder hangs them (r27).
+* Global routing over capacity before repair varies with the placer's
+  seed, from 8 to 836 edges over five seeds; the release's seed gives 13.
+* Mutants: 27 of 30, against 29 of 30 before (r27). One survivor holds a
+  row loop's centre gate open, which changes no output.
+* The testbench's clocks start unknown, so the two simulators draw
+  different stimulus from 0 ns (r28); the testbench is locked.
+* A wrong clock gate enable fails the equivalence job with no answer
+  rather than a difference (r28).
+* Metal5 and TopMetal2 density are left to the chip.
+
 Version 1.1
 -----------
 
-Version 1.1 of the swath deskew block is commit 301c605 and the current
-release. It is an ECO-ready base: the function, outline, pins, floorplan and
+Version 1.1 of the swath deskew block is commit 301c605. It is an ECO-ready base: the function, outline, pins, floorplan and
 every target of 1.0 are kept, and the block gains spare cells, a metal
 revision register and a scripted metal-only ECO stage, so that a fix found
 after the chip's base layers are made needs new metal and via masks only.

@@ -282,3 +282,43 @@ Area is the standard-cell area, macros aside.
      - 0
      - 868,480
      - record r26
+   * - r27
+     - 08168b8, the gated base build
+     - routed; constraint variants in synthesis; placement weights and seeds at global route
+     - +0.268 (flow)
+     - 0.00
+     - +0.126 (flow)
+     - 13 edges at global route
+     - 0
+     - 831,813
+     - record r27
+   * - r28
+     - r26's layout, the testbench, the gated netlists
+     - a model arc by hand, flow timing on sign-off's parasitics, the stall run, a wrong gate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - record r28
+   * - r29
+     - bb93069, release 1.2
+     - sign-off with --record on 08168b8; make signoff, --release, make handoff, make views-compare, clean clone
+     - +0.359
+     - 0.00
+     - +0.124
+     - 13 edges at global route
+     - 0
+     - 831,813
+     - record r29
+   * - r30
+     - 4aefecd, the four ECOs on the 1.2 base
+     - make eco-variant and whole sign-off of revision, logic, enable and hold
+     - +0.359
+     - 0.00
+     - +0.124
+     - n/a
+     - 0
+     - 831,813
+     - record r30
