@@ -36,7 +36,7 @@ bench:
 bench-failing: bench-revision-failing
 
 bench-revision-failing:
-	$(call bench_failing,revision,tests/cases/revision_metal_one.patch,+run=ring,REVISION 21 after reset)
+	$(call bench_failing,revision,tests/cases/revision_metal_one.patch,+run=ring,REVISION 31 after reset)
 
 .PHONY: bench-revision-failing
 

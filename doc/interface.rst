@@ -144,7 +144,7 @@ addr    name             type reset      meaning
 0x01    CONTROL          rw   0x00       bit 0 ENABLE; bit 1 COMMIT (write 1, reads 0)
 0x02    STATUS           ro   --         bit 0 core in reset, bit 1 commit pending,
                                          bit 2 committed set valid
-0x03    REVISION         ro   0x20       bits 7..4 base-layer release, bits 3..0
+0x03    REVISION         ro   0x30       bits 7..4 base-layer release, bits 3..0
                                          metal revision (see below)
 0x04    PITCH0           rw   0x00       pixel pitch bits 7..0 (angle units)
 0x05    PITCH1           rw   0x00       pitch bits 15..8
@@ -168,8 +168,8 @@ REVISION tells you which masks the block was made with. Bits 7 to 4 give the
 base-layer release and bits 3 to 0 the metal revision. Bits 7 to 4 rise by one
 with each release whose base layers differ from those of the release before,
 and bits 3 to 0 rise by one with each metal-only change on that base and
-return to 0 with a new base. Release 1.2 changes the base layers, so this
-block reads 0x20, and release 1.1 reads 0x10. Every bit comes from a tie cell
+return to 0 with a new base. Release 1.3 changes the base layers, so this
+block reads 0x30; release 1.2 reads 0x20 and release 1.1 reads 0x10. Every bit comes from a tie cell
 of its own with the opposite tie placed beside it, so a metal revision changes
 the value with metal and via layers alone. REVISION ignores writes and no
 reset acts on it. Release 1.0 has no REVISION register and reads 0x00 at 0x03,

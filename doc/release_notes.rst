@@ -1,6 +1,14 @@
 Swath deskew block release notes
 ================================
 
+Version 1.3 (in preparation)
+----------------------------
+
+Version 1.3 is a 125 MHz speed grade of the same block, not released yet.
+Main reads REVISION 0x30 (base-layer release 3, metal revision 0); VERSION
+stays 0x02. The metal-only ECOs of release 1.2 serve that release's commit
+alone until they are mapped onto the new base.
+
 Version 1.2
 -----------
 

@@ -107,7 +107,7 @@ The ring run reads VERSION (0x00) and REVISION (0x03) after the first reset,
 after each of seven writes of other values to both addresses (0xFF, 0x00, the
 complement of each expected value, 0x01, 0x11 and 0x03), during a core reset,
 and after a core reset, a ring reset and both resets together. VERSION must
-read 0x02 and REVISION 0x20 each time. After the writes, STATUS and every writable register
+read 0x02 and REVISION 0x30 each time. After the writes, STATUS and every writable register
 are read back, so a write to 0x00 or 0x03 that lands in another register
 fails against the model. The reset run reads both after each of its ring
 resets and after the core reset in mid-traffic. All other reads of 0x00 and
@@ -116,7 +116,7 @@ with the model as well.
 
 The testbench hands the expected values to the model from ``MAP_VERSION`` and
 ``MASK_REVISION`` near its top. For a metal revision, change
-``MASK_REVISION`` (0x11 for metal revision 1) and nothing else. The random start check holds REVISION to its base-layer release alone
+``MASK_REVISION`` (0x31 for metal revision 1) and nothing else. The random start check holds REVISION to its base-layer release alone
 (bits 7 to 4), so it needs no change for a metal revision.
 
 Resets from a random state
@@ -342,7 +342,7 @@ history_cleared_model              ``run=short``          the model, clearing th
                                                           start, differs from the RTL
 ``+limit_speed=0.995``             ``run=speed_change``   a pixel skipped and four speed errors at
                                                           0.99997 pitch per column
-revision_metal_one                 ``run=ring``           REVISION reads 0x21 where 0x20 is expected
+revision_metal_one                 ``run=ring``           REVISION reads 0x31 where 0x30 is expected
 config_committed_reload            ``run=short``          no swath after the core reset, because the
                                                           resent set is the uncommitted one
 offset_staged_on_column            ``run=alternate``      rows 4 to 7 of the sweep converted with

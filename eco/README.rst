@@ -9,8 +9,12 @@ configuration of its own with a ``[frozen]`` table. The released RTL and
 layout scripts are never edited: each ECO keeps its changes as patches in a
 folder of its own here, and ``make`` applies them to a copy.
 
-The ECOs here are mapped onto the base of release 1.2 (commit cc44088),
-the clock-gated block with REVISION 0x20. Every register word of that base
+The ECOs here are mapped onto the base of release 1.2 (commit cc44088; the
+release is commit bb93069), the clock-gated block with REVISION 0x20. Until
+they are mapped onto the release 1.3 base (REVISION 0x30), ``make eco-*``
+serves release 1.2's commit alone: check out bb93069, build its base with
+``make signoff``, and run them there. On later commits the patches name
+nets and a REVISION value that the base no longer has. Every register word of that base
 has a clock gate of its own, named after the word in the routed netlist
 (``u_ring.u_registers.g_anchor_2_.anchor_byte_gate`` for ANCHOR2, for
 example), so an ECO can change one word's load condition by moving the

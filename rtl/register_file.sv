@@ -22,7 +22,7 @@ module register_file
 );
 
   localparam logic [7:0] VERSION = 8'h02;
-  localparam logic [3:0] BASE_RELEASE = 4'h2;
+  localparam logic [3:0] BASE_RELEASE = 4'h3;
   localparam logic [3:0] METAL_REVISION = 4'h0;
   localparam logic [7:0] REVISION = {BASE_RELEASE, METAL_REVISION};
   localparam logic [23:0] PITCH_RESET = 24'h100000;

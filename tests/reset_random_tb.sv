@@ -172,7 +172,7 @@ module reset_random_tb;
   task automatic expect_release();
     bit [7:0] value;
     ring_read(7'h03, value);
-    check(value[7:4] === 4'h2, $sformatf("REVISION reads %02h, expected base-layer release 2", value));
+    check(value[7:4] === 4'h3, $sformatf("REVISION reads %02h, expected base-layer release 3", value));
   endtask
 
   // Every ring register at its reset value
