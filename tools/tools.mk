@@ -34,13 +34,14 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	$(call logged,SYNTH_CLOCK_GATING=$(SYNTH_GATING) gatesyn tools/synth.tcl swath_deskew $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_SOURCES),$(SYNTH_DIR)/synth.log)
 	$(call logged,tclsh tools/unit_area.tcl $(SYNTH_DIR)/swath_deskew.cells.txt swath_deskew,$(SYNTH_DIR)/swath_deskew.units.txt)
 
-# Synthesis of one unit alone at the functional period: make synth-unit UNIT=deskew_front
+# Synthesis of one unit alone at the layout's period: make synth-unit UNIT=deskew_front [UNIT_PERIOD=8.695]
 UNIT ?= deskew_front
 UNIT_DIR = $(SYNTH_DIR)/units/$(UNIT)
+UNIT_PERIOD ?= 8.000
 
 synth-unit:
 	mkdir -p $(UNIT_DIR)
-	$(call logged,gatesyn tools/synth.tcl $(UNIT) $(UNIT_DIR) 8.695 $(RTL_SOURCES),$(UNIT_DIR)/synth.log)
+	$(call logged,gatesyn tools/synth.tcl $(UNIT) $(UNIT_DIR) $(UNIT_PERIOD) $(RTL_SOURCES),$(UNIT_DIR)/synth.log)
 	$(call logged,tclsh tools/unit_area.tcl $(UNIT_DIR)/$(UNIT).cells.txt $(UNIT),$(UNIT_DIR)/$(UNIT).units.txt)
 
 # Equivalence with the RTL, of the synthesized netlist or of another one: make equiv EQUIV_NETLIST=NET EQUIV_DIR=DIR
