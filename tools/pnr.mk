@@ -222,20 +222,22 @@ pnr-spares-failing: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/check_spares.tcl $(PN
 
 .PHONY: pnr-spares pnr-spares-failing
 
-# Timing of the routed block at each corner in the functional mode, and its worst endpoints
+# Timing of the routed block at each corner in the functional mode, and its worst endpoints; the 125 MHz
+# grade's with PNR_REPORT_SDC=constraints/swath_deskew_func_125.sdc
 PNR_REPORT_CORNERS ?= slow typical fast
+PNR_REPORT_SDC ?= constraints/swath_deskew_func.sdc
 
 pnr-corners: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/report_corners.tcl
 	for corner in $(PNR_REPORT_CORNERS); do \
-		PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) REPORT_CORNER=$$corner $(PNR_ENV) PNR_SDC=constraints/swath_deskew_func.sdc \
+		PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) REPORT_CORNER=$$corner $(PNR_ENV) PNR_SDC=$(PNR_REPORT_SDC) \
 		$(PNR_EXE) -threads $(PNR_THREADS) -no_splash -log $(PNR_DIR)/corner_$$corner.log -exit flow/report_corners.tcl || exit 1; \
 	done
 	grep -h "^corner " $(foreach corner,$(PNR_REPORT_CORNERS),$(PNR_DIR)/corner_$(corner).log)
 
 pnr-paths: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/report_paths.tcl
-	PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) REPORT_CORNER=slow REPORT_CHECK=setup $(PNR_ENV) PNR_SDC=constraints/swath_deskew_func.sdc \
+	PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) REPORT_CORNER=slow REPORT_CHECK=setup $(PNR_ENV) PNR_SDC=$(PNR_REPORT_SDC) \
 		$(PNR_EXE) -threads $(PNR_THREADS) -no_splash -log $(PNR_DIR)/paths_setup.log -exit flow/report_paths.tcl
-	PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) REPORT_CORNER=fast REPORT_CHECK=hold $(PNR_ENV) PNR_SDC=constraints/swath_deskew_func.sdc \
+	PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) REPORT_CORNER=fast REPORT_CHECK=hold $(PNR_ENV) PNR_SDC=$(PNR_REPORT_SDC) \
 		$(PNR_EXE) -threads $(PNR_THREADS) -no_splash -log $(PNR_DIR)/paths_hold.log -exit flow/report_paths.tcl
 	grep -h "^path \|^gate path " $(PNR_DIR)/paths_setup.log $(PNR_DIR)/paths_hold.log
 
