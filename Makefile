@@ -2,6 +2,8 @@
 
 TOP := swath_deskew
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_125_CONFIG := signoff/$(TOP)_125.toml
+SIGNOFF_125_OUT ?= build/signoff_125
 
 all: place
 
@@ -85,8 +87,27 @@ reset-x-failing:
 	grep -q "^reset x: pixel_valid unknown" $(DFT_DIR)/reset_x_failing/reset_x.log
 
 # Sign-off groups that need only the sources
-check-sources:
+check-sources: design-grades-check design-grades-check-failing
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_sources
+	signoff run $(SIGNOFF_125_CONFIG) --only lock,design,bench --out build/signoff_sources_125
+
+# The 125 MHz grade's design description, design.json with core_clk at 8.000 ns
+DESIGN_125 := designs/$(TOP)_125.json
+
+design-grades:
+	python3 scripts/design_grade.py --period 8.0 --out $(DESIGN_125)
+
+design-grades-check:
+	python3 scripts/design_grade.py --period 8.0 --out $(DESIGN_125) --check
+
+# A description written at 115 MHz, which the check must refuse
+design-grades-check-failing:
+	@mkdir -p build/design_grades
+	python3 scripts/design_grade.py --period 8.695 --out build/design_grades/stale.json
+	! python3 scripts/design_grade.py --period 8.0 --out build/design_grades/stale.json --check 2> build/design_grades/failing.log
+	grep -q "^design grade: FAIL: build/design_grades/stale.json differs" build/design_grades/failing.log
+
+.PHONY: design-grades design-grades-check design-grades-check-failing
 
 # Constraints and taps of the placed block
 early: pnr-place
@@ -133,6 +154,7 @@ integration-tables:
 # which take its parasitics. The views are written whatever the verdict, and the target keeps its status.
 signoff: signoff-own pnr-gds pnr-fill pnr-fill-check pnr-fill-check-failing front-end-check front-end-check-failing
 	status=0; signoff run $(SIGNOFF_CONFIG) --out $(VIEW_SIGNOFF) || status=$$?; \
+	signoff run $(SIGNOFF_125_CONFIG) --out $(SIGNOFF_125_OUT) || status=$$?; \
 	$(MAKE) --no-print-directory handoff && exit $$status
 
 # Front-end layers of the filled stream against the recorded base, and a stream with one cell moved,

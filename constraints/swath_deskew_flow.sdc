@@ -1,7 +1,7 @@
 # Swath deskew layout constraints
 
 # Periods and port budgets
-set core_period 8.695
+set core_period 8.000
 set ring_period 40.0
 set west_input 4.3
 set south_input 3.9

@@ -1,4 +1,4 @@
-# Swath deskew block sign-off configuration
+# Swath deskew block sign-off configuration, 115 MHz grade
 include = "signoff/swath_deskew.limits.toml"
 design = "design.json"
 patience = 3
