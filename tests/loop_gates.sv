@@ -1,0 +1,130 @@
+// Clock gates of the row loops and the history
+
+`timescale 1ns / 1ps
+
+package loop_gate_record;
+
+  localparam int ROWS = 8;
+  localparam int KINDS = 5;
+  localparam int ADDRESS = 0;
+  localparam int CENTRE = 1;
+  localparam int LAUNCH_ADDRESS = 2;
+  localparam int LAUNCH_DISTANCE = 3;
+  localparam int HISTORY = 4;
+  localparam string NAMES[KINDS] = '{"address", "centre", "launch address", "launch distance", "history"};
+
+  int found[ROWS][KINDS];
+  int pulses[ROWS][KINDS];
+
+  function automatic int position(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part) return i;
+    return -1;
+  endfunction
+
+endpackage
+
+// One clock gate cell, named by its place in the design
+// The place is read from the instance path, which keeps the row loop's names in the RTL and in a
+// flattened netlist alike.
+module loop_gate_probe (
+  input  logic GCLK
+);
+  import loop_gate_record::*;
+
+  int row = -1;
+  int kind = -1;
+
+  initial begin
+    string path;
+    int at;
+    path = $sformatf("%m");
+    at = position(path, "g_row[");
+    if (at >= 0 && path.substr(at + 7, at + 7) == "]") begin
+      row = path.substr(at + 6, at + 6).atoi();
+      if (position(path, "u_loop.u_address_gate") >= 0) kind = ADDRESS;
+      else if (position(path, "u_loop.u_centre_gate") >= 0) kind = CENTRE;
+      else if (position(path, "u_loop.u_launch_address_gate") >= 0) kind = LAUNCH_ADDRESS;
+      else if (position(path, "u_loop.u_launch_distance_gate") >= 0) kind = LAUNCH_DISTANCE;
+      else if (position(path, "u_history.g_row[") >= 0 && position(path, "u_gate") >= 0) kind = HISTORY;
+    end
+    if (kind >= 0) found[row][kind]++;
+  end
+
+  always @(posedge GCLK) begin
+    if (kind >= 0) pulses[row][kind]++;
+  end
+
+endmodule
+
+// Gated clock pulses of each cycle against the model's gate conditions
+module loop_gate_check;
+  import loop_gate_record::*;
+
+  longint checked = 0;
+  longint open_cycles[KINDS];
+  int mismatches = 0;
+  bit cells_checked = 0;
+  realtime last_check = 0;
+
+  function automatic bit expected(swath_deskew_model::core_model model, int row, int kind);
+    case (kind)
+      ADDRESS, CENTRE: return model.loop_gate[row];
+      LAUNCH_ADDRESS, LAUNCH_DISTANCE: return model.launch_gate;
+      default: return model.history_gate;
+    endcase
+  endfunction
+
+  // Compare at the falling edge, after the model has stepped through the cycle that the rising edge ended
+  always @(negedge swath_deskew_tb.core_clk) begin
+    if (!cells_checked) begin
+      cells_checked = 1;
+      for (int row = 0; row < ROWS; row++)
+        for (int kind = 0; kind < KINDS; kind++)
+          if (found[row][kind] != 1)
+            $error("loop gates: %0d %s gates found for row %0d, where one is expected", found[row][kind], NAMES[kind], row);
+    end
+
+    // Skip a cycle in which the core reset changed, because the model then already holds the reset state
+    if (swath_deskew_tb.checking && swath_deskew_tb.scan_en === 1'b0 && swath_deskew_tb.candidates.size() > 0
+        && swath_deskew_tb.core_reset_changed < last_check) begin
+      bit matched;
+      matched = 0;
+      foreach (swath_deskew_tb.candidates[i]) begin
+        bit same;
+        same = 1;
+        for (int row = 0; row < ROWS; row++)
+          for (int kind = 0; kind < KINDS; kind++)
+            if (pulses[row][kind] != int'(expected(swath_deskew_tb.candidates[i], row, kind))) same = 0;
+        if (same) matched = 1;
+      end
+      checked++;
+      for (int kind = 0; kind < KINDS; kind++)
+        if (pulses[0][kind] != 0) open_cycles[kind]++;
+      if (!matched) begin
+        mismatches++;
+        if (mismatches <= 10) begin
+          for (int row = 0; row < ROWS; row++)
+            for (int kind = 0; kind < KINDS; kind++)
+              if (pulses[row][kind] != int'(expected(swath_deskew_tb.candidates[0], row, kind)))
+                $error("loop gates: cycle %0d: row %0d %s gate pulsed %0d times, the model's gate is %s",
+                       swath_deskew_tb.cycle - 1, row, NAMES[kind], pulses[row][kind],
+                       expected(swath_deskew_tb.candidates[0], row, kind) ? "open" : "closed");
+        end
+      end
+      if (checked % 20000 == 0)
+        $display("PROGRESS loop gates: %0d cycles, row 0 open in %0d address, %0d centre, %0d launch and %0d history cycles, %0d mismatched",
+                 checked, open_cycles[ADDRESS], open_cycles[CENTRE], open_cycles[LAUNCH_ADDRESS], open_cycles[HISTORY],
+                 mismatches);
+    end
+
+    for (int row = 0; row < ROWS; row++)
+      for (int kind = 0; kind < KINDS; kind++)
+        pulses[row][kind] = 0;
+    last_check = $realtime;
+  end
+
+endmodule
+
+bind sg13g2_slgcp_1 loop_gate_probe u_loop_gate_probe (.GCLK(GCLK));
+bind swath_deskew_tb loop_gate_check u_loop_gate_check ();
