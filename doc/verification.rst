@@ -216,24 +216,71 @@ ENABLE bit, which is read only in the sweep start's loop cycle. A waiting set
 loaded on the strobe itself, a cycle early, takes the same words, because they
 hold until the acknowledge returns.
 
+Clock gates of the row loops
+----------------------------
+
+Each row loop has four clock gates. The address and centre gates open on a
+preset, while the loop catches up, in every column cycle and in the cycle
+after every step. The launch address and launch distance gates open in the
+column cycles of a writing sweep. The rows of the sample history are gated on
+the column accept, in the same column cycles. Every load stays exact inside
+its gate, so a gate that opens too often changes no port, and the bench cannot
+see it.
+
+The model states these conditions for every core cycle (``loop_gate``,
+``launch_gate`` and ``history_gate`` of its core model), from the loop states
+that the cycle starts with. ``tests/loop_gates.sv`` binds a probe into every
+clock gate cell, finds the 40 gates of the loops and the history by their
+instance path, and counts the pulses of each gated clock. At each falling edge
+of ``core_clk`` it compares the pulses of the cycle before with the model's
+gates. A cycle passes when one of the model's candidate outcomes matches all
+40 gates. A cycle in which the core reset changes is skipped, because the
+model then already holds the reset state. The instance paths keep the loops'
+names in the RTL and in a flattened netlist alike, so the same file serves in
+both.
+
+``make bench-loop-gates`` runs all twelve runs with the check, and
+``make bench-loop-gates-failing`` holds the GATE pin of row 5's centre gate
+at 1 (``tests/cases/loop_centre_gate_row_open.patch``), which the check finds
+from cycle 10 of the sustained run. The check is not part of the testbench
+that sign-off runs, because sign-off's design check forbids that testbench to
+reach inside the design. Sign-off takes it only as an extra bench of its
+configuration, which counts for the mutant and coverage checks but not at a
+release.
+
+The check passes eleven runs and fails the ticks run, a listed miss (this
+run). After the mirror restarts at cycle 79,655, the first locked column of
+the sweep is preset more than 2,048 pitches into the grid. The specification
+clamps the quotient at 2,048 and puts the centre 2,032.5 pitches in. The
+preset divider of the RTL does not clamp the centre and puts it 2,706.5
+pitches in (row 3: 2,837,970,944 against 2,131,230,720 angle units). Every row
+is preset to address 1,024 and is done at once, so no port changes. The RTL's
+loops, though, leave catching up from cycle 79,985, while the model's catch
+up until the next sweep start at cycle 80,560, so the address and centre
+gates of each row stay closed in 384 to 432 of those cycles, where the
+specification opens them. Either the specification or the preset divider must change before the
+check can pass there.
+
 Coverage and mutants
 --------------------
 
 Sign-off's coverage and mutant checks were run on the release 1.0 RTL with
 the reset and refresh tests (run r12), again on the release 1.1 RTL with
 REVISION and the identification checks above, by
-``signoff run signoff/swath_deskew.toml --only bench,mutants,coverage``, and
-on the release 1.2 RTL with the hold checks above (``--only
-design,bench,coverage,mutants``). All twelve runs passed in each bench check:
+``signoff run signoff/swath_deskew.toml --only bench,mutants,coverage``, on
+the release 1.2 RTL with the hold checks above, and on the release 1.3 RTL
+with REVISION 0x30 and the clocks declared low (this run), the last two with
+``--only design,bench,coverage,mutants``. All twelve runs passed in each
+bench check:
 
-=============================== ========== ============================ ================== ==================
-figure                          limit      release 1.0                  release 1.1        hold checks
-=============================== ========== ============================ ================== ==================
-line coverage                   90%        99.7%                        99.7% (755 of 757) 99.7% (755 of 757)
-branch coverage                 90%        98.6%                        98.6% (348 of 353) 98.6% (348 of 353)
-mutants caught, all modules     26 of 30   29 of 30 (28 in r14 and r16) 28 of 30           29 of 30
-mutants caught, control logic   14 of 20   20 of 20                     20 of 20           20 of 20
-=============================== ========== ============================ ================== ==================
+============================= ======== ============================ ================== ================== ==================
+figure                        limit    release 1.0                  release 1.1        hold checks        release 1.3
+============================= ======== ============================ ================== ================== ==================
+line coverage                 90%      99.7%                        99.7% (755 of 757) 99.7% (755 of 757) 99.7% (777 of 779)
+branch coverage               90%      98.6%                        98.6% (348 of 353) 98.6% (348 of 353) 98.7% (368 of 373)
+mutants caught, all modules   26 of 30 29 of 30 (28 in r14 and r16) 28 of 30           29 of 30           27 of 30
+mutants caught, control logic 14 of 20 20 of 20                     20 of 20           20 of 20           20 of 20
+============================= ======== ============================ ================== ================== ==================
 
 The release 1.1 draw puts no mutant into the REVISION logic or its read
 select. Copies of the RTL with REVISION read at another address, a tie pair
@@ -245,10 +292,32 @@ One coverage exclusion stands: the default arm of the bank sequencer's state
 case, because the state register holds only its five encoded states from
 reset on.
 
-One mutant survives, and no test can catch it: one bit of the captured
-column inverted. Its only reader takes the register exactly one cycle after it
-loads, so the inversion at both ends cancels; a copy of the RTL with this
-change passed all twelve runs.
+Three mutants of the release 1.3 draw survive, and none changes a port:
+
+====== ============================================ ==============================================
+number mutant                                       answer
+====== ============================================ ==============================================
+15     GATE pin of row 5's centre gate held at 1    caught by the loop gate check (Clock gates of
+                                                    the row loops), which sign-off does not run
+20     quotient of the tracker's divider without    proved to change no output of the tracker
+       its reset                                    (Proofs of unobservable mutants)
+21     bit 93 of the column register inverted at    proved to change nothing that the sample
+       its output                                   history takes (Proofs of unobservable mutants)
+====== ============================================ ==============================================
+
+Sign-off replaces a mutant that its own proof shows to change no output. Its
+proof of each of these three ended at its time limit without an answer, so
+all three count as survivors, and neither the loop gate check nor the
+project's proofs enter the figure.
+
+A copy of the configuration with the loop gate check as an extra bench, on
+the sustained, speeds, alternate and short runs, gave 28 of 30 and 20 of 20
+(this run). The check caught mutant 15 in sign-off's flattened mutant netlist,
+and also the launch gates of row 0 held open in every column cycle (mutant 7),
+which sign-off's proof otherwise replaces as changing no output. The design's
+own bench alone then gave 26 of 30, because mutant 7 stays in that draw. The
+ticks run was left out of the extra bench, because the check fails there (see
+Clock gates of the row loops).
 
 The status crossing's ring-side load stuck on used to survive too, because
 the interface gave no refresh latency. The ring copy then takes the core's
@@ -256,19 +325,77 @@ held words at once, about 40 to 90 ns after the core captured them. The
 interface now gives the 170 to 410 ns window, and the drop run reads the
 dropped count back to back across a drop, so the change fails it.
 
-One more, the serial divider's quotient without a reset, changes no output:
-the quotient is read only when the velocity is loaded, and the divider always
-writes it before that. The mutant check proved this in the run of the source
-checks alone (r12), but counted the mutant as a survivor in the full sign-off
-runs r14 and r16 and in the release 1.1 source checks, where no test catches
-it, so those give 28 of 30. The run with the hold checks proved it again, and
-gives 29 of 30.
+Sign-off's own proof decided the quotient mutant in the run of the source
+checks alone (r12) and in the run with the hold checks, which therefore give
+29 of 30. It ran out of time on it in r14, r16, the release 1.1 source checks
+and this run.
 
 Five branches stay uncovered, each reachable: the distance clamp of the
 address loop (a mirror far above the speed limit), the upper pixel clamp of
 the lane (samples near both ends of their range), the reset synchronizer's
 test-mode bypass, a second write inside a row's range after a stall and
 relock, and the saturation of the speed error count.
+
+Proofs of unobservable mutants
+------------------------------
+
+Two registers hold values that no output can show, so no test can catch a
+mutant in them, and each claim is proved instead. ``make proofs`` runs each
+proof with SymbiYosys, by k-induction with the smtbmc engine and Z3, on the
+smallest unit that holds the claim. The unit is read twice, once as it stands
+and once with the mutant, which a patch of ``tests/proofs`` puts in, and a
+miter asserts that the two copies agree:
+
+================== ============================ ================================= ======
+proof              unit                         asserted in every cycle           time
+================== ============================ ================================= ======
+divider_quotient   encoder tracker and its      every output of the tracker       6 s
+                   divider                      equal
+column_samples     input capture and sweep      every capture output equal, and   1 s
+                   control                      the column register equal in each
+                                                cycle with ``column_valid``
+================== ============================ ================================= ======
+
+The times are from this run, and both proofs passed. The divider's mutant
+clocks its quotient without a reset, so the quotient starts from any value and
+keeps it through a core reset. The column register's mutant inverts bit 93
+for every reader of the register, its own hold included. The divider proof
+also asserts that every other register of the tracker is equal in both copies,
+and that the quotients are equal from the cycle after the divider loads to the
+cycle in which the velocity takes them. These make the claim inductive in one
+step and are proved with it.
+
+Each proof assumes the following:
+
+* Both copies are in reset in the first cycle. From then on every input is
+  free in every cycle, the reset included, so a reset can fall in any cycle of
+  a division or of a column. The asynchronous reset is taken once a cycle.
+* In the column proof the inputs that the tracker, the register ring, the
+  address loops and the swath buffer give the sweep control are free as well.
+* The sample history takes the column register only through the gates of its
+  rows, which open on ``column_valid`` while ``scan_en`` is low. This is read
+  from the sample history's RTL and is not part of the proof. In scan shift
+  the gates open in every cycle, where the inverted bit would show, so the
+  claim holds in the functional mode only.
+
+``make proofs-failing`` runs each proof on a copy in which its claim is false:
+
+================================ =============================================== ===============================
+case                             change                                          result (this run)
+================================ =============================================== ===============================
+tracker_velocity_before_load     the velocity also taken in the first cycle of a the proof fails its induction
+                                 division, before the divider loads              step, and a search of 136
+                                                                                 cycles from the reset finds the
+                                                                                 angle and velocity parting in
+                                                                                 cycle 131, in about 4 minutes
+column_load_early                the column register loaded by an early column   the column register differs in
+                                 too, in the cycle before the history takes the  a ``column_valid`` cycle, 5
+                                 column ahead of it                              cycles after the reset
+================================ =============================================== ===============================
+
+The divider's counterexample needs an accepted tick 128 cycles after the
+first, because no division starts sooner, so its search runs deeper than the
+proof and uses ABC's bounded model check.
 
 Review cases
 ------------
@@ -353,53 +480,72 @@ tracker_numerator_on_rejected_tick ``run=ticks``          a velocity computed fr
 output_queue_take_ready_only       ``run=stall``          ``pixel_valid`` low while a word waits for
                                                           an empty head in a stall
 output_queue_head_in_stall         ``run=stall``          a head word lost behind a held one
-stall_last_words_off               ``run=stall``          no last word of a reverse line held for
+stall_last_words_off               ``run=stall``          no last word of a forward line held for
                                                           more than one cycle
+bench_clocks_unset                 ``run=stall``, with    the stimulus draws random numbers at 0 ns
+                                   the clock start check
+loop_centre_gate_row_open          ``run=sustained``,     row 5's centre gate pulses in a cycle in
+                                   with the loop gate     which the model's gate is closed
+                                   check
 ================================== ====================== ==========================================
 
 ``make reset-random-failing`` removes the ring reset of the row offsets, and
 the random start check finds them.
 
-Stall run in the two simulators
--------------------------------
+Clock start values
+------------------
 
-The stall run lasts 34,087 cycles in the project's simulator and 34,395 in
-sign-off's Verilator run, and passes in both (this run). The other eleven
-runs have the same length in both. The cause is in the testbench, at 0 ns.
-The clocks are declared without a value and set low by their clock
-processes (``core_clk = 0``, ``ring_clk = 0``). In a four-state simulator
-that step from X to 0 is a falling edge, so the stimulus process
-(``always @(negedge core_clk)``) and the ring byte driver (``always
-@(negedge ring_clk)``) each run once at 0 ns and take seven numbers from the
-testbench's one random generator: the encoder count, the direction and four
-data words, and one ring byte. Verilator starts the clocks at 0, sees no
-edge, and takes none. From then on the two simulators draw the same
-sequence seven numbers apart. The run's random ``pixel_ready`` first
-differs in cycle 39, and the stall gaps, and with them the run's length,
-differ from there on. Both simulators give the clock a period of 8.696 ns,
-because the half period of 4.3475 ns rounds to the testbench's 1 ps
-precision, so the period is not the cause.
+The testbench declares both clocks low (``logic core_clk = 1'b0;`` and
+``logic ring_clk = 1'b0;``), so that no clock edge falls at 0 ns in either
+simulator. Declared without a value, as up to release 1.2, the clocks stepped
+from X to 0 at 0 ns in the project's simulator, which is a falling edge. The
+stimulus process (``always @(negedge core_clk)``) and the ring byte driver
+(``always @(negedge ring_clk)``) then ran once before the first cycle and took
+seven numbers from the testbench's one random generator: the encoder count,
+the direction and four data words, and one ring byte. Verilator starts the
+clocks at 0, sees no edge and takes none, so the two simulators drew the same
+sequence seven numbers apart and ran different stimulus in every run.
 
-The evidence, all from the same sources:
+``make bench-clock-start`` binds ``tests/cases/bench_clock_start_edge.sv``
+into the testbench and fails if the generator no longer holds its seed at
+1 ns, ahead of the first clock fall. The failing case
+``bench_clocks_unset`` takes the start values out again (see Failing cases of
+the bench).
 
-================================================== ==============
-run of ``run=stall +seed=2``                        cycles
-================================================== ==============
-project's simulator                                 34,087
-Verilator, variables starting at 0 (sign-off)       34,395
-Verilator, variables starting at 1                  34,087
-project's simulator, clocks declared low            34,395
-Verilator, clocks declared low, either start value  34,395
-================================================== ==============
+All twelve runs were run in both simulators before and after the change
+(this run). In Verilator, which sign-off's bench check runs, every line of
+every run stays as it was, so no sign-off figure moves. In the project's
+simulator two runs change, and the two simulators now print the same
+progress, ``FIGURE`` and verdict lines in all twelve runs:
 
-Every progress line of each 34,087-cycle run matches the other, and so does
-every line of each 34,395-cycle run. ``tests/cases/bench_clock_start_edge.sv``,
-bound into the unchanged testbench, fails in the project's simulator
-because the generator no longer holds its seed at 1 ns. It passes once the
-clocks are declared low (``logic core_clk = 1'b0;`` and ``logic ring_clk =
-1'b0;``), which is the change proposed for the testbench. It has not been
-made, and until it is, the two simulators run different stimulus in every
-run, of which only the stall run's length shows it.
+====================================== ================ ================ ==================
+figure                                 project's        project's        Verilator, before
+                                       simulator,       simulator,       and after
+                                       before           after
+====================================== ================ ================ ==================
+stall run, cycles                      34,087           34,395           34,395
+stall run, forward words held 1 and    426 and 67       450 and 74       450 and 74
+more cycles
+stall run, reverse words held 1 and    444 and 80       437 and 82       437 and 82
+more cycles
+ring run, counter reads held to the    270              280              280
+refresh window
+sustained run, cycles                  48,158           48,158           48,158
+sustained run, ``FIGURE`` lines        4, 2, 4          4, 2, 4          4, 2, 4
+====================================== ================ ================ ==================
+
+The ``FIGURE`` lines are ``column_cycles``, ``lanes`` and
+``line_start_cycles``. The other ten runs keep their lengths in both
+simulators. The sustained run, the power workload, keeps its stimulus in both
+simulators, so its cycles and activity do not change.
+
+Two failing cases of the stall run matched a line and word number of the
+project's simulator's old stimulus. Each still plants its fault, and the run
+still fails on it, with the same message at another place, so only the
+expected text changed: ``output_queue_head_in_stall`` now loses word 13 of
+line 0 where it lost word 1, and ``stall_last_words_off`` now misses the held
+last word of a forward line where it missed that of a reverse line, because a
+random stall now holds the last word of one reverse line.
 
 Equivalence of the gated netlist
 --------------------------------

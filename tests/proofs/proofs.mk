@@ -1,0 +1,58 @@
+# Proofs that two surviving mutants change no output, each on the smallest unit that holds its claim
+
+PROOF_DIR ?= build/proofs
+
+# Copy the unit's sources, and again with the mutant, whose modules take the suffix _mutant, then run the proof:
+# $(1) folder, $(2) proof, $(3) sources, $(4) mutant patch, $(5) modules of the mutant copy as a|b,
+# $(6) patch of both copies or empty, $(7) tasks of the proof or empty for all. The target then judges the
+# verdicts in proof.log.
+define prove
+	@rm -rf $(PROOF_DIR)/$(1) && mkdir -p $(PROOF_DIR)/$(1)/reference/rtl $(PROOF_DIR)/$(1)/mutant/rtl
+	cp $(3) $(PROOF_DIR)/$(1)/reference/rtl/
+	$(if $(6),patch -s -p1 -d $(PROOF_DIR)/$(1)/reference -i $(abspath $(6)))
+	cp $(foreach module,$(subst |, ,$(5)),$(PROOF_DIR)/$(1)/reference/rtl/$(module).sv) $(PROOF_DIR)/$(1)/mutant/rtl/
+	patch -s -p1 -d $(PROOF_DIR)/$(1)/mutant -i $(abspath $(4))
+	sed -i -E 's/\b($(5))\b/\1_mutant/g' $(PROOF_DIR)/$(1)/mutant/rtl/*.sv
+	cp tests/proofs/$(2).sby tests/proofs/$(2).sv $(PROOF_DIR)/$(1)/
+	cd $(PROOF_DIR)/$(1) && sby -f $(2).sby $(7) > proof.log 2>&1 || true
+	@grep -E "Assert failed|summary: (engine|successful)|DONE" $(PROOF_DIR)/$(1)/proof.log
+endef
+
+# The tracker's divider quotient without its reset
+DIVIDER_SOURCES := rtl/serial_divider.sv rtl/encoder_tracker.sv
+DIVIDER_MUTANT := tests/proofs/divider_quotient_unreset.patch
+
+proof-divider-quotient:
+	$(call prove,divider_quotient,divider_quotient,$(DIVIDER_SOURCES),$(DIVIDER_MUTANT),serial_divider|encoder_tracker,,prove)
+	grep -q "DONE (PASS" $(PROOF_DIR)/divider_quotient/proof.log
+
+# The velocity taken before the divider loads its quotient, on which the proof must not pass, and in which a
+# search from the reset must find the outputs parting
+proof-divider-quotient-failing:
+	$(call prove,divider_quotient_failing,divider_quotient,$(DIVIDER_SOURCES),$(DIVIDER_MUTANT),serial_divider|encoder_tracker,tests/cases/tracker_velocity_before_load.patch)
+	! grep -q "\[divider_quotient_prove\] DONE (PASS" $(PROOF_DIR)/divider_quotient_failing/proof.log
+	grep -q "\[divider_quotient_search\] DONE (FAIL" $(PROOF_DIR)/divider_quotient_failing/proof.log
+	grep -q "Assert failed in divider_quotient: .*_equal" $(PROOF_DIR)/divider_quotient_failing/proof.log
+	@echo "proof case divider_quotient: failed as it must"
+
+# Bit 93 of the column register inverted at its output
+COLUMN_SOURCES := rtl/swath_deskew_pkg.sv rtl/input_capture.sv rtl/sweep_control.sv rtl/serial_divider.sv
+COLUMN_MUTANT := tests/proofs/column_sample_inverted.patch
+
+proof-column-samples:
+	$(call prove,column_samples,column_samples,$(COLUMN_SOURCES),$(COLUMN_MUTANT),input_capture)
+	grep -q "DONE (PASS" $(PROOF_DIR)/column_samples/proof.log
+
+# The column register reloaded by an early column before the history takes it, which the proof must find
+proof-column-samples-failing:
+	$(call prove,column_samples_failing,column_samples,$(COLUMN_SOURCES),$(COLUMN_MUTANT),input_capture,tests/cases/column_load_early.patch)
+	grep -q "DONE (FAIL" $(PROOF_DIR)/column_samples_failing/proof.log
+	grep -q "Assert failed in column_samples: .*samples_taken_equal" $(PROOF_DIR)/column_samples_failing/proof.log
+	@echo "proof case column_samples: failed as it must"
+
+proofs: proof-divider-quotient proof-column-samples
+
+proofs-failing: proof-divider-quotient-failing proof-column-samples-failing
+
+.PHONY: proofs proofs-failing proof-divider-quotient proof-divider-quotient-failing
+.PHONY: proof-column-samples proof-column-samples-failing
