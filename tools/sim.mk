@@ -98,20 +98,48 @@ bench-queue-take-failing:
 	$(call bench_failing,queue_take,tests/cases/output_queue_take_ready_only.patch,+run=stall +seed=2,MISMATCH stall cycle [0-9]*: pixel_valid 0. model 1)
 
 bench-queue-head-failing:
-	$(call bench_failing,queue_head,tests/cases/output_queue_head_in_stall.patch,+run=stall +seed=2,MISMATCH stall cycle [0-9]*: head .*model line 0 word 1 )
+	$(call bench_failing,queue_head,tests/cases/output_queue_head_in_stall.patch,+run=stall +seed=2,MISMATCH stall cycle [0-9]*: head .*model line 0 word 13 )
 
 bench-stall-cover-failing:
-	$(call bench_failing,stall_cover,tests/cases/stall_last_words_off.patch,+run=stall +seed=2,no last word of a reverse line held for more cycles)
+	$(call bench_failing,stall_cover,tests/cases/stall_last_words_off.patch,+run=stall +seed=2,no last word of a forward line held for more cycles)
 
 .PHONY: bench-committed-failing bench-offsets-failing bench-reciprocal-failing bench-tracker-failing
 .PHONY: bench-queue-take-failing bench-queue-head-failing bench-stall-cover-failing
 
-# The testbench's clocks start unknown and fall at 0 ns in a four-state simulator, so the stimulus draws
-# random numbers before the first cycle and the two simulators run apart. This check fails on the locked
-# testbench, as a listed miss, and passes once the clocks are declared low.
+# The testbench's clocks must not fall at 0 ns. In a four-state simulator a clock that starts unknown and is
+# set low falls there, so the stimulus draws random numbers before the first cycle and runs apart from Verilator.
 bench-clock-start:
 	@mkdir -p $(BENCH_CASES_DIR)/clock_start
 	$(SIMULATE_BENCH) tests/cases/bench_clock_start_edge.sv +run=stall +seed=2 +period_ns=8.695 \
 		> $(BENCH_CASES_DIR)/clock_start/bench.log 2>&1 || { grep "clock start" $(BENCH_CASES_DIR)/clock_start/bench.log; exit 1; }
+	@grep "clock start" $(BENCH_CASES_DIR)/clock_start/bench.log
 
-.PHONY: bench-clock-start
+# The clocks declared without a start value, which the check must find
+bench-failing: bench-clock-start-failing
+
+bench-clock-start-failing:
+	$(call bench_failing,clock_unset,tests/cases/bench_clocks_unset.patch,$(abspath tests/cases/bench_clock_start_edge.sv) +run=stall +seed=2,clock start: the stimulus drew random numbers)
+
+.PHONY: bench-clock-start bench-clock-start-failing
+
+# Gated clocks of the row loops and the sample history, bound into the testbench and held in every cycle of
+# every run to the model's gate conditions
+LOOP_GATES_DIR ?= build/loop_gates
+
+bench-loop-gates:
+	@mkdir -p $(LOOP_GATES_DIR)
+	@failed=""; for run in $(BENCH_RUNS); do \
+		log=$(LOOP_GATES_DIR)/bench_$$run.log; \
+		$(SIMULATE_BENCH) tests/loop_gates.sv $$(echo $$run | tr ',' ' ') +period_ns=8.695 > $$log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "loop gates: $$run: pass"; \
+		else echo "loop gates: $$run: FAIL"; grep -v "^PROGRESS" $$log | grep -m 4 "loop gates: "; failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "loop gates: failed in$$failed"; exit 1; fi
+
+# Row 5's centre gate held open, which changes no port and which the loop gate check must find
+bench-failing: bench-loop-gates-failing
+
+bench-loop-gates-failing:
+	$(call bench_failing,loop_gates,tests/cases/loop_centre_gate_row_open.patch,$(abspath tests/loop_gates.sv) +run=sustained,loop gates: cycle [0-9]*: row 5 centre gate pulsed 1 times. the model's gate is closed)
+
+.PHONY: bench-loop-gates bench-loop-gates-failing
