@@ -23,6 +23,7 @@ include tools/pnr.mk
 include tools/eco.mk
 include tools/sim.mk
 include tools/views.mk
+include tests/proofs/proofs.mk
 
 # Testbench
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
@@ -229,7 +230,7 @@ eco: eco-variant
 
 # Continuous integration: sources, placement, equivalence, early sign-off
 ci: check-sources place equiv-placed early scan-shift scan-shift-failing reset-x reset-x-failing \
-	reset-random reset-random-failing bench-failing
+	reset-random reset-random-failing bench-failing bench-clock-start proofs proofs-failing
 
 .PHONY: scan-shift scan-shift-failing reset-x reset-x-rtl reset-x-netlist reset-x-failing
 .PHONY: signoff-own handoff signoff abstract-check abstract-check-failing

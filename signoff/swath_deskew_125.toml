@@ -28,6 +28,15 @@ sdc = ["constraints/swath_deskew_shift.sdc"]
 [power]
 workload = "run=sustained"
 
+# The row loops' and the sample history's gated clocks, held in every cycle to the model's gate conditions
+# by a check bound into the testbench. The bench of the design may not reach inside the block, so the check
+# runs as a bench of its own, which counts for mutants and coverage.
+[[extra_bench]]
+top = "swath_deskew_tb"
+files = ["model/swath_deskew_model.sv", "tb/swath_deskew_tb.sv", "tests/loop_gates.sv"]
+plusargs = ["+run=sustained", "+run=speeds", "+run=alternate", "+run=short"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
