@@ -192,11 +192,14 @@ takes the column's ``u`` (cycle 2 value, available in its loop cycle) and
 divides it by P:
 
 * ``u < 0``: ``k = 0``, ``c = P / 2``.
-* otherwise, with ``k0 = floor(u / P)`` (clamped to 2048) and the remainder
+* ``u >= 2048 * P``, or a PITCH of zero: ``k = 1024``, so the row is done at
+  once. The centre is then left as the divider's eleven steps give it and
+  stands for no pixel, so the loops may be catching up or synced until the
+  next preset, which no port shows.
+* otherwise, with ``k0 = floor(u / P)`` and the remainder
   ``m = u - k0 * P``: if ``k0 >= 16``, ``k = k0 - 16`` and
   ``c = u - m - 16 * P + P / 2``; else ``k = 0`` and ``c = P / 2``.
-* when ``k > 1024``, ``k = 1024`` (the row is done at once). A PITCH of zero
-  gives ``k = 1024``.
+* when ``k > 1024``, ``k = 1024`` (the row is done at once).
 
 All eight loops are set to ``q_r = k``, ``c_r = c``, catching up, in the
 cycle 16 cycles after the column's loop cycle, and compare in that cycle.
