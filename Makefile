@@ -153,9 +153,14 @@ integration-tables:
 
 # Full sign-off of the final layout with its fill, after the own checks, and then the hand-off views,
 # which take its parasitics. The views are written whatever the verdict, and the target keeps its status.
+# Both speed grades' sign-offs of the one layout, side by side, each with its log beside its folder
 signoff: signoff-own pnr-gds pnr-fill pnr-fill-check pnr-fill-check-failing front-end-check front-end-check-failing
-	status=0; signoff run $(SIGNOFF_CONFIG) --out $(VIEW_SIGNOFF) || status=$$?; \
-	signoff run $(SIGNOFF_125_CONFIG) --out $(SIGNOFF_125_OUT) || status=$$?; \
+	@mkdir -p $(dir $(VIEW_SIGNOFF)) $(dir $(SIGNOFF_125_OUT))
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(VIEW_SIGNOFF) > $(VIEW_SIGNOFF).log 2>&1 & first=$$!; \
+	signoff run $(SIGNOFF_125_CONFIG) --out $(SIGNOFF_125_OUT) > $(SIGNOFF_125_OUT).log 2>&1 & second=$$!; \
+	wait $$first || status=$$?; wait $$second || status=$$?; \
+	tail -n 45 $(VIEW_SIGNOFF).log $(SIGNOFF_125_OUT).log; \
 	$(MAKE) --no-print-directory handoff && exit $$status
 
 # Front-end layers of the filled stream against the recorded base, and a stream with one cell moved,
