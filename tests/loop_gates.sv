@@ -63,6 +63,10 @@ module loop_gate_check;
 
   longint checked = 0;
   longint open_cycles[KINDS];
+  longint unjudged_cycles = 0;
+  longint unjudged_gates = 0;
+  longint window_start = 0;
+  bit window_open = 0;
   int mismatches = 0;
   bit cells_checked = 0;
   realtime last_check = 0;
@@ -73,6 +77,32 @@ module loop_gate_check;
       LAUNCH_ADDRESS, LAUNCH_DISTANCE: return model.launch_gate;
       default: return model.history_gate;
     endcase
+  endfunction
+
+  // After a preset beyond the grid the model states the address and centre gates only where a column or a
+  // preset opens them, until the loops are next idle
+  function automatic bit judged(swath_deskew_model::core_model model, int row, int kind);
+    return (kind != ADDRESS && kind != CENTRE) || model.loop_gate_known[row];
+  endfunction
+
+  // Count the gates left unjudged, and report each stretch after a preset beyond the grid
+  function automatic void count_unjudged(swath_deskew_model::core_model model);
+    int gates = 0;
+    for (int row = 0; row < ROWS; row++)
+      for (int kind = 0; kind < KINDS; kind++)
+        if (!judged(model, row, kind)) gates++;
+    if (gates > 0) unjudged_cycles++;
+    unjudged_gates += gates;
+    if (model.centre_unknown && !window_open) begin
+      window_open = 1;
+      window_start = swath_deskew_tb.cycle - 1;
+      $display("PROGRESS loop gates: cycle %0d: preset beyond the grid, address and centre gates judged only in column and preset cycles until the loops are idle",
+               window_start);
+    end else if (!model.centre_unknown && window_open) begin
+      window_open = 0;
+      $display("PROGRESS loop gates: cycle %0d: loops idle after %0d cycles, %0d cycles and %0d gate cycles left unjudged in this run",
+               swath_deskew_tb.cycle - 1, swath_deskew_tb.cycle - 1 - window_start, unjudged_cycles, unjudged_gates);
+    end
   endfunction
 
   // Compare at the falling edge, after the model has stepped through the cycle that the rising edge ended
@@ -95,10 +125,12 @@ module loop_gate_check;
         same = 1;
         for (int row = 0; row < ROWS; row++)
           for (int kind = 0; kind < KINDS; kind++)
-            if (pulses[row][kind] != int'(expected(swath_deskew_tb.candidates[i], row, kind))) same = 0;
+            if (judged(swath_deskew_tb.candidates[i], row, kind)
+                && pulses[row][kind] != int'(expected(swath_deskew_tb.candidates[i], row, kind))) same = 0;
         if (same) matched = 1;
       end
       checked++;
+      count_unjudged(swath_deskew_tb.candidates[0]);
       for (int kind = 0; kind < KINDS; kind++)
         if (pulses[0][kind] != 0) open_cycles[kind]++;
       if (!matched) begin
@@ -106,16 +138,17 @@ module loop_gate_check;
         if (mismatches <= 10) begin
           for (int row = 0; row < ROWS; row++)
             for (int kind = 0; kind < KINDS; kind++)
-              if (pulses[row][kind] != int'(expected(swath_deskew_tb.candidates[0], row, kind)))
+              if (judged(swath_deskew_tb.candidates[0], row, kind)
+                  && pulses[row][kind] != int'(expected(swath_deskew_tb.candidates[0], row, kind)))
                 $error("loop gates: cycle %0d: row %0d %s gate pulsed %0d times, the model's gate is %s",
                        swath_deskew_tb.cycle - 1, row, NAMES[kind], pulses[row][kind],
                        expected(swath_deskew_tb.candidates[0], row, kind) ? "open" : "closed");
         end
       end
       if (checked % 20000 == 0)
-        $display("PROGRESS loop gates: %0d cycles, row 0 open in %0d address, %0d centre, %0d launch and %0d history cycles, %0d mismatched",
+        $display("PROGRESS loop gates: %0d cycles, row 0 open in %0d address, %0d centre, %0d launch and %0d history cycles, %0d mismatched, %0d gate cycles unjudged",
                  checked, open_cycles[ADDRESS], open_cycles[CENTRE], open_cycles[LAUNCH_ADDRESS], open_cycles[HISTORY],
-                 mismatches);
+                 mismatches, unjudged_gates);
     end
 
     for (int row = 0; row < ROWS; row++)
