@@ -184,10 +184,24 @@ reset. The ring side holds a copy of all three, which the core refreshes
 about every 150 to 200 ns through a handshake of its own (see the
 specification, Configuration and status crossing). The three values of one
 refresh are taken in the same core cycle, and the ring side takes them more
-than one ``core_clk`` cycle and three ``ring_clk`` cycles later. At 115 MHz
-and 25 MHz a read therefore returns a value that the counter held 170 to
-410 ns before byte 2 of the read is taken in. A change never shows sooner
-than 170 ns after the core counted it, and always shows by 410 ns.
+than one ``core_clk`` cycle and three ``ring_clk`` cycles later, and at most
+one ``core_clk`` cycle and four ``ring_clk`` cycles later. With a ``core_clk``
+period T and ``ring_clk`` at 25 MHz, two refreshes are more than 3T + 120 ns
+and at most 4T + 160 ns apart while both sides run, and a read sees a new
+copy from the ``ring_clk`` cycle after the one in which the copy is taken. A
+read therefore returns a value that the counter held between 2T + 160 ns and
+5T + 360 ns before byte 2 of the read is taken in. Rounded out to 10 ns, this
+window is:
+
+======= ============ ===============
+grade   ``core_clk`` counter window
+======= ============ ===============
+115 MHz 8.695 ns     170 to 410 ns
+125 MHz 8.000 ns     170 to 400 ns
+======= ============ ===============
+
+A change never shows sooner than the lower end of the window after the core
+counted it, and always shows by its upper end.
 
 Read a 16-bit counter high byte, low byte, high byte, and repeat when the two
 high bytes differ, because the bytes come from separate frames. A low byte
@@ -306,4 +320,4 @@ counters. The refresh in flight is abandoned. Every read returns a value that
 the counter held inside the window given under Counters, or zero once the
 reset has begun, and from the fourth ``ring_clk`` edge of the reset only zero.
 After the reset the counters read zero, and the next change shows within the
-same 170 to 410 ns.
+same counter window.
