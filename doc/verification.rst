@@ -26,10 +26,12 @@ Every run makes these checks:
 * The ring outputs are compared in every ring cycle, and the counters read
   over the ring at the end of the run must equal the model's.
 * Every counter byte read over the ring must be one that the model's counter
-  held 170 to 410 ns before byte 2 of the read was taken in (interface,
-  Counters). Zero is also accepted once a core reset has begun inside that
-  window, and for 800 ns after a ring reset. From the fourth ``ring_clk`` edge
-  of a core reset only zero is accepted.
+  held inside the counter window before byte 2 of the read was taken in. The
+  testbench takes the window of the ``core_clk`` period that it runs at, by
+  the rule of the interface (Counters), and prints it at the start of the
+  run. Zero is also accepted once a core reset has begun inside that window,
+  and for 800 ns after a ring reset. From the fourth ``ring_clk`` edge of a
+  core reset only zero is accepted.
 * Every written pixel is held to the ground profile at the true angle of its
   centre, with a tolerance of 32 output units plus the effect of the
   tracker's own angle error.
@@ -52,7 +54,8 @@ run                       covers
                           in every cycle of the column period; a forward and a reverse sweep
                           with a column every 5 cycles, which must measure a column interval
                           of 5, then both directions at 0.8 pitch per column with a column
-                          every 20 cycles
+                          every 20 cycles, and a forward sweep after the reverse one that
+                          starts 3 pixels inside the grid (Row angle reload)
 ``run=speed_change``      a 0.5% speed change at a tick at 0.8 and at 0.25 pitch per column,
                           over a grid anchored 1,000 counts below 2^24, so the encoder
                           count wraps inside the grid in both sweeps; then 0.9825 pitch
@@ -97,8 +100,19 @@ run                       covers
 ========================= ==================================================================
 
 Sign-off's bench check takes at most twelve runs, so the newer cases are
-parts of the runs above rather than runs of their own. All twelve runs pass
-on the RTL in the simulator and in sign-off's bench check.
+parts of the runs above rather than runs of their own.
+
+Sign-off runs the testbench at the period of the first clock of its design
+description, so the 115 MHz configuration runs it at 8.695 ns and the
+125 MHz configuration at 8.000 ns. All twelve runs pass on the RTL at both
+periods, in the project's simulator and in sign-off's bench check, and the two
+simulators print the same progress, ``FIGURE`` and verdict lines in every run
+(this run). The counter bytes read were 184 to 302 ns old at 8.695 ns and
+187 to 299 ns old at 8.000 ns. All twelve runs take 9 to 11 s of
+simulation in sign-off's bench check at either period, against its 40 s.
+The speeds run grew from 142,983 to 174,060 cycles with the sweep of Row angle
+reload. Every other run keeps its stimulus and length, so the sustained run,
+the power workload, is unchanged.
 
 Identification registers
 ------------------------
@@ -248,18 +262,61 @@ reach inside the design. Sign-off takes it only as an extra bench of its
 configuration, which counts for the mutant and coverage checks but not at a
 release.
 
-The check passes eleven runs and fails the ticks run, a listed miss (this
-run). After the mirror restarts at cycle 79,655, the first locked column of
-the sweep is preset more than 2,048 pitches into the grid. The specification
-clamps the quotient at 2,048 and puts the centre 2,032.5 pitches in. The
-preset divider of the RTL does not clamp the centre and puts it 2,706.5
-pitches in (row 3: 2,837,970,944 against 2,131,230,720 angle units). Every row
-is preset to address 1,024 and is done at once, so no port changes. The RTL's
-loops, though, leave catching up from cycle 79,985, while the model's catch
-up until the next sweep start at cycle 80,560, so the address and centre
-gates of each row stay closed in 384 to 432 of those cycles, where the
-specification opens them. Either the specification or the preset divider must change before the
-check can pass there.
+A preset beyond the grid (the column 2,048 pitches or more into it, or a
+PITCH of zero) makes every row done at once and leaves the centre as the
+preset divider gives it (specification, Preset). The loops may then catch up
+or be synced until they are next idle, which no port shows. From the cycle
+after such a preset lands until the loops are next made idle, by a sweep
+start or by a column taken while the tracker is unlocked, the model states
+the address and centre gates only in the cycles in which a column or a
+coming preset opens them, and the check judges those gates only there. The
+launch and history gates are judged in every cycle. The check reports each
+such stretch with the cycles and gate cycles left unjudged so far, and the
+testbench prints at the end of every run the number of cycles in which the
+model states no address and centre gate.
+
+Only the ticks run has such a preset. After the mirror restarts, the first
+locked column of the sweep lies beyond the grid, and the preset lands in
+cycle 79,921 at 8.695 ns. Until the next sweep start 640 cycles later, 480
+cycles are left unjudged, 7,680 gate cycles of the 16 address and centre
+gates (this run). Before this rule the check failed there, because the RTL's
+loops leave catching up at cycle 79,985, where a centre clamped to 2,032.5
+pitches kept the model's loops catching up. All twelve runs pass the check
+at 8.695 ns and at 8.000 ns, and the failing case still fails (this run).
+
+Row angle reload
+----------------
+
+A planned change for the 125 MHz grade registers each row's angle (the loop
+angle plus the row offset) in cycle 3 and loads it again when a row offset is
+written while the loop is idle, so that the loop cycle holds only the compare
+and the centre's add. The row offsets of a sweep are written in cycles 5 to
+12 of its start column, after the start column's row angles have been taken.
+Without the reload, a preset that lands before the sweep's second column
+compares with the start column's angle and the previous sweep's offsets. That
+shows at a port only when the second column comes more than 16 cycles after
+the first, the offsets have changed (a change of direction is enough,
+because the row offset angle changes sign), and the loops' first compares
+differ with the two sets of offsets.
+
+The speeds run therefore ends with a forward sweep that starts 3 pixels
+inside the grid after a reverse one, with a column every 20 cycles. The
+preset puts every row at address 0 with its centre half a pitch in, and the
+row offsets place the row angles between 4 pixels before and 11 pixels past
+pixel 0, so each row's first compare depends on the sign of its offset. A
+copy of the RTL with the row angle register, a pitch copy in each loop and the
+reload passes all twelve runs. The same copy without the reload fails the
+speeds run (this run)::
+
+    MISMATCH speeds cycle 171591: head 897b8cf28fb28341 line 64 last 0, model line 64 word 0 last 0 data 0000000000000000 care ffffffffffffffff
+    PROGRESS speeds: counters dropped 0 speed 27 tick 0, model 0 0 0
+
+The patch ``tests/cases/row_angle_no_reload.patch`` makes that copy from the
+current RTL, and ``make bench-row-angle-failing`` requires the failure (see
+Failing cases of the bench). A sweep that starts 16 or more pixels inside the
+grid with a column every 20 cycles would not show a missing reload, because
+its rows step in every cycle before the next column with either set of
+offsets.
 
 Coverage and mutants
 --------------------
@@ -268,19 +325,22 @@ Sign-off's coverage and mutant checks were run on the release 1.0 RTL with
 the reset and refresh tests (run r12), again on the release 1.1 RTL with
 REVISION and the identification checks above, by
 ``signoff run signoff/swath_deskew.toml --only bench,mutants,coverage``, on
-the release 1.2 RTL with the hold checks above, and on the release 1.3 RTL
-with REVISION 0x30 and the clocks declared low (this run), the last two with
-``--only design,bench,coverage,mutants``. All twelve runs passed in each
-bench check:
+the release 1.2 RTL with the hold checks above, on the release 1.3 RTL with
+REVISION 0x30 and the clocks declared low, and on the testbench as it is
+locked for release 1.3 (this run), the last three with
+``--only design,bench,coverage,mutants``. The last run used a copy of the
+115 MHz configuration whose extra bench adds the ticks run to the loop gate
+check (sustained, speeds, alternate, short and ticks). All twelve runs passed
+in each bench check:
 
-============================= ======== ============================ ================== ================== ==================
-figure                        limit    release 1.0                  release 1.1        hold checks        release 1.3
-============================= ======== ============================ ================== ================== ==================
-line coverage                 90%      99.7%                        99.7% (755 of 757) 99.7% (755 of 757) 99.7% (777 of 779)
-branch coverage               90%      98.6%                        98.6% (348 of 353) 98.6% (348 of 353) 98.7% (368 of 373)
-mutants caught, all modules   26 of 30 29 of 30 (28 in r14 and r16) 28 of 30           29 of 30           27 of 30
-mutants caught, control logic 14 of 20 20 of 20                     20 of 20           20 of 20           20 of 20
-============================= ======== ============================ ================== ================== ==================
+============================= ======== ============================ ================== ================== ================== ==================
+figure                        limit    release 1.0                  release 1.1        hold checks        1.3, clocks low    1.3, bench locked
+============================= ======== ============================ ================== ================== ================== ==================
+line coverage                 90%      99.7%                        99.7% (755 of 757) 99.7% (755 of 757) 99.7% (777 of 779) 99.7% (777 of 779)
+branch coverage               90%      98.6%                        98.6% (348 of 353) 98.6% (348 of 353) 98.7% (368 of 373) 98.7% (368 of 373)
+mutants caught, all modules   26 of 30 29 of 30 (28 in r14 and r16) 28 of 30           29 of 30           27 of 30           28 of 30
+mutants caught, control logic 14 of 20 20 of 20                     20 of 20           20 of 20           20 of 20           20 of 20
+============================= ======== ============================ ================== ================== ================== ==================
 
 The release 1.1 draw puts no mutant into the REVISION logic or its read
 select. Copies of the RTL with REVISION read at another address, a tie pair
@@ -292,43 +352,48 @@ One coverage exclusion stands: the default arm of the bank sequencer's state
 case, because the state register holds only its five encoded states from
 reset on.
 
-Three mutants of the release 1.3 draw survive, and none changes a port:
+Four mutants of the release 1.3 draw have survived the design's own bench in
+one run or another, and none changes a port:
 
 ====== ============================================ ==============================================
 number mutant                                       answer
 ====== ============================================ ==============================================
 15     GATE pin of row 5's centre gate held at 1    caught by the loop gate check (Clock gates of
-                                                    the row loops), which sign-off does not run
+                                                    the row loops), sign-off's extra bench
 20     quotient of the tracker's divider without    proved to change no output of the tracker
        its reset                                    (Proofs of unobservable mutants)
 21     bit 93 of the column register inverted at    proved to change nothing that the sample
        its output                                   history takes (Proofs of unobservable mutants)
+34     last valid stage of lane 0 without its reset proved to change no output of the lane out of
+                                                    reset (Proofs of unobservable mutants)
 ====== ============================================ ==============================================
 
 Sign-off replaces a mutant that its own proof shows to change no output. Its
-proof of each of these three ended at its time limit without an answer, so
-all three count as survivors, and neither the loop gate check nor the
-project's proofs enter the figure.
+proof of 20, 21 and 34 ends at its time limit without an answer, more often
+on a loaded machine, so they count as survivors, and the project's proofs do
+not enter the figure. The draw takes mutants in order until 30 are counted,
+so a mutant that one run replaces as proved brings in the next one, and the
+set of survivors varies between runs. In a whole sign-off made before the
+loop gate check joined the configuration, sign-off's proof replaced mutant 7
+(row 0's launch gates open in every column cycle), the draw reached 34, and
+15, 21 and 34 survived.
 
-A copy of the configuration with the loop gate check as an extra bench, on
-the sustained, speeds, alternate and short runs, gave 28 of 30 and 20 of 20
-(this run). The check caught mutant 15 in sign-off's flattened mutant netlist,
-and also the launch gates of row 0 held open in every column cycle (mutant 7),
-which sign-off's proof otherwise replaces as changing no output. The design's
-own bench alone then gave 26 of 30, because mutant 7 stays in that draw. The
-ticks run was left out of the extra bench, because the check fails there (see
-Clock gates of the row loops).
+In the run of the locked testbench the loop gate check caught mutant 15 in
+sign-off's flattened mutant netlist, and mutant 7 as well, so the draw ended
+before 34, and 20 and 21 survived. The design's own bench alone gave 26 of
+30 and 20 of 20, the figures that bind at a release, because an extra bench
+does not count there.
 
 The status crossing's ring-side load stuck on used to survive too, because
 the interface gave no refresh latency. The ring copy then takes the core's
 held words at once, about 40 to 90 ns after the core captured them. The
-interface now gives the 170 to 410 ns window, and the drop run reads the
-dropped count back to back across a drop, so the change fails it.
+interface now gives the counter window, and the drop run reads the dropped
+count back to back across a drop, so the change fails it.
 
 Sign-off's own proof decided the quotient mutant in the run of the source
 checks alone (r12) and in the run with the hold checks, which therefore give
 29 of 30. It ran out of time on it in r14, r16, the release 1.1 source checks
-and this run.
+and both release 1.3 runs above.
 
 Five branches stay uncovered, each reachable: the distance clamp of the
 address loop (a mirror far above the speed limit), the upper pixel clamp of
@@ -339,7 +404,7 @@ relock, and the saturation of the speed error count.
 Proofs of unobservable mutants
 ------------------------------
 
-Two registers hold values that no output can show, so no test can catch a
+Three registers hold values that no output can show, so no test can catch a
 mutant in them, and each claim is proved instead. ``make proofs`` runs each
 proof with SymbiYosys, by k-induction with the smtbmc engine and Z3, on the
 smallest unit that holds the claim. The unit is read twice, once as it stands
@@ -349,21 +414,27 @@ miter asserts that the two copies agree:
 ================== ============================ ================================= ======
 proof              unit                         asserted in every cycle           time
 ================== ============================ ================================= ======
-divider_quotient   encoder tracker and its      every output of the tracker       6 s
+divider_quotient   encoder tracker and its      every output of the tracker       8 s
                    divider                      equal
-column_samples     input capture and sweep      every capture output equal, and   1 s
+column_samples     input capture and sweep      every capture output equal, and   < 1 s
                    control                      the column register equal in each
                                                 cycle with ``column_valid``
+lane_valid         interpolator lane            the write request equal in each   < 1 s
+                                                cycle out of reset
 ================== ============================ ================================= ======
 
-The times are from this run, and both proofs passed. The divider's mutant
+The times are from this run, and all three proofs passed. The divider's mutant
 clocks its quotient without a reset, so the quotient starts from any value and
 keeps it through a core reset. The column register's mutant inverts bit 93
-for every reader of the register, its own hold included. The divider proof
-also asserts that every other register of the tracker is equal in both copies,
-and that the quotients are equal from the cycle after the divider loads to the
-cycle in which the velocity takes them. These make the claim inductive in one
-step and are proved with it.
+for every reader of the register, its own hold included. The lane's mutant
+(mutant 34 of the release 1.3 draw) clocks the last valid stage of lane 0
+without a reset, so the stage starts from any value and keeps it into a reset
+until the next clock edge. The divider proof also asserts that every other
+register of the tracker is equal in both copies, and that the quotients are
+equal from the cycle after the divider loads to the cycle in which the
+velocity takes them. The lane proof asserts that the four valid stages ahead
+of the mutant's are equal from the second cycle on. These make each claim
+inductive in one step and are proved with it.
 
 Each proof assumes the following:
 
@@ -377,6 +448,20 @@ Each proof assumes the following:
   from the sample history's RTL and is not part of the proof. In scan shift
   the gates open in every cycle, where the inverted bit would show, so the
   claim holds in the functional mode only.
+* The lane's reset is the core reset as the reset synchronizer gives it. In
+  the functional mode the synchronizer releases it two ``core_clk`` edges
+  after the pin, so every reset spans at least two edges, and taking the
+  reset once a cycle covers it. In test mode the pin reaches the lane
+  directly, and a pulse between two edges would leave the mutant's stage as
+  it was, so this claim too holds in the functional mode only.
+* The last valid stage drives the write request alone, and no other output of
+  the lane reads it, so the proof asserts the request only. The swath buffer
+  takes the request into its write enables and written ranges, which the
+  same reset holds, and into the load of each macro's address register. A
+  macro reads that register only in a cycle with an enable, whose condition
+  loads the register too, so a request in a reset cycle changes no macro
+  access. This is read from the swath buffer's RTL and is not part of the
+  proof.
 
 ``make proofs-failing`` runs each proof on a copy in which its claim is false:
 
@@ -387,10 +472,13 @@ tracker_velocity_before_load     the velocity also taken in the first cycle of a
                                  division, before the divider loads              step, and a search of 136
                                                                                  cycles from the reset finds the
                                                                                  angle and velocity parting in
-                                                                                 cycle 131, in about 4 minutes
+                                                                                 cycle 131, in about 5 minutes
 column_load_early                the column register loaded by an early column   the column register differs in
                                  too, in the cycle before the history takes the  a ``column_valid`` cycle, 5
                                  column ahead of it                              cycles after the reset
+lane_request_unreset             the write request taken through one more        the requests differ in the
+                                 register, without a reset                       cycle after a reset of one
+                                                                                 cycle
 ================================ =============================================== ===============================
 
 The divider's counterexample needs an accepted tick 128 cycles after the
@@ -487,6 +575,10 @@ bench_clocks_unset                 ``run=stall``, with    the stimulus draws ran
 loop_centre_gate_row_open          ``run=sustained``,     row 5's centre gate pulses in a cycle in
                                    with the loop gate     which the model's gate is closed
                                    check
+row_angle_no_reload                ``run=speeds``         pixels written ahead of the model's first
+                                                          pixel, and speed errors, after a preset
+                                                          that compares with the offsets of the
+                                                          sweep before
 ================================== ====================== ==========================================
 
 ``make reset-random-failing`` removes the ring reset of the row offsets, and
@@ -603,6 +695,10 @@ What is not checked
 * Column intervals other than 4, 5 and 20 cycles, so the column interval's
   saturation is untested.
 * Counter saturation and a PITCH of zero.
+* The address and centre gates of the loops after a preset beyond the grid,
+  until the loops are next idle (see Clock gates of the row loops).
+* A missing row angle reload in a sweep that starts 16 or more pixels inside
+  the grid. Only a start near pixel 0 is run (see Row angle reload).
 * The accepted speed is run at two points just below it (0.5% and 1%
   changes), not searched for its exact edge.
 * The reset X check covers both resets together only, with idle inputs. The

@@ -1,4 +1,4 @@
-# Proofs that two surviving mutants change no output, each on the smallest unit that holds its claim
+# Proofs that three surviving mutants change no output, each on the smallest unit that holds its claim
 
 PROOF_DIR ?= build/proofs
 
@@ -50,9 +50,24 @@ proof-column-samples-failing:
 	grep -q "Assert failed in column_samples: .*samples_taken_equal" $(PROOF_DIR)/column_samples_failing/proof.log
 	@echo "proof case column_samples: failed as it must"
 
-proofs: proof-divider-quotient proof-column-samples
+# The last valid stage of lane 0 without its reset
+LANE_SOURCES := rtl/swath_deskew_pkg.sv rtl/interpolator_lane.sv
+LANE_MUTANT := tests/proofs/lane_valid_unreset.patch
 
-proofs-failing: proof-divider-quotient-failing proof-column-samples-failing
+proof-lane-valid:
+	$(call prove,lane_valid,lane_valid,$(LANE_SOURCES),$(LANE_MUTANT),interpolator_lane)
+	grep -q "DONE (PASS" $(PROOF_DIR)/lane_valid/proof.log
+
+# The write request through one more register without a reset, which the proof must find
+proof-lane-valid-failing:
+	$(call prove,lane_valid_failing,lane_valid,$(LANE_SOURCES),$(LANE_MUTANT),interpolator_lane,tests/cases/lane_request_unreset.patch)
+	grep -q "DONE (FAIL" $(PROOF_DIR)/lane_valid_failing/proof.log
+	grep -q "Assert failed in lane_valid: .*valid_equal" $(PROOF_DIR)/lane_valid_failing/proof.log
+	@echo "proof case lane_valid: failed as it must"
+
+proofs: proof-divider-quotient proof-column-samples proof-lane-valid
+
+proofs-failing: proof-divider-quotient-failing proof-column-samples-failing proof-lane-valid-failing
 
 .PHONY: proofs proofs-failing proof-divider-quotient proof-divider-quotient-failing
-.PHONY: proof-column-samples proof-column-samples-failing
+.PHONY: proof-column-samples proof-column-samples-failing proof-lane-valid proof-lane-valid-failing
