@@ -143,3 +143,12 @@ bench-loop-gates-failing:
 	$(call bench_failing,loop_gates,tests/cases/loop_centre_gate_row_open.patch,$(abspath tests/loop_gates.sv) +run=sustained,loop gates: cycle [0-9]*: row 5 centre gate pulsed 1 times. the model's gate is closed)
 
 .PHONY: bench-loop-gates bench-loop-gates-failing
+
+# The row angle registered without its reload after a row offset write, which a preset landing before the
+# second column of a sweep that turned must find
+bench-failing: bench-row-angle-failing
+
+bench-row-angle-failing:
+	$(call bench_failing,row_angle,tests/cases/row_angle_no_reload.patch,+run=speeds,MISMATCH speeds cycle [0-9]*: head .*model line 64 word 0 )
+
+.PHONY: bench-row-angle-failing
