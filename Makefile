@@ -235,7 +235,7 @@ eco: eco-variant
 
 # Continuous integration: sources, placement, equivalence, early sign-off
 ci: check-sources place equiv-placed early scan-shift scan-shift-failing reset-x reset-x-failing \
-	reset-random reset-random-failing bench-failing bench-clock-start proofs proofs-failing
+	reset-random reset-random-failing bench-failing bench-clock-start bench-loop-gates proofs proofs-failing
 
 .PHONY: scan-shift scan-shift-failing reset-x reset-x-rtl reset-x-netlist reset-x-failing
 .PHONY: signoff-own handoff signoff abstract-check abstract-check-failing

@@ -34,7 +34,7 @@ workload = "run=sustained"
 [[extra_bench]]
 top = "swath_deskew_tb"
 files = ["model/swath_deskew_model.sv", "tb/swath_deskew_tb.sv", "tests/loop_gates.sv"]
-plusargs = ["+run=sustained", "+run=speeds", "+run=alternate", "+run=short"]
+plusargs = ["+run=sustained", "+run=speeds", "+run=alternate", "+run=short", "+run=ticks"]
 timescale = "1ns/1ps"
 
 [[inserted]]
