@@ -649,6 +649,54 @@ listed below with its fix and the test or run that covers it.
        a signal and its inverse on one cell as switching together. The
        views now turn that off. The stall run's length comes from the
        locked testbench's clocks, which start unknown and fall at 0 ns in a
-       four-state simulator; the change proposed for the testbench is not
-       made, and its check (``make bench-clock-start``) is a listed miss.
-     - r28; r29 (``make views-compare`` on release 1.2).
+       four-state simulator. Both clocks now start low, and the check
+       (``make bench-clock-start``) passes, with a bench without start
+       values as its failing case.
+     - r28; r29 (``make views-compare`` on release 1.2); r33 (clock start
+       values).
+   * - T1
+     - The loop rework shortens a path that does not fail: the failing
+       paths were the row angle added inside the loop cycle ahead of the
+       41-bit compare and the pitch's wire to eight rows, -0.43 ns at
+       8.000 ns on release 1.2's layout.
+     - major
+     - The loop was synthesized alone at 8.000 ns before any RTL change.
+       The base built against 8.000 ns closes the loop with +0.312 ns at
+       slow (the place-and-route tool's extraction), so the loop's misses
+       came from a build for 8.695 ns. The row angle register with its
+       reload and the loops' own pitch copies keep every cycle and come
+       after the testbench lock, if sign-off wants margin; a trial gives
+       the loop +0.789 ns. The testbench now has a run that fails when
+       the reload is missing. Open for the release: whether to make the
+       change.
+     - r31 (unit synthesis, class table, trial); r33 (the reload run).
+   * - T2
+     - The lane fix covers only the first multiplier stage; a register
+       in a Horner stage would change F, the minimum sweep length and the
+       model, which had to be settled before the lock.
+     - major
+     - A lane synthesis at 8.000 ns settled it: every lane stage builds to
+       6.5 ns by the synthesis estimate, and synthesis folds each Horner
+       add into its multiplier's tree. No stage gets a register, so F,
+       the minimum sweep length, the line start and the model stay as
+       they are. The routed base has +0.66 ns in the Horner stages and
+       +0.158 ns at the launch slot, whose cycle-keeping fix is listed.
+     - r31.
+   * - T3
+     - The 125 MHz grade's power check would run the workload at 8.695 ns
+       and fail the period check, or measure the goal at 115 MHz.
+     - major
+     - The 125 MHz configuration reads a design description with
+       ``core_clk`` at 8.000 ns, written from the main one and checked
+       against it, so its bench and its sustained workload run at 8.000 ns.
+     - r31 (42.86 mW at 8.000 ns on the first base); r34.
+   * - T4
+     - The useful-skew guard is on the wrong side: an earlier macro clock
+       helps the write side's hold and costs write setup at slow, and it
+       counts in the 0.5 and 0.6 ns skew limits.
+     - minor
+     - Open for the release; no useful skew is used. The swath buffer read
+       has +0.201 ns at 8.000 ns in sign-off without it, and the routed
+       skew at slow is 0.481 ns against 0.6 ns, which leaves about 0.12 ns,
+       less than the plan's 0.15 ns.
+     - r31 (read path and skew on the base at 8.000 ns); r34.

@@ -5,9 +5,21 @@ Version 1.3 (in preparation)
 ----------------------------
 
 Version 1.3 is a 125 MHz speed grade of the same block, not released yet.
-Main reads REVISION 0x30 (base-layer release 3, metal revision 0); VERSION
-stays 0x02. The metal-only ECOs of release 1.2 serve that release's commit
-alone until they are mapped onto the new base.
+Main holds its groundwork:
+
+* REVISION reads 0x30 (base-layer release 3, metal revision 0); VERSION
+  stays 0x02.
+* Synthesis and the layout work against 8.000 ns, and the one layout is
+  signed off at 115 MHz with the unchanged limits and at 125 MHz with the
+  125 MHz limits (power at most 46.7 mW). On main's base: setup +0.896 ns
+  at 8.695 ns and +0.201 ns at 8.000 ns, hold +0.107 ns, 39.47 mW at
+  115 MHz and 42.86 mW at 125 MHz (run r34).
+* No change of cycle behaviour: the swath completion delay F, the minimum
+  sweep length, the line start and every status count are those of 1.2.
+  The counter window is 170 to 410 ns at 115 MHz and 170 to 400 ns at
+  125 MHz.
+* The metal-only ECOs of release 1.2 serve that release's commit alone
+  until they are mapped onto the new base.
 
 Version 1.2
 -----------

@@ -107,7 +107,7 @@ description, so the 115 MHz configuration runs it at 8.695 ns and the
 125 MHz configuration at 8.000 ns. All twelve runs pass on the RTL at both
 periods, in the project's simulator and in sign-off's bench check, and the two
 simulators print the same progress, ``FIGURE`` and verdict lines in every run
-(this run). The counter bytes read were 184 to 302 ns old at 8.695 ns and
+(r33). The counter bytes read were 184 to 302 ns old at 8.695 ns and
 187 to 299 ns old at 8.000 ns. All twelve runs take 9 to 11 s of
 simulation in sign-off's bench check at either period, against its 40 s.
 The speeds run grew from 142,983 to 174,060 cycles with the sweep of Row angle
@@ -279,10 +279,10 @@ Only the ticks run has such a preset. After the mirror restarts, the first
 locked column of the sweep lies beyond the grid, and the preset lands in
 cycle 79,921 at 8.695 ns. Until the next sweep start 640 cycles later, 480
 cycles are left unjudged, 7,680 gate cycles of the 16 address and centre
-gates (this run). Before this rule the check failed there, because the RTL's
+gates (r33). Before this rule the check failed there, because the RTL's
 loops leave catching up at cycle 79,985, where a centre clamped to 2,032.5
 pitches kept the model's loops catching up. All twelve runs pass the check
-at 8.695 ns and at 8.000 ns, and the failing case still fails (this run).
+at 8.695 ns and at 8.000 ns, and the failing case still fails (r33).
 
 Row angle reload
 ----------------
@@ -306,7 +306,7 @@ row offsets place the row angles between 4 pixels before and 11 pixels past
 pixel 0, so each row's first compare depends on the sign of its offset. A
 copy of the RTL with the row angle register, a pitch copy in each loop and the
 reload passes all twelve runs. The same copy without the reload fails the
-speeds run (this run)::
+speeds run (r33)::
 
     MISMATCH speeds cycle 171591: head 897b8cf28fb28341 line 64 last 0, model line 64 word 0 last 0 data 0000000000000000 care ffffffffffffffff
     PROGRESS speeds: counters dropped 0 speed 27 tick 0, model 0 0 0
@@ -327,7 +327,7 @@ REVISION and the identification checks above, by
 ``signoff run signoff/swath_deskew.toml --only bench,mutants,coverage``, on
 the release 1.2 RTL with the hold checks above, on the release 1.3 RTL with
 REVISION 0x30 and the clocks declared low, and on the testbench as it is
-locked for release 1.3 (this run), the last three with
+locked for release 1.3 (r33), the last three with
 ``--only design,bench,coverage,mutants``. The last run used a copy of the
 115 MHz configuration whose extra bench adds the ticks run to the loop gate
 check (sustained, speeds, alternate, short and ticks). All twelve runs passed
@@ -423,7 +423,7 @@ lane_valid         interpolator lane            the write request equal in each 
                                                 cycle out of reset
 ================== ============================ ================================= ======
 
-The times are from this run, and all three proofs passed. The divider's mutant
+The times are from r33, and all three proofs passed. The divider's mutant
 clocks its quotient without a reset, so the quotient starts from any value and
 keeps it through a core reset. The column register's mutant inverts bit 93
 for every reader of the register, its own hold included. The lane's mutant
@@ -466,7 +466,7 @@ Each proof assumes the following:
 ``make proofs-failing`` runs each proof on a copy in which its claim is false:
 
 ================================ =============================================== ===============================
-case                             change                                          result (this run)
+case                             change                                          result (r33)
 ================================ =============================================== ===============================
 tracker_velocity_before_load     the velocity also taken in the first cycle of a the proof fails its induction
                                  division, before the divider loads              step, and a search of 136
@@ -605,7 +605,7 @@ into the testbench and fails if the generator no longer holds its seed at
 the bench).
 
 All twelve runs were run in both simulators before and after the change
-(this run). In Verilator, which sign-off's bench check runs, every line of
+(r33). In Verilator, which sign-off's bench check runs, every line of
 every run stays as it was, so no sign-off figure moves. In the project's
 simulator two runs change, and the two simulators now print the same
 progress, ``FIGURE`` and verdict lines in all twelve runs:
@@ -672,7 +672,7 @@ and changes the enable of ``u_front.u_control.row_offset_gate_0`` (the
   enable, or an added inverter where there is none
 
 The job fails on each, on the trial's netlist and on the base netlist
-alike, but without a trace (this run). The checker finds the 28 offset bits
+alike, but without a trace (r33). The checker finds the 28 offset bits
 that differ and names the changed gate as the one change that mends them
 all, but it finds no run from a shared state in which the outputs part.
 Such a run needs a ring write, its commit across the clocks and a sweep's

@@ -322,3 +322,43 @@ Area is the standard-cell area, macros aside.
      - 0
      - 831,813
      - record r30
+   * - r31
+     - fde3cab, the base built against 8.000 ns
+     - sign-off, 115 MHz whole and 125 MHz timing and layout; class table at 8.000 ns
+     - +0.896 at 8.695 ns, +0.201 at 8.000 ns
+     - 0.00
+     - +0.107
+     - 405 edges at global route
+     - 0
+     - 840,769
+     - record r31
+   * - r32
+     - fde3cab's netlist, five placer seeds
+     - global route of the base and of ten floorplan and placement variants
+     - n/a
+     - n/a
+     - n/a
+     - 20 to 709 edges (base), none within 37 at all seeds
+     - n/a
+     - n/a
+     - record r32
+   * - r33
+     - 7d1e8f4 to 5e3a1ef, the testbench and model
+     - bench in both simulators at both periods, proofs, --only design,bench,coverage,mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - record r33
+   * - r34
+     - 5e3a1ef, the base at 8.000 ns, both grades
+     - make signoff on a clean clone (both configurations), CI
+     - +0.896 at 8.695 ns, +0.201 at 8.000 ns
+     - 0.00
+     - +0.107
+     - 405 edges at global route
+     - 0
+     - 840,769
+     - record r34
