@@ -28,7 +28,7 @@ north ring_frame_in         1     in    frame strobe, high with the first byte
 north ring_data_in          8     in    ring byte
 north ring_frame_out        1     out   frame strobe, one cycle later
 north ring_data_out         8     out   ring byte, one cycle later
-north core_clk              1     in    core clock, 115 MHz
+north core_clk              1     in    core clock, 115 MHz (125 MHz grade: 125 MHz)
 north core_rst_n            1     in    core reset, active low
 north scan_en               1     in    scan shift enable
 north test_mode             1     in    test mode (scan, reset bypass)

@@ -8,7 +8,9 @@ sampled, resamples every row onto a fixed angular pixel grid of 1,024 pixels,
 and stores the eight resampled lines of a sweep in a ping-pong swath buffer.
 The line reader then sends each line to the compressor in ground order,
 whichever way the mirror swept. The block is one flat level on IHP SG13G2,
-clocked at 115 MHz (8.695 ns).
+clocked at 115 MHz (8.695 ns). From release 1.3 it is built against
+8.000 ns, and the one layout is also signed off as a 125 MHz grade with the
+same cycles at every port.
 
 What you see at the ports and registers is specified in the interface
 document. This document gives the units, their arithmetic and their timing.
@@ -406,8 +408,9 @@ analysis:
 ====== ============================ ============================ ==========================
 mode   held by case analysis        periods                      port delays
 ====== ============================ ============================ ==========================
-func   ``scan_en`` = 0,             ``core_clk`` 8.695 ns,       the port budgets
-       ``test_mode`` = 0            ``ring_clk`` 40 ns
+func   ``scan_en`` = 0,             ``core_clk`` 8.695 ns, or    the port budgets
+       ``test_mode`` = 0            8.000 ns in the 125 MHz
+                                    grade; ``ring_clk`` 40 ns
 shift  ``test_mode`` = 1            both clocks 40 ns            16 ns in and out, every port
 ====== ============================ ============================ ==========================
 
@@ -811,7 +814,11 @@ budget                       derivation                                         
 ============================ ====================================================== ===============
 register to register         8.695 ns less 0.26 ns uncertainty, divided by the      8.03 ns, less
                              1.05 late derate                                       setup
-synthesis target             a further 5% kept for layout                           7.65 ns
+register to register,        8.000 ns less 0.26 ns uncertainty, divided by the      7.37 ns, less
+125 MHz grade                1.05 late derate                                       setup
+synthesis target             the 125 MHz grade's period, which synthesis and the    8.000 ns
+                             layout work against from release 1.3 (7.65 ns, 5%
+                             below 8.03 ns, before it)
 SRAM read to capture         access up to 6.73 ns in the slow Liberty, leaving      0.69 ns slack
                              about 1.2 ns for the bank select, setup and skew
 SRAM input hold at slow      hold of up to 0.93 ns on data, 0.84 ns on mask and     0.32 ns slack
