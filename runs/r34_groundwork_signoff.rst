@@ -85,6 +85,9 @@ Not run or not checked
 ----------------------
 
 The 125 MHz configuration gives no hand-off views of its own yet; ``make
-handoff`` writes the 115 MHz functional and the shift views, and ``make
-views-compare`` was not run on them. The ``--release`` run was not made,
-since this is not a release.
+handoff`` writes the 115 MHz functional and the shift views, one session a
+mode and corner. ``make views-compare`` on the clean clone then gave::
+
+    views compare: 5 models follow sign-off within 10 ps at every port
+
+The ``--release`` run was not made, since this is not a release.
