@@ -53,14 +53,23 @@ cycle  stage
 ====== ==========================================================
 0      column at the west pins
 1      capture registers hold the column; its angle is ``A`` of cycle 1
-2      normalized angle ``u`` registered
-3      row angles ``u_r`` registered (eight rows)
-4      address loops compare and step (the loop cycle)
-5      column in the sample history; pixels stepped at the previous
-       column are launched into the lanes
+2      column angle registered; the column is accepted or ignored,
+       and ``u`` is formed
+3      normalized angle ``u`` registered; row angles ``u_r`` formed
+4      row angles ``u_r`` registered (eight rows); address loops
+       compare and step (the loop cycle)
+5      column in the sample history, and the samples and distance of
+       each lane's first row in its slot registers; pixels stepped at
+       the previous column are launched into the lanes
 5..15  fraction multiply, Farrow filter, rounding, SRAM write
 16     bank swap, when this column completed a swath (``F = 16``)
 ====== ==========================================================
+
+The row angle registers are loaded again in every cycle that follows a row
+offset write. Row offsets are written only after an accepted sweep start,
+and the last one is registered in cycle 13 of the start column. The loops
+are idle from that column's loop cycle until the preset lands, in cycle 20
+at the earliest, so no loop compares with a stale offset.
 
 A column with ``sample_sweep_start`` high is accepted when ``sample_valid``
 is high at the pins, the core is out of reset and at least ``T_MIN`` cycles
@@ -374,9 +383,10 @@ ring side likewise drops the bytes of the first two ``ring_clk`` edges after
 ``ring_rst_n`` rises.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
-``scan_en`` on the test enable. The sample history of each row is gated by the
-column accept. Synthesis gates the other ``core_clk`` register words from their
-enables, and the RTL states a gate of its own for each of these words:
+``scan_en`` on the test enable. The sample history of each row, and each
+lane's copy of the column's reciprocal, is gated by the column accept.
+Synthesis gates the other ``core_clk`` register words from their enables, and
+the RTL states a gate of its own for each of these words:
 
 * The ``ring_clk`` words: the committed configuration copy, each byte of
   PITCH, ANCHOR and OFFSET, the ring copies of the three error counters and
@@ -387,6 +397,9 @@ enables, and the RTL states a gate of its own for each of these words:
   must close in one cycle and which no gate enable may take. Each gate opens
   on an earlier condition that holds every load, and the exact load stays
   inside the word as its hold.
+* The row angle of each row address loop, which opens in cycle 3 of an
+  accepted column and in every cycle that follows a row offset write. It
+  loads in every cycle that it opens.
 
 The launch words load only on a write, so their gates open in every column
 cycle of a writing sweep. A synced loop steps only when a new angle arrives,

@@ -7,6 +7,8 @@ module address_loop #(
   input  logic                    core_rst_n,
   input  logic                    scan_en,
   input  logic [39:0]             angle,
+  input  logic                    angle_load,
+  input  logic                    offset_reload,
   input  logic [27:0]             row_offset,
   input  logic [23:0]             pitch,
   input  logic                    column_cycle,
@@ -35,6 +37,8 @@ module address_loop #(
   logic                    address_low_delayed;
 
   logic [39:0]             row_angle;
+  logic                    row_angle_enable;
+  logic                    row_angle_clock;
   logic [40:0]             difference;
   logic                    reached;
   logic                    step;
@@ -47,8 +51,28 @@ module address_loop #(
   logic                    launch_address_clock;
   logic                    launch_distance_clock;
 
+  // Add the row offset to the column's angle in cycle 3, and again after a row offset write
+  // The angle holds the latest accepted column from cycle 3 on, so a reload adds the new offset
+  // to the same angle. The register lags the offset only in the cycle after an offset write,
+  // and offsets are written only while the loop is idle.
+  assign row_angle_enable = angle_load || offset_reload;
+
+  clock_gate u_row_angle_gate (
+    .clk         (core_clk),
+    .enable      (row_angle_enable),
+    .test_enable (scan_en),
+    .gated_clk   (row_angle_clock)
+  );
+
+  always_ff @(posedge row_angle_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      row_angle <= 40'd0;
+    end else begin
+      row_angle <= angle + {{12{row_offset[27]}}, row_offset};
+    end
+  end
+
   // Compare the row angle, wrapped to 40 bits, with the next centre
-  assign row_angle = angle + {{12{row_offset[27]}}, row_offset};
   assign difference = {row_angle[39], row_angle} - {{(41-CENTRE_WIDTH){1'b0}}, centre};
   assign reached = !difference[40];
   assign step = (state != LOOP_IDLE) && !hold && reached && !address[10];

@@ -33,9 +33,12 @@ module deskew_back
   logic [ROWS-1:0]               held_valid;
   logic [ROWS-1:0][9:0]          held_address;
   logic [ROWS-1:0][24:0]         held_distance;
-  logic [27:0]                   held_reciprocal;
+  logic [LANES-1:0][3:0][13:0]   first_samples;
+  logic [LANES-1:0][24:0]        first_distance;
+  logic [LANES-1:0][27:0]        held_reciprocal;
   logic                          held_bank;
   logic [COLUMN_CYCLES-1:0]      launch_slot;
+  logic [COLUMN_CYCLES-1:0]      slot_next;
 
   logic [LANES-1:0]              request_valid;
   logic [LANES-1:0]              request_bank;
@@ -78,9 +81,12 @@ module deskew_back
     .held_valid        (held_valid),
     .held_address      (held_address),
     .held_distance     (held_distance),
+    .first_samples     (first_samples),
+    .first_distance    (first_distance),
     .held_reciprocal   (held_reciprocal),
     .held_bank         (held_bank),
-    .launch_slot       (launch_slot)
+    .launch_slot       (launch_slot),
+    .slot_next         (slot_next)
   );
 
   // Give each lane its own group of rows
@@ -95,7 +101,10 @@ module deskew_back
       .held_valid      (held_valid[lane*ROWS_PER_LANE +: ROWS_PER_LANE]),
       .held_address    (held_address[lane*ROWS_PER_LANE +: ROWS_PER_LANE]),
       .held_distance   (held_distance[lane*ROWS_PER_LANE +: ROWS_PER_LANE]),
-      .held_reciprocal (held_reciprocal),
+      .slot_next       (slot_next),
+      .first_samples   (first_samples[lane]),
+      .first_distance  (first_distance[lane]),
+      .held_reciprocal (held_reciprocal[lane]),
       .held_bank       (held_bank),
       .request_valid   (request_valid[lane]),
       .request_bank    (request_bank[lane]),

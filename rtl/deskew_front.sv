@@ -41,6 +41,7 @@ module deskew_front
   logic                           column_start;
   logic                           column_reverse;
   logic                           column_load;
+  logic                           column_accept;
   logic                           column_accepted;
   logic                           tick;
   logic [23:0]                    count;
@@ -54,6 +55,7 @@ module deskew_front
   logic [23:0]                    column_anchor;
   logic [23:0]                    column_pitch;
   logic                           column_direction;
+  logic [39:0]                    column_normalized;
   logic [39:0]                    loop_angle;
 
   logic [7:0]                     column_interval;
@@ -61,6 +63,7 @@ module deskew_front
   logic [27:0]                    reciprocal;
 
   logic [23:0]                    loop_pitch;
+  logic                           offset_reload;
   logic                           write_enable;
   logic                           hold;
   logic                           preset_load;
@@ -106,11 +109,12 @@ module deskew_front
     .core_rst_n(core_rst_n),
     .angle(angle),
     .capture_valid(capture_valid),
-    .column_present(column_present),
+    .column_accept(column_accept),
     .column_accepted(column_accepted),
     .anchor(column_anchor),
     .pitch(column_pitch),
     .reverse(column_direction),
+    .column_normalized(column_normalized),
     .loop_angle(loop_angle)
   );
 
@@ -135,6 +139,7 @@ module deskew_front
     .config_load(config_load),
     .config_words(config_words),
     .column_load(column_load),
+    .column_accept(column_accept),
     .column_accepted(column_accepted),
     .column_anchor(column_anchor),
     .column_pitch(column_pitch),
@@ -142,6 +147,7 @@ module deskew_front
     .loop_angle(loop_angle),
     .column_valid(column_valid),
     .loop_pitch(loop_pitch),
+    .offset_reload(offset_reload),
     .write_enable(write_enable),
     .hold(hold),
     .preset_load(preset_load),
@@ -176,7 +182,9 @@ module deskew_front
       .core_clk(core_clk),
       .core_rst_n(core_rst_n),
       .scan_en(scan_en),
-      .angle(loop_angle),
+      .angle(column_normalized),
+      .angle_load(column_accepted),
+      .offset_reload(offset_reload),
       .row_offset(row_offset[row]),
       .pitch(loop_pitch),
       .column_cycle(column_valid),

@@ -12,6 +12,9 @@ module interpolator_lane
   input  logic [COLUMN_CYCLES-1:0]              held_valid,
   input  logic [COLUMN_CYCLES-1:0][9:0]         held_address,
   input  logic [COLUMN_CYCLES-1:0][24:0]        held_distance,
+  input  logic [COLUMN_CYCLES-1:0]              slot_next,
+  input  logic [3:0][13:0]                      first_samples,
+  input  logic [24:0]                           first_distance,
   input  logic [27:0]                           held_reciprocal,
   input  logic                                  held_bank,
   output logic                                  request_valid,
@@ -28,8 +31,10 @@ module interpolator_lane
   logic              select_valid;
   logic [2:0]        select_row;
   logic [9:0]        select_address;
-  logic [24:0]       select_distance;
-  logic [3:0][13:0]  select_samples;
+  logic [3:0][13:0]  next_samples;
+  logic [24:0]       next_distance;
+  logic [3:0][13:0]  slot_samples;
+  logic [24:0]       slot_distance;
 
   logic signed [17:0] sample_a;
   logic signed [17:0] sample_b;
@@ -108,31 +113,48 @@ module interpolator_lane
     select_valid = 1'b0;
     select_row = 3'(FIRST_ROW);
     select_address = held_address[0];
-    select_distance = held_distance[0];
-    select_samples = samples[0];
     for (int phase = 0; phase < ROWS_PER_LANE; phase++) begin
       if (launch_slot[phase]) begin
         select_valid = held_valid[phase];
         select_row = 3'(FIRST_ROW + phase);
         select_address = held_address[phase];
-        select_distance = held_distance[phase];
-        select_samples = samples[phase];
       end
     end
   end
 
+  // Select the next slot's samples and distance a cycle early
+  // They feed the Farrow sums and the first multiplier, so their row select and the launch slot's
+  // fan-out stay out of that stage. The first slot takes the first row as the column loads it, and
+  // the others take rows that hold, since no column comes before the last slot. The valid, row and
+  // address keep the select of the launch slot itself, which has most of the cycle to spare.
+  always_comb begin
+    next_samples = first_samples;
+    next_distance = first_distance;
+    for (int phase = 1; phase < ROWS_PER_LANE; phase++) begin
+      if (slot_next[phase]) begin
+        next_samples = samples[phase];
+        next_distance = held_distance[phase];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    slot_samples <= next_samples;
+    slot_distance <= next_distance;
+  end
+
   // Form the Farrow sums
-  assign sample_a = signed'({4'b0000, select_samples[0]});
-  assign sample_b = signed'({4'b0000, select_samples[1]});
-  assign sample_c = signed'({4'b0000, select_samples[2]});
-  assign sample_e = signed'({4'b0000, select_samples[3]});
+  assign sample_a = signed'({4'b0000, slot_samples[0]});
+  assign sample_b = signed'({4'b0000, slot_samples[1]});
+  assign sample_c = signed'({4'b0000, slot_samples[2]});
+  assign sample_e = signed'({4'b0000, slot_samples[3]});
   assign term3 = sample_e - sample_a + 18'sd3 * (sample_b - sample_c);
   assign term2 = 18'sd3 * (sample_a + sample_c) - 18'sd6 * sample_b;
   assign term1 = 18'sd6 * sample_c - 18'sd2 * sample_a - 18'sd3 * sample_b - sample_e;
 
   // Split the distance product in two halves of the reciprocal
-  assign product_low = select_distance * held_reciprocal[13:0];
-  assign product_high = select_distance * held_reciprocal[27:14];
+  assign product_low = slot_distance * held_reciprocal[13:0];
+  assign product_high = slot_distance * held_reciprocal[27:14];
 
   always_ff @(posedge core_clk) begin
     stage1_bank <= held_bank;
@@ -143,7 +165,7 @@ module interpolator_lane
     stage1_term3 <= term3;
     stage1_term2 <= term2;
     stage1_term1 <= term1;
-    stage1_sample_b <= select_samples[1];
+    stage1_sample_b <= slot_samples[1];
   end
 
   // Turn the product into the fraction

@@ -17,9 +17,12 @@ module sample_history
   output logic [ROWS-1:0]                   held_valid,
   output logic [ROWS-1:0][9:0]              held_address,
   output logic [ROWS-1:0][24:0]             held_distance,
-  output logic [27:0]                       held_reciprocal,
+  output logic [LANES-1:0][3:0][13:0]       first_samples,
+  output logic [LANES-1:0][24:0]            first_distance,
+  output logic [LANES-1:0][27:0]            held_reciprocal,
   output logic                              held_bank,
-  output logic [COLUMN_CYCLES-1:0]          launch_slot
+  output logic [COLUMN_CYCLES-1:0]          launch_slot,
+  output logic [COLUMN_CYCLES-1:0]          slot_next
 );
 
   // Shift each row on its own gated clock
@@ -62,20 +65,46 @@ module sample_history
     assign held_distance[row] = row_distance;
   end
 
-  // Hold the column's reciprocal and write bank
+  // Give each lane its first row as the column's edge loads it
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_first
+    localparam int FIRST_ROW = lane * ROWS / LANES;
+
+    assign first_samples[lane] = {column_samples[14*FIRST_ROW +: 14], samples[FIRST_ROW][3:1]};
+    assign first_distance[lane] = launch_distance[FIRST_ROW];
+  end
+
+  // Hold the column's reciprocal once for each lane, so that each copy sits by its multipliers
+  // Each copy has a gate of its own, which also keeps synthesis from merging the equal copies.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic reciprocal_clock;
+
+    clock_gate u_reciprocal_gate (
+      .clk         (core_clk),
+      .enable      (column_valid),
+      .test_enable (scan_en),
+      .gated_clk   (reciprocal_clock)
+    );
+
+    always_ff @(posedge reciprocal_clock) begin
+      held_reciprocal[lane] <= launch_reciprocal;
+    end
+  end
+
+  // Hold the column's write bank
   always_ff @(posedge core_clk) begin
     if (column_valid) begin
-      held_reciprocal <= launch_reciprocal;
       held_bank <= launch_bank;
     end
   end
 
   // Step through the rows of each lane, one a cycle
+  assign slot_next = COLUMN_CYCLES'({launch_slot, column_valid});
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       launch_slot <= '0;
     end else begin
-      launch_slot <= COLUMN_CYCLES'({launch_slot, column_valid});
+      launch_slot <= slot_next;
     end
   end
 

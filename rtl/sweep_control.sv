@@ -14,6 +14,7 @@ module sweep_control
   input  logic                           config_load,
   input  config_t                        config_words,
   output logic                           column_load,
+  output logic                           column_accept,
   output logic                           column_accepted,
   output logic [23:0]                    column_anchor,
   output logic [23:0]                    column_pitch,
@@ -21,6 +22,7 @@ module sweep_control
   input  logic [39:0]                    loop_angle,
   output logic                           column_valid,
   output logic [23:0]                    loop_pitch,
+  output logic                           offset_reload,
   output logic                           write_enable,
   output logic                           hold,
   output logic                           preset_load,
@@ -55,7 +57,7 @@ module sweep_control
   localparam logic [3:0] PRESET_RESULT_CYCLE = 4'd12;
   localparam logic [3:0] PRESET_LAST_CYCLE = 4'd15;
   localparam logic [3:0] PRESET_LAST_STEP_CYCLE = 4'd11;
-  localparam logic [3:0] OFFSET_LAST_STEP = 4'd9;
+  localparam logic [3:0] OFFSET_LAST_STEP = 4'd10;
 
   // Waiting and active configuration
   logic                   load_delayed;
@@ -71,6 +73,8 @@ module sweep_control
   logic [3:0]             offset_step;
   logic [2:0]             offset_row;
   logic [2:0]             offset_write_row;
+  logic signed [15:0]     offset_operand;
+  logic [23:0]            offset_pitch;
   logic signed [39:0]     offset_full;
   logic signed [27:0]     offset_angle;
 
@@ -78,7 +82,6 @@ module sweep_control
   logic [WAIT_WIDTH-1:0]  column_wait;
   logic                   gap_ok;
   logic                   early;
-  logic                   column_accept;
   logic                   activate;
   logic                   sweep_live;
   logic                   start_accepted;
@@ -189,8 +192,8 @@ module sweep_control
   end
 
   // Turn the offsets into row offset angles, one row a cycle
-  // Each holds O_r with the sign of the sweep direction. The loops first read them when the
-  // preset lands, 16 cycles after the loop cycle, so the rows are done long before.
+  // Each holds O_r with the sign of the sweep direction. Row 7's angle is registered in cycle 13,
+  // and the loops first compare with them when the preset lands in cycle 20.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       offset_step <= 4'd0;
@@ -204,13 +207,33 @@ module sweep_control
   end
 
   assign offset_row = 3'(offset_step - 4'd1);
-  assign offset_write_row = 3'(offset_step - 4'd2);
-  assign offset_full = $signed(offset_staged[offset_row]) * $signed({1'b0, active_pitch});
+  assign offset_write_row = 3'(offset_step - 4'd3);
+
+  // Select the row's offset a cycle ahead of its multiply, and keep the multiply's own pitch
+  // The pitch copy loads in the first step, a cycle after the active pitch, so that synthesis does
+  // not merge the two as equal registers.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      offset_operand <= 16'sd0;
+    end else if ((offset_step != 4'd0) && (offset_step <= 4'd8)) begin
+      offset_operand <= offset_staged[offset_row];
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      offset_pitch <= 24'd0;
+    end else if (offset_step == 4'd1) begin
+      offset_pitch <= active_pitch;
+    end
+  end
+
+  assign offset_full = offset_operand * $signed({1'b0, offset_pitch});
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       offset_angle <= 28'sd0;
-    end else if ((offset_step != 4'd0) && (offset_step <= 4'd8)) begin
+    end else if ((offset_step >= 4'd2) && (offset_step <= 4'd9)) begin
       offset_angle <= offset_full[39:12];
     end
   end
@@ -220,10 +243,19 @@ module sweep_control
       row_offset <= '0;
     end else begin
       for (int row = 0; row < ROWS; row++) begin
-        if ((offset_step >= 4'd2) && (offset_write_row == 3'(row))) begin
+        if ((offset_step >= 4'd3) && (offset_write_row == 3'(row))) begin
           row_offset[row] <= active_reverse ? -offset_angle : offset_angle;
         end
       end
+    end
+  end
+
+  // Tell the loops to add a new row offset to the held angle
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      offset_reload <= 1'b0;
+    end else begin
+      offset_reload <= (offset_step >= 4'd3);
     end
   end
 
