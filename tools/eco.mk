@@ -60,4 +60,17 @@ eco-equiv-layout:
 	$(call logged,tclsh tools/equiv_netlists.tcl swath_deskew $(ECO_DIR)/synth/swath_deskew.v $(ECO_PNR)/12_eco.v \
 		$(ECO_DIR)/equiv_layout $(ECO_DIR)/synth/hints,$(ECO_DIR)/equiv_layout.log)
 
-.PHONY: eco-stage eco-stage-failing eco-timing-failing eco-equiv-layout
+# Stage with a patch whose query finds no register, which it must refuse
+ECO_QUERY_CASE ?= tests/cases/eco_query_unmatched.tcl
+ECO_QUERY_FAILING = $(ECO_DIR)/query_failing
+
+eco-query-failing: $(ECO_PNR)/12_base.odb flow/eco_metal.tcl $(ECO_QUERY_CASE)
+	rm -rf $(ECO_QUERY_FAILING)
+	mkdir -p $(ECO_QUERY_FAILING)
+	ln -s $(abspath $(ECO_PNR))/12_base.odb $(abspath $(ECO_PNR))/12_base.def $(abspath $(ECO_PNR))/3_rules.tcl \
+		$(ECO_QUERY_FAILING)/
+	! $(PNR_ENV) PNR_RESULTS=$(ECO_QUERY_FAILING) ECO_PATCH=$(ECO_QUERY_CASE) taskset -c $(PNR_ROUTE_CORES) $(PNR_EXE) \
+		-threads $(PNR_ROUTE_THREADS) -no_splash -log $(ECO_QUERY_FAILING)/12_eco.log -exit flow/eco_metal.tcl
+	grep "^FAIL: query: no register named u_config.commit_taken" $(ECO_QUERY_FAILING)/12_eco.log
+
+.PHONY: eco-stage eco-stage-failing eco-timing-failing eco-query-failing eco-equiv-layout

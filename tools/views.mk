@@ -1,28 +1,34 @@
 # Hand-off views of the final layout, on the place-and-route tool
 
 VIEW_DIR ?= build/views
+VIEW_WORK ?= $(PNR_DIR)/views
 VIEW_STAGE ?= 12_eco
 VIEW_SIGNOFF ?= build/signoff
+VIEW_SIGNOFF_125 ?= build/signoff_125
 VIEW_SESSIONS ?= func:slow:slow_1p08V_125C func:typical:typ_1p20V_25C func:fast:fast_1p32V_m40C \
+	func_125:slow:slow_1p08V_125C func_125:typical:typ_1p20V_25C func_125:fast:fast_1p32V_m40C \
 	shift:slow:slow_1p08V_125C shift:fast:fast_1p32V_m40C
 VIEW_HOOK ?= tools/views_hook.tcl
-VIEW_INPUTS = $(PNR_DIR)/$(VIEW_STAGE).odb $(VIEW_SIGNOFF)/report.json flow/views.tcl flow/settings.tcl flow/load.tcl $(VIEW_HOOK) \
-	$(wildcard constraints/*.sdc)
+VIEW_INPUTS = $(PNR_DIR)/$(VIEW_STAGE).odb $(VIEW_SIGNOFF)/report.json $(VIEW_SIGNOFF_125)/report.json flow/views.tcl \
+	flow/settings.tcl flow/load.tcl $(VIEW_HOOK) $(wildcard constraints/*.sdc)
 
 # The views take the parasitics of sign-off's run on the same layout, so sign-off runs first
-$(VIEW_SIGNOFF)/report.json:
-	@echo "FAIL: no sign-off run in $(VIEW_SIGNOFF), whose parasitics the views take: run sign-off on the layout first"
+$(VIEW_SIGNOFF)/report.json $(VIEW_SIGNOFF_125)/report.json:
+	@echo "FAIL: no sign-off run in $(dir $@), whose parasitics the views take: run sign-off on the layout first"
 	@exit 1
 
-# One session a mode and corner, so that each timing model has its own corner's delays
+# One session a mode and corner, so that each timing model has its own corner's delays. The 125 MHz
+# functional sessions follow the 115 MHz ones, whose models they must equal, and take the 125 MHz
+# sign-off's parasitics.
 $(VIEW_DIR)/swath_deskew_slow.lib: $(VIEW_INPUTS)
-	mkdir -p $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR) $(VIEW_WORK)
 	for session in $(VIEW_SESSIONS); do \
 		mode=$$(echo $$session | cut -d: -f1); corner=$$(echo $$session | cut -d: -f2); \
 		signoff_corner=$$(echo $$session | cut -d: -f3); \
+		signoff=$(VIEW_SIGNOFF); [ $$mode != func_125 ] || signoff=$(VIEW_SIGNOFF_125); \
 		$(PNR_ENV) PNR_SDC=constraints/swath_deskew_$$mode.sdc VIEW_MODE=$$mode VIEW_CORNER=$$corner \
-		VIEW_SIGNOFF=$(VIEW_SIGNOFF) VIEW_SIGNOFF_CORNER=$$signoff_corner VIEW_DIR=$(VIEW_DIR) VIEW_STAGE=$(VIEW_STAGE) \
-		VIEW_HOOK=$(VIEW_HOOK) \
+		VIEW_SIGNOFF=$$signoff VIEW_SIGNOFF_CORNER=$$signoff_corner VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) \
+		VIEW_STAGE=$(VIEW_STAGE) VIEW_HOOK=$(VIEW_HOOK) \
 		taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) -threads $(PNR_THREADS) \
 		-no_splash -log $(VIEW_DIR)/views_$${mode}_$$corner.log -exit flow/views.tcl || exit 1; \
 	done
@@ -52,41 +58,62 @@ views-route: $(VIEW_DIR)/swath_deskew_slow.lib flow/route_abstract.tcl
 
 .PHONY: views-check views-check-failing views-route
 
-# Each timing model against sign-off's port timing of the same layout, and the failing case of a model
-# compared at another corner, which must miss. Sign-off's port slacks are timed again on its own layout,
-# parasitics and resolved constraints by OpenROAD, which sign-off runs, because the place-and-route tool
-# counts an output budget's reference register from the other edge.
+# Timing models of a 125 MHz grade whose constraints change them, which the views must refuse. The session
+# writes into a folder of its own, beside a copy of the slow model, so that the delivered views stay.
+VIEW_GRADE_CASE ?= tests/cases/views_grade_uncertainty.sdc
+VIEW_GRADE_DIR = $(VIEW_WORK)/grade_failing
+
+views-grade-failing: $(VIEW_DIR)/swath_deskew_slow.lib flow/views.tcl $(VIEW_GRADE_CASE)
+	rm -rf $(VIEW_GRADE_DIR) && mkdir -p $(VIEW_GRADE_DIR)
+	cp $(VIEW_DIR)/swath_deskew_slow.lib $(VIEW_GRADE_DIR)
+	! $(PNR_ENV) PNR_SDC=$(VIEW_GRADE_CASE) VIEW_MODE=func_125 VIEW_CORNER=slow VIEW_SIGNOFF=$(VIEW_SIGNOFF_125) \
+		VIEW_SIGNOFF_CORNER=slow_1p08V_125C VIEW_DIR=$(VIEW_GRADE_DIR) VIEW_WORK=$(VIEW_GRADE_DIR) VIEW_STAGE=$(VIEW_STAGE) \
+		VIEW_HOOK=$(VIEW_HOOK) taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) -threads $(PNR_THREADS) -no_splash \
+		-log $(VIEW_DIR)/views_grade_failing.log -exit flow/views.tcl > /dev/null
+	grep "^FAIL: the 125 MHz model at slow differs" $(VIEW_DIR)/views_grade_failing.log
+
+.PHONY: views-grade-failing
+
+# Each timing model against the port timing of both grades' sign-off of the same layout, and the failing
+# case of a model compared at another corner, which must miss at both. Sign-off's port slacks are timed
+# again on its own layout, parasitics and resolved constraints by OpenROAD, which sign-off runs, because
+# the place-and-route tool counts an output budget's reference register from the other edge.
 COMPARE_VIEWS ?= $(VIEW_DIR)
-COMPARE_SIGNOFF ?= $(VIEW_SIGNOFF)
+COMPARE_GRADES ?= 115:$(VIEW_SIGNOFF) 125:$(VIEW_SIGNOFF_125)
 COMPARE_DIR ?= build/views_compare
-COMPARE_SESSIONS ?= $(VIEW_SESSIONS)
+COMPARE_SESSIONS ?= $(filter-out func_125:%,$(VIEW_SESSIONS))
 COMPARE_BOUND ?= 0.010
 COMPARE_FAILING_SESSIONS ?= func:fast:slow_1p08V_125C
 COMPARE_SCRIPTS = flow/signoff_ports.tcl flow/compare_models.tcl flow/compare_models.py
 
 views-compare: $(COMPARE_SCRIPTS)
 	mkdir -p $(COMPARE_DIR)
-	status=0; for session in $(COMPARE_SESSIONS); do \
-		mode=$$(echo $$session | cut -d: -f1); corner=$$(echo $$session | cut -d: -f2); signoff_corner=$$(echo $$session | cut -d: -f3); \
-		model=$(COMPARE_VIEWS)/swath_deskew_$$corner.lib; [ $$mode = func ] || model=$(COMPARE_VIEWS)/swath_deskew_$${mode}_$$corner.lib; \
-		work=$(COMPARE_DIR)/$${mode}_$$corner; rm -rf $$work; mkdir -p $$work; \
-		echo "views compare: $$mode $$corner, sign-off ports at $$signoff_corner"; \
-		COMPARE_SIGNOFF=$(COMPARE_SIGNOFF) COMPARE_MODE=$$mode COMPARE_CORNER=$$signoff_corner COMPARE_WORK=$$work \
-		taskset -c $(PNR_PLACE_CORES) openroad -threads $(PNR_THREADS) -no_splash -exit flow/signoff_ports.tcl \
-		> $$work/signoff_ports.log 2>&1 || { grep "^FAIL\|^Error" $$work/signoff_ports.log; status=1; continue; }; \
-		echo "views compare: $$mode $$corner, $$model in a small top"; \
-		COMPARE_MODEL=$$model COMPARE_WORK=$$work taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) -threads $(PNR_THREADS) -no_splash \
-		-log $$work/model_ports.log -exit flow/compare_models.tcl > /dev/null 2>&1 || { grep "^FAIL\|^Error" $$work/model_ports.log; status=1; }; \
-	done; \
-	python3 flow/compare_models.py --views $(COMPARE_VIEWS) --signoff $(COMPARE_SIGNOFF) --work $(COMPARE_DIR) \
-		--sessions "$(COMPARE_SESSIONS)" --bound $(COMPARE_BOUND) > $(COMPARE_DIR)/compare.log 2>&1 || status=1; \
-	cat $(COMPARE_DIR)/compare.log; exit $$status
+	status=0; for entry in $(COMPARE_GRADES); do \
+		grade=$${entry%%:*}; signoff=$${entry#*:}; \
+		for session in $(COMPARE_SESSIONS); do \
+			mode=$$(echo $$session | cut -d: -f1); corner=$$(echo $$session | cut -d: -f2); signoff_corner=$$(echo $$session | cut -d: -f3); \
+			model=$(COMPARE_VIEWS)/swath_deskew_$$corner.lib; [ $$mode = func ] || model=$(COMPARE_VIEWS)/swath_deskew_$${mode}_$$corner.lib; \
+			work=$(COMPARE_DIR)/$$grade/$${mode}_$$corner; rm -rf $$work; mkdir -p $$work; \
+			echo "views compare: $$grade MHz $$mode $$corner, sign-off ports at $$signoff_corner in $$signoff"; \
+			COMPARE_SIGNOFF=$$signoff COMPARE_MODE=$$mode COMPARE_CORNER=$$signoff_corner COMPARE_WORK=$$work \
+			taskset -c $(PNR_PLACE_CORES) openroad -threads $(PNR_THREADS) -no_splash -exit flow/signoff_ports.tcl \
+			> $$work/signoff_ports.log 2>&1 || { grep "^FAIL\|^Error" $$work/signoff_ports.log; status=1; continue; }; \
+			echo "views compare: $$grade MHz $$mode $$corner, $$model in a small top"; \
+			COMPARE_MODEL=$$model COMPARE_WORK=$$work taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) -threads $(PNR_THREADS) -no_splash \
+			-log $$work/model_ports.log -exit flow/compare_models.tcl > /dev/null 2>&1 || { grep "^FAIL\|^Error" $$work/model_ports.log; status=1; }; \
+		done; \
+		python3 flow/compare_models.py --views $(COMPARE_VIEWS) --signoff $$signoff --grade $$grade --work $(COMPARE_DIR)/$$grade \
+			--sessions "$(COMPARE_SESSIONS)" --bound $(COMPARE_BOUND) > $(COMPARE_DIR)/$$grade/compare.log 2>&1 || status=1; \
+		cat $(COMPARE_DIR)/$$grade/compare.log; \
+	done; exit $$status
 
 views-compare-failing: $(COMPARE_SCRIPTS)
 	mkdir -p $(COMPARE_DIR)/failing
 	! $(call logged,$(MAKE) --no-print-directory views-compare COMPARE_DIR=$(COMPARE_DIR)/failing \
 		COMPARE_SESSIONS=$(COMPARE_FAILING_SESSIONS),$(COMPARE_DIR)/failing.log)
-	grep -q "^FAIL: func fast: the model is characterized at 1.32 V" $(COMPARE_DIR)/failing.log
-	grep -q "^FAIL: func fast: .* ps$$" $(COMPARE_DIR)/failing.log
+	for grade in $(foreach entry,$(COMPARE_GRADES),$(firstword $(subst :, ,$(entry)))); do \
+		grep "^FAIL: $$grade MHz func fast: the model is characterized at 1.32 V" $(COMPARE_DIR)/failing.log && \
+		grep -m 1 "^FAIL: $$grade MHz func fast: .* ps$$" $(COMPARE_DIR)/failing.log || exit 1; \
+	done
 
 .PHONY: views-compare views-compare-failing
