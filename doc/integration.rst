@@ -11,17 +11,21 @@ need to build the chip around the block.
 
 The tables of pins, supplies, clock arrivals and scan chains are generated
 from the routed layout, the constraints, the scan stitching log and the
-sign-off report of the run that they name, by ``make integration-tables
-RUN=rNN``.
+sign-off reports of both grades of the run that they name, by ``make
+integration-tables RUN=rNN``. The grades share the layout, so the script
+stops when their reports give different clock figures, and ``make
+integration-tables-failing`` must see it stop on a 125 MHz report with
+50 ps more skew.
 
 Hand-off views
 --------------
 
 Every view is built from the checkout by make. ``make handoff`` writes them
 into build/views, checks them and adds the rule report, and ``make signoff``
-builds them after the full sign-off run, whose parasitics they take. Each
-timing model and its SPEF are written in a session with one mode and one
-corner loaded, so the fast model keeps the fast corner's clock-to-output.
+builds them after the full sign-off runs of both speed grades, whose
+parasitics they take. Each timing model and its SPEF are written in a
+session with one mode and one corner loaded, so the fast model keeps the
+fast corner's clock-to-output.
 
 ======================== =========================================== ================================================
 view                     file in build/views                         contents
@@ -38,10 +42,44 @@ Liberty, shift           swath_deskew_shift_slow.lib,                scan shift 
                          swath_deskew_shift_fast.lib
 SPEF                     swath_deskew_slow.spef and the same for     the block's parasitics at each corner
                          typical and fast
-SDC                      swath_deskew_func.sdc,                      each mode's constraints, self-contained
+SDC                      swath_deskew_func.sdc (115 MHz),            each mode's constraints, self-contained
+                         swath_deskew_func_125.sdc (125 MHz),
                          swath_deskew_shift.sdc
 rule report              swath_deskew_rules.txt                      the routed block's own rule check
 ======================== =========================================== ================================================
+
+The block comes in two speed grades, 115 MHz and 125 MHz, which are one
+layout signed off at two ``core_clk`` periods in the functional mode. Only
+the functional constraints differ between them:
+
+======== ====================================== ===========================================
+grade    functional constraints                 views that serve both grades
+======== ====================================== ===========================================
+115 MHz  swath_deskew_func.sdc, 8.695 ns        GDS, abstract LEF, netlist, SPEF, the five
+125 MHz  swath_deskew_func_125.sdc, 8.000 ns    Liberty models and swath_deskew_shift.sdc
+======== ====================================== ===========================================
+
+One set of Liberty models serves both grades because a model holds the
+layout's delay arcs, the setup, hold and pulse width checks at its ports and
+the block's own minimum period. None of these depends on the period, which
+your chip constraints set. The models are written from the 115 MHz
+constraints. ``make handoff`` writes them again at every corner in sessions
+with the 125 MHz constraints and the 125 MHz sign-off's parasitics, and
+stops unless each equals the delivered model line for line. The minimum
+period of ``core_clk`` in the models lies below 8.000 ns at every corner
+(views of this run, on the layout of run r34):
+
+======== ========================= =========================
+corner   ``core_clk`` minimum      ``ring_clk`` minimum
+         period (ns)               period (ns)
+======== ========================= =========================
+slow     7.807                     5.184
+typical  4.956                     3.194
+fast     3.325                     2.082
+======== ========================= =========================
+
+The minimum period includes the block's 0.26 ns setup uncertainty, so at
+slow it leaves 0.193 ns at 8.000 ns, where sign-off measured 0.201 ns.
 
 The SPEF files are those of the sign-off run on the same layout, and each
 timing model is written from its corner's file. Sign-off extracts once with
@@ -60,18 +98,19 @@ block's registers, and the written files name the register whose clock pin
 lies nearest that mean as the ``-reference_pin`` of each delay, resolved at
 the slow corner. Read them with the netlist and a SPEF to time the block
 alone. At chip level, count the budgets from these arrivals at the block's
-clock pins (views of run r22, on the layout of release 1.1):
+clock pins, which are the same in both grades (views of this run, on the
+layout of run r34):
 
 ============ ============ ============ ============
 clock        slow (ns)    typical (ns) fast (ns)
 ============ ============ ============ ============
-core_clk     1.490        0.946        0.635
-ring_clk     0.576        0.366        0.250
+core_clk     1.581        1.023        0.706
+ring_clk     0.749        0.476        0.321
 ============ ============ ============ ============
 
 These are the means without a driver on the clock ports, as in the models.
 The source constraints drive every input with an ``sg13g2_buf_2``, which
-adds 0.09 ns at ``core_clk`` and 0.19 ns at ``ring_clk`` at the slow corner.
+adds 0.08 ns at ``core_clk`` and 0.30 ns at ``ring_clk`` at the slow corner.
 In release 1.0 the means were 1.64 ns and 0.42 ns at slow. The tree of
 release 1.1 bounds each leaf cluster to 150 um, and the ``ring_clk``
 arrival rose with it; the levels of that tree were not compared.
@@ -82,12 +121,15 @@ own clock tree drives the block. The models leave out path exceptions with
 The models' clock-to-output arcs carry no derate, while their setup and
 hold checks carry the block's 5%. Time them under the chip's own 5% derate
 on cell delays, as sign-off times the block. ``make views-compare`` places
-each of the five models in a small top with sign-off's clocks, derates,
-drivers and loads, and compares every port's worst setup and hold slack with
-sign-off's on the same layout. It fails on a difference over 10 ps. On the
-layout of release 1.1 every port path of every model follows sign-off
-within 3.1 ps, on setup and on hold (run r22). On release 1.2 every port
-path of all five models follows sign-off within 10 ps (run r29). The tool
+each of the five models in a small top with the clocks, derates, drivers and
+loads of each grade's sign-off, and compares every port's worst setup and
+hold slack with that sign-off's on the same layout. It fails on a difference
+over 10 ps at either grade. On the layout of release 1.1 every port path of
+every model follows sign-off within 3.1 ps, on setup and on hold (run r22).
+On release 1.2 every port path of all five models follows sign-off within
+10 ps (run r29). On the layout of run r34 every port path of all five
+models follows both grades' sign-off within 4.1 ps, with the same
+differences at both grades (this run). The tool
 that writes the models times each cell input on its own, as the Liberty
 tables and sign-off do; by default it counted a signal and its inverse on
 one cell as switching together, which had made the models' ``pixel_ready``
@@ -128,13 +170,18 @@ target                                what it checks
                                       TopMetal1 and nothing lies on TopMetal2
 ``make views-route``                  a chip net routed over the abstract in a small top runs
                                       as one least-width Metal5 wire along a reserved track
-``make views-check``                  both SDC files read on the netlist and the slow SPEF
-                                      without a single warning
+``make views-check``                  the three SDC files read on the netlist and the slow
+                                      SPEF without a single warning
 ===================================== ==========================================================
 
 ``make abstract-check-failing`` closes Metal5 over the whole block, as the
 bloated abstract did, and ``make views-check-failing`` adds a budget against
 a register that the netlist does not hold. Both checks must then fail.
+``make views-grade-failing`` writes the slow 125 MHz model from constraints
+with a setup uncertainty of their own (0.30 ns), which raises the model's
+minimum period, and the views must then stop. ``make views-compare-failing``
+compares the fast model with both grades' sign-off at slow, which must fail
+at both.
 
 Outline and pins
 ----------------
@@ -254,8 +301,10 @@ Clocks
 ============== ======================== ====================================================
 port           frequency                at the boundary
 ============== ======================== ====================================================
-``core_clk``   115 MHz (8.695 ns),      one buffer at the pin, which drives the trunk down
-               25 MHz in shift          the column gap to the root at the core's centre
+``core_clk``   115 MHz (8.695 ns), or   one buffer at the pin, which drives the trunk down
+               125 MHz (8.000 ns) in    the column gap to the root at the core's centre
+               the 125 MHz grade, and
+               25 MHz in shift
 ``ring_clk``   25 MHz, asynchronous     its own tree from the pin above the west strip
                to ``core_clk``
 ============== ======================== ====================================================
@@ -301,8 +350,10 @@ delays that the chip may use outside the block. They are counted from the mean
 clock arrival at the block's registers, so balance the chip's clock at the
 neighbouring registers to that arrival, not to the clock pin. The minimum
 delay is 0 ns on every port, so an input must not change before that arrival,
-and an output may change at once after it. Inputs are timed with an ``sg13g2_buf_2`` driver and outputs
-with a 20 fF load.
+and an output may change at once after it. Inputs are timed with an
+``sg13g2_buf_2`` driver and outputs with a 20 fF load. The budgets are the
+same in both grades, because they are the neighbours' own delays, which a
+faster clock does not shorten.
 
 =================================================== ========== =============== ==============
 ports                                               clock      func (ns)       shift (ns)

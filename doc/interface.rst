@@ -181,24 +181,24 @@ Counters
 
 The counters are 16 bits, saturate at 65,535, and are cleared by a core
 reset. The ring side holds a copy of all three, which the core refreshes
-about every 150 to 200 ns through a handshake of its own (see the
-specification, Configuration and status crossing). The three values of one
-refresh are taken in the same core cycle, and the ring side takes them more
-than one ``core_clk`` cycle and three ``ring_clk`` cycles later, and at most
-one ``core_clk`` cycle and four ``ring_clk`` cycles later. With a ``core_clk``
+continuously through a handshake of its own (see the specification,
+Configuration and status crossing). The three values of one refresh are
+taken in the same core cycle, and the ring side takes them more than one
+``core_clk`` cycle and three ``ring_clk`` cycles later, and at most one
+``core_clk`` cycle and four ``ring_clk`` cycles later. With a ``core_clk``
 period T and ``ring_clk`` at 25 MHz, two refreshes are more than 3T + 120 ns
 and at most 4T + 160 ns apart while both sides run, and a read sees a new
 copy from the ``ring_clk`` cycle after the one in which the copy is taken. A
 read therefore returns a value that the counter held between 2T + 160 ns and
-5T + 360 ns before byte 2 of the read is taken in. Rounded out to 10 ns, this
-window is:
+5T + 360 ns before byte 2 of the read is taken in. The counter window below
+is rounded out to 10 ns:
 
-======= ============ ===============
-grade   ``core_clk`` counter window
-======= ============ ===============
-115 MHz 8.695 ns     170 to 410 ns
-125 MHz 8.000 ns     170 to 400 ns
-======= ============ ===============
+======= ============ =================== ===============
+grade   ``core_clk`` refresh interval    counter window
+======= ============ =================== ===============
+115 MHz 8.695 ns     146.1 to 194.8 ns   170 to 410 ns
+125 MHz 8.000 ns     144.0 to 192.0 ns   170 to 400 ns
+======= ============ =================== ===============
 
 A change never shows sooner than the lower end of the window after the core
 counted it, and always shows by its upper end.
@@ -219,7 +219,8 @@ copies the working registers as they are after the write that carries it, so
 writing 0x03 to CONTROL commits ENABLE set. A commit written while one is
 pending is held and carried out when the first ends; it copies the working
 registers as they are then, and several held commits make one. A commit
-reaches the core 137 to 155 ns after its byte 2 is taken in.
+reaches the core 120 ns + 2T to 120 ns + 4T after its byte 2 is taken in,
+which is 137 to 155 ns at 115 MHz and 136 to 152 ns at 125 MHz.
 
 Events in the same cycle
 ------------------------

@@ -17,7 +17,12 @@ Main holds its groundwork:
 * No change of cycle behaviour: the swath completion delay F, the minimum
   sweep length, the line start and every status count are those of 1.2.
   The counter window is 170 to 410 ns at 115 MHz and 170 to 400 ns at
-  125 MHz.
+  125 MHz, and a commit reaches the core 137 to 155 ns and 136 to 152 ns
+  after its byte 2.
+* The hand-off adds the 125 MHz functional constraints
+  (``swath_deskew_func_125.sdc``). Every other view, the Liberty models
+  included, serves both grades, and ``make views-compare`` holds the models
+  to both grades' sign-off within 10 ps.
 * The metal-only ECOs of release 1.2 serve that release's commit alone
   until they are mapped onto the new base.
 

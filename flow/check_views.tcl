@@ -19,7 +19,7 @@ read_spef $views/${design}_$corner.spef
 
 # Read each mode's constraints in a mode of its own and stop on any line that warns
 set problems 0
-foreach mode {func shift} {
+foreach mode {func func_125 shift} {
     set sdc_files [list $views/${design}_$mode.sdc]
     if {[info exists ::env(VIEW_CHECK_EDIT)] && $mode eq "func"} {
         puts "adding $::env(VIEW_CHECK_EDIT) to the $mode constraints"

@@ -76,7 +76,7 @@ def group_of(port):
     return "other"
 
 
-def check_layout(views, signoff, failures):
+def check_layout(grade, views, signoff, failures):
     model_netlist = views / "swath_deskew.v"
     signoff_netlist = signoff / "layout" / "final.v"
     for path in (model_netlist, signoff_netlist):
@@ -93,14 +93,14 @@ def check_layout(views, signoff, failures):
     if differing:
         examples = ", ".join(f"{name} ({model_cells.get(name, 'none')} against {signoff_cells.get(name, 'none')})"
                              for name in differing[:3])
-        failures.append(f"the views were not written from the layout that sign-off timed: {len(differing)} "
+        failures.append(f"{grade} MHz: the views were not written from the layout that sign-off timed: {len(differing)} "
                         f"instances differ, such as {examples}")
     else:
-        progress(f"the views' netlist holds the {len(model_cells)} timed instances of sign-off's layout")
+        progress(f"{grade} MHz: the views' netlist holds the {len(model_cells)} timed instances of sign-off's layout")
 
 
-def compare_session(mode, corner, signoff_corner, views, signoff, work, bound, failures):
-    label = f"{mode} {corner}"
+def compare_session(grade, mode, corner, signoff_corner, views, signoff, work, bound, failures):
+    label = f"{grade} MHz {mode} {corner}"
     model_name = f"swath_deskew_{corner}.lib" if mode == "func" else f"swath_deskew_{mode}_{corner}.lib"
     model = views / model_name
     folder = work / f"{mode}_{corner}"
@@ -209,25 +209,28 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", type=Path, required=True)
     parser.add_argument("--signoff", type=Path, required=True)
+    parser.add_argument("--grade", required=True, help="speed grade of the sign-off run in MHz, such as 125")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--sessions", required=True)
     parser.add_argument("--bound", type=float, required=True)
     arguments = parser.parse_args()
 
     failures = []
-    check_layout(arguments.views, arguments.signoff, failures)
+    check_layout(arguments.grade, arguments.views, arguments.signoff, failures)
     sessions = arguments.sessions.split()
     for session in sessions:
         mode, corner, signoff_corner = session.split(":")
-        compare_session(mode, corner, signoff_corner, arguments.views, arguments.signoff, arguments.work,
+        compare_session(arguments.grade, mode, corner, signoff_corner, arguments.views, arguments.signoff, arguments.work,
                         arguments.bound, failures)
 
     for failure in failures:
         print(f"FAIL: {failure}")
     if failures:
-        print(f"views compare: {len(failures)} failures over {len(sessions)} models, bound {arguments.bound * 1000:.0f} ps")
+        print(f"views compare: {len(failures)} failures over {len(sessions)} models against the {arguments.grade} MHz "
+              f"sign-off, bound {arguments.bound * 1000:.0f} ps")
         sys.exit(1)
-    print(f"views compare: {len(sessions)} models follow sign-off within {arguments.bound * 1000:.0f} ps at every port")
+    print(f"views compare: {len(sessions)} models follow the {arguments.grade} MHz sign-off within "
+          f"{arguments.bound * 1000:.0f} ps at every port")
 
 
 if __name__ == "__main__":

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 set views $::env(VIEW_DIR)
-set work [file join $results views]
+set work $::env(VIEW_WORK)
 file mkdir $views $work
 puts "views: $mode mode at the $corner corner"
 
@@ -101,13 +101,49 @@ read_spef $spef
 foreach clock $clock_ports {
     puts [format "views: mean arrival of %s without the port's driving cell %.3f ns" $clock [mean_clock_arrival $clock]]
 }
-set model_name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+set model_name [expr {$mode eq "shift" ? "${design}_${mode}_$corner" : "${design}_$corner"}]
+set model $views/$model_name.lib
+if {$mode eq "func_125"} {
+    set model [file join $work ${mode}_$corner.lib]
+}
 # Take the timing model settings that the make include names
 if {[info exists ::env(VIEW_HOOK)] && $::env(VIEW_HOOK) ne ""} {
     source $::env(VIEW_HOOK)
 }
-write_timing_model -library_name $model_name $views/$model_name.lib
-puts "views: wrote $views/$model_name.lib"
+write_timing_model -library_name $model_name $model
+puts "views: wrote $model"
+
+# Check that the 125 MHz model equals the 115 MHz one, so that one set of models serves both grades.
+# A model holds the layout's delay arcs and its setup and hold checks at the ports, which the period
+# does not change, and the chip's constraints bring the clock.
+if {$mode eq "func_125"} {
+    set delivered $views/$model_name.lib
+    if {![file exists $delivered]} {
+        fail "no $delivered to hold the 125 MHz model to: write the func views of the corner first"
+    }
+    set texts {}
+    foreach file [list $delivered $model] {
+        set channel [open $file]
+        lappend texts [split [read $channel] "\n"]
+        close $channel
+    }
+    lassign $texts delivered_lines model_lines
+    set count [expr {max([llength $delivered_lines], [llength $model_lines])}]
+    set differing 0
+    set first ""
+    for {set index 0} {$index < $count} {incr index} {
+        if {[lindex $delivered_lines $index] ne [lindex $model_lines $index]} {
+            incr differing
+            if {$first eq ""} {
+                set first [expr {$index + 1}]
+            }
+        }
+    }
+    if {$differing} {
+        fail "the 125 MHz model at $corner differs from $delivered in $differing lines, first at line $first"
+    }
+    puts "views: the 125 MHz model at $corner equals $delivered in all $count lines"
+}
 
 # Write the corner's parasitics with the functional model
 if {$mode eq "func"} {

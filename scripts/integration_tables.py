@@ -324,6 +324,18 @@ def clock_arrivals(report, path, clock_names):
     return arrivals, modes, corners
 
 
+def check_same_clocks(reports):
+    # Take each clock figure from the first grade, and refuse a report that times the tree otherwise
+    _, first_path, first = reports[0]
+    names = [name for name in first["figures"] if name.startswith("clock_arrival_")]
+    names += ["clock_latency_ns", "clock_skew_ns"]
+    for grade, path, report in reports[1:]:
+        for name in names:
+            if abs(figure(report, path, name) - figure(first, first_path, name)) > 0.0005:
+                raise InputError(f"{path} gives {name} as {figure(report, path, name):.4f}, and {first_path} as "
+                                 f"{figure(first, first_path, name):.4f}: the grades are not timed on one clock tree")
+
+
 def check_same_layout(report, path, layout):
     digests = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
     if not digests:
@@ -343,7 +355,7 @@ def header(run, script_comment):
     ]
 
 
-def pins_text(run, layout, clocked, sources, report, report_path):
+def pins_text(run, layout, clocked, sources, reports):
     scale = layout["scale"]
     signals = [pin for pin in layout["pins"] if pin["use"] not in ("POWER", "GROUND")]
     supplies = [pin for pin in layout["pins"] if pin["use"] in ("POWER", "GROUND")]
@@ -415,32 +427,33 @@ def pins_text(run, layout, clocked, sources, report, report_path):
     lines += simple_table(("net", "layer", "straps", "width (um)", "extent (um)", "centres (x, um)"), supply_rows)
     lines += [""]
 
-    # State the block's own drop
-    drop_percent = figure(report, report_path, "ir_drop_pct")
-    drop_millivolts = figure(report, report_path, "ir_drop_mv")
-    power = figure(report, report_path, "power_mw")
+    # State the block's own drop at each grade's power
     lines += [
         f"Sign-off of run {run} measured the block's static drop from these pins at the power",
-        "of the sustained workload:",
+        "of the sustained workload, which each grade runs at its own period:",
         "",
     ]
-    lines += simple_table(
-        ("figure", f"run {run}"),
-        [("power (mW)", f"{power:.1f}"),
-         ("worst static drop (mV)", f"{drop_millivolts:.2f}"),
-         ("worst static drop (% of the supply)", f"{drop_percent:.2f}")])
+    rows = []
+    for label, name, digits in (("power (mW)", "power_mw", 1), ("worst static drop (mV)", "ir_drop_mv", 2),
+                                ("worst static drop (% of the supply)", "ir_drop_pct", 2)):
+        rows.append((label,) + tuple(f"{figure(report, path, name):.{digits}f}" for _, path, report in reports))
+    lines += simple_table(("figure",) + tuple(f"{grade} MHz" for grade, _, _ in reports), rows)
     lines += [""]
     return "\n".join(lines), len(signals), len(supplies)
 
 
-def clocks_text(run, report, report_path, clock_names, chains, layout):
+def clocks_text(run, reports, clock_names, chains, layout):
+    _, report_path, report = reports[0]
     arrivals, modes, corners = clock_arrivals(report, report_path, clock_names)
-    verdict = report.get("verdict", "not given")
+    verdicts = " and ".join(f"{report.get('verdict', 'not given')} at {grade} MHz" for grade, _, report in reports)
 
-    lines = header(run, "Figures from the sign-off report and the scan stitching log.")
+    lines = header(run, "Figures from the sign-off reports and the scan stitching log.")
     lines += [".. clock arrivals", ""]
+    if len(reports) > 1:
+        lines += ["The grades share the layout and its clock trees, and their sign-off reports give the same",
+                  "arrivals, latency and skew.", ""]
     lines += [
-        f"Sign-off of run {run} (verdict {verdict}) gives these clock arrivals from the clock pins to the",
+        f"Sign-off of run {run} (verdict {verdicts}) gives these clock arrivals from the clock pins to the",
         "block's registers, timed with the block's constraints, input drivers included:",
         "",
     ]
@@ -499,7 +512,9 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="routed DEF")
     parser.add_argument("--sdc", required=True, help="constraints that give each port group its clock")
     parser.add_argument("--scan-log", required=True, help="log of the scan stitching")
-    parser.add_argument("--report", required=True, help="sign-off report.json")
+    parser.add_argument("--report", required=True, action="append",
+                        help="sign-off report.json of a speed grade as GRADE=PATH, such as 125=build/signoff_125/report.json, "
+                             "once for each grade")
     parser.add_argument("--pins", required=True, help="generated pin and supply tables")
     parser.add_argument("--clocks", required=True, help="generated clock and scan tables")
     arguments = parser.parse_args()
@@ -517,13 +532,20 @@ def main():
         progress(f"read clocks {', '.join(clock_names)} and their port groups from {arguments.sdc}")
         chains = read_scan_log(arguments.scan_log)
         progress(f"read {len(chains)} scan chains from {arguments.scan_log}")
-        report = read_report(arguments.report)
-        check_same_layout(report, arguments.report, layout)
-        progress(f"read sign-off figures from {arguments.report}, made on the same DEF")
+        reports = []
+        for entry in arguments.report:
+            grade, _, path = entry.partition("=")
+            if not re.fullmatch(r"\d+", grade) or not path:
+                raise InputError(f"--report {entry} is not GRADE=PATH with the grade in MHz, such as 115=build/signoff/report.json")
+            report = read_report(path)
+            check_same_layout(report, path, layout)
+            reports.append((grade, path, report))
+            progress(f"read the {grade} MHz sign-off figures from {path}, made on the same DEF")
+        check_same_clocks(reports)
 
         # Build both files before writing either
-        pins, signal_count, supply_count = pins_text(arguments.run, layout, clocked, sources, report, arguments.report)
-        clocks, modes, corners = clocks_text(arguments.run, report, arguments.report, clock_names, chains, layout)
+        pins, signal_count, supply_count = pins_text(arguments.run, layout, clocked, sources, reports)
+        clocks, modes, corners = clocks_text(arguments.run, reports, clock_names, chains, layout)
     except InputError as error:
         print(f"integration tables: error: {error}", file=sys.stderr)
         return 1
