@@ -4,6 +4,7 @@ TOP := swath_deskew
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_125_CONFIG := signoff/$(TOP)_125.toml
 SIGNOFF_125_OUT ?= build/signoff_125
+VIEW_SIGNOFF_125 ?= $(SIGNOFF_125_OUT)
 
 all: place
 
@@ -137,31 +138,76 @@ abstract-check-failing: $(VIEW_DIR)/swath_deskew_slow.lib flow/check_abstract.py
 	! $(ABSTRACT_CHECK) --edit $(ABSTRACT_CASE)
 
 # Hand-off views, their own checks and the rule report
-handoff: views views-check views-check-failing views-route abstract-check abstract-check-failing pnr-rules
+handoff: views views-check views-check-failing views-grade-failing views-route abstract-check abstract-check-failing \
+	pnr-rules
 	cp $(PNR_DIR)/check_rules.log $(VIEW_DIR)/swath_deskew_rules.txt
 
 # Integration tables of a named run: make integration-tables RUN=r16
 INTEGRATION_REPORT ?= build/signoff/report.json
+INTEGRATION_REPORT_125 ?= $(SIGNOFF_125_OUT)/report.json
+INTEGRATION_TABLES = python3 scripts/integration_tables.py --def $(PNR_DIR)/12_eco.def \
+	--sdc constraints/swath_deskew_common.sdc --scan-log $(PNR_DIR)/7_scan.log --report 115=$(INTEGRATION_REPORT)
 
 integration-tables:
-	$(if $(RUN),,$(error name the run that made the layout and the sign-off report, as in RUN=r16))
-	python3 scripts/integration_tables.py --run $(RUN) --def $(PNR_DIR)/12_eco.def \
-		--sdc constraints/swath_deskew_common.sdc --scan-log $(PNR_DIR)/7_scan.log --report $(INTEGRATION_REPORT) \
+	$(if $(RUN),,$(error name the run that made the layout and the sign-off reports, as in RUN=r16))
+	$(INTEGRATION_TABLES) --run $(RUN) --report 125=$(INTEGRATION_REPORT_125) \
 		--pins doc/integration_pins.rst --clocks doc/integration_clocks.rst
 
-.PHONY: integration-tables
+# A 125 MHz report whose clock skew differs from the 115 MHz one, which the tables must refuse
+INTEGRATION_CASE ?= tests/cases/views_grade_report_skew.py
+INTEGRATION_FAILING_DIR ?= build/integration_failing
 
-# Full sign-off of the final layout with its fill, after the own checks, and then the hand-off views,
-# which take its parasitics. The views are written whatever the verdict, and the target keeps its status.
-# Both speed grades' sign-offs of the one layout, side by side, each with its log beside its folder
-signoff: signoff-own pnr-gds pnr-fill pnr-fill-check pnr-fill-check-failing front-end-check front-end-check-failing
-	@mkdir -p $(dir $(VIEW_SIGNOFF)) $(dir $(SIGNOFF_125_OUT))
+integration-tables-failing: $(INTEGRATION_CASE)
+	mkdir -p $(INTEGRATION_FAILING_DIR)
+	python3 $(INTEGRATION_CASE) $(INTEGRATION_REPORT_125) $(INTEGRATION_FAILING_DIR)/report_125.json
+	! $(INTEGRATION_TABLES) --run r00 --report 125=$(INTEGRATION_FAILING_DIR)/report_125.json \
+		--pins $(INTEGRATION_FAILING_DIR)/pins.rst --clocks $(INTEGRATION_FAILING_DIR)/clocks.rst \
+		2> $(INTEGRATION_FAILING_DIR)/tables.log
+	grep "the grades are not timed on one clock tree" $(INTEGRATION_FAILING_DIR)/tables.log
+
+.PHONY: integration-tables integration-tables-failing
+
+# Full sign-off of the final layout with its fill at both speed grades, and of every ECO rebuilt from
+# it at both grades, after the own checks, and then the hand-off views, which take the layout's
+# parasitics. The views are written whatever the verdicts, and the target fails unless all ten are
+# SIGNOFF PASS.
+# The runs go side by side on slots of SIGNOFF_SLOT cores: the base's two first, then each ECO's build
+# and own checks, and its two sign-offs once those pass. Each log lies beside its run's folder, and the
+# summary gives every verdict with each run's time and peak memory. The kit's DRC decks took up to
+# 2.5 GiB each in release 1.2's sign-off, and a run on three cores runs three at once, so a slot starts
+# a run only while SIGNOFF_MIN_FREE_GIB are free. Give SIGNOFF_OPTIONS=--record on a new base, since the
+# record check compares the figures with runs/signoff.csv.
+SIGNOFF_CORES ?= 0-14
+SIGNOFF_SLOT ?= 3
+SIGNOFF_MIN_FREE_GIB ?= 8
+SIGNOFF_OPTIONS ?=
+SIGNOFF_JOBS := build/signoff_jobs.txt
+SLOT_MAKE = $(MAKE) --no-print-directory PNR_PLACE_CORES=$$SLOT_CORES PNR_ROUTE_CORES=$$SLOT_CORES \
+	PNR_THREADS=$$SLOT_THREADS PNR_ROUTE_THREADS=$$SLOT_THREADS TOOL_THREADS=$$SLOT_THREADS
+SLOT_SIGNOFF = signoff run -j $$SLOT_THREADS $(SIGNOFF_OPTIONS)
+
+signoff: signoff-own pnr-gds pnr-fill pnr-fill-check pnr-fill-check-failing front-end-check front-end-check-failing \
+	signoff-jobs
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(VIEW_SIGNOFF) > $(VIEW_SIGNOFF).log 2>&1 & first=$$!; \
-	signoff run $(SIGNOFF_125_CONFIG) --out $(SIGNOFF_125_OUT) > $(SIGNOFF_125_OUT).log 2>&1 & second=$$!; \
-	wait $$first || status=$$?; wait $$second || status=$$?; \
-	tail -n 45 $(VIEW_SIGNOFF).log $(SIGNOFF_125_OUT).log; \
+	tclsh scripts/side_by_side.tcl -cores $(SIGNOFF_CORES) -slot $(SIGNOFF_SLOT) -min-free-gib $(SIGNOFF_MIN_FREE_GIB) \
+		-jobs $(SIGNOFF_JOBS) || status=$$?; \
 	$(MAKE) --no-print-directory handoff && exit $$status
+
+# List the runs, one a line: name, the runs it waits for, kind, log and command
+signoff-jobs:
+	@mkdir -p $(dir $(VIEW_SIGNOFF)) $(dir $(SIGNOFF_125_OUT)) $(dir $(SIGNOFF_JOBS))
+	@{ \
+	echo 'base {} signoff $(VIEW_SIGNOFF).log {$(SLOT_SIGNOFF) $(SIGNOFF_CONFIG) --out $(VIEW_SIGNOFF)}'; \
+	echo 'base_125 {} signoff $(SIGNOFF_125_OUT).log {$(SLOT_SIGNOFF) $(SIGNOFF_125_CONFIG) --out $(SIGNOFF_125_OUT)}'; \
+	$(foreach name,$(ECO_NAMES),echo 'variant_$(name) {} step build/eco_$(name)/variant.log \
+		{$(SLOT_MAKE) eco-variant ECO_NAME=$(name) ECO_DIR=build/eco_$(name)}';) \
+	$(foreach name,$(ECO_NAMES),$(foreach grade,_ _125,echo 'eco_$(name)$(grade:_=) variant_$(name) signoff \
+		build/eco_$(name)/signoff$(grade:_=).log {$(SLOT_SIGNOFF) signoff/$(TOP)_eco_$(name)$(grade:_=).toml \
+		-D eco=build/eco_$(name) --out build/eco_$(name)/signoff$(grade:_=)}';)) \
+	} > $(SIGNOFF_JOBS)
+	@echo "signoff: $$(wc -l < $(SIGNOFF_JOBS)) runs listed in $(SIGNOFF_JOBS)"
+
+.PHONY: signoff-jobs
 
 # Front-end layers of the filled stream against the recorded base, and a stream with one cell moved,
 # which the check must fail. Record the base's stream once for each base-layer release, with make
@@ -196,32 +242,39 @@ ECO_NAMES := revision logic enable hold
 $(addprefix eco-,$(ECO_NAMES)): eco-%:
 	$(MAKE) eco ECO_NAME=$*
 
-# Copy the sources, apply the ECO's RTL and testbench patches, and describe the patched design. An ECO
-# that leaves the function as it is has no RTL patch, and one that the testbench cannot see has no
-# testbench patch. ECO_RTL_FROM names the base's RTL where it is not the checkout's.
+# Copy the sources, apply the ECO's RTL and testbench patches, and describe the patched design at each
+# grade's period. An ECO that leaves the function as it is has no RTL patch, and one that the testbench
+# cannot see has no testbench patch. ECO_RTL_FROM names the base's RTL where it is not the checkout's.
 ECO_SOURCE_PATCHES = $(wildcard $(ECO_PATCHES)/rtl.patch $(ECO_PATCHES)/bench.patch)
 ECO_RTL_FROM ?= rtl
 
-$(ECO_DIR)/design.json: design.json $(ECO_SOURCE_PATCHES) $(wildcard $(ECO_RTL_FROM)/*.sv model/*.sv tb/*)
+$(ECO_DIR)/design.json: design.json scripts/design_grade.py $(ECO_SOURCE_PATCHES) $(wildcard $(ECO_RTL_FROM)/*.sv model/*.sv tb/*)
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/model $(ECO_DIR)/tb
 	mkdir -p $(ECO_DIR)
 	cp -r $(ECO_RTL_FROM)/. $(ECO_DIR)/rtl
 	cp -r model tb $(ECO_DIR)/
 	$(foreach patch,$(ECO_SOURCE_PATCHES),patch -p1 -d $(ECO_DIR) -i $(abspath $(patch)) &&) true
-	sed -E 's#"(rtl|model|tb)/#"$(ECO_DIR)/\1/#' design.json > $@
+	python3 scripts/design_grade.py --period 8.695 --sources $(ECO_DIR) --out $@
+	python3 scripts/design_grade.py --period 8.0 --sources $(ECO_DIR) --out $(ECO_DIR)/design_125.json
 
-# Every testbench run on the patched copy
+# Every testbench run on the patched copy, at both grades' periods
+ECO_BENCH_PERIODS ?= 8.695 8.000
+
 eco-bench:
-	@cd $(ECO_DIR) && for run in $(BENCH_RUNS); do \
-		echo "eco bench: $$run"; \
-		$(SIMULATE_BENCH) $$(echo $$run | tr ',' ' ') +period_ns=8.695 > bench_$$run.log 2>&1 || { tail -20 bench_$$run.log; exit 1; }; \
-		tail -1 bench_$$run.log; \
-	done
+	@cd $(ECO_DIR) && for period in $(ECO_BENCH_PERIODS); do for run in $(BENCH_RUNS); do \
+		log=bench_$${run}_$$period.log; \
+		echo "eco bench: $$run at $$period ns"; \
+		$(SIMULATE_BENCH) $$(echo $$run | tr ',' ' ') +period_ns=$$period > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		tail -1 $$log; \
+	done; done
+
+# Synthesize the patched RTL, group its gates one a word and run every testbench run on it
+eco-front: $(ECO_DIR)/design.json
+	$(ECO_MAKE) synth gate-groups eco-bench
 
 # Build the variant and run its own checks, then sign it off
-eco-variant: $(ECO_DIR)/design.json
-	$(ECO_MAKE) synth gate-groups eco-bench
-	$(ECO_MAKE) eco-stage eco-stage-failing $(if $(wildcard tests/cases/eco_$(ECO_NAME)_timing.tcl),eco-timing-failing)
+eco-variant: eco-front
+	$(ECO_MAKE) eco-stage eco-stage-failing eco-query-failing $(if $(wildcard tests/cases/eco_$(ECO_NAME)_timing.tcl),eco-timing-failing)
 	$(ECO_MAKE) $(ECO_PNR)/12_eco.gds pnr-fill PNR_FILL_OPTIONS="-rd front_end_from=$(ECO_PNR)/12_base_fill.gds"
 	$(ECO_MAKE) pnr-rules pnr-clocks pnr-spares pnr-fill-check front-end-check front-end-check-failing
 	$(ECO_MAKE) scan-shift reset-x SCAN_NETLIST=$(ECO_PNR)/12_eco.v
@@ -229,9 +282,10 @@ eco-variant: $(ECO_DIR)/design.json
 	$(ECO_MAKE) eco-equiv-layout
 
 eco: eco-variant
-	signoff run signoff/$(TOP)_eco_$(ECO_NAME).toml -D eco=$(ECO_DIR) --out $(ECO_DIR)/signoff
+	signoff run signoff/$(TOP)_eco_$(ECO_NAME).toml -D eco=$(ECO_DIR) $(SIGNOFF_OPTIONS) --out $(ECO_DIR)/signoff
+	signoff run signoff/$(TOP)_eco_$(ECO_NAME)_125.toml -D eco=$(ECO_DIR) $(SIGNOFF_OPTIONS) --out $(ECO_DIR)/signoff_125
 
-.PHONY: eco eco-variant eco-bench $(addprefix eco-,$(ECO_NAMES))
+.PHONY: eco eco-front eco-variant eco-bench $(addprefix eco-,$(ECO_NAMES))
 
 # Continuous integration: sources, placement, equivalence, early sign-off
 ci: check-sources place equiv-placed early scan-shift scan-shift-failing reset-x reset-x-failing \

@@ -9,31 +9,38 @@ configuration of its own with a ``[frozen]`` table. The released RTL and
 layout scripts are never edited: each ECO keeps its changes as patches in a
 folder of its own here, and ``make`` applies them to a copy.
 
-The ECOs here are mapped onto the base of release 1.2 (commit cc44088; the
-release is commit bb93069), the clock-gated block with REVISION 0x20. Until
-they are mapped onto the release 1.3 base (REVISION 0x30), ``make eco-*``
-serves release 1.2's commit alone: check out bb93069, build its base with
-``make signoff``, and run them there. On later commits the patches name
-nets and a REVISION value that the base no longer has. Every register word of that base
-has a clock gate of its own, named after the word in the routed netlist
+The patches find their nets and cells by query on the base database: by the
+names that the RTL gives registers, clock gates, macros and the REVISION tie
+pairs, and by the connections of those cells, never by a generated name of
+the netlist. Each query prints what it found in the stage log, and stops the
+stage with the reason where the base does not have the structure that the
+patch expects. A new base then needs an edit only where a query stops. Every register
+word has a clock gate of its own, named after the word in the routed netlist
 (``u_ring.u_registers.g_anchor_2_.anchor_byte_gate`` for ANCHOR2, for
 example), so an ECO can change one word's load condition by moving the
 gate's ``GATE`` pin alone.
 
-=========== ======================================= ==============================
+Each ECO is signed off at both speed grades of the layout, as the base is:
+``signoff/swath_deskew_eco_NAME.toml`` with the 115 MHz limits and the ECO's
+design description at 8.695 ns, and ``signoff/swath_deskew_eco_NAME_125.toml``
+with the 125 MHz limits and a description at 8.000 ns, so that the bench and
+the power workload run at each grade's period.
+
+=========== ======================================= ==================================
 folder      change                                  spare cells
-=========== ======================================= ==============================
-revision    metal revision 1: REVISION reads 0x21   none, the bit's own tie pair
-logic       STATUS bit 3 is set once a commit has   ``ring_clk`` flop, NOR, AOI,
-            reached the core, and only a ring reset inverter, NAND and AND of
-            clears it                               cluster 05
-enable      ANCHOR2 also takes a write at 0x0B, the NOR and AND of cluster 04
-            unused address above it
-hold        one data pin of a swath buffer macro is two delay cells of channel
-            moved onto its register's own net, and  cluster 52
-            its hold is met with two spare delay
+=========== ======================================= ==================================
+revision    metal revision 1: REVISION reads 0x31   none, the bit's own tie pair
+logic       STATUS bit 3 is set once a commit has   ``ring_clk`` flop, XNOR, NOR, two
+            reached the core, and only a ring reset NAND, mux, OR and AND of the
+            clears it                               nearest cluster with a ``ring_clk``
+                                                    flop
+enable      ANCHOR2 also takes a write at 0x0B, the NOR and AND of the cluster nearest
+            unused address above it                 the old decode and the gate
+hold        one data pin of a swath buffer macro is two delay cells of the cluster
+            moved onto its register's own net, and  nearest on the way from the
+            its hold is met with two spare delay    register to the pin
             cells in series
-=========== ======================================= ==============================
+=========== ======================================= ==================================
 
 None of the four is part of a release. The ``enable`` change has no use of
 its own. It was chosen because it alters the load condition of exactly one
@@ -44,25 +51,32 @@ lane's pixel or group register, four copies of each bit, so a functional
 change on one pin would only corrupt the stored pixels. The pin is therefore
 moved onto the output of its own register, which takes out the hold cells
 that the base's repair put on its path and opens a hold need at the macro.
-On the release 1.2 base all four reach ``SIGNOFF PASS`` (run r30).
+On the release 1.2 base all four reached ``SIGNOFF PASS`` with patches
+mapped by hand (run r30).
 
 Running an ECO
 --------------
 
-Build the release 1.2 base first (``make signoff``), then run the ECO by its
-folder name, for example ``make eco-revision``. Every step runs in
+``make signoff`` rebuilds every ECO from the base's routed and filled
+layout and signs off all ten configurations, the base's two and the ECOs'
+eight, side by side (see the README). To run one ECO alone on a built base,
+give its folder name, for example ``make eco-revision``. Every step runs in
 ``build/eco_NAME``:
 
 #. The RTL, model and testbench are copied, ``rtl.patch`` and
-   ``bench.patch`` are applied to the copies where the ECO has them, and a
-   design description that names the copies is written.
+   ``bench.patch`` are applied to the copies where the ECO has them, and
+   design descriptions that name the copies are written at 8.695 ns
+   (``design.json``) and at 8.000 ns (``design_125.json``) by
+   ``scripts/design_grade.py``.
 #. The patched RTL is synthesized with clock gating, its gates are grouped
-   one a word as in the base, and every testbench run is repeated on it.
+   one a word as in the base, and every testbench run is repeated on it at
+   both periods (``make eco-front`` stops here).
 #. The stage ``flow/eco_metal.tcl`` applies ``patch.tcl`` to a copy of the
    released routed database and routes the touched nets again. The stage is
-   also run with a patch that places a buffer, which it must refuse, and for
-   the ``hold`` ECO with the patch less its delay cells, which it must refuse
-   on hold at the fast corner (``tests/cases/eco_hold_timing.tcl``).
+   also run with a patch that places a buffer and with one whose query finds
+   no register, both of which it must refuse, and for the ``hold`` ECO with
+   the patch less its delay cells, which it must refuse on hold at the fast
+   corner (``tests/cases/eco_hold_timing.tcl``).
 #. The stream is written, metal fill is placed again, and the front-end fill
    is copied from the released stream.
 #. The project's own checks run on the changed block: routed rules, clocks,
@@ -72,7 +86,8 @@ folder name, for example ``make eco-revision``. Every step runs in
    enables of their flops. A proof of the routed netlist against the RTL
    directly leaves the multipliers undecided after half an hour, because the
    layout's repairs restructure them.
-#. The sign-off command runs with ``signoff/swath_deskew_eco_NAME.toml``.
+#. The sign-off command runs with ``signoff/swath_deskew_eco_NAME.toml``
+   and then with ``signoff/swath_deskew_eco_NAME_125.toml``.
 
 ``make eco-variant ECO_NAME=NAME`` stops before the sign-off command.
 
@@ -86,7 +101,8 @@ eco=FOLDER``.
 
 The sign-off's record check compares the ECO's main figures with its own
 rows in ``runs/signoff.csv``. Run the first whole sign-off of an ECO on a
-new base with ``--record``, and commit the rows it writes.
+new base with ``--record`` (``SIGNOFF_OPTIONS=--record`` for ``make
+signoff`` and ``make eco-NAME``), and commit the rows it writes.
 
 The front-end check compares a checksum of every layer below Metal1 in the
 kit's layer table, contacts and fill included, with ``runs/front_end.sha256``.
@@ -101,20 +117,46 @@ release's nets, run in a clone checked out at the release's commit
 Writing a patch
 ---------------
 
-The patch is a Tcl list of connections on cells that already exist. Map it
-by hand from the synthesis of the patched RTL onto the spare cells of the
-nearest cluster (see *Spare cells and metal-only changes* in the
-specification). The net names of the base come from its routed netlist,
-``build/pnr/12_eco.v``, and change with every synthesis, so a patch is
-mapped again for each base.
+The patch is a Tcl script of connections on cells that already exist,
+sourced by the stage. Map it from the synthesis of the patched RTL onto the
+spare cells of a cluster (see *Spare cells and metal-only changes* in the
+specification). The generated net and cell names of the base's routed
+netlist (``_0851_``, ``net4678``, ``u_ring._389_``) change with every
+synthesis, so a patch never names them. It finds them with the queries
+below, from names that the RTL gives, and connects what they return.
 
-================================= ===============================================
-command                           effect
-================================= ===============================================
-``eco_net NAME``                  creates an empty net
-``eco_disconnect INSTANCE PIN``   takes the pin off its net
-``eco_connect INSTANCE PIN NET``  puts an open pin on the net
-================================= ===============================================
+========================================= ===============================================
+command                                   effect
+========================================= ===============================================
+``eco_net NAME``                          creates an empty net
+``eco_disconnect INSTANCE PIN``           takes the pin off its net
+``eco_connect INSTANCE PIN NET``          puts an open pin on the net
+``eco_register NAME``                     the register of an RTL name, whatever cell
+                                          type suffix synthesis added
+``eco_register_net NAME``                 that register's output net
+``eco_register_of INSTANCE PIN``          the register and its output net that reach a
+                                          pin through buffers, inverters and delay cells
+                                          alone, as a repair leaves them
+``eco_revision_term BIT``                 the tie that a REVISION bit uses and the read
+                                          multiplexer cell and pin that take it
+``eco_and_partner INSTANCE PIN``          the net that a pin is ANDed with in its cell
+``eco_cone_registers NET``                the registers in a net's fan-in cone
+``eco_driver NET``, ``eco_loads NET``     a net's driving cell and pin, and its loads
+``eco_pin_net INSTANCE PIN``              the net on a pin
+``eco_output_net INSTANCE``               the net on a cell's one connected output
+``eco_inputs INSTANCE``                   a cell's inputs as pin and net pairs
+``eco_cluster ROLES POINTS ?RING?``       the spare cluster with every role free that
+                                          lies nearest the points (instances, or
+                                          instance and pin pairs), with its flop1 on
+                                          ``ring_clk`` where RING is 1; returns the
+                                          prefix of its cells, such as ``spare_05_``
+========================================= ===============================================
+
+A patch checks what it found before it connects anything, and calls
+``fail`` with the reason where the base differs from what it expects. The
+``enable`` patch, for example, takes the NOR that drives the ANCHOR2 gate's
+enable, and finds among its inputs the one term whose fan-in holds address
+bits 1 and 0 and the two terms that hold neither, by their cones.
 
 Brace instance, pin and net names that hold brackets, as in
 ``{u_ring.u_registers.g_revision[0].u_bit.u_high}`` or ``{A_DIN[54]}``. The
@@ -131,8 +173,13 @@ the sample history do, so list the loads of the enable net first. Move the
 The touched nets are routed with the routing stage's procedure: the clock nets
 above the leaves stay as routed under blockages that keep their double
 spacing, the reserved tracks are drawn as the chip's wires, and every other net
-is held as routed. Only where that leaves a violation are the neighbours freed
-to make way, and the stage log counts the nets that then moved. The router
+is held as routed. Only where that leaves a violation, or a held wire shuts in
+a pin of the patch so that the router finds no access to it, are the
+neighbours freed to make way, and the stage log counts the nets that then
+moved. The ``revision`` patch meets the second case on the groundwork base of
+release 1.3, where one neighbour of the idle high tie moves. Each
+configuration's ``nets_rerouted`` goal is therefore the patch's own nets and
+two more. The router
 cures antennas with metal jumpers alone. A net that still breaks the antenna
 rule stops the stage, which prints the nearest free spare diode to connect in
 the patch.

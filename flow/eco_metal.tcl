@@ -79,13 +79,17 @@ proc eco_free {kind object} {
     }
 }
 
-proc eco_pin {name pin} {
-    set inst [eco_instance $name]
-    eco_free Inst $inst
-    set iterm [$inst findITerm $pin]
+proc eco_iterm {name pin} {
+    set iterm [[eco_instance $name] findITerm $pin]
     if {$iterm eq "NULL"} {
         fail "patch: $name has no pin $pin"
     }
+    return $iterm
+}
+
+proc eco_pin {name pin} {
+    set iterm [eco_iterm $name $pin]
+    eco_free Inst [$iterm getInst]
     if {[$iterm getSigType] in {POWER GROUND}} {
         fail "patch: $name/$pin is a supply pin"
     }
@@ -132,6 +136,284 @@ proc eco_connect {name pin net_name} {
     eco_touch $net
     $iterm connect $net
     puts "patch: $name/$pin put on $net_name"
+}
+
+# Queries for the patch, which find nets and cells by the names that the RTL gives them and by their
+# connections, so that a new base needs no new generated names. Each prints what it found.
+proc eco_name {object} {
+    return [string map {\\[ [ \\] ]} [$object getName]]
+}
+
+proc eco_net_object {name} {
+    set net [eco_find Net $name]
+    if {$net eq "NULL"} {
+        fail "query: no net $name"
+    }
+    return $net
+}
+
+# Net on a pin
+proc eco_pin_net {name pin} {
+    set net [[eco_iterm $name $pin] getNet]
+    if {$net eq "NULL"} {
+        fail "query: $name/$pin is not connected"
+    }
+    return [eco_name $net]
+}
+
+# Net on the only connected output of an instance
+proc eco_output_net {name} {
+    set nets {}
+    foreach iterm [[eco_instance $name] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [eco_name [$iterm getNet]]
+        }
+    }
+    if {[llength $nets] != 1} {
+        fail "query: $name has [llength $nets] connected outputs"
+    }
+    return [lindex $nets 0]
+}
+
+# Loads of a net as {instance pin} pairs, and its driver
+proc eco_loads {net_name} {
+    set loads {}
+    foreach iterm [[eco_net_object $net_name] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [list [eco_name [$iterm getInst]] [[$iterm getMTerm] getName]]
+        }
+    }
+    return $loads
+}
+
+proc eco_driver {net_name} {
+    foreach iterm [[eco_net_object $net_name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list [eco_name [$iterm getInst]] [[$iterm getMTerm] getName]]
+        }
+    }
+    fail "query: $net_name has no driving cell"
+}
+
+# Inputs of a cell as {pin net} pairs
+proc eco_inputs {name} {
+    set inputs {}
+    foreach iterm [[eco_instance $name] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [list [[$iterm getMTerm] getName] [eco_name [$iterm getNet]]]
+        }
+    }
+    return $inputs
+}
+
+proc eco_master {name} {
+    return [[[eco_instance $name] getMaster] getName]
+}
+
+# Register by its RTL name, whatever cell type suffix synthesis added, and its output net
+set eco_flop_masters [flop_cells]
+proc eco_register {name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set inst_name [eco_name $inst]
+        if {($inst_name eq $name || [string first "$name\$" $inst_name] == 0)
+            && [dict exists $::eco_flop_masters [[$inst getMaster] getName]]} {
+            lappend found $inst_name
+        }
+    }
+    if {![llength $found]} {
+        fail "query: no register named $name"
+    }
+    if {[llength $found] > 1} {
+        fail "query: [llength $found] registers named $name: $found"
+    }
+    return [lindex $found 0]
+}
+
+proc eco_register_net {name} {
+    set register [eco_register $name]
+    set net [eco_output_net $register]
+    puts "query: register $name is $register, on net $net"
+    return $net
+}
+
+# Registers in the fan-in cone of a net, through combinational cells
+proc eco_cone_registers {net_name} {
+    set registers {}
+    set seen {}
+    set pending [list $net_name]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        set driver ""
+        foreach iterm [[eco_net_object $net] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        if {[dict exists $::eco_flop_masters [[$driver getMaster] getName]]} {
+            lappend registers [eco_name $driver]
+            continue
+        }
+        foreach input [eco_inputs [eco_name $driver]] {
+            lappend pending [lindex $input 1]
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+# Register whose output reaches a pin through buffers, inverters and delay cells alone, as a repair leaves
+# it, and its output net. An odd count of inverters on the way is refused.
+proc eco_register_of {name pin} {
+    set net [eco_pin_net $name $pin]
+    set inverters 0
+    set cells {}
+    while 1 {
+        lassign [eco_driver $net] driver
+        set master [eco_master $driver]
+        if {[dict exists $::eco_flop_masters $master]} {
+            break
+        }
+        set library_cell [lindex [get_lib_cells */$master] 0]
+        set inputs [eco_inputs $driver]
+        if {[llength $inputs] != 1 || !([get_property $library_cell is_buffer] || [get_property $library_cell is_inverter])} {
+            fail "query: $name/$pin reaches $driver ($master) before a register"
+        }
+        incr inverters [get_property $library_cell is_inverter]
+        lappend cells $driver
+        set net [lindex $inputs 0 1]
+    }
+    if {$inverters % 2} {
+        fail "query: $name/$pin takes the inverse of register $driver"
+    }
+    puts "query: $name/$pin is fed by register $driver on $net, through [llength $cells] cells: $cells"
+    return [list $driver $net]
+}
+
+# Input that a pin is ANDed with inside its cell's AND term
+proc eco_and_partner {name pin} {
+    set master [eco_master $name]
+    if {[regexp {^sg13g2_(nand2|and2)_} $master]} {
+        set pairs {A B B A}
+    } elseif {[regexp {^sg13g2_a21o?i?_} $master]} {
+        set pairs {A1 A2 A2 A1}
+    } elseif {[regexp {^sg13g2_a22oi_} $master]} {
+        set pairs {A1 A2 A2 A1 B1 B2 B2 B1}
+    } else {
+        fail "query: $name ($master) has no AND term to read $pin from"
+    }
+    if {![dict exists $pairs $pin]} {
+        fail "query: pin $pin of $name ($master) is not in an AND term"
+    }
+    set partner [dict get $pairs $pin]
+    set net [eco_pin_net $name $partner]
+    puts "query: $name/$pin is ANDed with $partner on $net"
+    return $net
+}
+
+# Read multiplexer cell of a REVISION bit: the one load of the tie of the pair that the bit uses now
+proc eco_revision_term {bit} {
+    set pair "u_ring.u_registers.g_revision\[$bit\].u_bit"
+    set used {}
+    foreach tie {u_low u_high} {
+        set loads [eco_loads [eco_output_net $pair.$tie]]
+        if {[llength $loads]} {
+            lappend used $tie $loads
+        }
+    }
+    if {[llength $used] != 2 || [llength [lindex $used 1]] != 1} {
+        fail "query: REVISION bit $bit has ties with loads: $used"
+    }
+    lassign $used tie loads
+    lassign [lindex $loads 0] cell pin
+    puts "query: REVISION bit $bit is read from $pair.$tie by $cell/$pin ([eco_master $cell])"
+    return [list $tie $cell $pin]
+}
+
+# Spare cluster with every named role free, nearest to the points by summed distance. A point is an
+# instance or an {instance pin} pair. With ring set, the cluster's flop1 must be on ring_clk.
+proc eco_point {point} {
+    lassign $point name pin
+    if {$pin eq ""} {
+        return [centre [[eco_instance $name] getBBox]]
+    }
+    return [centre [[eco_iterm $name $pin] getBBox]]
+}
+
+proc eco_spare_free {inst} {
+    set tied [format "%s%s_tied" $::spare_prefix [lindex [split [string range [$inst getName] [string length $::spare_prefix] end] _] 0]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[dict exists $::eco_flop_masters [[$inst getMaster] getName]]} {
+            if {$pin eq "D" && ($net eq "NULL" || [$net getName] ne $tied)} {
+                return 0
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+                return 0
+            }
+        } elseif {$net eq "NULL" || [$net getName] ne $tied} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc eco_cluster {roles points {ring 0}} {
+    set clusters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^${::spare_prefix}(\\d+)_(\\w+)\$" [$inst getName] -> number role]} {
+            dict lappend clusters $number $role $inst
+        }
+    }
+    set places [lmap point $points {eco_point $point}]
+    set best ""
+    dict for {number members} $clusters {
+        set usable 1
+        foreach role $roles {
+            if {![dict exists $members $role] || ![eco_spare_free [dict get $members $role]]} {
+                set usable 0
+            }
+        }
+        if {$ring && (![dict exists $members flop1]
+            || [[clock_source [[[dict get $members flop1] findITerm CLK] getNet]] getName] ne "ring_clk")} {
+            set usable 0
+        }
+        if {!$usable} {
+            continue
+        }
+        set xs [lmap {role inst} $members {lindex [centre [$inst getBBox]] 0}]
+        set ys [lmap {role inst} $members {lindex [centre [$inst getBBox]] 1}]
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        set distances [lmap place $places {expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}}]
+        set total [tcl::mathop::+ {*}$distances]
+        if {$best eq "" || $total < $best_total} {
+            set best $number
+            set best_total $total
+            set best_distances $distances
+            set best_place [list $x $y]
+        }
+    }
+    if {$best eq ""} {
+        fail "query: no spare cluster has $roles free"
+    }
+    set prefix "${::spare_prefix}${best}_"
+    puts [format "query: cluster %s at (%.1f, %.1f) um, %s um from %s" $prefix \
+        [microns [lindex $best_place 0]] [microns [lindex $best_place 1]] \
+        [join [lmap distance $best_distances {format %.1f [microns $distance]}] ", "] \
+        [join [lmap point $points {join $point /}] ", "]]
+    return $prefix
 }
 
 # Apply the patch inside an incremental global route
@@ -244,21 +526,37 @@ puts "eco: [llength $reserved_boxes] reserved tracks drawn for the route"
 set upper [upper_clock_nets]
 set held [set_aside_except [concat [lmap name $touched {$block findNet $name}] $upper]]
 puts "eco: [llength $held] other nets held as routed"
-route_around_clocks $upper [stage_file 12_eco_route_drc rpt]
-bring_back $held
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -check_only -output_drc [stage_file 12_eco_drc rpt]
+set obstructions [dict create {*}[concat {*}[lmap obstruction [$block getObstructions] {list $obstruction 1}]]]
 proc drc_count {} {
     set channel [open [stage_file 12_eco_drc rpt]]
     set count [regexp -all -line {^violation type} [read $channel]]
     close $channel
     return $count
 }
-set violations [drc_count]
+
+# A held wire can shut in a pin that the base left unrouted, such as the idle tie of a REVISION bit, and
+# the router then stops on a pin without an access point. Take its blockages off and free the neighbours.
+if {[catch {route_around_clocks $upper [stage_file 12_eco_route_drc rpt]} message]} {
+    puts "eco: the route with the other nets held stopped: $message"
+    foreach obstruction [$block getObstructions] {
+        if {![dict exists $obstructions $obstruction]} {
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
+    bring_back $upper
+    bring_back $held
+    set violations -1
+} else {
+    bring_back $held
+    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+        -check_only -output_drc [stage_file 12_eco_drc rpt]
+    set violations [drc_count]
+}
 
 # Route again with the neighbours free to make way where the held route left violations
 if {$violations} {
-    puts "eco: $violations violations with the other nets held; routing again with the neighbours free"
+    puts "eco: [expr {$violations < 0 ? "a pin without access" : "$violations violations"}] with the other nets held;\
+        routing again with the neighbours free"
     route_around_clocks $upper [stage_file 12_eco_route_drc rpt]
     detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
         -check_only -output_drc [stage_file 12_eco_drc rpt]

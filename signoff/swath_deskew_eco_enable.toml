@@ -1,4 +1,4 @@
-# Swath deskew sign-off of the ANCHOR2 load ECO
+# Swath deskew sign-off of the ANCHOR2 load ECO, 115 MHz grade
 include = "signoff/swath_deskew.limits.toml"
 design = "$eco/design.json"
 patience = 3
@@ -17,10 +17,11 @@ keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
 reason = "the enable of ANCHOR2's clock gate takes the new decode from two spare gates, wired in metal and vias alone"
 
-# Only the nets of the patch are routed again, and no cell moves or changes size
+# Only the nets of the patch are routed again, with at most two neighbours that the router moves where a
+# held wire shuts in a pin of the patch (7 nets in the patch), and no cell moves or changes size
 [[goal]]
 figure = "nets_rerouted"
-max = 7
+max = 9
 
 [[goal]]
 figure = "cells_moved"
@@ -43,6 +44,15 @@ sdc = ["constraints/swath_deskew_shift.sdc"]
 
 [power]
 workload = "run=sustained"
+
+# The row loops' and the sample history's gated clocks, held in every cycle to the model's gate conditions
+# by a check bound into the testbench. The bench of the design may not reach inside the block, so the check
+# runs as a bench of its own, which counts for mutants and coverage.
+[[extra_bench]]
+top = "swath_deskew_tb"
+files = ["$eco/model/swath_deskew_model.sv", "$eco/tb/swath_deskew_tb.sv", "tests/loop_gates.sv"]
+plusargs = ["+run=sustained", "+run=speeds", "+run=alternate", "+run=short", "+run=ticks"]
+timescale = "1ns/1ps"
 
 [[inserted]]
 hold = { scan_en = 0 }

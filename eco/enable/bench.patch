@@ -3,7 +3,7 @@ addresses.
 
 --- a/model/swath_deskew_model.sv
 +++ b/model/swath_deskew_model.sv
-@@ -1140,7 +1140,7 @@
+@@ -1213,7 +1213,7 @@
          7'h06: pitch[23:16] = d;
          7'h08: anchor[7:0] = d;
          7'h09: anchor[15:8] = d;
@@ -14,7 +14,7 @@ addresses.
      endfunction
 --- a/tb/swath_deskew_tb.sv
 +++ b/tb/swath_deskew_tb.sv
-@@ -1725,6 +1725,10 @@
+@@ -1740,6 +1740,10 @@
        ring_write(7'(a), 8'(random_next()));
        ring_read(7'(a), value);
      end

@@ -3,7 +3,7 @@ through both resets.
 
 --- a/model/swath_deskew_model.sv
 +++ b/model/swath_deskew_model.sv
-@@ -1029,6 +1029,7 @@
+@@ -1102,6 +1102,7 @@
      bit [23:0] anchor;
      bit [15:0] offset[ROWS];
      bit committed_valid;
@@ -11,7 +11,7 @@ through both resets.
  
      // status supplied by the bench before each step, with the bits it can predict
      bit [2:0] status_value;
-@@ -1067,6 +1068,7 @@
+@@ -1140,6 +1141,7 @@
        anchor = 0;
        foreach (offset[r]) offset[r] = 0;
        committed_valid = 0;
@@ -19,7 +19,7 @@ through both resets.
      endfunction
  
      function void assert_reset();
-@@ -1098,8 +1100,10 @@
+@@ -1171,8 +1173,10 @@
          7'h00: value = map_version;
          7'h01: value = {7'b0, enable};
          7'h02: begin
@@ -34,7 +34,7 @@ through both resets.
          7'h04: value = pitch[7:0];
 --- a/tb/swath_deskew_tb.sv
 +++ b/tb/swath_deskew_tb.sv
-@@ -1695,6 +1695,8 @@
+@@ -1710,6 +1710,8 @@
      check_identity("after reset");
      ring_read(7'h06, value);
      if (value !== 8'h10) fail($sformatf("PITCH2 reset %02h", value));
@@ -43,7 +43,7 @@ through both resets.
      $display("PROGRESS %s: every register written and read", run_name);
      for (int pass = 0; pass < 3; pass++) begin
        foreach (rw[i]) begin
-@@ -1767,7 +1769,7 @@
+@@ -1782,7 +1784,7 @@
      ring_wait_idle();
      wait_transfer();
      ring_read(7'h02, value);
@@ -52,7 +52,7 @@ through both resets.
      ring_read(7'h01, value);
      if (value !== 8'h01) fail($sformatf("CONTROL %02h, expected 01", value));
      start_scene(1.0, first_start_px(1.0));
-@@ -1780,9 +1782,32 @@
+@@ -1795,9 +1797,32 @@
      drain(6000);
      expect_counters(0, 0, 0);
      counter_checks();
@@ -85,7 +85,7 @@ through both resets.
    // VERSION and REVISION in and after a core reset, after a ring reset and after both
    // Each reset falls between ring edges, because one that falls on an edge races the check of the ring outputs.
    task automatic identity_through_resets();
-@@ -2000,7 +2025,7 @@
+@@ -2015,7 +2040,7 @@
        pulse_core_reset();
        wait_transfer();
        ring_read(7'h02, status);

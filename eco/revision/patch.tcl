@@ -1,5 +1,12 @@
 # Metal revision 1
 
-# Take bit 0 of REVISION from its low tie (u_ring._102_) to its high tie, whose net waits beside it
-eco_disconnect u_ring._403_ B
-eco_connect u_ring._403_ B {u_ring.u_registers.g_revision[0].u_bit._1_}
+# Find the read multiplexer cell of REVISION bit 0, which takes the pair's low tie today
+lassign [eco_revision_term 0] tie cell pin
+if {$tie ne "u_low"} {
+    fail "patch: REVISION bit 0 is read from its $tie tie already"
+}
+set high [eco_output_net {u_ring.u_registers.g_revision[0].u_bit.u_high}]
+
+# Move that input to the high tie, whose net waits beside it
+eco_disconnect $cell $pin
+eco_connect $cell $pin $high

@@ -1,0 +1,229 @@
+# Sign-offs side by side
+
+# Read the options
+array set option {-cores 0-14 -slot 3 -min-free-gib 8 -jobs ""}
+array set option $argv
+
+proc say {message} {
+    puts "side by side: [clock format [clock seconds] -format %H:%M:%S -gmt 1] $message"
+    flush stdout
+}
+
+# Split the cores into slots
+set cores {}
+foreach range [split $option(-cores) ,] {
+    lassign [split $range -] first last
+    if {$last eq ""} {
+        set last $first
+    }
+    for {set core $first} {$core <= $last} {incr core} {
+        lappend cores $core
+    }
+}
+set slots {}
+for {set index 0} {$index + $option(-slot) <= [llength $cores]} {incr index $option(-slot)} {
+    set slot [lrange $cores $index [expr {$index + $option(-slot) - 1}]]
+    lappend slots "[lindex $slot 0]-[lindex $slot end]"
+}
+if {![llength $slots]} {
+    say "FAIL: no slot of $option(-slot) cores in $option(-cores)"
+    exit 1
+}
+say "[llength $slots] slots of $option(-slot) cores: [join $slots {, }]"
+
+# Read the jobs, a Tcl list a line: name, the jobs it waits for, kind, log and command. A job of kind
+# signoff passes only on SIGNOFF PASS, any other on exit 0.
+set channel [open $option(-jobs)]
+set order {}
+while {[gets $channel line] >= 0} {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    lassign $line name after kind log command
+    lappend order $name
+    set job($name,after) $after
+    set job($name,kind) $kind
+    set job($name,log) $log
+    set job($name,command) $command
+    set job($name,state) waiting
+    set job($name,peak) 0
+}
+close $channel
+foreach name $order {
+    foreach before $job($name,after) {
+        if {$before ni $order} {
+            say "FAIL: $name waits for $before, which is not a job"
+            exit 1
+        }
+    }
+}
+
+# Read free memory and the resident size of a process tree, in KiB
+proc available_kib {} {
+    set channel [open /proc/meminfo]
+    set text [read $channel]
+    close $channel
+    regexp -line {^MemAvailable:\s+(\d+)} $text -> kib
+    return $kib
+}
+
+proc tree_kib {root} {
+    set children {}
+    set sizes {}
+    foreach folder [glob -nocomplain -directory /proc {[0-9]*}] {
+        set pid [file tail $folder]
+        if {[catch {
+            set channel [open $folder/stat]
+            set stat [read $channel]
+            close $channel
+            set channel [open $folder/status]
+            set status [read $channel]
+            close $channel
+        }]} {
+            continue
+        }
+        set parent [lindex [string range $stat [expr {[string last ")" $stat] + 2}] end] 1]
+        dict lappend children $parent $pid
+        dict set sizes $pid [expr {[regexp -line {^VmRSS:\s+(\d+)} $status -> kib] ? $kib : 0}]
+    }
+    set total 0
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending pid]
+        if {[dict exists $sizes $pid]} {
+            incr total [dict get $sizes $pid]
+        }
+        if {[dict exists $children $pid]} {
+            lappend pending {*}[dict get $children $pid]
+        }
+    }
+    return $total
+}
+
+proc gib {kib} {
+    return [format %.1f [expr {$kib / 1048576.0}]]
+}
+
+# Judge a finished job from its exit status and, for a sign-off, its verdict line
+proc verdict {name} {
+    global job
+    set status $job($name,status)
+    if {$job($name,kind) ne "signoff"} {
+        return [expr {$status == 0 ? "pass" : "FAIL (exit $status)"}]
+    }
+    set last ""
+    if {![catch {open $job($name,log)} channel]} {
+        foreach line [split [read $channel] "\n"] {
+            if {[string match "SIGNOFF *" $line]} {
+                set last $line
+            }
+        }
+        close $channel
+    }
+    if {$last eq ""} {
+        return "FAIL (exit $status, no verdict)"
+    }
+    return [lrange $last 0 1]
+}
+
+# Start waiting jobs in order while slots and memory allow, and collect finished ones
+set free $slots
+set peak_total 0
+set last_sample 0
+while 1 {
+    set running [lmap name $order {expr {$job($name,state) eq "running" ? $name : [continue]}}]
+    foreach name $running {
+        if {[file exists $job($name,status_file)]} {
+            set channel [open $job($name,status_file)]
+            set job($name,status) [string trim [read $channel]]
+            close $channel
+            file delete $job($name,status_file)
+            set job($name,minutes) [expr {([clock seconds] - $job($name,start)) / 60}]
+            set job($name,verdict) [verdict $name]
+            set job($name,state) [expr {$job($name,verdict) in {pass "SIGNOFF PASS"} ? "passed" : "failed"}]
+            lappend free $job($name,slot)
+            say "$name: $job($name,verdict) after $job($name,minutes) min, at most [gib $job($name,peak)] GiB, log $job($name,log)"
+        }
+    }
+
+    # Skip a job whose predecessor failed
+    foreach name $order {
+        if {$job($name,state) ne "waiting"} {
+            continue
+        }
+        foreach before $job($name,after) {
+            if {$job($before,state) in {failed skipped}} {
+                set job($name,state) skipped
+                set job($name,verdict) "not run: $before failed"
+                say "$name: $job($name,verdict)"
+                break
+            }
+        }
+    }
+
+    foreach name $order {
+        if {$job($name,state) ne "waiting" || ![llength $free]} {
+            continue
+        }
+        set ready 1
+        foreach before $job($name,after) {
+            if {$job($before,state) ne "passed"} {
+                set ready 0
+            }
+        }
+        if {!$ready} {
+            continue
+        }
+        if {[available_kib] < $option(-min-free-gib) * 1048576} {
+            break
+        }
+        set free [lassign $free slot]
+        set job($name,slot) $slot
+        set job($name,start) [clock seconds]
+        set job($name,status_file) $job($name,log).status
+        file mkdir [file dirname $job($name,log)]
+        file delete -force $job($name,status_file)
+        set env(SLOT_CORES) $slot
+        set env(SLOT_THREADS) $option(-slot)
+        set script "($job($name,command)) > $job($name,log) 2>&1; echo \$? > $job($name,status_file)"
+        set job($name,pid) [exec taskset -c $slot sh -c $script &]
+        set job($name,state) running
+        say "$name: started on cores $slot, log $job($name,log)"
+    }
+
+    # Sample memory every 20 seconds
+    set running [lmap name $order {expr {$job($name,state) eq "running" ? $name : [continue]}}]
+    if {[clock seconds] - $last_sample >= 20} {
+        set last_sample [clock seconds]
+        set total 0
+        foreach name $running {
+            set kib [tree_kib $job($name,pid)]
+            set job($name,peak) [expr {max($job($name,peak), $kib)}]
+            incr total $kib
+        }
+        set peak_total [expr {max($peak_total, $total)}]
+    }
+    if {![llength $running] && ![llength [lmap name $order {expr {$job($name,state) eq "waiting" ? $name : [continue]}}]]} {
+        break
+    }
+    if {![llength $running] && [clock seconds] - $last_sample < 5} {
+        say "waiting for $option(-min-free-gib) GiB of free memory, [gib [available_kib]] GiB free"
+    }
+    after 5000
+}
+
+# Summary of every job
+say "summary, at most [gib $peak_total] GiB for all jobs together"
+set failed 0
+foreach name $order {
+    set minutes [expr {[info exists job($name,minutes)] ? "$job($name,minutes) min" : "-"}]
+    puts [format "  %-22s %-34s %8s %6s GiB  %s" $name $job($name,verdict) $minutes [gib $job($name,peak)] $job($name,log)]
+    if {$job($name,state) ne "passed"} {
+        incr failed
+    }
+}
+if {$failed} {
+    say "FAIL: $failed of [llength $order] jobs did not pass"
+    exit 1
+}
+say "all [llength $order] jobs passed"

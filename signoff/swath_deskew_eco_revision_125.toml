@@ -1,0 +1,111 @@
+# Swath deskew sign-off of the metal revision ECO, 125 MHz grade
+# The design description is the ECO's at 8.000 ns, so that the bench and the power workload run at the
+# grade's period.
+include = "signoff/swath_deskew_125.limits.toml"
+design = "$eco/design_125.json"
+patience = 3
+
+[vars]
+eco = "build/eco_revision"
+
+[files]
+synth = "$eco/synth/swath_deskew_groups.v"
+def = "$eco/pnr/12_eco.def"
+gds = "$eco/pnr/12_eco_fill.gds"
+
+[frozen]
+start = "$eco/pnr/12_base.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopMetal1", "TopVia1"]
+reason = "metal revision 1 moves REVISION bit 0 from its low tie to its high tie in metal and vias alone"
+
+# Only the nets of the patch are routed again, with at most two neighbours that the router moves where a
+# held wire shuts in a pin of the patch (2 nets in the patch), and no cell moves or changes size
+[[goal]]
+figure = "nets_rerouted"
+max = 4
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/swath_deskew_func_125.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/swath_deskew_shift.sdc"]
+
+[power]
+workload = "run=sustained"
+
+# The row loops' and the sample history's gated clocks, held in every cycle to the model's gate conditions
+# by a check bound into the testbench. The bench of the design may not reach inside the block, so the check
+# runs as a bench of its own, which counts for mutants and coverage.
+[[extra_bench]]
+top = "swath_deskew_tb"
+files = ["$eco/model/swath_deskew_model.sv", "$eco/tb/swath_deskew_tb.sv", "tests/loop_gates.sv"]
+plusargs = ["+run=sustained", "+run=speeds", "+run=alternate", "+run=short", "+run=ticks"]
+timescale = "1ns/1ps"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the eight scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous inputs released through their own synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester releases the resets"
+
+[[coverage.exclude]]
+module = "bank_sequencer"
+text = ["default: begin"]
+reason = "the bank state register holds only the five encoded states from reset on, so the three spare codes never occur"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request", "u_config.acknowledge", "u_status.request", "u_status.acknowledge"]
+reason = "toggle request and acknowledge of the configuration and status handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.second_stage", "u_ring_reset.second_stage"]
+reason = "each domain's synchronized reset, taken by the other domain through a two-flop synchronizer to clear its half of the handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.committed"]
+to = ["u_front.u_control.waiting_anchor", "u_front.u_control.waiting_enable", "u_front.u_control.waiting_offset", "u_front.u_control.waiting_pitch"]
+reason = "the committed configuration is held until the acknowledge returns, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.held_dropped_sweeps", "u_status.held_speed_errors", "u_status.held_tick_errors"]
+to = ["u_status.ring_dropped_sweeps", "u_status.ring_speed_errors", "u_status.ring_tick_errors"]
+reason = "the counters are held until the acknowledge returns, and the ring side loads them on the synchronized request"
+
+# Run the kit's extra rules in every sign-off. They add the latch-up tie distances, slits in wide
+# metal, the least metal areas and end-cap enclosures, via spacing in large arrays and the width and
+# spacing of fill shapes. On the filled stream they take about 50 minutes on one core, and about 20
+# when sign-off has more than two cores to split them over. A release run leaves them out whatever
+# this says. Density is not judged: Metal5 and TopMetal2 density are the chip's, because no Metal5
+# filler fits between the reserved tracks and TopMetal2 over the block belongs to the chip.
+[decks]
+extra_rules = true
