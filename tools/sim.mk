@@ -28,6 +28,23 @@ reset-random-failing:
 	grep -q "^reset random: FAIL .*OFFSET" $(RESET_RANDOM_DIR)/failing/reset_random.log
 	@echo "reset random: the offsets without their reset were found"
 
+# Every run of the design's bench at the 125 MHz grade's period, as sign-off's 125 MHz configuration runs it.
+# The runs and their checks are the locked testbench's own, so no failing case goes with this target.
+BENCH_125_PERIOD := 8.000
+BENCH_125_DIR ?= build/bench_125
+
+bench-125:
+	@mkdir -p $(BENCH_125_DIR)
+	@for run in $(BENCH_RUNS); do \
+		echo "bench at $(BENCH_125_PERIOD) ns: $$run"; \
+		log=$(BENCH_125_DIR)/bench_$$run.log; \
+		$(SIMULATE_BENCH) $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_125_PERIOD) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		tail -1 $$log; \
+		[ "$$(tail -1 $$log)" = "BENCH PASS" ] || exit 1; \
+	done
+
+.PHONY: bench-125
+
 # Bench runs on a patched copy of the sources, each of which must fail with its own message
 BENCH_CASES_DIR := build/bench_cases
 
@@ -125,12 +142,13 @@ bench-clock-start-failing:
 # Gated clocks of the row loops and the sample history, bound into the testbench and held in every cycle of
 # every run to the model's gate conditions
 LOOP_GATES_DIR ?= build/loop_gates
+LOOP_GATES_PERIOD ?= 8.695
 
 bench-loop-gates:
 	@mkdir -p $(LOOP_GATES_DIR)
 	@failed=""; for run in $(BENCH_RUNS); do \
 		log=$(LOOP_GATES_DIR)/bench_$$run.log; \
-		$(SIMULATE_BENCH) tests/loop_gates.sv $$(echo $$run | tr ',' ' ') +period_ns=8.695 > $$log 2>&1; status=$$?; \
+		$(SIMULATE_BENCH) tests/loop_gates.sv $$(echo $$run | tr ',' ' ') +period_ns=$(LOOP_GATES_PERIOD) > $$log 2>&1; status=$$?; \
 		if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "loop gates: $$run: pass"; \
 		else echo "loop gates: $$run: FAIL"; grep -v "^PROGRESS" $$log | grep -m 4 "loop gates: "; failed="$$failed $$run"; fi; \
 	done; \
@@ -144,6 +162,14 @@ bench-loop-gates-failing:
 
 .PHONY: bench-loop-gates bench-loop-gates-failing
 
+# The same check at the 125 MHz grade's period
+LOOP_GATES_125_DIR ?= build/loop_gates_125
+
+bench-loop-gates-125:
+	$(MAKE) --no-print-directory bench-loop-gates LOOP_GATES_PERIOD=$(BENCH_125_PERIOD) LOOP_GATES_DIR=$(LOOP_GATES_125_DIR)
+
+.PHONY: bench-loop-gates-125
+
 # The row angle registered without its reload after a row offset write, which a preset landing before the
 # second column of a sweep that turned must find
 bench-failing: bench-row-angle-failing
@@ -152,3 +178,31 @@ bench-row-angle-failing:
 	$(call bench_failing,row_angle,tests/cases/row_angle_no_reload.patch,+run=speeds,MISMATCH speeds cycle [0-9]*: head .*model line 64 word 0 )
 
 .PHONY: bench-row-angle-failing
+
+# Sweeps that start deep inside the grid, with a column every 48 cycles, in a bench of their own held to the
+# model, at both grades' periods
+DEEP_STARTS_DIR ?= build/deep_starts
+SIMULATE_DEEP_STARTS = $(SIMULATE) -f tb/swath_deskew.f model/swath_deskew_model.sv tests/deep_starts_tb.sv --top deep_starts_tb
+
+bench-deep-starts:
+	@mkdir -p $(DEEP_STARTS_DIR)
+	@for period in 8.695 $(BENCH_125_PERIOD); do \
+		log=$(DEEP_STARTS_DIR)/deep_starts_$$period.log; \
+		$(SIMULATE_DEEP_STARTS) +period_ns=$$period > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep "^PROGRESS" $$log; \
+		[ "$$(tail -1 $$log)" = "BENCH PASS" ] || exit 1; \
+	done
+
+# The RTL of bench-row-angle-failing, whose missing reload the deep starts must find in the first sweep
+bench-failing: bench-deep-starts-failing
+
+bench-deep-starts-failing:
+	@rm -rf $(BENCH_CASES_DIR)/deep_starts && mkdir -p $(BENCH_CASES_DIR)/deep_starts/tests
+	@cp -r rtl model tb $(BENCH_CASES_DIR)/deep_starts/
+	@cp tests/deep_starts_tb.sv $(BENCH_CASES_DIR)/deep_starts/tests/
+	patch -p1 -d $(BENCH_CASES_DIR)/deep_starts -i $(abspath tests/cases/row_angle_no_reload.patch)
+	cd $(BENCH_CASES_DIR)/deep_starts && ! $(SIMULATE_DEEP_STARTS) +period_ns=8.695 > bench.log 2>&1
+	grep -q "^MISMATCH deep_starts cycle [0-9]*: head .*model line 0 word " $(BENCH_CASES_DIR)/deep_starts/bench.log
+	@echo "bench case deep_starts: failed as it must"
+
+.PHONY: bench-deep-starts bench-deep-starts-failing
