@@ -114,6 +114,16 @@ The speeds run grew from 142,983 to 174,060 cycles with the sweep of Row angle
 reload. Every other run keeps its stimulus and length, so the sustained run,
 the power workload, is unchanged.
 
+In the project's simulator, ``make bench`` runs the twelve runs at 8.695 ns
+and ``make bench-125`` at 8.000 ns, with its logs in the folder that
+``BENCH_125_DIR`` names. ``make bench-loop-gates-125`` runs the loop gate
+check (Clock gates of the row loops) at 8.000 ns. These targets only rerun the
+locked testbench and the loop gate check, whose checks have their own failing
+cases, so they have none of their own. All twelve runs and the loop gate check
+passed at 8.000 ns on the release 1.2 RTL with REVISION 0x30, and at both
+periods on the relief RTL, whose bench failing cases all still fail (this
+run).
+
 Identification registers
 ------------------------
 
@@ -287,11 +297,12 @@ at 8.695 ns and at 8.000 ns, and the failing case still fails (r33).
 Row angle reload
 ----------------
 
-A planned change for the 125 MHz grade registers each row's angle (the loop
-angle plus the row offset) in cycle 3 and loads it again when a row offset is
-written while the loop is idle, so that the loop cycle holds only the compare
-and the centre's add. The row offsets of a sweep are written in cycles 5 to
-12 of its start column, after the start column's row angles have been taken.
+The relief for the 125 MHz grade registers each row's angle (the loop angle
+plus the row offset) and loads it again in every cycle that follows a row
+offset write, so that the loop cycle holds only the compare and the centre's
+add (specification, Pipeline of a column). The row offsets of a sweep are
+written after the start column's row angles have been taken, the last in
+cycle 13 of the start column.
 Without the reload, a preset that lands before the sweep's second column
 compares with the start column's angle and the previous sweep's offsets. That
 shows at a port only when the second column comes more than 16 cycles after
@@ -317,6 +328,30 @@ Failing cases of the bench). A sweep that starts 16 or more pixels inside the
 grid with a column every 20 cycles would not show a missing reload, because
 its rows step in every cycle before the next column with either set of
 offsets.
+
+The deep start bench (``tests/deep_starts_tb.sv``) closes that gap. It drives
+the block and the locked model with a stimulus of its own: row offsets of
+-7.5 to +7.75 pixels, committed before any sweep, and four sweeps of 60
+pixels that start 190 to 804 pixels inside the grid, forward and reverse in
+turn, at 0.8 pitch per column with a column every 48 cycles. The first sweep
+takes the offsets from their reset value of zero, and each later one changes
+their sign. The preset lands 16 cycles after the loop cycle, and every loop
+has caught up within 24 cycles more, so each loop compares with the start
+column's row angles for several cycles before the second column's angles are
+registered. The bench compares ``pixel_valid`` and the head word with the
+model in every cycle, and the counters read over the ring at the end. It
+requires three complete swaths (6,144 words) and no error counted by the
+model. ``make bench-deep-starts`` runs it at 8.695 ns and at 8.000 ns, 23,075
+and 23,108 cycles, each in under a second of simulation. It also runs in
+Verilator, so sign-off can take it as an extra bench.
+
+``make bench-deep-starts-failing`` runs the bench on the RTL of
+``make bench-row-angle-failing``, which lacks the reload, and requires the
+failure. Every line of the three swaths differs from the model, and the block
+counts 127 speed errors where the model counts none (this run)::
+
+    MISMATCH deep_starts cycle 8555: head xxxxxxxxxxxx09f4 line 0 last 0, model line 0 word 50 last 0 data 0000000000000000 care ffffffffffffffff
+    PROGRESS deep_starts: counters dropped 0 speed 127 tick 0, model 0 0 0
 
 Coverage and mutants
 --------------------
@@ -395,6 +430,47 @@ checks alone (r12) and in the run with the hold checks, which therefore give
 29 of 30. It ran out of time on it in r14, r16, the release 1.1 source checks
 and both release 1.3 runs above.
 
+The relief RTL (the row angle register with its reload, the offset
+operand register with the offset multiply's own pitch, and the lanes' slot
+registers with each lane's copy of the reciprocal) entered the draw as soon
+as it passed the bench. Sign-off's mutant check on it, with the 115 MHz
+configuration and the loop gate check as its extra bench, gave these figures
+(this run):
+
+============================= ======== ================ ==================
+figure                        limit    own bench alone  with the loop gate
+                                                        check
+============================= ======== ================ ==================
+mutants caught, all modules   26 of 30 27 of 30         29 of 30
+mutants caught, control logic 14 of 20 19 of 20         19 of 20
+============================= ======== ================ ==================
+
+The loop gate check caught mutants 7 and 16, row 0's launch gates and row
+5's centre gate held open. Sign-off's own proof decided mutant 20 this time
+and replaced it. Two runs on earlier forms of the relief, with the same
+front end, left 20 as a survivor and gave 26 of 30 by the own bench and 28
+of 30 with the loop gate check. Mutant 21 survived as before, and one mutant
+of the relief survived in the control draw:
+
+====== ============================================ ==============================================
+number mutant                                       answer
+====== ============================================ ==============================================
+92     column load stuck at 1 in the enable of row  proved to change no output of the loop
+       0's row angle gate, so the register loads    (Proofs of unobservable mutants)
+       in every cycle
+====== ============================================ ==============================================
+
+No port shows any of the mutants that the design's own bench leaves in the
+first draw (7, 16, 21, and 20 where sign-off's proof runs out of time), so no
+addition to the locked testbench can raise its count for this draw. The count
+rests on the release bar when 20 survives. The loop gate check holds the
+address, centre, launch and history gates only, so the row angle gates and
+the lanes' reciprocal gates that the relief adds are held to no gate
+condition. A copy of the RTL with both lanes' reciprocal gates held open
+fails seven of the twelve runs and the deep start bench, because a pixel
+then takes the reciprocal of a later cycle. A held row angle gate changes no port
+and is answered by the proof alone.
+
 Five branches stay uncovered, each reachable: the distance clamp of the
 address loop (a mirror far above the speed limit), the upper pixel clamp of
 the lane (samples near both ends of their range), the reset synchronizer's
@@ -404,7 +480,7 @@ relock, and the saturation of the speed error count.
 Proofs of unobservable mutants
 ------------------------------
 
-Three registers hold values that no output can show, so no test can catch a
+Four registers hold values that no output can show, so no test can catch a
 mutant in them, and each claim is proved instead. ``make proofs`` runs each
 proof with SymbiYosys, by k-induction with the smtbmc engine and Z3, on the
 smallest unit that holds the claim. The unit is read twice, once as it stands
@@ -421,9 +497,13 @@ column_samples     input capture and sweep      every capture output equal, and 
                                                 cycle with ``column_valid``
 lane_valid         interpolator lane            the write request equal in each   < 1 s
                                                 cycle out of reset
+row_angle          sweep control, angle         every output of row 0's address   3 s
+                   normalizer and row 0's       loop equal
+                   address loop
 ================== ============================ ================================= ======
 
-The times are from r33, and all three proofs passed. The divider's mutant
+The first three times are from r33, the last from this run, and all four
+proofs passed on the relief RTL (this run). The divider's mutant
 clocks its quotient without a reset, so the quotient starts from any value and
 keeps it through a core reset. The column register's mutant inverts bit 93
 for every reader of the register, its own hold included. The lane's mutant
@@ -436,6 +516,25 @@ velocity takes them. The lane proof asserts that the four valid stages ahead
 of the mutant's are equal from the second cycle on. These make each claim
 inductive in one step and are proved with it.
 
+The row angle proof answers mutant 92 of the relief's draw, which holds the
+column load at 1 in the enable of row 0's row angle gate. The gate then opens
+in every cycle and the register takes the loop's angle plus its row offset
+at every edge. The gate of the design opens in the cycle after every change
+of either: the angle changes when a column is accepted, and the row angle
+loads with that column in cycle 3, and a row offset changes only at an edge
+after which the reload follows. The held value therefore equals the angle
+plus the offset in every cycle in which the gate is closed, and a register
+that loads in every cycle holds the same values. The proof asserts exactly
+that for the reference, and that every register and gate latch of the two
+loops is equal. The gate
+cell is read as a latch that takes the enable while the clock is low and an
+AND gate on the clock, and the clock is a free input, so every edge of every
+gated clock is covered. The loop's two concurrent properties on its gates are
+left out of both copies (``tests/proofs/address_loop_properties.patch``),
+because the proof's reader takes no concurrent property. The testbench checks
+them in every run. The proof covers row 0, the row of the drawn mutant. The
+other rows are the same module with another row offset.
+
 Each proof assumes the following:
 
 * Both copies are in reset in the first cycle. From then on every input is
@@ -443,6 +542,8 @@ Each proof assumes the following:
   a division or of a column. The asynchronous reset is taken once a cycle.
 * In the column proof the inputs that the tracker, the register ring, the
   address loops and the swath buffer give the sweep control are free as well.
+  So are they in the row angle proof, with the tracker's angle and the
+  capture's strobes, and ``scan_en`` is held low there.
 * The sample history takes the column register only through the gates of its
   rows, which open on ``column_valid`` while ``scan_en`` is low. This is read
   from the sample history's RTL and is not part of the proof. In scan shift
@@ -479,6 +580,12 @@ column_load_early                the column register loaded by an early column  
 lane_request_unreset             the write request taken through one more        the requests differ in the
                                  register, without a reset                       cycle after a reset of one
                                                                                  cycle
+row_angle_no_reload              the row angle never loaded again after a row    the proof fails its induction
+                                 offset write                                    step, and a search of 40 steps
+                                                                                 from the reset finds the held
+                                                                                 row angle apart from the loop
+                                                                                 angle plus the new offset at
+                                                                                 step 13, in 47 s (this run)
 ================================ =============================================== ===============================
 
 The divider's counterexample needs an accepted tick 128 cycles after the
@@ -579,6 +686,9 @@ row_angle_no_reload                ``run=speeds``         pixels written ahead o
                                                           pixel, and speed errors, after a preset
                                                           that compares with the offsets of the
                                                           sweep before
+row_angle_no_reload                the deep start bench   every row of every sweep written from
+                                                          another pixel than the model's, and
+                                                          speed errors
 ================================== ====================== ==========================================
 
 ``make reset-random-failing`` removes the ring reset of the row offsets, and
@@ -692,13 +802,11 @@ What is not checked
   2,059-cycle sweeps.
 * The exact cycle in which a configuration arrives, and STATUS while it
   changes. The counters are held to the refresh window, not to a cycle.
-* Column intervals other than 4, 5 and 20 cycles, so the column interval's
-  saturation is untested.
+* Column intervals other than 4, 5, 20 and 48 cycles, so the column
+  interval's saturation is untested.
 * Counter saturation and a PITCH of zero.
 * The address and centre gates of the loops after a preset beyond the grid,
   until the loops are next idle (see Clock gates of the row loops).
-* A missing row angle reload in a sweep that starts 16 or more pixels inside
-  the grid. Only a start near pixel 0 is run (see Row angle reload).
 * The accepted speed is run at two points just below it (0.5% and 1%
   changes), not searched for its exact edge.
 * The reset X check covers both resets together only, with idle inputs. The

@@ -54,6 +54,14 @@ files = ["$eco/model/swath_deskew_model.sv", "$eco/tb/swath_deskew_tb.sv", "test
 plusargs = ["+run=sustained", "+run=speeds", "+run=alternate", "+run=short", "+run=ticks"]
 timescale = "1ns/1ps"
 
+# Sweeps that start deep inside the grid with sparse columns, held to the model by a bench of their own,
+# which a missing row angle reload fails
+[[extra_bench]]
+top = "deep_starts_tb"
+files = ["$eco/model/swath_deskew_model.sv", "tests/deep_starts_tb.sv"]
+plusargs = ["+seed=1"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

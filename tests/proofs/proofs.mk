@@ -1,15 +1,15 @@
-# Proofs that three surviving mutants change no output, each on the smallest unit that holds its claim
+# Proofs that four surviving mutants change no output, each on the smallest unit that holds its claim
 
 PROOF_DIR ?= build/proofs
 
 # Copy the unit's sources, and again with the mutant, whose modules take the suffix _mutant, then run the proof:
 # $(1) folder, $(2) proof, $(3) sources, $(4) mutant patch, $(5) modules of the mutant copy as a|b,
-# $(6) patch of both copies or empty, $(7) tasks of the proof or empty for all. The target then judges the
+# $(6) patches of both copies or empty, $(7) tasks of the proof or empty for all. The target then judges the
 # verdicts in proof.log.
 define prove
 	@rm -rf $(PROOF_DIR)/$(1) && mkdir -p $(PROOF_DIR)/$(1)/reference/rtl $(PROOF_DIR)/$(1)/mutant/rtl
 	cp $(3) $(PROOF_DIR)/$(1)/reference/rtl/
-	$(if $(6),patch -s -p1 -d $(PROOF_DIR)/$(1)/reference -i $(abspath $(6)))
+	$(foreach both,$(6),patch -s -p1 -d $(PROOF_DIR)/$(1)/reference -i $(abspath $(both));)
 	cp $(foreach module,$(subst |, ,$(5)),$(PROOF_DIR)/$(1)/reference/rtl/$(module).sv) $(PROOF_DIR)/$(1)/mutant/rtl/
 	patch -s -p1 -d $(PROOF_DIR)/$(1)/mutant -i $(abspath $(4))
 	sed -i -E 's/\b($(5))\b/\1_mutant/g' $(PROOF_DIR)/$(1)/mutant/rtl/*.sv
@@ -65,9 +65,30 @@ proof-lane-valid-failing:
 	grep -q "Assert failed in lane_valid: .*valid_equal" $(PROOF_DIR)/lane_valid_failing/proof.log
 	@echo "proof case lane_valid: failed as it must"
 
-proofs: proof-divider-quotient proof-column-samples proof-lane-valid
+# The row angle gate of row 0's loop held open, with the loop's own gate properties left out of both copies
+ROW_ANGLE_SOURCES := rtl/swath_deskew_pkg.sv rtl/serial_divider.sv rtl/sweep_control.sv rtl/angle_normalizer.sv \
+	rtl/clock_gate.sv rtl/address_loop.sv
+ROW_ANGLE_MUTANT := tests/proofs/row_angle_gate_open.patch
+ROW_ANGLE_BOTH := tests/proofs/address_loop_properties.patch
 
-proofs-failing: proof-divider-quotient-failing proof-column-samples-failing proof-lane-valid-failing
+proof-row-angle:
+	$(call prove,row_angle,row_angle,$(ROW_ANGLE_SOURCES),$(ROW_ANGLE_MUTANT),address_loop,$(ROW_ANGLE_BOTH),prove)
+	grep -q "DONE (PASS" $(PROOF_DIR)/row_angle/proof.log
+
+# The loops without the reload after a row offset write, on which the proof must not pass, and in which a
+# search from the reset must find the held row angle apart from the loop angle plus the new offset
+proof-row-angle-failing:
+	$(call prove,row_angle_failing,row_angle,$(ROW_ANGLE_SOURCES),$(ROW_ANGLE_MUTANT),address_loop,$(ROW_ANGLE_BOTH) tests/cases/row_angle_no_reload.patch)
+	! grep -q "\[row_angle_prove\] DONE (PASS" $(PROOF_DIR)/row_angle_failing/proof.log
+	grep -q "\[row_angle_search\] DONE (FAIL" $(PROOF_DIR)/row_angle_failing/proof.log
+	grep -q "Assert failed in row_angle: row_angle_" $(PROOF_DIR)/row_angle_failing/proof.log
+	@echo "proof case row_angle: failed as it must"
+
+proofs: proof-divider-quotient proof-column-samples proof-lane-valid proof-row-angle
+
+proofs-failing: proof-divider-quotient-failing proof-column-samples-failing proof-lane-valid-failing \
+	proof-row-angle-failing
 
 .PHONY: proofs proofs-failing proof-divider-quotient proof-divider-quotient-failing
 .PHONY: proof-column-samples proof-column-samples-failing proof-lane-valid proof-lane-valid-failing
+.PHONY: proof-row-angle proof-row-angle-failing
