@@ -69,6 +69,9 @@ pnr-check: $(PNR_DIR)/7_scan.odb flow/check_placement.tcl
 
 pnr-check-failing: $(PNR_DIR)/7_scan.odb flow/check_placement.tcl $(PNR_FAILING_CASE)
 	! PNR_CHECK_EDIT=$(PNR_FAILING_CASE) $(PNR_RUN) -log $(PNR_DIR)/check_failing.log -exit flow/check_placement.tcl
+	grep -q "^MISS: column gap .* beside the middle rows" $(PNR_DIR)/check_failing.log
+	grep -q "^MISS: east strip .* and .* um wide" $(PNR_DIR)/check_failing.log
+	grep -q "^MISS: west strip beside the middle rows: .* cell density" $(PNR_DIR)/check_failing.log
 
 # Picture of the placement, drawn by OpenROAD from the DEF
 $(PNR_DIR)/place.png: $(PNR_DIR)/7_scan.odb flow/picture.tcl
