@@ -558,46 +558,82 @@ padded towards a size nor cut to meet the estimate.
 Floorplan
 ---------
 
-The eight macros (784.48 x 191.34 um each) stand in two columns and four
-rows, long edge horizontal. Their signal pins are on one long edge, and every
-macro is turned so that this edge faces a channel of standard cells:
+The eight macros (784.48 x 191.34 um each) stand in four rows of two, long
+edge horizontal. Their signal pins are on one long edge, and every macro is
+turned so that this edge faces a channel of standard cells:
 
-===== ==================== ============== ============= ================
-row   macros               y (um)         orientation   pins face
-===== ==================== ============== ============= ================
-1     bank 0, pairs 0, 1   1143.00        R0            south, channel 1
-2     bank 1, pairs 0, 1   671.94         MX            north, channel 1
-3     bank 0, pairs 2, 3   476.82         R0            south, channel 2
-4     bank 1, pairs 2, 3   7.56           MX            north, channel 2
-===== ==================== ============== ============= ================
+===== ==================== ================ ============== ============= ================
+row   macros               x (um)           y (um)         orientation   pins face
+===== ==================== ================ ============== ============= ================
+1     bank 0, pairs 0, 1   251.52, 1076.16  1143.00        R0            south, channel 1
+2     bank 1, pairs 0, 1   221.28, 1076.16  671.94         MX            north, channel 1
+3     bank 0, pairs 2, 3   221.28, 1076.16  476.82         R0            south, channel 2
+4     bank 1, pairs 2, 3   251.52, 1076.16  7.56           MX            north, channel 2
+===== ==================== ================ ============== ============= ================
 
-Pairs 0 and 2 are in the west column (x = 251.52 um), pairs 1 and 3 in the
-east column (x = 1076.16 um). Rows 2 and 3 stand back to back, 3.78 um apart.
-Coordinates are die coordinates of the floorplan stage (build/pnr/1_floorplan).
+Pairs 0 and 2 are the west macros of their rows, pairs 1 and 3 the east ones.
+Rows 2 and 3 stand back to back, 3.78 um apart. Coordinates are die
+coordinates of the floorplan stage.
+
+The column gap between the two macros of a row is 40.16 um beside the outer
+rows and 70.40 um beside the middle rows, whose west macros stand 30.24 um
+farther west. Beside the middle rows the gap is the only short way between
+the channels, and about 300 nets have pins on both sides of those rows, so
+the widening is taken from the west strip and the east strip keeps its
+width. The outer rows keep the gap under the ``core_clk`` pin and the pin
+spans of the strips.
 
 Each channel holds the lane, the sample histories, the address loops and the
-written ranges of its four rows, the control and read capture registers of
-its two macro pairs, and half of the sweep control, so each lane sits
-between the macros that it writes. The west strip holds the input capture,
-the encoder tracker, the reciprocal unit, the angle normalizer, the bank
-sequencer, the resets, the crossings and the register ring. The east strip
-holds the line reader and the output queue. The column gap
-between the two macro columns carries the clock trunk and the vertical routes
-between the channels. Metal1 to Metal4 are blocked over the macros, so all
-traffic between channels passes through the strips and the gap. The regions
-size the outline and guide the first placement, and the timing-driven
-placement that follows is not fenced to them. The only exception is the line
-reader's capture registers, which are fixed under their bit's read pins,
-midway between the two macro rows of their channel, before that placement,
-because the macro's 6.8 ns access at slow leaves their paths little room
-for wire.
+written ranges of its four rows and the control and read capture registers
+of its two macro pairs, so each lane sits between the macros that it writes.
+The west strip holds the input capture, the encoder tracker, the reciprocal
+unit, the angle normalizer, the bank sequencer, the resets, the crossings and
+the register ring. The east strip holds the line reader and the output
+queue. Sweep control serves the address loops of both channels and is placed
+in whichever channel its first placement leaves it. The column gap carries
+the clock trunk from the ``core_clk`` pin to the root at the core's centre,
+and the vertical routes between the channels. Metal1 to Metal4 are blocked
+over the macros, so all traffic between channels passes through the strips
+and the column gap.
+
+The regions size the outline and guide the first placement. The
+timing-driven placement that follows is not fenced to them, but the units
+that serve both channels are held in regions of their own, found by
+instance name and sized from their cells' area at the placement density
+(0.62):
+
+=========================== ================================ ==========================================
+held cells                  region                           reason
+=========================== ================================ ==========================================
+input capture words of      beside the channel's rows, at    the samples of rows 0 to 3 and 4 to 7
+rows 0 to 3, and of rows    the west pins (about 44 um wide) enter next to their own channel
+4 to 7, with the logic
+that feeds only them
+front registers that load   west strip against the middle    one copy serves both channels' loops at
+the address loops of both   rows (22 um wide)                equal distance
+channels through buffers
+alone
+read capture registers      fixed under their bit's read     the macro's 6.8 ns access at slow leaves
+                            pins, midway between the two     their paths little room for wire
+                            macro rows of their channel
+=========================== ================================ ==========================================
+
+The shared front registers are the pitch, the preset centre, the column valid
+flag and the normalized column angle. The regions are released once the
+timing-driven placement ends, since the clock tree and the repairs add
+cells that belong to no unit. While that placement runs, the cell density
+in the east strip beside the middle rows is held to 30%, because the line
+reader, the buffer control and the queue otherwise pack the only way between
+the channels at their east ends. Sweep control is not held: a region for it
+at the west end of one channel, or one for each of its halves, left that
+channel's west end several thousand edges over capacity.
 
 Placement weights every clock gate's output net by 8, which keeps each
 gated word's flops together, so that one gate reaches them. It keeps the
 logic out of the column gap between the middle macro rows while the cells
 are placed, because that gap is the only short way between the channels
 there and every cell in it takes tracks from that traffic. The blockage is
-lifted for the gap's spare cluster and again once the cells are placed,
+lifted for the gap's spare clusters and again once the cells are placed,
 since the clock root and the repairs belong there and global routing counts
 a placement blockage against the tracks above it.
 
@@ -627,10 +663,17 @@ column gap      none           40.16 wide        40
 The common density is 57.5%. The core is 1958.88 x 1326.78 um (ratio 1.48)
 and the die 1974.24 x 1341.90 um, with the core 7.68 um inside the die on the
 west and east and 7.56 um on the south and north. The core area that the
-macros leave free is 1,398,184 um2. The scan netlist fills 55.8% of it at its
-first placement, and 57.4% after the placement repairs. The outline is sized
-from the unit areas at every run until RTL freeze, when the recorded outline
-is frozen.
+macros leave free is 1,398,184 um2. The scan netlist fills 53.3% of it at its
+first placement, and 56.4% after the placement repairs (this run). The outline
+is sized from the unit areas at every run until RTL freeze, when the recorded
+outline is frozen.
+
+The widening of the middle rows' gap came after the freeze and takes 30.24 um
+from the west strip beside those rows, which leaves 213.60 um there, 208.60 um
+of it outside the macros' keep-out. After placement (this run) the cells fill
+that part of the strip to a density of 0.624, and the whole west strip to
+0.618. The placement check holds both at most 0.68, the placement density of
+0.62 with the 10% overflow at which the placer stops.
 
 Keep-outs and pins
 ~~~~~~~~~~~~~~~~~~
@@ -660,7 +703,9 @@ north  ``core_clk``                      x 1056.00 (column gap)
 ====== ================================= =================================
 
 The placement check confirms the utilization, the core ratio, the macro rows
-and orientations, the keep-outs and the pin edges on every run.
+and orientations, the keep-outs, the middle rows' gap (60 to 80 um), the east
+strip's width beside every row, the west strip's density and the pin edges on
+every run.
 
 Manufacturability rules
 -----------------------

@@ -9,6 +9,9 @@ set target_ratio 1.5
 set ratio_band 0.15
 set least_keepout {pin 7.5 back 3.7 ends 5.0}
 set least_channel 100.0
+set middle_gap_band {60.0 80.0}
+# The placer stops at a density overflow of 10%, so a strip may end that far over the placement density
+set strip_density_limit [expr {1.1 * $placement_density}]
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk ring_clk}
 set signal_range {Metal1 Metal5}
 set clock_range {Metal4 Metal5}
@@ -75,17 +78,26 @@ result [within $ratio [expr {$target_ratio - $ratio_band}] [expr {$target_ratio 
     [format "core %.2f x %.2f um, ratio %.2f (target %.2f +- %.2f)" [microns [$core dx]] [microns [$core dy]] \
     $ratio $target_ratio $ratio_band]
 
-# Macro rows, columns and orientations: pins must face a channel
+# Macro rows, columns and orientations: pins must face a channel. The middle rows stand farther apart
+# than the outer ones, so a macro's column is its place within its row.
 set macros [swath_macros]
 set rows [lsort -real -decreasing -unique [lmap entry $macros {[[lindex $entry 0] getBBox] yMin}]]
-set columns [lsort -real -unique [lmap entry $macros {[[lindex $entry 0] getBBox] xMin}]]
-result [expr {[llength $rows] == 4 && [llength $columns] == 2}] \
-    "macros in [llength $rows] rows and [llength $columns] columns (4 and 2)"
+set row_columns {}
+foreach entry $macros {
+    set box [[lindex $entry 0] getBBox]
+    dict lappend row_columns [$box yMin] [$box xMin]
+}
+set paired 1
+dict for {y xs} $row_columns {
+    dict set row_columns $y [lsort -integer $xs]
+    set paired [expr {$paired && [llength $xs] == 2}]
+}
+result [expr {[llength $rows] == 4 && $paired}] "macros in [llength $rows] rows of two (4 rows)"
 foreach entry $macros {
     lassign $entry inst bank pair
     set box [$inst getBBox]
     set row [lsearch $rows [$box yMin]]
-    set column [lsearch $columns [$box xMin]]
+    set column [lsearch [dict get $row_columns [$box yMin]] [$box xMin]]
     set pin_y 0
     set pin_count 0
     foreach iterm [$inst getITerms] {
@@ -103,7 +115,7 @@ foreach entry $macros {
     set space [expr {$faces eq "south" ? [$box yMin] - [$core yMin] : [$core yMax] - [$box yMax]}]
     foreach other $macros {
         set other_box [[lindex $other 0] getBBox]
-        if {[$other_box xMin] != [$box xMin]} {
+        if {[$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} {
             continue
         }
         if {$faces eq "south" && [$other_box yMax] <= [$box yMin]} {
@@ -148,10 +160,57 @@ foreach entry $macros {
         [expr {$covered ? "blocked" : "not blocked"}] $intruders]
 }
 
-# Pin sides: west rows face their channels, the rest by edge and region
-set west_end [lindex $columns 0]
+# Column gap and strips: the middle rows' gap within its band, the east strip as wide beside every row,
+# and the cell density of the west strip beside the middle rows and over its whole height
 set macro_width [[[lindex $macros 0 0] getBBox] dx]
-set gap [list [expr {[lindex $columns 0] + $macro_width}] [lindex $columns 1]]
+set edges {}
+dict for {y xs} $row_columns {
+    lassign $xs west_x east_x
+    dict set edges $y [list $west_x [expr {$west_x + $macro_width}] $east_x [expr {$east_x + $macro_width}]]
+}
+lassign [dict get $edges [lindex $rows 0]] west_end outer_gap_x1 outer_gap_x2
+lassign [dict get $edges [lindex $rows 1]] middle_west middle_gap_x1 middle_gap_x2
+set middle_gap [microns [expr {$middle_gap_x2 - $middle_gap_x1}]]
+result [within $middle_gap {*}$middle_gap_band] \
+    [format "column gap %.2f um beside the middle rows (%.0f to %.0f), %.2f um beside the outer rows" \
+    $middle_gap {*}$middle_gap_band [microns [expr {$outer_gap_x2 - $outer_gap_x1}]]]
+set east_widths [lsort -unique [lmap {y edge} $edges {expr {[$core xMax] - [lindex $edge 3]}}]]
+result [expr {[llength $east_widths] == 1}] \
+    "east strip [join [lmap width $east_widths {format %.2f [microns $width]}] " and "] um wide beside the macro rows"
+set middle_y1 [lindex $rows 2]
+set middle_y2 [expr {[lindex $rows 1] + [[[lindex $macros 0 0] getBBox] dy]}]
+set ends [dbu [dict get $least_keepout ends]]
+set middle_strip [list [$core xMin] $middle_y1 [expr {$middle_west - $ends}] $middle_y2]
+set whole_strip [list [$core xMin] [$core yMin] [expr {$west_end - $ends}] [$core yMax]]
+set middle_area 0.0
+set whole_area 0.0
+foreach cell [$block getInsts] {
+    if {[[$cell getMaster] isBlock]} {
+        continue
+    }
+    lassign [centre [$cell getBBox]] x y
+    set area [master_area [$cell getMaster]]
+    if {$x < [lindex $middle_strip 2] && $y >= $middle_y1 && $y < $middle_y2} {
+        set middle_area [expr {$middle_area + $area}]
+    }
+    if {$x < [lindex $whole_strip 2]} {
+        set whole_area [expr {$whole_area + $area}]
+    }
+}
+proc box_area {box} {
+    lassign $box x1 y1 x2 y2
+    return [expr {[microns [expr {$x2 - $x1}]] * [microns [expr {$y2 - $y1}]]}]
+}
+set middle_density [expr {$middle_area / [box_area $middle_strip]}]
+set notch [box_area [list [lindex $middle_strip 2] $middle_y1 [lindex $whole_strip 2] $middle_y2]]
+set whole_density [expr {$whole_area / ([box_area $whole_strip] - $notch)}]
+result [expr {$middle_density <= $strip_density_limit}] [format "west strip beside the middle rows: %.2f um wide, cell density %.3f (at most %.2f)" \
+    [microns [expr {[lindex $middle_strip 2] - [lindex $middle_strip 0]}]] $middle_density $strip_density_limit]
+result [expr {$whole_density <= $strip_density_limit}] [format "west strip: %.2f um wide beside the outer rows, cell density %.3f (at most %.2f)" \
+    [microns [expr {[lindex $whole_strip 2] - [lindex $whole_strip 0]}]] $whole_density $strip_density_limit]
+
+# Pin sides: west rows face their channels, the rest by edge and region
+set gap [list $outer_gap_x1 $outer_gap_x2]
 set heights [lsort -integer [lmap entry $macros {[[lindex $entry 0] getBBox] yMax}]]
 set row_top [lsort -integer -unique $heights]
 set channel_1 [list [lindex $row_top 2] [lindex $rows 0]]

@@ -68,25 +68,28 @@ foreach inst [dict keys $spare_cells] {
 }
 puts "[dict size $clusters] clusters, [dict size $spare_cells] spare cells"
 
-# Find the macro rows, columns and channels. A channel is a gap between two macro rows wider than twice
-# the back-to-back gap.
+# Find the macro rows, the column gap of each row and the channels. A channel is a gap between two macro
+# rows wider than twice the back-to-back gap. The middle rows may stand farther apart than the outer ones.
 set macro_boxes {}
 set rows {}
-set columns {}
+set row_macros {}
 foreach entry [swath_macros] {
     set box [[lindex $entry 0] getBBox]
     lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     lappend rows [list [$box yMin] [$box yMax]]
-    lappend columns [list [$box xMin] [$box xMax]]
+    dict lappend row_macros [$box yMin] [list [$box xMin] [$box xMax]]
 }
 set rows [lsort -unique -integer -index 0 $rows]
-set columns [lsort -unique -integer -index 0 $columns]
-set macro_x1 [lindex $columns 0 0]
-set macro_x2 [lindex $columns end 1]
-set column_gaps {}
-for {set i 1} {$i < [llength $columns]} {incr i} {
-    lappend column_gaps [list [lindex $columns [expr {$i - 1}] 1] [lindex $columns $i 0]]
+set row_spans {}
+foreach row $rows {
+    set columns [lsort -integer -index 0 [dict get $row_macros [lindex $row 0]]]
+    if {[llength $columns] != 2} {
+        fail "expected two macros in the row at [microns [lindex $row 0]] um, found [llength $columns]"
+    }
+    lappend row_spans [list {*}$row [lindex $columns 0 0] [lindex $columns 0 1] [lindex $columns 1 0] [lindex $columns 1 1]]
 }
+set macro_x1 [tcl::mathfunc::min {*}[lmap span $row_spans {lindex $span 2}]]
+set macro_x2 [tcl::mathfunc::max {*}[lmap span $row_spans {lindex $span 5}]]
 set channels {}
 for {set i [expr {[llength $rows] - 1}]} {$i > 0} {incr i -1} {
     set low [lindex $rows [expr {$i - 1}] 1]
@@ -99,9 +102,24 @@ if {![llength $channels]} {
     fail "no channel found between the macro rows"
 }
 
-# Name the region of a point
+# Name the region of a point: beside a macro row by that row's own macros, elsewhere by the outermost ones
 proc region {x y} {
-    global macro_x1 macro_x2 channels column_gaps
+    global macro_x1 macro_x2 channels row_spans
+    foreach span $row_spans {
+        lassign $span y1 y2 west_x1 west_x2 east_x1 east_x2
+        if {$y >= $y1 && $y <= $y2} {
+            if {$x < $west_x1} {
+                return west
+            }
+            if {$x > $east_x2} {
+                return east
+            }
+            if {$x > $west_x2 && $x < $east_x1} {
+                return gap
+            }
+            return macro
+        }
+    }
     if {$x < $macro_x1} {
         return west
     }
@@ -114,11 +132,6 @@ proc region {x y} {
             return channel_$index
         }
         incr index
-    }
-    foreach gap $column_gaps {
-        if {$x > [lindex $gap 0] && $x < [lindex $gap 1]} {
-            return gap
-        }
     }
     return macro
 }

@@ -100,6 +100,7 @@ set east [expr {$core_width - $macro_x1 - $macro_width}]
 set core_height [snap_up [expr {$macro_rows + $channel_1 + [dict get $regions channel_2]}] $row_height]
 set channel_2 [expr {$core_height - $macro_rows - $channel_1}]
 set gap [expr {$macro_x1 - $macro_x0 - $macro_width}]
+set widening [snap $middle_gap_widening $site_width]
 
 # Record the outline so that it can be frozen
 set record [open [stage_file outline tcl] w]
@@ -119,6 +120,7 @@ puts [format "outline %s: core %.2f x %.2f um (ratio %.2f), die %.2f x %.2f um" 
     $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height]
 puts [format "regions: west strip %.2f, column gap %.2f, east strip %.2f, channel 1 %.2f, channel 2 %.2f um" \
     $west $gap $east $channel_1 $channel_2]
+puts [format "middle rows: column gap %.2f um, west strip %.2f um" [expr {$gap + $widening}] [expr {$west - $widening}]]
 puts [format "free core area %.0f um2, expected utilization %.1f%%" $free_area [expr {100.0 * $cell_area / $free_area}]]
 
 # Make the routing tracks on each layer's pitch, the other direction from its neighbour
@@ -167,6 +169,9 @@ foreach entry $macros {
     set faces_south [expr {$bank == 0}]
     set orient [expr {$faces_south == $pins_at_bottom ? "R0" : "MX"}]
     set x [expr {$margin_x + ($pair % 2 ? $macro_x1 : $macro_x0)}]
+    if {$row in {1 2} && $pair % 2 == 0} {
+        set x [expr {$x - $widening}]
+    }
     set y [expr {$margin_y + [lindex $row_y $row]}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM

@@ -38,7 +38,7 @@ proc utilization {} {
     return $percent
 }
 
-# Keep the logic out of the column gap between the middle macro rows while it is placed. Its 40 um are the
+# Keep the logic out of the column gap between the middle macro rows while it is placed. It is the
 # only short way between the channels there, and every cell placed in it takes vertical tracks from that
 # traffic. The gap's spare cluster is placed there with the blockage lifted, since repairs and the clock
 # root come later, and the blockage goes for good once the cells are placed, because global routing
@@ -129,6 +129,141 @@ dict for {name region} $regions {
     odb::dbRegion_destroy $region
 }
 
+# Name the channel whose rows a cell serves: an address loop, or a row word of a unit that serves both
+# channels, by the row in its name
+proc row_channel {name} {
+    foreach {pattern bits group logic} $::row_words {
+        if {[regexp $pattern $name -> bit]} {
+            return [expr {$bit / $bits / $::rows_per_channel + 1}]
+        }
+    }
+    return ""
+}
+
+proc plain_name {inst} {
+    return [string map {\\ ""} [$inst getName]]
+}
+
+proc is_logic {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && ![dict exists $::flops [$master getName]]}]
+}
+
+proc output_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+
+# Name the channels whose rows a cell feeds, through logic but not through registers, or through
+# buffers and inverters alone
+proc fed_channels {inst depth {repeaters_only 0}} {
+    set channels {}
+    foreach net [output_nets $inst] {
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} {
+                continue
+            }
+            set next [$sink getInst]
+            set channel [row_channel [plain_name $next]]
+            if {$channel ne ""} {
+                dict set channels $channel 1
+            } elseif {$depth > 0 && [is_logic $next] && (!$repeaters_only || [llength [input_pins [$next getMaster]]] == 1)} {
+                foreach channel [fed_channels $next [expr {$depth - 1}] $repeaters_only] {
+                    dict set channels $channel 1
+                }
+            }
+        }
+    }
+    return [dict keys $channels]
+}
+
+# Gather the units that serve both channels, to hold them through the timing-driven placement: the input
+# capture's row words with the logic that feeds only them, by the channel of their rows, and the front's
+# registers that load both channels' address loops through buffers alone
+set flops [flop_cells]
+set held_groups {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [plain_name $inst]
+    set channel [row_channel $name]
+    foreach {pattern bits group logic} $row_words {
+        if {$group eq ""} {
+            continue
+        }
+        if {[regexp $pattern $name]} {
+            dict lappend held_groups ${group}_$channel $inst
+        } elseif {[regexp $logic $name] && [is_logic $inst]} {
+            set fed [fed_channels $inst $held_logic_depth]
+            if {[llength $fed] == 1} {
+                dict lappend held_groups ${group}_$fed $inst
+            }
+        }
+    }
+    if {[regexp $shared_front_registers $name] && $channel eq "" && ![is_logic $inst]
+            && [llength [fed_channels $inst 3 1]] == 2} {
+        dict lappend held_groups front_shared $inst
+    }
+}
+set words [lsort -unique [lmap inst [dict get $held_groups front_shared] {regsub {\[\d+\].*$} [plain_name $inst] ""}]]
+puts "shared front registers: [join $words {, }]"
+
+# Size each held region from its cells' area at the placement density: the row words of each channel
+# beside it at the west pins, and the shared front registers in the west strip against the middle rows
+proc held_span {group length} {
+    set area 0.0
+    foreach inst [dict get $::held_groups $group] {
+        set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+    return [expr {round($area / $::placement_density / [microns $length] * [dbu 1])}]
+}
+set pin_side [dbu $keepout_pin_side]
+set ends [dbu $keepout_ends]
+set middle_west [[dict get $macro_box 1 0] xMin]
+set middle_y1 [[dict get $macro_box 0 2] yMin]
+set middle_y2 [[dict get $macro_box 1 0] yMax]
+set channel_spans [dict create \
+    1 [list [expr {$middle_y2 + $pin_side}] [expr {[[dict get $macro_box 0 0] yMin] - $pin_side}]] \
+    2 [list [expr {[[dict get $macro_box 1 2] yMax] + $pin_side}] [expr {$middle_y1 - $pin_side}]]]
+set held_boxes {}
+foreach {pattern bits group logic} $row_words {
+    if {$group eq ""} {
+        continue
+    }
+    dict for {channel span} $channel_spans {
+        lassign $span y1 y2
+        set x2 [expr {[$core xMin] + [held_span ${group}_$channel [expr {$y2 - $y1}]]}]
+        dict set held_boxes ${group}_$channel [list [$core xMin] $y1 $x2 $y2]
+    }
+}
+set x2 [expr {$middle_west - $ends}]
+dict set held_boxes front_shared [list [expr {$x2 - [held_span front_shared [expr {$middle_y2 - $middle_y1}]]}] $middle_y1 $x2 $middle_y2]
+
+# Hold each group in its region, which other cells may still enter
+set held_regions {}
+dict for {group box} $held_boxes {
+    set insts [dict get $held_groups $group]
+    lassign $box x1 y1 x2 y2
+    puts [format "held region %-12s %5d cells at %.2f %.2f %.2f %.2f um" $group [llength $insts] \
+        [microns $x1] [microns $y1] [microns $x2] [microns $y2]]
+    if {![llength $insts] || $x2 <= $x1 || $y2 <= $y1} {
+        fail "held region $group is empty"
+    }
+    set region [odb::dbRegion_create $block held_$group]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    foreach inst $insts {
+        $region addInst $inst
+    }
+    lappend held_regions $region
+}
+
 # Add the spare clusters over every standard-cell area, fixed while the timing pass places the logic round them
 source [file join [file dirname [info script]] spares.tcl]
 odb::dbBlockage_destroy $gap_blockage
@@ -187,8 +322,23 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $held] capture registers fixed under their read pins"
 
+# Cap the cell density in the east strip beside the middle rows while the timing pass runs. It is the only
+# way between the channels at their east ends, and the reader, the buffer control and the queue otherwise
+# pack it at some seeds.
+set east_cap [odb::dbBlockage_create $block [expr {[[dict get $macro_box 1 1] xMax] + $ends}] $middle_y1 \
+    [$core xMax] $middle_y2]
+$east_cap setMaxDensity $east_strip_density
 global_placement -timing_driven -incremental -density $placement_density
+odb::dbBlockage_destroy $east_cap
 odb::dbBlockage_destroy $gap_blockage
+
+# Release the held regions, so that the tree and the repairs may put cells anywhere
+foreach region $held_regions {
+    foreach inst [$region getRegionInsts] {
+        $region removeInst $inst
+    }
+    odb::dbRegion_destroy $region
+}
 foreach inst [concat $held $spares] {
     $inst setPlacementStatus PLACED
 }

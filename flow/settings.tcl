@@ -26,6 +26,9 @@ set threads [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4}]
 # Floorplan: target, regions and keep-outs in microns
 set utilization_target 56.0
 set column_gap 40.0
+# Move the middle rows' west macros this far west, which widens the column gap beside the middle rows and
+# leaves the east strip as it is
+set middle_gap_widening 30.0
 set planned_regions {west 230.0 east 45.0 channel_1 225.0 channel_2 225.0}
 set least_regions {west 60.0 east 20.0 channel_1 80.0 channel_2 80.0}
 set core_margin 7.56
@@ -83,6 +86,18 @@ set strap_tm1_pitch 50.0
 set estimate_layers {Metal2 Metal3}
 set held_under_pins {^u_back\.u_reader\.capture\[}
 set placement_density 0.62
+
+# Placement: row words of the units that serve both channels, held through the timing-driven placement
+# beside their rows' channel at the west pins, as pattern, bits per row, group and the pattern of the
+# unit's logic that feeds only them. The address loops only name their rows' channel.
+set rows_per_channel 4
+set row_words {
+    {^u_front\.g_row(?:\[|_)(\d+)}                          1  ""      ""
+    {^u_front\.u_capture\.(?:capture|column)_data\[(\d+)\]}   14 capture {^u_front\.u_capture\.}
+}
+set shared_front_registers {^u_front\.}
+set held_logic_depth 5
+set east_strip_density 30.0
 set late_derate 1.05
 
 # Scan

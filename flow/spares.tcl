@@ -4,33 +4,37 @@
 # long side along the orientation and the macros' keep-outs left out
 proc spare_areas {} {
     set core [[ord::get_db_block] getCoreArea]
-    set xs {}
     set ys {}
     foreach entry [swath_macros] {
         set box [[lindex $entry 0] getBBox]
-        lappend xs [list [$box xMin] [$box xMax]]
         lappend ys [list [$box yMin] [$box yMax]]
+        dict lappend columns [$box yMin] [list [$box xMin] [$box xMax]]
     }
-    lassign [lsort -unique -integer -index 0 $xs] column_0 column_1
     set rows [lsort -unique -integer -index 0 $ys]
     if {[llength $rows] != 4} {
         fail "expected four macro rows, found [llength $rows]"
     }
     lassign $rows row_0 row_1 row_2 row_3
+
+    # The middle rows may stand farther apart than the outer ones: the strips take the narrower width
+    lassign [lsort -integer -index 0 [dict get $columns [lindex $row_0 0]]] outer_0 outer_1
+    lassign [lsort -integer -index 0 [dict get $columns [lindex $row_1 0]]] middle_0 middle_1
     set ends [dbu $::keepout_ends]
     set pin_side [dbu $::keepout_pin_side]
-    set gap_x1 [expr {[lindex $column_0 1] + $ends}]
-    set gap_x2 [expr {[lindex $column_1 0] - $ends}]
+    set west_x [expr {min([lindex $outer_0 0], [lindex $middle_0 0]) - $ends}]
+    set east_x [expr {max([lindex $outer_1 1], [lindex $middle_1 1]) + $ends}]
+    set channel_x1 [expr {min([lindex $outer_0 0], [lindex $middle_0 0])}]
+    set channel_x2 [expr {max([lindex $outer_1 1], [lindex $middle_1 1])}]
     return [list \
-        [list west y [$core xMin] [$core yMin] [expr {[lindex $column_0 0] - $ends}] [$core yMax]] \
-        [list east y [expr {[lindex $column_1 1] + $ends}] [$core yMin] [$core xMax] [$core yMax]] \
-        [list channel_2 x [lindex $column_0 0] [expr {[lindex $row_0 1] + $pin_side}] \
-            [lindex $column_1 1] [expr {[lindex $row_1 0] - $pin_side}]] \
-        [list channel_1 x [lindex $column_0 0] [expr {[lindex $row_2 1] + $pin_side}] \
-            [lindex $column_1 1] [expr {[lindex $row_3 0] - $pin_side}]] \
-        [list gap_south y $gap_x1 [$core yMin] $gap_x2 [lindex $row_0 1]] \
-        [list gap_middle y $gap_x1 [lindex $row_1 0] $gap_x2 [lindex $row_2 1]] \
-        [list gap_north y $gap_x1 [lindex $row_3 0] $gap_x2 [$core yMax]]]
+        [list west y [$core xMin] [$core yMin] $west_x [$core yMax]] \
+        [list east y $east_x [$core yMin] [$core xMax] [$core yMax]] \
+        [list channel_2 x $channel_x1 [expr {[lindex $row_0 1] + $pin_side}] \
+            $channel_x2 [expr {[lindex $row_1 0] - $pin_side}]] \
+        [list channel_1 x $channel_x1 [expr {[lindex $row_2 1] + $pin_side}] \
+            $channel_x2 [expr {[lindex $row_3 0] - $pin_side}]] \
+        [list gap_south y [expr {[lindex $outer_0 1] + $ends}] [$core yMin] [expr {[lindex $outer_1 0] - $ends}] [lindex $row_0 1]] \
+        [list gap_middle y [expr {[lindex $middle_0 1] + $ends}] [lindex $row_1 0] [expr {[lindex $middle_1 0] - $ends}] [lindex $row_2 1]] \
+        [list gap_north y [expr {[lindex $outer_0 1] + $ends}] [lindex $row_3 0] [expr {[lindex $outer_1 0] - $ends}] [$core yMax]]]
 }
 
 # Tell whether a straight segment crosses a macro
