@@ -30,6 +30,7 @@ include tests/proofs/proofs.mk
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
 
 bench:
+	@mkdir -p build
 	@for run in $(BENCH_RUNS); do \
 		echo "bench: $$run"; \
 		$(SIMULATE_BENCH) $$(echo $$run | tr ',' ' ') +period_ns=8.695 > build/bench_$$run.log 2>&1 || { tail -20 build/bench_$$run.log; exit 1; }; \
@@ -175,11 +176,16 @@ integration-tables-failing: $(INTEGRATION_CASE)
 # and own checks, and its two sign-offs once those pass. Each log lies beside its run's folder, and the
 # summary gives every verdict with each run's time and peak memory. The kit's DRC decks took up to
 # 2.5 GiB each in release 1.2's sign-off, and a run on three cores runs three at once, so a slot starts
-# a run only while SIGNOFF_MIN_FREE_GIB are free. Give SIGNOFF_OPTIONS=--record on a new base, since the
-# record check compares the figures with runs/signoff.csv.
+# a run only while SIGNOFF_MIN_FREE_GIB are free. SIGNOFF_SLOTS limits the slots, which otherwise fill
+# SIGNOFF_CORES (SIGNOFF_CORES=0-12 SIGNOFF_SLOTS=4 keeps two cores free).
+# Give SIGNOFF_OPTIONS=--record on a new base, since the record check compares the figures with
+# runs/signoff.csv. Every run then writes its rows into that one file, so the runner checks at the end
+# that each run's figures stand there, and a lost row fails the target.
 SIGNOFF_CORES ?= 0-14
 SIGNOFF_SLOT ?= 3
+SIGNOFF_SLOTS ?=
 SIGNOFF_MIN_FREE_GIB ?= 8
+SIGNOFF_RECORD := runs/signoff.csv
 SIGNOFF_OPTIONS ?=
 SIGNOFF_JOBS := build/signoff_jobs.txt
 SLOT_MAKE = $(MAKE) --no-print-directory PNR_PLACE_CORES=$$SLOT_CORES PNR_ROUTE_CORES=$$SLOT_CORES \
@@ -189,9 +195,19 @@ SLOT_SIGNOFF = signoff run -j $$SLOT_THREADS $(SIGNOFF_OPTIONS)
 signoff: signoff-own pnr-gds pnr-fill pnr-fill-check pnr-fill-check-failing front-end-check front-end-check-failing \
 	signoff-jobs
 	status=0; \
-	tclsh scripts/side_by_side.tcl -cores $(SIGNOFF_CORES) -slot $(SIGNOFF_SLOT) -min-free-gib $(SIGNOFF_MIN_FREE_GIB) \
-		-jobs $(SIGNOFF_JOBS) || status=$$?; \
+	tclsh scripts/side_by_side.tcl -cores $(SIGNOFF_CORES) -slot $(SIGNOFF_SLOT) -slots "$(SIGNOFF_SLOTS)" \
+		-min-free-gib $(SIGNOFF_MIN_FREE_GIB) -jobs $(SIGNOFF_JOBS) -record $(SIGNOFF_RECORD) || status=$$?; \
+	$(if $(filter --record,$(SIGNOFF_OPTIONS)),$(MAKE) --no-print-directory signoff-record-failing || status=1, \
+		echo "signoff: the runs do not record, so no rows of $(SIGNOFF_RECORD) were checked"); \
 	$(MAKE) --no-print-directory handoff && exit $$status
+
+# The record table with one run's rows lost, which the check of the recorded figures must miss
+SIGNOFF_RECORD_CASE ?= tests/cases/record_row_lost.tcl
+
+signoff-record-failing:
+	! tclsh scripts/side_by_side.tcl -jobs $(SIGNOFF_JOBS) -record $(SIGNOFF_RECORD) -record-only 1 \
+		-record-edit $(SIGNOFF_RECORD_CASE) > build/signoff_record_failing.log 2>&1
+	grep "MISS: .* has no row for " build/signoff_record_failing.log
 
 # List the runs, one a line: name, the runs it waits for, kind, log and command
 signoff-jobs:
@@ -207,7 +223,7 @@ signoff-jobs:
 	} > $(SIGNOFF_JOBS)
 	@echo "signoff: $$(wc -l < $(SIGNOFF_JOBS)) runs listed in $(SIGNOFF_JOBS)"
 
-.PHONY: signoff-jobs
+.PHONY: signoff-jobs signoff-record-failing
 
 # Front-end layers of the filled stream against the recorded base, and a stream with one cell moved,
 # which the check must fail. Record the base's stream once for each base-layer release, with make
@@ -289,7 +305,8 @@ eco: eco-variant
 
 # Continuous integration: sources, placement, equivalence, early sign-off
 ci: check-sources place equiv-placed early scan-shift scan-shift-failing reset-x reset-x-failing \
-	reset-random reset-random-failing bench-failing bench-clock-start bench-loop-gates proofs proofs-failing
+	reset-random reset-random-failing bench-failing bench-clock-start bench-loop-gates bench-loop-gates-125 \
+	bench-deep-starts proofs proofs-failing
 
 .PHONY: scan-shift scan-shift-failing reset-x reset-x-rtl reset-x-netlist reset-x-failing
 .PHONY: signoff-own handoff signoff abstract-check abstract-check-failing

@@ -102,7 +102,11 @@ eco=FOLDER``.
 The sign-off's record check compares the ECO's main figures with its own
 rows in ``runs/signoff.csv``. Run the first whole sign-off of an ECO on a
 new base with ``--record`` (``SIGNOFF_OPTIONS=--record`` for ``make
-signoff`` and ``make eco-NAME``), and commit the rows it writes.
+signoff`` and ``make eco-NAME``), and commit the rows it writes. The ten
+runs of ``make signoff`` all write that one file, so the target then checks
+that every figure each run wrote stands there, and fails on a lost or
+changed row. ``make signoff-record-failing`` shows the check missing the
+rows of a run that a table has lost.
 
 The front-end check compares a checksum of every layer below Metal1 in the
 kit's layer table, contacts and fill included, with ``runs/front_end.sha256``.

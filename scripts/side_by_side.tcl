@@ -1,7 +1,7 @@
 # Sign-offs side by side
 
 # Read the options
-array set option {-cores 0-14 -slot 3 -min-free-gib 8 -jobs ""}
+array set option {-cores 0-14 -slot 3 -slots "" -min-free-gib 8 -jobs "" -record "" -record-only 0 -record-edit ""}
 array set option $argv
 
 proc say {message} {
@@ -25,11 +25,17 @@ for {set index 0} {$index + $option(-slot) <= [llength $cores]} {incr index $opt
     set slot [lrange $cores $index [expr {$index + $option(-slot) - 1}]]
     lappend slots "[lindex $slot 0]-[lindex $slot end]"
 }
-if {![llength $slots]} {
-    say "FAIL: no slot of $option(-slot) cores in $option(-cores)"
+if {$option(-slots) eq ""} {
+    set option(-slots) [llength $slots]
+}
+if {[llength $slots] < $option(-slots) || $option(-slots) < 1} {
+    say "FAIL: $option(-slots) slots of $option(-slot) cores do not fit in cores $option(-cores)"
     exit 1
 }
-say "[llength $slots] slots of $option(-slot) cores: [join $slots {, }]"
+set slots [lrange $slots 0 [expr {$option(-slots) - 1}]]
+if {!$option(-record-only)} {
+    say "[llength $slots] slots of $option(-slot) cores: [join $slots {, }]"
+}
 
 # Read the jobs, a Tcl list a line: name, the jobs it waits for, kind, log and command. A job of kind
 # signoff passes only on SIGNOFF PASS, any other on exit 0.
@@ -124,6 +130,114 @@ proc verdict {name} {
         return "FAIL (exit $status, no verdict)"
     }
     return [lrange $last 0 1]
+}
+
+# Check that the figures of every run that records stand in the record table. The runs of one checkout
+# all write that one file, and a row that a later writer drops or overwrites would otherwise pass
+# unseen. A run's log gives the figures that it wrote, to five digits.
+set number {^[-+]?(\d+\.?\d*|\.\d+)([eE][-+]?\d+)?$}
+
+proc check_record {} {
+    global option job order
+    set misses 0
+
+    # Read the figures that each recording run wrote
+    set recorded {}
+    foreach name $order {
+        if {[lsearch -exact $job($name,command) --record] < 0} {
+            continue
+        }
+        set text ""
+        if {![catch {open $job($name,log)} channel]} {
+            set text [read $channel]
+            close $channel
+        }
+        set written [regexp -line {^signoff \S+: (\S+) \(} $text -> configuration]
+        set written [expr {$written && [regexp -line {(\d+) figures were written to} $text -> count]}]
+        set written [expr {$written && [regexp -line {^figures: (.*)$} $text -> pairs]}]
+        if {!$written} {
+            say "MISS: $name recorded no figures, log $job($name,log)"
+            incr misses
+            continue
+        }
+        set figures {}
+        foreach pair $pairs {
+            lassign [split $pair =] figure value
+            dict set figures $figure $value
+        }
+        set numbers [lmap value [dict values $figures] {regexp $::number $value}]
+        if {0 in $numbers} {
+            say "MISS: $name wrote a figure that is not a number: $pairs"
+            incr misses
+            continue
+        }
+        if {[dict size $figures] != $count} {
+            say "MISS: $name wrote $count figures, but its log lists [dict size $figures]"
+            incr misses
+            continue
+        }
+        lappend recorded $configuration
+        set wrote($configuration) $figures
+    }
+
+    # Read the table
+    if {[catch {open $option(-record)} channel]} {
+        say "MISS: the record table $option(-record) cannot be read"
+        return [incr misses]
+    }
+    gets $channel
+    set rows {}
+    while {[gets $channel line] >= 0} {
+        set row [split $line ,]
+        if {[llength $row] != 3 || ![regexp $::number [lindex $row 2]]} {
+            say "MISS: unread line in $option(-record): $line"
+            incr misses
+            continue
+        }
+        lappend rows $row
+    }
+    close $channel
+    if {$option(-record-edit) ne ""} {
+        say "record: table edited by $option(-record-edit)"
+        source $option(-record-edit)
+    }
+    foreach row $rows {
+        lassign $row configuration figure value
+        set table($configuration,$figure) $value
+    }
+
+    # Compare each written figure with its row
+    foreach configuration $recorded {
+        set found 0
+        dict for {figure value} $wrote($configuration) {
+            if {![info exists table($configuration,$figure)]} {
+                say "MISS: $configuration: $option(-record) has no row for $figure"
+                incr misses
+                continue
+            }
+            set kept $table($configuration,$figure)
+            if {abs($kept - $value) > 1e-4 * max(abs($kept), abs($value))} {
+                say "MISS: $configuration: $figure is $kept in $option(-record), but the run wrote $value"
+                incr misses
+                continue
+            }
+            incr found
+        }
+        say "record: $configuration, $found of [dict size $wrote($configuration)] figures in $option(-record)"
+    }
+    if {![llength $recorded]} {
+        say "record: no run recorded its figures"
+    }
+    return $misses
+}
+
+if {$option(-record-only)} {
+    set misses [check_record]
+    if {$misses} {
+        say "FAIL: $misses misses between the recording runs and $option(-record)"
+        exit 1
+    }
+    exit 0
 }
 
 # Start waiting jobs in order while slots and memory allow, and collect finished ones
@@ -222,8 +336,14 @@ foreach name $order {
         incr failed
     }
 }
+set misses [expr {$option(-record) eq "" ? 0 : [check_record]}]
 if {$failed} {
     say "FAIL: $failed of [llength $order] jobs did not pass"
+}
+if {$misses} {
+    say "FAIL: $misses misses between the recording runs and $option(-record)"
+}
+if {$failed || $misses} {
     exit 1
 }
 say "all [llength $order] jobs passed"
