@@ -661,15 +661,14 @@ listed below with its fix and the test or run that covers it.
        8.000 ns on release 1.2's layout.
      - major
      - The loop was synthesized alone at 8.000 ns before any RTL change.
-       The base built against 8.000 ns closes the loop with +0.312 ns at
-       slow (the place-and-route tool's extraction), so the loop's misses
-       came from a build for 8.695 ns. The row angle register with its
-       reload and the loops' own pitch copies keep every cycle and come
-       after the testbench lock, if sign-off wants margin; a trial gives
-       the loop +0.789 ns. The testbench now has a run that fails when
-       the reload is missing. Open for the release: whether to make the
-       change.
-     - r31 (unit synthesis, class table, trial); r33 (the reload run).
+       Each row now registers its row angle in cycle 3 and reloads it in
+       the cycle after a row offset write, which keeps every cycle; at
+       placement before repair the loops go from -1.601 to -0.385 ns.
+       The loops' own pitch copies showed no gain at placement and were
+       dropped. A missing reload is caught by the speeds run and, with a
+       start deep inside the grid, by a bench of its own.
+     - r31 (unit synthesis, class table); r33 (the reload run); r35 (the
+       change, the deep start bench, the row angle gate proof).
    * - T2
      - The lane fix covers only the first multiplier stage; a register
        in a Horner stage would change F, the minimum sweep length and the
@@ -679,9 +678,10 @@ listed below with its fix and the test or run that covers it.
        6.5 ns by the synthesis estimate, and synthesis folds each Horner
        add into its multiplier's tree. No stage gets a register, so F,
        the minimum sweep length, the line start and the model stay as
-       they are. The routed base has +0.66 ns in the Horner stages and
-       +0.158 ns at the launch slot, whose cycle-keeping fix is listed.
-     - r31.
+       they are. The launch slot select moved ahead of stage 1 (a register
+       of the next slot's samples and distance in each lane), which takes
+       stage 1 from -1.168 to +0.090 ns at placement.
+     - r31; r35.
    * - T3
      - The 125 MHz grade's power check would run the workload at 8.695 ns
        and fail the period check, or measure the goal at 115 MHz.
@@ -689,14 +689,68 @@ listed below with its fix and the test or run that covers it.
      - The 125 MHz configuration reads a design description with
        ``core_clk`` at 8.000 ns, written from the main one and checked
        against it, so its bench and its sustained workload run at 8.000 ns.
-     - r31 (42.86 mW at 8.000 ns on the first base); r34.
+     - r31 (42.86 mW at 8.000 ns on the first base); r34; r37.
    * - T4
      - The useful-skew guard is on the wrong side: an earlier macro clock
        helps the write side's hold and costs write setup at slow, and it
        counts in the 0.5 and 0.6 ns skew limits.
      - minor
-     - Open for the release; no useful skew is used. The swath buffer read
-       has +0.201 ns at 8.000 ns in sign-off without it, and the routed
-       skew at slow is 0.481 ns against 0.6 ns, which leaves about 0.12 ns,
-       less than the plan's 0.15 ns.
-     - r31 (read path and skew on the base at 8.000 ns); r34.
+     - No useful skew is used. The swath buffer read meets 8.000 ns
+       without it, and the routed skew at slow is 0.505 ns on the release
+       layout (own clock check) against 0.6 ns, which leaves less than the
+       0.15 ns that useful skew would need.
+     - r31; r34; r36 (skew on the release floorplan); r37.
+   * - T5
+     - Sweep control does not fit in the west strip beside the middle
+       rows: widening the gap takes from the west strip, and sweep control
+       alone needs about 110,000 um2 at a placement density of 0.62.
+     - serious
+     - Every region was sized from its unit's placed area before it was
+       chosen. Sweep control held at a channel's west end, whole or
+       split, jammed that mouth (3,700 to 9,900 edges), so it is left to
+       the placement; only 84 shared front registers are held beside the
+       middle rows, and the west strip's density is checked there (0.624,
+       at most 0.68). The bound of 37 edges is met at four of five seeds
+       and missed at seed 3 (551 edges, the east strip beside the middle
+       rows) on this third attempt; setup is met after repair at all five.
+       The miss is listed.
+     - r36 (five-seed table, placement check's density figure).
+   * - T6
+     - The ECOs would be signed off at one grade, and the 125 MHz check
+       would run their workload at 8.695 ns.
+     - serious
+     - Each ECO has two configurations, the 115 MHz limits with its
+       design description at 8.695 ns and the 125 MHz limits with one at
+       8.000 ns, and ``make signoff`` rebuilds and signs off all eight
+       with the base.
+     - r37 (the eight ECO sign-offs of the release run).
+   * - T7
+     - The relief's power was counted about three times low: about 200 of
+       the added flops sit in the ungated lanes at about 7 uW each.
+     - minor
+     - Each change was counted by class with release 1.2's per-flop
+       figures before it was kept (+1.89 mW at 115 MHz, +2.06 mW at
+       125 MHz) and measured by sign-off on the relief's layout (+1.70
+       and +1.84 mW). Both grades' power on the release floorplan is in
+       r37.
+     - r35; r37.
+   * - T8
+     - The commit latency in the interface holds at 115 MHz only.
+     - minor
+     - Every period-derived figure of the interface is given for each
+       grade: the refresh interval, the counter window (170 to 410 ns and
+       170 to 400 ns, as the bench derives it) and the commit latency
+       (137 to 155 ns and 136 to 152 ns).
+     - Interface, Counters and Configuration commit; the bench's
+       period-derived windows.
+   * - T9
+     - The release mutant bar has no margin: the relief adds gated row
+       angle words, and a gate held open there is of mutant 15's kind.
+     - minor
+     - The design's own bench was counted as soon as the relief landed:
+       27 of 30 (26 when sign-off's proof of mutant 20 runs out of time).
+       The new survivor, row 0's row angle gate held open, changes no
+       port; a k-induction proof shows it and fails on the RTL without
+       the reload. No addition to the locked bench is needed, since no
+       survivor can be seen at a port.
+     - r35; r37 (the release run's count).
