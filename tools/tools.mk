@@ -52,6 +52,13 @@ EQUIV_HINTS ?= $(SYNTH_DIR)/hints
 equiv: $(EQUIV_NETLIST)
 	$(call logged,tclsh tools/equiv.tcl swath_deskew $(EQUIV_NETLIST) $(EQUIV_HINTS) $(EQUIV_DIR) $(RTL_SOURCES),$(EQUIV_DIR).log)
 
+# Equivalence of a layout netlist with the synthesized one, which make equiv proves equal to the RTL:
+# make equiv-netlists EQUIV_NETLIST=NET EQUIV_DIR=DIR
+EQUIV_REFERENCE ?= $(SYNTH_NETLIST)
+
+equiv-netlists: $(EQUIV_REFERENCE) $(EQUIV_NETLIST)
+	$(call logged,tclsh tools/equiv_netlists.tcl swath_deskew $(EQUIV_REFERENCE) $(EQUIV_NETLIST) $(EQUIV_DIR) $(EQUIV_HINTS),$(EQUIV_DIR).log)
+
 # The gate groups netlist with one clock gate's enable moved to another word's or inverted, each of which the job
 # must fail on and name that gate: make equiv-failing SYNTH_DIR=DIR EQUIV_FAILING_DIR=DIR
 EQUIV_GROUPS ?= $(SYNTH_DIR)/swath_deskew_groups.v
@@ -72,7 +79,20 @@ equiv-gate-moved-failing equiv-gate-inverted-failing: equiv-gate-%-failing:
 
 .PHONY: equiv-failing equiv-gate-moved-failing equiv-gate-inverted-failing
 
-.PHONY: synth synth-unit equiv
+# The layout netlist with one clock gate's enable inverted, which the proof against synthesis must fail on:
+# make equiv-netlists-failing EQUIV_NETLIST=NET EQUIV_FAILING_DIR=DIR
+equiv-netlists-failing: $(EQUIV_REFERENCE) $(EQUIV_NETLIST)
+	@mkdir -p $(EQUIV_FAILING_DIR)
+	python3 tests/cases/clock_gate_enable_wrong.py inverted $(EQUIV_NETLIST) $(EQUIV_FAILING_DIR)/netlists_inverted.v \
+		$(EQUIV_FAILING_GATE)
+	! $(call logged,tclsh tools/equiv_netlists.tcl swath_deskew $(EQUIV_REFERENCE) $(EQUIV_FAILING_DIR)/netlists_inverted.v \
+		$(EQUIV_FAILING_DIR)/netlists_inverted $(EQUIV_HINTS),$(EQUIV_FAILING_DIR)/netlists_inverted.log)
+	grep -q "Verdict: \(NOT EQUIVALENT\|INCONCLUSIVE\)" $(EQUIV_FAILING_DIR)/netlists_inverted.log
+	@echo "equiv netlists case: the proof failed on the inverted enable of $(EQUIV_FAILING_GATE)"
+
+.PHONY: equiv-netlists-failing
+
+.PHONY: synth synth-unit equiv equiv-netlists
 
 # A row loop's centre gate held open, which changes no output, proved equal to the unchanged RTL: make
 # equiv-centre-gate-open, in a folder of its own. The netlist of the patched RTL is taken as built, so
