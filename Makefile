@@ -117,8 +117,15 @@ early: pnr-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_scan.def --out build/signoff_early
 
 # Equivalence of the placed, scan-stitched netlist with the RTL
+# Prove the placed netlist in two steps, synthesis against the RTL and the placed netlist against synthesis,
+# since the placement's repairs restructure the lanes' multipliers and a proof against the RTL alone ran out
+# of its half hour on 290 of their compare points (r37)
 equiv-placed: pnr-place
-	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/7_scan.v EQUIV_DIR=build/equiv_placed
+	$(MAKE) equiv
+	$(MAKE) equiv-netlists EQUIV_NETLIST=$(PNR_DIR)/7_scan.v EQUIV_DIR=build/equiv_placed
+
+equiv-placed-failing: pnr-place
+	$(MAKE) equiv-netlists-failing EQUIV_NETLIST=$(PNR_DIR)/7_scan.v EQUIV_FAILING_DIR=build/equiv_placed_failing
 
 # Own checks of the final layout: placement, routed rules, clocks, scan shift and reset X
 FINAL_NETLIST := $(PNR_DIR)/12_eco.v
@@ -304,13 +311,13 @@ eco: eco-variant
 .PHONY: eco eco-front eco-variant eco-bench $(addprefix eco-,$(ECO_NAMES))
 
 # Continuous integration: sources, placement, equivalence, early sign-off
-ci: check-sources place equiv-placed early scan-shift scan-shift-failing reset-x reset-x-failing \
+ci: check-sources place equiv-placed equiv-placed-failing early scan-shift scan-shift-failing reset-x reset-x-failing \
 	reset-random reset-random-failing bench-failing bench-clock-start bench-loop-gates bench-loop-gates-125 \
 	bench-deep-starts proofs proofs-failing
 
 .PHONY: scan-shift scan-shift-failing reset-x reset-x-rtl reset-x-netlist reset-x-failing
 .PHONY: signoff-own handoff signoff abstract-check abstract-check-failing
-.PHONY: all bench readme-picture place check-sources equiv-placed early ci FORCE
+.PHONY: all bench readme-picture place check-sources equiv-placed equiv-placed-failing early ci FORCE
 
 # Power of a sign-off run by unit and class, from its instance table and the routed layout:
 # make power-breakdown POWER_SIGNOFF=DIR PNR_DIR=DIR, with the failing case's log in POWER_DIR

@@ -362,3 +362,23 @@ Area is the standard-cell area, macros aside.
      - 0
      - 840,769
      - record r34
+   * - r35
+     - 48a2213, the relief (row angle, launch slot, offset operand registers)
+     - unit and block synthesis, route at the flow's seed, bench, mutants
+     - +0.173 (8.000 ns, the place-and-route tool's extraction)
+     - 0.00
+     - +0.132
+     - 8 edges at global route (seeds: 8, 49, 1,187, 969, 9)
+     - 0
+     - not recorded
+     - record r35
+   * - r36
+     - e394d38, middle rows 70.40 um apart, shared front held
+     - global route at five seeds, route at the flow's seed, own checks
+     - +0.119 (8.000 ns, the place-and-route tool's extraction)
+     - 0.00
+     - +0.133
+     - 27 edges at global route (seeds: 27, 19, 551, 32, 35)
+     - 0
+     - not recorded
+     - record r36
