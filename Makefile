@@ -181,17 +181,17 @@ integration-tables-failing: $(INTEGRATION_CASE)
 # SIGNOFF PASS.
 # The runs go side by side on slots of SIGNOFF_SLOT cores: the base's two first, then each ECO's build
 # and own checks, and its two sign-offs once those pass. Each log lies beside its run's folder, and the
-# summary gives every verdict with each run's time and peak memory. The kit's DRC decks took up to
-# 2.5 GiB each in release 1.2's sign-off, and a run on three cores runs three at once, so a slot starts
-# a run only while SIGNOFF_MIN_FREE_GIB are free. SIGNOFF_SLOTS limits the slots, which otherwise fill
-# SIGNOFF_CORES (SIGNOFF_CORES=0-12 SIGNOFF_SLOTS=4 keeps two cores free).
+# summary gives every verdict with each run's time and peak memory. A whole sign-off peaked at about
+# 12 GiB in the release run (its own process near 6 GiB, each DRC deck up to 2.7 GiB), and five side by
+# side ran the machine out of memory, so four slots are the default and a slot starts a run only while
+# SIGNOFF_MIN_FREE_GIB are free.
 # Give SIGNOFF_OPTIONS=--record on a new base, since the record check compares the figures with
 # runs/signoff.csv. Every run then writes its rows into that one file, so the runner checks at the end
 # that each run's figures stand there, and a lost row fails the target.
 SIGNOFF_CORES ?= 0-14
 SIGNOFF_SLOT ?= 3
-SIGNOFF_SLOTS ?=
-SIGNOFF_MIN_FREE_GIB ?= 8
+SIGNOFF_SLOTS ?= 4
+SIGNOFF_MIN_FREE_GIB ?= 12
 SIGNOFF_RECORD := runs/signoff.csv
 SIGNOFF_OPTIONS ?=
 SIGNOFF_JOBS := build/signoff_jobs.txt
