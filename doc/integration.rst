@@ -67,19 +67,19 @@ constraints. ``make handoff`` writes them again at every corner in sessions
 with the 125 MHz constraints and the 125 MHz sign-off's parasitics, and
 stops unless each equals the delivered model line for line. The minimum
 period of ``core_clk`` in the models lies below 8.000 ns at every corner
-(views of this run, on the layout of run r34):
+(views of run r37, the release layout):
 
 ======== ========================= =========================
 corner   ``core_clk`` minimum      ``ring_clk`` minimum
          period (ns)               period (ns)
 ======== ========================= =========================
-slow     7.807                     5.184
-typical  4.956                     3.194
-fast     3.325                     2.082
+slow     7.885                     6.046
+typical  4.918                     3.660
+fast     3.313                     2.334
 ======== ========================= =========================
 
 The minimum period includes the block's 0.26 ns setup uncertainty, so at
-slow it leaves 0.193 ns at 8.000 ns, where sign-off measured 0.201 ns.
+slow it leaves 0.115 ns at 8.000 ns, where sign-off measured 0.124 ns.
 
 The SPEF files are those of the sign-off run on the same layout, and each
 timing model is written from its corner's file. Sign-off extracts once with
@@ -98,19 +98,18 @@ block's registers, and the written files name the register whose clock pin
 lies nearest that mean as the ``-reference_pin`` of each delay, resolved at
 the slow corner. Read them with the netlist and a SPEF to time the block
 alone. At chip level, count the budgets from these arrivals at the block's
-clock pins, which are the same in both grades (views of this run, on the
-layout of run r34):
+clock pins, which are the same in both grades (views of run r37):
 
 ============ ============ ============ ============
 clock        slow (ns)    typical (ns) fast (ns)
 ============ ============ ============ ============
-core_clk     1.581        1.023        0.706
-ring_clk     0.749        0.476        0.321
+core_clk     1.661        1.065        0.728
+ring_clk     1.218        0.756        0.496
 ============ ============ ============ ============
 
 These are the means without a driver on the clock ports, as in the models.
 The source constraints drive every input with an ``sg13g2_buf_2``, which
-adds 0.08 ns at ``core_clk`` and 0.30 ns at ``ring_clk`` at the slow corner.
+adds 0.08 ns at ``core_clk`` and 0.19 ns at ``ring_clk`` at the slow corner.
 In release 1.0 the means were 1.64 ns and 0.42 ns at slow. The tree of
 release 1.1 bounds each leaf cluster to 150 um, and the ``ring_clk``
 arrival rose with it; the levels of that tree were not compared.
@@ -127,9 +126,9 @@ hold slack with that sign-off's on the same layout. It fails on a difference
 over 10 ps at either grade. On the layout of release 1.1 every port path of
 every model follows sign-off within 3.1 ps, on setup and on hold (run r22).
 On release 1.2 every port path of all five models follows sign-off within
-10 ps (run r29). On the layout of run r34 every port path of all five
-models follows both grades' sign-off within 4.1 ps, with the same
-differences at both grades (this run). The tool
+10 ps (run r29). On the release 1.3 layout every port path of all five
+models follows both grades' sign-off within 7 ps, with the same
+differences at both grades (run r37). The tool
 that writes the models times each cell input on its own, as the Liberty
 tables and sign-off do; by default it counted a signal and its inverse on
 one cell as switching together, which had made the models' ``pixel_ready``
