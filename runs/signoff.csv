@@ -2,37 +2,37 @@ name,figure,value
 swath_deskew,bench_column_cycles,4
 swath_deskew,bench_lanes,2
 swath_deskew,bench_line_start_cycles,4
-swath_deskew,cell_area_um2,840769
+swath_deskew,cell_area_um2,851008
 swath_deskew,core_area_um2,2.599e+06
 swath_deskew,die_area_um2,2.64923e+06
-swath_deskew,excepted_endpoints,8378
+swath_deskew,excepted_endpoints,9056
 swath_deskew,exceptions,10
-swath_deskew,hold_slack_ns,0.106995
+swath_deskew,hold_slack_ns,0.113214
 swath_deskew,lane_column_cycles,8
 swath_deskew,max_delays_ns,48.695
 swath_deskew,period_ns,8.695
-swath_deskew,power_mw,39.4729
-swath_deskew,setup_slack_ns,0.896344
-swath_deskew,synth_cells,43645
-swath_deskew,timed_endpoints,41088
-swath_deskew,wire_length_um,3.12261e+06
+swath_deskew,power_mw,41.3985
+swath_deskew,setup_slack_ns,0.819314
+swath_deskew,synth_cells,41662
+swath_deskew,timed_endpoints,44284
+swath_deskew,wire_length_um,3.1969e+06
 swath_deskew_125,bench_column_cycles,4
 swath_deskew_125,bench_lanes,2
 swath_deskew_125,bench_line_start_cycles,4
-swath_deskew_125,cell_area_um2,840769
+swath_deskew_125,cell_area_um2,851008
 swath_deskew_125,core_area_um2,2.599e+06
 swath_deskew_125,die_area_um2,2.64923e+06
-swath_deskew_125,excepted_endpoints,8378
+swath_deskew_125,excepted_endpoints,9056
 swath_deskew_125,exceptions,10
-swath_deskew_125,hold_slack_ns,0.106995
+swath_deskew_125,hold_slack_ns,0.113214
 swath_deskew_125,lane_column_cycles,8
 swath_deskew_125,max_delays_ns,48
 swath_deskew_125,period_ns,8
-swath_deskew_125,power_mw,42.8585
-swath_deskew_125,setup_slack_ns,0.201345
-swath_deskew_125,synth_cells,43645
-swath_deskew_125,timed_endpoints,41088
-swath_deskew_125,wire_length_um,3.12261e+06
+swath_deskew_125,power_mw,44.95
+swath_deskew_125,setup_slack_ns,0.124315
+swath_deskew_125,synth_cells,41662
+swath_deskew_125,timed_endpoints,44284
+swath_deskew_125,wire_length_um,3.1969e+06
 swath_deskew_eco_enable,bench_column_cycles,4
 swath_deskew_eco_enable,bench_lanes,2
 swath_deskew_eco_enable,bench_line_start_cycles,4
@@ -70,20 +70,20 @@ swath_deskew_eco_hold,wire_length_um,3.07124e+06
 swath_deskew_eco_logic,bench_column_cycles,4
 swath_deskew_eco_logic,bench_lanes,2
 swath_deskew_eco_logic,bench_line_start_cycles,4
-swath_deskew_eco_logic,cell_area_um2,831813
+swath_deskew_eco_logic,cell_area_um2,851008
 swath_deskew_eco_logic,core_area_um2,2.599e+06
 swath_deskew_eco_logic,die_area_um2,2.64923e+06
-swath_deskew_eco_logic,excepted_endpoints,8378
+swath_deskew_eco_logic,excepted_endpoints,9056
 swath_deskew_eco_logic,exceptions,10
-swath_deskew_eco_logic,hold_slack_ns,0.124073
+swath_deskew_eco_logic,hold_slack_ns,0.113257
 swath_deskew_eco_logic,lane_column_cycles,8
 swath_deskew_eco_logic,max_delays_ns,48.695
 swath_deskew_eco_logic,period_ns,8.695
-swath_deskew_eco_logic,power_mw,39.0746
-swath_deskew_eco_logic,setup_slack_ns,0.35866
-swath_deskew_eco_logic,synth_cells,42654
-swath_deskew_eco_logic,timed_endpoints,41027
-swath_deskew_eco_logic,wire_length_um,3.0716e+06
+swath_deskew_eco_logic,power_mw,41.3987
+swath_deskew_eco_logic,setup_slack_ns,0.819314
+swath_deskew_eco_logic,synth_cells,41557
+swath_deskew_eco_logic,timed_endpoints,44286
+swath_deskew_eco_logic,wire_length_um,3.19761e+06
 swath_deskew_eco_revision,bench_column_cycles,4
 swath_deskew_eco_revision,bench_lanes,2
 swath_deskew_eco_revision,bench_line_start_cycles,4
@@ -101,6 +101,23 @@ swath_deskew_eco_revision,setup_slack_ns,0.35866
 swath_deskew_eco_revision,synth_cells,42844
 swath_deskew_eco_revision,timed_endpoints,41025
 swath_deskew_eco_revision,wire_length_um,3.07117e+06
+swath_deskew_eco_revision_125,bench_column_cycles,4
+swath_deskew_eco_revision_125,bench_lanes,2
+swath_deskew_eco_revision_125,bench_line_start_cycles,4
+swath_deskew_eco_revision_125,cell_area_um2,851008
+swath_deskew_eco_revision_125,core_area_um2,2.599e+06
+swath_deskew_eco_revision_125,die_area_um2,2.64923e+06
+swath_deskew_eco_revision_125,excepted_endpoints,9056
+swath_deskew_eco_revision_125,exceptions,10
+swath_deskew_eco_revision_125,hold_slack_ns,0.113235
+swath_deskew_eco_revision_125,lane_column_cycles,8
+swath_deskew_eco_revision_125,max_delays_ns,48
+swath_deskew_eco_revision_125,period_ns,8
+swath_deskew_eco_revision_125,power_mw,44.95
+swath_deskew_eco_revision_125,setup_slack_ns,0.124315
+swath_deskew_eco_revision_125,synth_cells,41528
+swath_deskew_eco_revision_125,timed_endpoints,44284
+swath_deskew_eco_revision_125,wire_length_um,3.19691e+06
 swath_deskew_gating,bench_column_cycles,4
 swath_deskew_gating,bench_lanes,2
 swath_deskew_gating,bench_line_start_cycles,4
