@@ -13,19 +13,33 @@ mutant check were run on the result (9aa09b5 adds the tests).
 The changes
 -----------
 
-=============================================== ========= ==========================================
-change                                          flops     why every cycle is kept
-=============================================== ========= ==========================================
-each row's row angle (loop angle plus row        321       it differs from the old sum only in the
-offset) registered in cycle 3 with its gate,               cycle after an offset write, and offsets
-loaded again in the cycle after an offset write            are written only while the loops are idle
-each lane registers the next launch slot's       162       the register holds in cycle t what the old
-samples and distance ahead of stage 1                      select gave in cycle t
-each lane keeps its own gated reciprocal copy    28        same load, same value
-offset angle multiply takes a registered         40        the last offset is written in cycle 13 of
-operand and pitch; offsets written a cycle later           the start column, the preset lands in 20
-history storage that nothing reads any more      -78       dropped by synthesis
-=============================================== ========= ==========================================
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - flops
+     - why every cycle is kept
+   * - each row's row angle (loop angle plus row offset) registered in
+       cycle 3 with its gate, loaded again in the cycle after an offset
+       write
+     - 321
+     - it differs from the old sum only in the cycle after an offset
+       write, and offsets are written only while the loops are idle
+   * - each lane registers the next launch slot's samples and distance
+       ahead of stage 1
+     - 162
+     - the register holds in cycle t what the old select gave in cycle t
+   * - each lane keeps its own gated reciprocal copy
+     - 28
+     - same load, same value
+   * - offset angle multiply takes a registered operand and pitch;
+       offsets are written a cycle later
+     - 40
+     - the last offset is written in cycle 13 of the start column, and
+       the preset lands in cycle 20
+   * - history storage that nothing reads any more
+     - -78
+     - dropped by synthesis
 
 Registers go from 5,960 to 6,433 and cells from 43,992 to 42,011 (the
 history loses 648 next-state multiplexers). Each loop's own pitch copy was

@@ -382,3 +382,23 @@ Area is the standard-cell area, macros aside.
      - 0
      - not recorded
      - record r36
+   * - r37
+     - 786cb26, release 1.3, both grades
+     - make signoff on a clean clone (both grades, ECOs), --release at both grades, handoff, views-compare, CI on 6db5d08
+     - +0.819 at 8.695 ns, +0.124 at 8.000 ns
+     - 0.00
+     - +0.113
+     - 27 edges at global route
+     - 0
+     - 851,008
+     - record r37
+   * - r38
+     - 786cb26, four ECOs at both grades
+     - ECO builds and own checks, whole sign-offs at both grades
+     - +0.819 at 8.695 ns, +0.124 at 8.000 ns (unchanged by every ECO)
+     - 0.00
+     - +0.113
+     - n/a
+     - 0
+     - 851,008
+     - record r38
