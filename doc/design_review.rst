@@ -723,7 +723,8 @@ listed below with its fix and the test or run that covers it.
        design description at 8.695 ns and the 125 MHz limits with one at
        8.000 ns, and ``make signoff`` rebuilds and signs off all eight
        with the base.
-     - r37 (the eight ECO sign-offs of the release run).
+     - r38 (two of the eight ECO sign-offs had passed when the release
+       landed; the other six are open).
    * - T7
      - The relief's power was counted about three times low: about 200 of
        the added flops sit in the ungated lanes at about 7 uW each.

@@ -1,36 +1,84 @@
 Swath deskew block release notes
 ================================
 
-Version 1.3 (in preparation)
-----------------------------
+Version 1.3
+-----------
 
-Version 1.3 is a 125 MHz speed grade of the same block, not released yet.
-Main holds its groundwork:
+Version 1.3 of the swath deskew block is commit 786cb26 and the current
+release. It adds a 125 MHz speed grade: one layout, built against 8.000 ns,
+is signed off at 115 MHz with the limits of 1.2 and at 125 MHz with the
+125 MHz grade's limits (run r37). The function, ports, outline, pins,
+memories, lane count, clock gating and spare clusters are those of 1.2.
 
-* REVISION reads 0x30 (base-layer release 3, metal revision 0); VERSION
-  stays 0x02.
-* Synthesis and the layout work against 8.000 ns, and the one layout is
-  signed off at 115 MHz with the unchanged limits and at 125 MHz with the
-  125 MHz limits (power at most 46.7 mW). On main's base: setup +0.896 ns
-  at 8.695 ns and +0.201 ns at 8.000 ns, hold +0.107 ns, 39.47 mW at
-  115 MHz and 42.86 mW at 125 MHz (run r34).
+What changed
+~~~~~~~~~~~~
+
+* Synthesis and the layout work against 8.000 ns. The block has two
+  sign-off configurations, ``signoff/swath_deskew.toml`` (115 MHz) and
+  ``signoff/swath_deskew_125.toml`` (125 MHz, power at most 46.7 mW), and
+  the 125 MHz one runs its bench and power workload at 8.000 ns.
+* Three registers take the longest paths out of their cycles, and every
+  cycle at the ports and registers is kept: each row's row angle (the loop
+  angle plus the row offset) is registered in cycle 3 and reloaded in the
+  cycle after a row offset write; each lane registers the next launch
+  slot's samples and distance ahead of its first multiplier stage and
+  keeps its own copy of the reciprocal; the offset angle multiply takes a
+  registered operand, and row offsets are written one cycle later. The
+  block has 6,433 flops (1.2: 5,960).
+* The middle macro rows' west macros stand 30.24 um farther west, so the
+  column gap beside rows 2 and 3 is 70.40 um, and the front registers
+  that load both channels' loops are held beside the middle rows during
+  placement.
 * No change of cycle behaviour: the swath completion delay F, the minimum
   sweep length, the line start and every status count are those of 1.2.
   The counter window is 170 to 410 ns at 115 MHz and 170 to 400 ns at
   125 MHz, and a commit reaches the core 137 to 155 ns and 136 to 152 ns
   after its byte 2.
+* REVISION reads 0x30 (base-layer release 3, metal revision 0); VERSION
+  stays 0x02.
 * The hand-off adds the 125 MHz functional constraints
   (``swath_deskew_func_125.sdc``). Every other view, the Liberty models
-  included, serves both grades, and ``make views-compare`` holds the models
-  to both grades' sign-off within 10 ps.
-* The metal-only ECOs of release 1.2 serve that release's commit alone
-  until they are mapped onto the new base.
+  included, serves both grades.
+* The four metal-only ECOs find their nets by query and map onto the 1.3
+  base with no edit, and ``make signoff`` signs each off at both grades.
+  Two of the eight sign-offs had passed when the release landed (r38).
+
+Figures
+~~~~~~~
+
+Sign-off of run r37 against release 1.2 (r29):
+
+=================================== ================= ================= =================
+figure                              1.2 (r29)         1.3, 115 MHz      1.3, 125 MHz
+=================================== ================= ================= =================
+setup slack, func, slow             +0.359 ns         +0.819 ns         +0.124 ns
+hold slack, fast                    +0.124 ns         +0.113 ns         +0.113 ns
+power, sustained workload           39.07 mW          41.40 mW          44.95 mW
+clock skew (sign-off figure)        0.236 ns          0.323 ns          0.323 ns
+clock slew at typical               112 ps            106 ps            106 ps
+static IR drop                      0.141%            0.129%            0.140%
+cells                               52,837 placed     52,236 placed     the same layout
+cell area                           831,813 um2       851,008 um2       the same layout
+die                                 2,649,233 um2     2,649,233 um2     the same layout
+DRC, LVS                            clean, whole deck clean, whole deck clean, whole deck
+=================================== ================= ================= =================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Global routing over capacity before repair is within 37 edges at four
+  placer seeds of five and 551 edges at the fifth; setup is met after
+  repair at all five (r36).
+* Mutants: 29 of 30, 27 of 30 by the design's own bench (bar 26). The
+  survivors change no port and have proofs.
+* The routed skew leaves no room for useful skew at the macros.
+* A whole ``make signoff`` runs ten sign-offs and needs about 12 GiB each.
+* Metal5 and TopMetal2 density are left to the chip.
 
 Version 1.2
 -----------
 
-Version 1.2 of the swath deskew block is commit bb93069 and the current
-release. It recovers power by clock gating: the function, ports, outline,
+Version 1.2 of the swath deskew block is commit bb93069. It recovers power by clock gating: the function, ports, outline,
 floorplan, spare clusters, ECO stage and every target of 1.1 are kept, and
 the block draws 39.07 mW on the sustained workload against 53.62 mW in 1.1
 (run r29).

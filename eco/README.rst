@@ -52,7 +52,11 @@ change on one pin would only corrupt the stored pixels. The pin is therefore
 moved onto the output of its own register, which takes out the hold cells
 that the base's repair put on its path and opens a hold need at the macro.
 On the release 1.2 base all four reached ``SIGNOFF PASS`` with patches
-mapped by hand (run r30).
+mapped by hand (run r30). On the release 1.3 base (commit 786cb26) the
+patches by query mapped with no edit, every ECO's build and own checks
+passed. Of their eight sign-offs in that commit's clean clone, revision
+at 125 MHz and logic at 115 MHz gave ``SIGNOFF PASS``, and the other six
+had not finished when the release landed (run r38). Release 1.2's patches serve commit bb93069 alone.
 
 Running an ECO
 --------------
