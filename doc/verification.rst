@@ -263,10 +263,33 @@ model then already holds the reset state. The instance paths keep the loops'
 names in the RTL and in a flattened netlist alike, so the same file serves in
 both.
 
+The relief for the 125 MHz grade added two kinds of gate, which the check
+holds as well (release 1.3.1). Each lane's copy of the column's reciprocal
+in the sample history has a gate of its own on the column accept, so each
+must pulse exactly when the model's ``history_gate`` is open. Each row loop's
+row angle gate opens on the column's angle load, a cycle ahead of the
+history's gate, and in the eight cycles of the row offset reload that every
+sweep start sets off in sweep control. The check therefore compares each row
+angle gate's pulses of the cycle before with the model's ``history_gate`` of
+the current cycle, or'd with the reload: the model counts a sweep start in
+the start column's loop cycle (its sweep number rises), and the reload takes
+the second to ninth check after it. A core reset sets the model's sweep
+number back to zero, which starts no reload. The probe finds the eight row
+angle gates and the two reciprocal gates by instance path as well (one of
+each, or the check fails), so the check now holds 50 gates a cycle.
+
 ``make bench-loop-gates`` runs all twelve runs with the check, and
 ``make bench-loop-gates-failing`` holds the GATE pin of row 5's centre gate
 at 1 (``tests/cases/loop_centre_gate_row_open.patch``), which the check finds
-from cycle 10 of the sustained run. The check is not part of the testbench
+from cycle 10 of the sustained run. Four more failing cases, run by ``make
+bench-failing``, hold the new gates' enables: every row angle gate open
+(``loop_row_angle_gate_open.patch``) and shut
+(``loop_row_angle_gate_shut.patch``), and both reciprocal gates open
+(``reciprocal_gate_open.patch``) and shut (``reciprocal_gate_shut.patch``);
+the check finds each in the sustained run. With the extended check, all
+twelve runs pass at 8.695 ns and at 8.000 ns on the release 1.3 RTL, and
+the sustained run at 8.695 ns counts 9,693 row angle cycles in its first
+40,000 checked cycles, 30 of them reload cycles (r39). The check is not part of the testbench
 that sign-off runs, because sign-off's design check forbids that testbench to
 reach inside the design. Sign-off takes it only as an extra bench of its
 configuration, which counts for the mutant and coverage checks but not at a

@@ -1,4 +1,4 @@
-// Clock gates of the row loops and the history
+// Clock gates of the row loops, the history and the lanes' reciprocal copies
 
 `timescale 1ns / 1ps
 
@@ -15,6 +15,13 @@ package loop_gate_record;
 
   int found[ROWS][KINDS];
   int pulses[ROWS][KINDS];
+
+  // Each row's row angle gate and each lane's reciprocal gate, which the relief added
+  localparam int LANES = 2;
+  int found_row_angle[ROWS];
+  int pulses_row_angle[ROWS];
+  int found_reciprocal[LANES];
+  int pulses_reciprocal[LANES];
 
   function automatic int position(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++)
@@ -34,6 +41,8 @@ module loop_gate_probe (
 
   int row = -1;
   int kind = -1;
+  int angle_row = -1;
+  int lane = -1;
 
   initial begin
     string path;
@@ -47,12 +56,20 @@ module loop_gate_probe (
       else if (position(path, "u_loop.u_launch_address_gate") >= 0) kind = LAUNCH_ADDRESS;
       else if (position(path, "u_loop.u_launch_distance_gate") >= 0) kind = LAUNCH_DISTANCE;
       else if (position(path, "u_history.g_row[") >= 0 && position(path, "u_gate") >= 0) kind = HISTORY;
+      else if (position(path, "u_loop.u_row_angle_gate") >= 0) angle_row = row;
     end
+    at = position(path, "u_history.g_lane[");
+    if (at >= 0 && position(path, "u_reciprocal_gate") >= 0 && path.substr(at + 18, at + 18) == "]")
+      lane = path.substr(at + 17, at + 17).atoi();
     if (kind >= 0) found[row][kind]++;
+    if (angle_row >= 0) found_row_angle[angle_row]++;
+    if (lane >= 0 && lane < LANES) found_reciprocal[lane]++;
   end
 
   always @(posedge GCLK) begin
     if (kind >= 0) pulses[row][kind]++;
+    if (angle_row >= 0) pulses_row_angle[angle_row]++;
+    if (lane >= 0 && lane < LANES) pulses_reciprocal[lane]++;
   end
 
 endmodule
@@ -70,6 +87,25 @@ module loop_gate_check;
   int mismatches = 0;
   bit cells_checked = 0;
   realtime last_check = 0;
+
+  // The row angle gate opens a cycle ahead of the history's, when its column is accepted, and in the
+  // eight cycles of a row offset reload, which every sweep start sets off in sweep control: the
+  // reload's cycles are counted from the start column's loop cycle, in which the model starts the sweep.
+  localparam int RELOAD_FIRST = 2;
+  localparam int RELOAD_CYCLES = 8;
+  bit previous_checked = 0;
+  int previous_row_angle[ROWS];
+  int last_sweep_number = 0;
+  longint sweep_started = -1000;
+  longint row_angle_cycles = 0;
+  longint reload_cycles = 0;
+  longint reciprocal_open = 0;
+
+  // The row angle gate's pulses of the cycle before, against the model's next history gate
+  function automatic bit row_angle_expected(swath_deskew_model::core_model model);
+    longint since = checked - 1 - sweep_started;
+    return model.history_gate || (since >= RELOAD_FIRST && since < RELOAD_FIRST + RELOAD_CYCLES);
+  endfunction
 
   function automatic bit expected(swath_deskew_model::core_model model, int row, int kind);
     case (kind)
@@ -113,6 +149,12 @@ module loop_gate_check;
         for (int kind = 0; kind < KINDS; kind++)
           if (found[row][kind] != 1)
             $error("loop gates: %0d %s gates found for row %0d, where one is expected", found[row][kind], NAMES[kind], row);
+      for (int row = 0; row < ROWS; row++)
+        if (found_row_angle[row] != 1)
+          $error("loop gates: %0d row angle gates found for row %0d, where one is expected", found_row_angle[row], row);
+      for (int lane = 0; lane < LANES; lane++)
+        if (found_reciprocal[lane] != 1)
+          $error("loop gates: %0d reciprocal gates found for lane %0d, where one is expected", found_reciprocal[lane], lane);
     end
 
     // Skip a cycle in which the core reset changed, because the model then already holds the reset state
@@ -120,6 +162,10 @@ module loop_gate_check;
         && swath_deskew_tb.core_reset_changed < last_check) begin
       bit matched;
       matched = 0;
+      checked++;
+      // A core reset sets the model's sweep count back to zero, which starts no sweep
+      if (swath_deskew_tb.candidates[0].sweep_number > last_sweep_number) sweep_started = checked;
+      last_sweep_number = swath_deskew_tb.candidates[0].sweep_number;
       foreach (swath_deskew_tb.candidates[i]) begin
         bit same;
         same = 1;
@@ -127,9 +173,18 @@ module loop_gate_check;
           for (int kind = 0; kind < KINDS; kind++)
             if (judged(swath_deskew_tb.candidates[i], row, kind)
                 && pulses[row][kind] != int'(expected(swath_deskew_tb.candidates[i], row, kind))) same = 0;
+        for (int lane = 0; lane < LANES; lane++)
+          if (pulses_reciprocal[lane] != int'(swath_deskew_tb.candidates[i].history_gate)) same = 0;
+        if (previous_checked)
+          for (int row = 0; row < ROWS; row++)
+            if (previous_row_angle[row] != int'(row_angle_expected(swath_deskew_tb.candidates[i]))) same = 0;
         if (same) matched = 1;
       end
-      checked++;
+      if (pulses_reciprocal[0] != 0) reciprocal_open++;
+      if (previous_checked) begin
+        if (previous_row_angle[0] != 0) row_angle_cycles++;
+        if (previous_row_angle[0] != 0 && !swath_deskew_tb.candidates[0].history_gate) reload_cycles++;
+      end
       count_unjudged(swath_deskew_tb.candidates[0]);
       for (int kind = 0; kind < KINDS; kind++)
         if (pulses[0][kind] != 0) open_cycles[kind]++;
@@ -143,17 +198,34 @@ module loop_gate_check;
                 $error("loop gates: cycle %0d: row %0d %s gate pulsed %0d times, the model's gate is %s",
                        swath_deskew_tb.cycle - 1, row, NAMES[kind], pulses[row][kind],
                        expected(swath_deskew_tb.candidates[0], row, kind) ? "open" : "closed");
+          for (int lane = 0; lane < LANES; lane++)
+            if (pulses_reciprocal[lane] != int'(swath_deskew_tb.candidates[0].history_gate))
+              $error("loop gates: cycle %0d: lane %0d reciprocal gate pulsed %0d times, the model's history gate is %s",
+                     swath_deskew_tb.cycle - 1, lane, pulses_reciprocal[lane],
+                     swath_deskew_tb.candidates[0].history_gate ? "open" : "closed");
+          if (previous_checked)
+            for (int row = 0; row < ROWS; row++)
+              if (previous_row_angle[row] != int'(row_angle_expected(swath_deskew_tb.candidates[0])))
+                $error("loop gates: cycle %0d: row %0d row angle gate pulsed %0d times, where the next column cycle and a reload %0d cycles after the last sweep start give %s",
+                       swath_deskew_tb.cycle - 2, row, previous_row_angle[row], checked - 1 - sweep_started,
+                       row_angle_expected(swath_deskew_tb.candidates[0]) ? "open" : "closed");
         end
       end
       if (checked % 20000 == 0)
-        $display("PROGRESS loop gates: %0d cycles, row 0 open in %0d address, %0d centre, %0d launch and %0d history cycles, %0d mismatched, %0d gate cycles unjudged",
+        $display("PROGRESS loop gates: %0d cycles, row 0 open in %0d address, %0d centre, %0d launch, %0d history, %0d row angle (%0d of them reloads) cycles, lane 0 reciprocal in %0d, %0d mismatched, %0d gate cycles unjudged",
                  checked, open_cycles[ADDRESS], open_cycles[CENTRE], open_cycles[LAUNCH_ADDRESS], open_cycles[HISTORY],
-                 mismatches, unjudged_gates);
+                 row_angle_cycles, reload_cycles, reciprocal_open, mismatches, unjudged_gates);
+      previous_checked = 1;
+      for (int row = 0; row < ROWS; row++) previous_row_angle[row] = pulses_row_angle[row];
+    end else begin
+      previous_checked = 0;
     end
 
     for (int row = 0; row < ROWS; row++)
       for (int kind = 0; kind < KINDS; kind++)
         pulses[row][kind] = 0;
+    for (int row = 0; row < ROWS; row++) pulses_row_angle[row] = 0;
+    for (int lane = 0; lane < LANES; lane++) pulses_reciprocal[lane] = 0;
     last_check = $realtime;
   end
 
