@@ -160,7 +160,24 @@ bench-failing: bench-loop-gates-failing
 bench-loop-gates-failing:
 	$(call bench_failing,loop_gates,tests/cases/loop_centre_gate_row_open.patch,$(abspath tests/loop_gates.sv) +run=sustained,loop gates: cycle [0-9]*: row 5 centre gate pulsed 1 times. the model's gate is closed)
 
-.PHONY: bench-loop-gates bench-loop-gates-failing
+# The row angle and reciprocal gates that the relief added, each held open and held shut
+bench-failing: bench-row-angle-gate-open-failing bench-row-angle-gate-shut-failing \
+	bench-reciprocal-gate-open-failing bench-reciprocal-gate-shut-failing
+
+bench-row-angle-gate-open-failing:
+	$(call bench_failing,row_angle_gate_open,tests/cases/loop_row_angle_gate_open.patch,$(abspath tests/loop_gates.sv) +run=sustained,loop gates: cycle [0-9]*: row 0 row angle gate pulsed 1 times)
+
+bench-row-angle-gate-shut-failing:
+	$(call bench_failing,row_angle_gate_shut,tests/cases/loop_row_angle_gate_shut.patch,$(abspath tests/loop_gates.sv) +run=sustained,loop gates: cycle [0-9]*: row 0 row angle gate pulsed 0 times)
+
+bench-reciprocal-gate-open-failing:
+	$(call bench_failing,reciprocal_gate_open,tests/cases/reciprocal_gate_open.patch,$(abspath tests/loop_gates.sv) +run=sustained,loop gates: cycle [0-9]*: lane 0 reciprocal gate pulsed 1 times)
+
+bench-reciprocal-gate-shut-failing:
+	$(call bench_failing,reciprocal_gate_shut,tests/cases/reciprocal_gate_shut.patch,$(abspath tests/loop_gates.sv) +run=sustained,loop gates: cycle [0-9]*: lane 0 reciprocal gate pulsed 0 times)
+
+.PHONY: bench-loop-gates bench-loop-gates-failing bench-row-angle-gate-open-failing bench-row-angle-gate-shut-failing
+.PHONY: bench-reciprocal-gate-open-failing bench-reciprocal-gate-shut-failing
 
 # The same check at the 125 MHz grade's period
 LOOP_GATES_125_DIR ?= build/loop_gates_125
