@@ -182,16 +182,20 @@ integration-tables-failing: $(INTEGRATION_CASE)
 # The runs go side by side on slots of SIGNOFF_SLOT cores: the base's two first, then each ECO's build
 # and own checks, and its two sign-offs once those pass. Each log lies beside its run's folder, and the
 # summary gives every verdict with each run's time and peak memory. A whole sign-off peaked at about
-# 12 GiB in the release run (its own process near 6 GiB, each DRC deck up to 2.7 GiB), and five side by
-# side ran the machine out of memory, so four slots are the default and a slot starts a run only while
-# SIGNOFF_MIN_FREE_GIB are free.
+# 12 GiB in the release run (its own process near 6 GiB, each DRC deck up to 2.7 GiB), late in its DRC,
+# and an ECO's build and own checks at 2.4 GiB. Each job's planned peak (SIGNOFF_PEAK_GIB, by kind) stays
+# reserved, less what it already holds, until the job ends, and a job starts only while free memory less
+# those reserves leaves its own planned peak and SIGNOFF_MARGIN_GIB. On the 47 GiB machine that admits
+# three sign-offs and one build at once, never four sign-offs, so the default is three slots of five
+# cores, which keeps all fifteen busy.
 # Give SIGNOFF_OPTIONS=--record on a new base, since the record check compares the figures with
 # runs/signoff.csv. Every run then writes its rows into that one file, so the runner checks at the end
 # that each run's figures stand there, and a lost row fails the target.
 SIGNOFF_CORES ?= 0-14
-SIGNOFF_SLOT ?= 3
-SIGNOFF_SLOTS ?= 4
-SIGNOFF_MIN_FREE_GIB ?= 12
+SIGNOFF_SLOT ?= 5
+SIGNOFF_SLOTS ?= 3
+SIGNOFF_PEAK_GIB ?= signoff 12.5 step 3
+SIGNOFF_MARGIN_GIB ?= 4
 SIGNOFF_RECORD := runs/signoff.csv
 SIGNOFF_OPTIONS ?=
 SIGNOFF_JOBS := build/signoff_jobs.txt
@@ -203,7 +207,8 @@ signoff: signoff-own pnr-gds pnr-fill pnr-fill-check pnr-fill-check-failing fron
 	signoff-jobs
 	status=0; \
 	tclsh scripts/side_by_side.tcl -cores $(SIGNOFF_CORES) -slot $(SIGNOFF_SLOT) -slots "$(SIGNOFF_SLOTS)" \
-		-min-free-gib $(SIGNOFF_MIN_FREE_GIB) -jobs $(SIGNOFF_JOBS) -record $(SIGNOFF_RECORD) || status=$$?; \
+		-peak-gib "$(SIGNOFF_PEAK_GIB)" -margin-gib $(SIGNOFF_MARGIN_GIB) -jobs $(SIGNOFF_JOBS) \
+		-record $(SIGNOFF_RECORD) || status=$$?; \
 	$(if $(filter --record,$(SIGNOFF_OPTIONS)),$(MAKE) --no-print-directory signoff-record-failing || status=1, \
 		echo "signoff: the runs do not record, so no rows of $(SIGNOFF_RECORD) were checked"); \
 	$(MAKE) --no-print-directory handoff && exit $$status

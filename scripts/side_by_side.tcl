@@ -1,7 +1,7 @@
 # Sign-offs side by side
 
 # Read the options
-array set option {-cores 0-14 -slot 3 -slots "" -min-free-gib 8 -jobs "" -record "" -record-only 0 -record-edit ""}
+array set option {-cores 0-14 -slot 3 -slots "" -margin-gib 4 -peak-gib {signoff 12.5 step 3} -jobs "" -record "" -record-only 0 -record-edit ""}
 array set option $argv
 
 proc say {message} {
@@ -53,6 +53,7 @@ while {[gets $channel line] >= 0} {
     set job($name,command) $command
     set job($name,state) waiting
     set job($name,peak) 0
+    set job($name,now) 0
 }
 close $channel
 foreach name $order {
@@ -108,6 +109,27 @@ proc tree_kib {root} {
 
 proc gib {kib} {
     return [format %.1f [expr {$kib / 1048576.0}]]
+}
+
+# The memory a job of a kind may reach, in KiB. A sign-off reaches its peak late, in its DRC, so a run
+# that has started keeps the rest of its planned peak reserved until it ends, and a job starts only while
+# free memory less every running job's reserve leaves its own planned peak and the margin.
+proc planned_kib {kind} {
+    global option
+    if {![dict exists $option(-peak-gib) $kind]} {
+        say "FAIL: no planned peak for jobs of kind $kind (-peak-gib $option(-peak-gib))"
+        exit 1
+    }
+    return [expr {wide([dict get $option(-peak-gib) $kind] * 1048576)}]
+}
+
+proc reserved_kib {running} {
+    global job
+    set reserved 0
+    foreach name $running {
+        incr reserved [expr {max(0, [planned_kib $job($name,kind)] - $job($name,now))}]
+    }
+    return $reserved
 }
 
 # Judge a finished job from its exit status and, for a sign-off, its verdict line
@@ -240,10 +262,17 @@ if {$option(-record-only)} {
     exit 0
 }
 
+# Every kind of job needs a planned peak
+foreach name $order {
+    planned_kib $job($name,kind)
+}
+
 # Start waiting jobs in order while slots and memory allow, and collect finished ones
 set free $slots
 set peak_total 0
+set lowest_available [available_kib]
 set last_sample 0
+say "planned peaks: [join [lmap {kind size} $option(-peak-gib) {string cat "$kind $size GiB"}] {, }], margin $option(-margin-gib) GiB, [gib [available_kib]] GiB free"
 while 1 {
     set running [lmap name $order {expr {$job($name,state) eq "running" ? $name : [continue]}}]
     foreach name $running {
@@ -288,7 +317,19 @@ while 1 {
         if {!$ready} {
             continue
         }
-        if {[available_kib] < $option(-min-free-gib) * 1048576} {
+        set running [lmap other $order {expr {$job($other,state) eq "running" ? $other : [continue]}}]
+        foreach other $running {
+            set job($other,now) [tree_kib $job($other,pid)]
+            set job($other,peak) [expr {max($job($other,peak), $job($other,now))}]
+        }
+        set available [available_kib]
+        set reserved [reserved_kib $running]
+        set needed [expr {[planned_kib $job($name,kind)] + wide($option(-margin-gib) * 1048576)}]
+        if {$available - $reserved < $needed} {
+            if {![info exists job($name,held)]} {
+                set job($name,held) 1
+                say "$name: held, [gib $available] GiB free less [gib $reserved] GiB reserved for the running jobs' peaks leaves less than its [gib [planned_kib $job($name,kind)]] GiB and the [gib [expr {wide($option(-margin-gib) * 1048576)}]] GiB margin"
+            }
             break
         }
         set free [lassign $free slot]
@@ -302,7 +343,8 @@ while 1 {
         set script "($job($name,command)) > $job($name,log) 2>&1; echo \$? > $job($name,status_file)"
         set job($name,pid) [exec taskset -c $slot sh -c $script &]
         set job($name,state) running
-        say "$name: started on cores $slot, log $job($name,log)"
+        set job($name,now) 0
+        say "$name: started on cores $slot, [gib $available] GiB free, [gib $reserved] GiB reserved, log $job($name,log)"
     }
 
     # Sample memory every 20 seconds
@@ -312,28 +354,36 @@ while 1 {
         set total 0
         foreach name $running {
             set kib [tree_kib $job($name,pid)]
+            set job($name,now) $kib
             set job($name,peak) [expr {max($job($name,peak), $kib)}]
             incr total $kib
         }
         set peak_total [expr {max($peak_total, $total)}]
+        set available [available_kib]
+        set lowest_available [expr {min($lowest_available, $available)}]
     }
     if {![llength $running] && ![llength [lmap name $order {expr {$job($name,state) eq "waiting" ? $name : [continue]}}]]} {
         break
     }
     if {![llength $running] && [clock seconds] - $last_sample < 5} {
-        say "waiting for $option(-min-free-gib) GiB of free memory, [gib [available_kib]] GiB free"
+        say "waiting for memory with nothing running: [gib [available_kib]] GiB free"
     }
     after 5000
 }
 
 # Summary of every job
-say "summary, at most [gib $peak_total] GiB for all jobs together"
+say "summary, at most [gib $peak_total] GiB for all jobs together, at least [gib $lowest_available] GiB free"
 set failed 0
 foreach name $order {
     set minutes [expr {[info exists job($name,minutes)] ? "$job($name,minutes) min" : "-"}]
     puts [format "  %-22s %-34s %8s %6s GiB  %s" $name $job($name,verdict) $minutes [gib $job($name,peak)] $job($name,log)]
     if {$job($name,state) ne "passed"} {
         incr failed
+    }
+}
+foreach name $order {
+    if {$job($name,peak) > [planned_kib $job($name,kind)]} {
+        say "note: $name reached [gib $job($name,peak)] GiB, above the [gib [planned_kib $job($name,kind)]] GiB planned for a $job($name,kind) job"
     }
 }
 set misses [expr {$option(-record) eq "" ? 0 : [check_record]}]
