@@ -8,11 +8,12 @@ puts "synth: $top into $out"
 
 # Read the slow corner, the swath buffer macro last
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram [expr {[info exists env(SYNTH_SRAM)] ? $env(SYNTH_SRAM) : "RM_IHPSG13_1P_512x64_c2_bm_bist"}]
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/$sram.lef
 
 # Bar what the layout bars, and leave the scan flops to scan insertion
 set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2_sdfrbp* sg13g2_sdfbbp*}

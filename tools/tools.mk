@@ -24,6 +24,7 @@ SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/swath_deskew.v
 SYNTH_SDC ?= constraints/swath_deskew_flow.sdc
 SYNTH_GATING ?= flow/ungated_registers.txt
+SYNTH_SRAM ?= RM_IHPSG13_1P_512x64_c2_bm_bist
 
 synth: $(SYNTH_NETLIST)
 
@@ -31,7 +32,7 @@ STAMP_INPUTS_synth = tools/synth.tcl tools/unit_area.tcl $(RTL_SOURCES) $(wildca
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	mkdir -p $(SYNTH_DIR)
-	$(call logged,SYNTH_CLOCK_GATING=$(SYNTH_GATING) gatesyn tools/synth.tcl swath_deskew $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_SOURCES),$(SYNTH_DIR)/synth.log)
+	$(call logged,SYNTH_CLOCK_GATING=$(SYNTH_GATING) SYNTH_SRAM=$(SYNTH_SRAM) gatesyn tools/synth.tcl swath_deskew $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_SOURCES),$(SYNTH_DIR)/synth.log)
 	$(call logged,tclsh tools/unit_area.tcl $(SYNTH_DIR)/swath_deskew.cells.txt swath_deskew,$(SYNTH_DIR)/swath_deskew.units.txt)
 
 # Synthesis of one unit alone at the layout's period: make synth-unit UNIT=deskew_front [UNIT_PERIOD=8.695]
@@ -41,7 +42,7 @@ UNIT_PERIOD ?= 8.000
 
 synth-unit:
 	mkdir -p $(UNIT_DIR)
-	$(call logged,gatesyn tools/synth.tcl $(UNIT) $(UNIT_DIR) $(UNIT_PERIOD) $(RTL_SOURCES),$(UNIT_DIR)/synth.log)
+	$(call logged,SYNTH_SRAM=$(SYNTH_SRAM) gatesyn tools/synth.tcl $(UNIT) $(UNIT_DIR) $(UNIT_PERIOD) $(RTL_SOURCES),$(UNIT_DIR)/synth.log)
 	$(call logged,tclsh tools/unit_area.tcl $(UNIT_DIR)/$(UNIT).cells.txt $(UNIT),$(UNIT_DIR)/$(UNIT).units.txt)
 
 # Equivalence with the RTL, of the synthesized netlist or of another one: make equiv EQUIV_NETLIST=NET EQUIV_DIR=DIR
