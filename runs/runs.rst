@@ -402,3 +402,13 @@ Area is the standard-cell area, macros aside.
      - 0
      - 851,008
      - record r38
+   * - r40
+     - 786cb26 (r37) against 5e3a1ef (r34), read only
+     - the ring_clk trees of both routed layouts at slow, sinks by group, an in-memory resize
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - record r40
