@@ -412,3 +412,13 @@ Area is the standard-cell area, macros aside.
      - n/a
      - n/a
      - record r40
+   * - r41
+     - a6854bd, four-macro derivative RTL
+     - twelve bench runs, loop gates and deep starts at 8.695 ns; unit and block synthesis
+     - read path +0.594 at 8.695 ns (synthesis, ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 644,664 (synthesis, 8.695 ns)
+     - record r41
