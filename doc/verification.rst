@@ -143,6 +143,124 @@ The testbench hands the expected values to the model from ``MAP_VERSION`` and
 ``MASK_REVISION`` (0x31 for metal revision 1) and nothing else. The random start check holds REVISION to its base-layer release alone
 (bits 7 to 4), so it needs no change for a metal revision.
 
+Expected REVISION of the derivative
+-----------------------------------
+
+The four-macro derivative reads REVISION 0x40, and the locked testbench
+expects 0x30 (``MASK_REVISION``). The patch
+``tests/cases/bench_revision_plusarg.patch`` makes the testbench take its
+expected REVISION from the plusarg ``+revision`` in hex, with
+``MASK_REVISION`` as the default. It touches four lines and nothing else.
+It adds one variable (``expected_revision``), reads the plusarg beside the
+other plusargs of the main sequence, and uses the variable for the model's
+REVISION and for the complement that the ring run writes to both
+identification addresses. Until the testbench is locked with the patch,
+you run it from a patched copy.
+
+``make bench-revision-plusarg`` copies ``tb/`` into
+``build/bench_revision``, applies the patch and runs every run of the
+bench at 8.695 ns, in the simulator and in its Verilator mode, on both
+designs. The eight-macro block runs without the plusarg, and the derivative
+(``designs/swath_deskew_1024x64.f``) with ``+revision=40``. The derivative
+also runs the loop gate check (Clock gates of the row loops) on all twelve
+runs and the deep start bench (Row angle reload). Each line of the target's
+output gives a run, its verdict and its cycles. ``make
+bench-revision-plusarg-512x64`` and ``make bench-revision-plusarg-1024x64``
+run one design each. All runs passed on the RTL of release 1.3 and on the
+derivative's RTL (r43):
+
+=============================== ====================== ====================== ===============
+run                             eight-macro block      derivative, bench and  derivative,
+                                                       loop gate check        simulators
+=============================== ====================== ====================== ===============
+``run=sustained``               48,158                 48,158                 both
+``run=stall +seed=2``           34,395                 34,395                 both
+``run=speeds``                  174,060                174,060                both
+``run=speed_change``            50,325                 50,325                 both
+``run=overspeed``               24,101                 24,101                 both
+``run=ticks``                   93,361                 93,361                 both
+``run=drop``                    60,164                 60,164                 both
+``run=short``                   122,924                122,924                both
+``run=alternate``               75,352                 75,352                 both
+``run=fr_compare``              25,950                 25,950                 both
+``run=ring``                    25,794                 25,794                 both
+``run=reset``                   244,326                244,326                both
+deep start bench, ``+seed=1``   not run                23,075                 both
+=============================== ====================== ====================== ===============
+
+The figures are cycles, which are the same in both simulators. On the
+eight-macro block every line that the patched copy prints in the twelve
+runs equals that of the locked testbench, in both simulators, apart from
+the simulators' own closing lines, which name the file and the run time
+(r43).
+
+A metal revision of either design keeps working in the same way.
+``MASK_REVISION`` stays the default, so a testbench patch that changes it
+(as the REVISION ECO's does) applies before or after this one without
+offset or fuzz, and gives the same file. You can also pass
+``+revision=31``.
+
+``make bench-revision-plusarg-failing`` runs two bad cases, each of which
+must fail on REVISION alone:
+
+* The patched copy with ``+revision=40`` on the eight-macro block fails the
+  ring run at its first identity read::
+
+      MISMATCH ring cycle 81: REVISION 30 after reset, expected 40
+
+* The locked testbench on the derivative fails the ring run (26
+  mismatches) and the reset run (22), and passes the other ten. The first
+  20 mismatches of each run are printed, and each is a REVISION read or the
+  ring byte that carries it::
+
+      MISMATCH ring cycle 76: ring out 0 40, model 0 30 care ff
+      MISMATCH ring cycle 81: REVISION 40 after reset, expected 30
+
+The patched copy passes both runs on the derivative with ``+revision=40``,
+so no other difference stands behind the mismatches that are not printed.
+
+Coverage and mutants of the derivative were measured with sign-off's own
+checks (``--only design,bench,coverage`` and ``--only design,bench,mutants``)
+on a copy of a configuration. Its design description is the derivative's,
+with the patched copy as the bench and ``+revision=40`` added to each run.
+Its extra benches are those of the 115 MHz configuration: the loop gate check
+on the sustained, speeds, alternate, short and ticks runs, and the deep start
+bench. The eight-macro block was measured in the same way with the patched
+copy and no plusarg (r43):
+
+============================= ======== ====================== ====================== =======================
+figure                        limit    derivative             derivative,            eight-macro block
+                                                              design's bench alone
+============================= ======== ====================== ====================== =======================
+line coverage                 90%      100% (810 of 810)      99.8%                  100% (807 of 807)
+branch coverage               90%      99.0% (379 of 383)     98.7%                  99.0% (381 of 385)
+mutants caught, all modules   26 of 30 28 of 30               26 of 30               not run
+mutants caught, control logic 14 of 20 20 of 20               19 of 20               not run
+============================= ======== ====================== ====================== =======================
+
+Both designs leave the same four branches untaken: the saturation of the
+launch distance and of the speed error count, the test mode arm of the
+reset synchronizer, and the arm of the swath buffer's written range in
+which a write lands at or below the last address already written.
+
+The draw put seven mutants into the derivative's own swath buffer, reader,
+macro wrapper and register file, and the bench caught all seven. Two
+mutants survived, and neither is new:
+
+====== ============================================== ==============================================
+number mutant                                         answer
+====== ============================================== ==============================================
+21     captured sample bit 93 inverted at its output  the column samples proof, on the capture and
+                                                      sweep control, which the derivative shares
+32     lane 0's stage 5 valid never reset             the lane valid proof, on the interpolator
+                                                      lane, which the derivative shares
+====== ============================================== ==============================================
+
+The derivative's package adds constants for the buffer and the identification
+registers, and leaves every constant that the capture and the lane read as
+it is, so both proofs hold for the derivative as they stand. They were not
+rerun for it.
+
 Resets from a random state
 --------------------------
 

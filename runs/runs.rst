@@ -422,3 +422,13 @@ Area is the standard-cell area, macros aside.
      - n/a
      - 644,664 (synthesis, 8.695 ns)
      - record r41
+   * - r43
+     - a6854bd, the testbench's REVISION from a plusarg
+     - twelve runs on both designs in both simulators, loop gates and deep starts on the derivative, failing form, coverage and mutants by sign-off's checks alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - record r43
