@@ -223,3 +223,101 @@ bench-deep-starts-failing:
 	@echo "bench case deep_starts: failed as it must"
 
 .PHONY: bench-deep-starts bench-deep-starts-failing
+
+# The testbench with its expected REVISION taken from +revision, in a copy of tb/, until the testbench is locked
+# with it. Every run of both memory organizations at the functional period, in this simulator and in its Verilator mode,
+# which sign-off's bench check runs. The derivative runs with +revision=40, the eight-macro block with the default.
+BENCH_REVISION_DIR ?= build/bench_revision
+BENCH_REVISION_PATCH := tests/cases/bench_revision_plusarg.patch
+BENCH_REVISION_TB := $(BENCH_REVISION_DIR)/tb/swath_deskew_tb.sv
+BENCH_REVISION_PERIOD := 8.695
+DERIVATIVE_FILES := designs/swath_deskew_1024x64.f
+BENCH_BUILD_JOBS ?= 4
+VERILATE_BENCH = $(VERILATE) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_BUILD_JOBS)
+
+BENCH_512X64_SOURCES = -f tb/swath_deskew.f model/swath_deskew_model.sv $(BENCH_REVISION_TB)
+BENCH_1024X64_SOURCES = -f $(DERIVATIVE_FILES) model/swath_deskew_model.sv $(BENCH_REVISION_TB)
+LOOP_GATES_1024X64_SOURCES = $(BENCH_1024X64_SOURCES) tests/loop_gates.sv
+DEEP_STARTS_1024X64_SOURCES = -f $(DERIVATIVE_FILES) model/swath_deskew_model.sv tests/deep_starts_tb.sv
+
+# Runs of one bench, each with its verdict and cycles: $(call bench_revision_runs,NAME,COMMAND,RUNS,PLUSARGS)
+define bench_revision_runs
+	@mkdir -p $(BENCH_REVISION_DIR)/$(1)
+	@failed=""; for run in $(3); do \
+		log=$(BENCH_REVISION_DIR)/$(1)/$$run.log; \
+		$(2) $$(echo $$run | tr ',' ' ') $(4) +period_ns=$(BENCH_REVISION_PERIOD) > $$log 2>&1; status=$$?; \
+		cycles=$$(sed -n 's/^PROGRESS [^:]*: \([0-9]*\) cycles, .*/\1/p' $$log | tail -1); \
+		if [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; \
+		then echo "$(1): $$run: PASS, $$cycles cycles"; \
+		else echo "$(1): $$run: FAIL"; grep -m 4 '^MISMATCH\|loop gates: \|rror' $$log; failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(1): failed in$$failed"; exit 1; fi
+endef
+
+# Build a bench in Verilator as $(BENCH_REVISION_DIR)/NAME/obj/bench: $(call verilate_bench,NAME,SOURCES,TOP)
+define verilate_bench
+	@mkdir -p $(BENCH_REVISION_DIR)/$(1)
+	@echo "$(1): building"
+	$(VERILATE_BENCH) --top-module $(3) --Mdir $(BENCH_REVISION_DIR)/$(1)/obj -o bench $(2) \
+		> $(BENCH_REVISION_DIR)/$(1)/build.log 2>&1 || { tail -20 $(BENCH_REVISION_DIR)/$(1)/build.log; exit 1; }
+endef
+
+bench-revision-plusarg-copy:
+	rm -rf $(BENCH_REVISION_DIR)/tb && mkdir -p $(BENCH_REVISION_DIR)
+	cp -r tb $(BENCH_REVISION_DIR)/
+	patch -p1 -d $(BENCH_REVISION_DIR) -i $(abspath $(BENCH_REVISION_PATCH))
+
+bench-revision-plusarg-derivative:
+	@test -f $(DERIVATIVE_FILES) || { echo "bench revision: no file list $(DERIVATIVE_FILES)"; exit 1; }
+
+bench-revision-plusarg: bench-revision-plusarg-512x64 bench-revision-plusarg-1024x64
+
+bench-revision-plusarg-512x64: bench-revision-plusarg-copy
+	$(call bench_revision_runs,512x64,$(SIMULATE) $(BENCH_512X64_SOURCES) --top swath_deskew_tb,$(BENCH_RUNS),)
+	$(call verilate_bench,512x64_verilator,$(BENCH_512X64_SOURCES),swath_deskew_tb)
+	$(call bench_revision_runs,512x64_verilator,$(BENCH_REVISION_DIR)/512x64_verilator/obj/bench,$(BENCH_RUNS),)
+
+# The derivative's bench, its loop gate check and its deep start bench
+bench-revision-plusarg-1024x64: bench-revision-plusarg-copy bench-revision-plusarg-derivative
+	$(call bench_revision_runs,1024x64,$(SIMULATE) $(BENCH_1024X64_SOURCES) --top swath_deskew_tb,$(BENCH_RUNS),+revision=40)
+	$(call bench_revision_runs,1024x64_loop_gates,$(SIMULATE) $(LOOP_GATES_1024X64_SOURCES) --top swath_deskew_tb,$(BENCH_RUNS),+revision=40)
+	$(call bench_revision_runs,1024x64_deep_starts,$(SIMULATE) $(DEEP_STARTS_1024X64_SOURCES) --top deep_starts_tb,+seed=1,)
+	$(call verilate_bench,1024x64_verilator,$(BENCH_1024X64_SOURCES),swath_deskew_tb)
+	$(call bench_revision_runs,1024x64_verilator,$(BENCH_REVISION_DIR)/1024x64_verilator/obj/bench,$(BENCH_RUNS),+revision=40)
+	$(call verilate_bench,1024x64_loop_gates_verilator,$(LOOP_GATES_1024X64_SOURCES),swath_deskew_tb)
+	$(call bench_revision_runs,1024x64_loop_gates_verilator,$(BENCH_REVISION_DIR)/1024x64_loop_gates_verilator/obj/bench,$(BENCH_RUNS),+revision=40)
+	$(call verilate_bench,1024x64_deep_starts_verilator,$(DEEP_STARTS_1024X64_SOURCES),deep_starts_tb)
+	$(call bench_revision_runs,1024x64_deep_starts_verilator,$(BENCH_REVISION_DIR)/1024x64_deep_starts_verilator/obj/bench,+seed=1,)
+
+# A failed run whose every mismatch is a REVISION read or its ring byte: $(call revision_alone,LOG,READ,EXPECTED)
+revision_alone = grep -q '^MISMATCH .*: REVISION $(2) .*, expected $(3)$$' $(1) \
+	&& ! grep '^MISMATCH' $(1) | grep -v ': REVISION $(2) .*, expected $(3)$$\|: ring out 0 $(2), model 0 $(3) care ff$$'
+
+# The patched testbench expecting 0x40 on the eight-macro block, and the locked one on the derivative, whose ring
+# and reset runs must fail on REVISION alone while the other ten pass
+bench-revision-plusarg-failing: bench-revision-plusarg-copy bench-revision-plusarg-derivative
+	@rm -rf $(BENCH_REVISION_DIR)/failing && mkdir -p $(BENCH_REVISION_DIR)/failing
+	! $(SIMULATE) $(BENCH_512X64_SOURCES) --top swath_deskew_tb +run=ring +revision=40 +period_ns=$(BENCH_REVISION_PERIOD) \
+		> $(BENCH_REVISION_DIR)/failing/512x64_ring.log 2>&1
+	$(call revision_alone,$(BENCH_REVISION_DIR)/failing/512x64_ring.log,30,40)
+	@echo "bench revision case 512x64 with +revision=40: failed on REVISION alone, as it must"
+	@for run in $(BENCH_RUNS); do \
+		log=$(BENCH_REVISION_DIR)/failing/1024x64_locked_$$run.log; \
+		$(SIMULATE) -f $(DERIVATIVE_FILES) model/swath_deskew_model.sv tb/swath_deskew_tb.sv --top swath_deskew_tb \
+			$$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_REVISION_PERIOD) > $$log 2>&1; status=$$?; \
+		case $$run in \
+		+run=ring|+run=reset) \
+			if [ $$status -ne 0 ] && $(call revision_alone,$$log,40,30); \
+			then echo "bench revision case 1024x64 with the locked testbench: $$run failed on REVISION alone, as it must"; \
+			else echo "bench revision case 1024x64 with the locked testbench: $$run did not fail on REVISION alone"; exit 1; fi;; \
+		*) \
+			if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; \
+			then echo "bench revision case 1024x64 with the locked testbench: $$run passed"; \
+			else echo "bench revision case 1024x64 with the locked testbench: $$run failed"; grep -m 4 '^MISMATCH' $$log; exit 1; fi;; \
+		esac; \
+	done
+
+bench-failing: bench-revision-plusarg-failing
+
+.PHONY: bench-revision-plusarg bench-revision-plusarg-512x64 bench-revision-plusarg-1024x64
+.PHONY: bench-revision-plusarg-failing bench-revision-plusarg-copy bench-revision-plusarg-derivative
