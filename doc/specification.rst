@@ -1090,3 +1090,210 @@ that keeps the base layers, pins, pin order, outline and clock tree, and the
 TopMetal1 and TopVia1 wires. It must also pass the routed rule report, the
 fill check, scan shift and the reset X check, and the front-end layers of
 its stream must have the checksum recorded at the release.
+
+Derivative with four 1024x64 macros
+-----------------------------------
+
+The derivative (``swath_deskew_1024x64``, release 1.4 in progress) replaces
+the eight 512x64 macros with four ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+(784.48 x 336.46 um). Its function, ports, cycles, register map, lane count,
+clock gating, spare clusters and manufacturability rules are those of the
+block above, so the model and every cycle at the ports are unchanged (F 16,
+the minimum sweep of 2,069 cycles, the line start of 4 cycles and every
+status count). It reads VERSION 0x02 and REVISION 0x40, the first base
+layers of the derivative in the block's one numbering, and is offered at
+115 MHz only. The design description ``designs/swath_deskew_1024x64.json``
+chooses its files: the files of ``rtl/four_macro/`` (package, macro wrapper,
+swath buffer, line reader, back end, register file) stand in place of the
+base's, and no file of the eight-macro build changes.
+
+Memory map
+~~~~~~~~~~
+
+Bank b (0 or 1) has two macros, one for each lane j. Macro (b, j) holds rows
+``4j`` to ``4j + 3``. Pixel q of row r is in macro ``(b, r / 4)``, word
+``(r % 4) * 256 + q / 4``, bits ``16 * (q % 4) + 15 .. 16 * (q % 4)``,
+written alone under the bit mask. Lane j serves rows ``4j`` to ``4j + 3``,
+one row a cycle, so it writes only macros (0, j) and (1, j), at most one
+write a cycle. The reader reads line l from macro ``(b, l / 4)`` at
+addresses ``(l % 4) * 256 + w``. Written ranges, directions and the bank swap
+are as above.
+
+Each macro has its own capture register of 64 bits fed straight from its
+read pins, with no bank multiplexer ahead of it. The bank and lane select
+follows the capture, so it chooses from two macros' registers where the
+block above chooses from four pairs' shared registers.
+
+Read budget
+~~~~~~~~~~~
+
+The 1024x64's read at slow takes 7.27 to 7.58 ns over the kit's table, about
+0.86 ns more than the 512x64's, or 0.90 ns with the 5% derate. With ideal
+clocks, no wires and no derate, synthesis at 8.695 ns gives a read of
+7.636 ns straight into the capture register against 8.230 ns required
+(0.26 ns uncertainty, 0.205 ns setup), +0.594 ns, where the block above has
+6.742 ns plus 0.267 ns in the bank multiplexer (+1.224 ns, r41). The read is
+judged after the clock tree with no skew at the macros. Only if it misses
+do the macros' clock pins get an early arrival, no more than keeps the skew
+over every register and macro clock pin within 0.6 ns in the clock check.
+With derate the read alone takes 7.6 to 8.0 ns, so the derivative has no
+125 MHz grade.
+
+Clock plan
+~~~~~~~~~~
+
+The clocks, modes and constraints are those of the 115 MHz grade:
+``core_clk`` at 8.695 ns in ``func`` and 40 ns in ``shift``, ``ring_clk`` at
+40 ns. The ``core_clk`` pin stands on the north edge over the column gap,
+and the trunk runs down the gap to the root at the core's centre in the
+channel. The tree rules are the block's: Metal4 and Metal5 above the leaf
+level at double spacing, leaf clusters of eight. The ``ring_clk`` sinks stay
+in the west strip beside the register ring. On release 1.3 the status
+crossing's ``ring_clk`` registers settled beside the middle rows and the
+tree's mean arrival rose from 0.749 to 1.218 ns (r40), so the derivative's
+placement holds them in the west strip.
+
+Floorplan
+~~~~~~~~~
+
+===== ==================== ================ ============== ============= ================
+row   macros               x (um)           y (um)         orientation   pins face
+===== ==================== ================ ============== ============= ================
+1     bank 0, lanes 0, 1   227.04, 1051.68  899.60         R0            south, channel
+2     bank 1, lanes 0, 1   227.04, 1051.68  7.56           MX            north, channel
+===== ==================== ================ ============== ============= ================
+
+The column gap between the two macros of a row is 40.16 um beside both rows
+and carries the ``core_clk`` trunk. The channel holds lane 0 in its west half
+and lane 1 in its east half, each with the sample histories, address loops,
+written ranges and macro control of its four rows. The capture registers of
+each macro are fixed in the two rows of cells outside its pin-side keep-out,
+each under its own read pin. Sweep control serves both lanes' loops and is
+counted in the channel, where the placement puts it, because the west strip
+cannot hold it at the common density. The west strip holds the input
+capture, the encoder tracker, the reciprocal unit, the angle normalizer, the
+bank sequencer, the resets, the crossings and the register ring. The east
+strip holds the bank select, the reversal and the output queue.
+
+Sizing the regions
+""""""""""""""""""
+
+The floorplan stage sums the cell area of every unit into its region, counting
+each flop at the size of the scan flop. It gives every region the same cell
+density d, chosen so that the whole core meets 56% once the column gap beside
+both macro rows (40 um by two macro heights) is left empty. The channel is its
+area over d times the width of the two macro columns and the gap, and each
+strip is its area over d times the core height. The results are snapped to the
+row and site grid. At the floorplan stage of r42, with the derivative's
+synthesis against its own constraints at 8.695 ns:
+
+=============== ============== ============== ============== ====================
+region          cell area      size (um)      cell density   plan's estimate (um)
+                (um2)
+=============== ============== ============== ============== ====================
+west strip      153,955        219.36 wide    0.571          263
+channel         509,476        555.58 high    0.570          562
+east strip      63,675         91.04 wide     0.569          114
+column gap      none           40.16 wide     none           40
+=============== ============== ============== ============== ====================
+
+The common density is 57.2%. The core is 1919.52 x 1228.50 um (ratio 1.56,
+inside the placement check's 1.35 to 1.65) and the die 1934.88 x 1243.62 um
+(2,406,255 um2), with the core 7.68 um inside the die on the west and east and
+7.56 um on the south and north. The core area that the macros leave free is
+1,302,346 um2, and the scan netlist fills 55.8% of it at the floorplan stage.
+
+The plan's first estimate, a core near 1,990 x 1,235 um (ratio 1.61) and a die
+near 2.50 mm2, took the region areas of release 1.0's frozen outline (west
+strip 185,762 um2, east strip 80,454 um2, both channels 514,460 um2). The
+plan's column of the region table gives the sizes that those areas make at the
+same density. The strips of today's netlists hold less than release 1.0's,
+so the core comes out 70 um narrower at about the same height:
+
+========================================== ============ ============ ============ ========= ===============
+netlist                                    west (um2)   channel      east (um2)   core      core (um), die
+                                                        (um2)                     ratio     (um2)
+========================================== ============ ============ ============ ========= ===============
+plan's estimate                            185,762      514,460      80,454       1.61      1,990 x 1,235,
+                                                                                            about 2,500,000
+release 1.3 (relief netlist, 8.000 ns)     155,498      520,176      69,328       1.55      1927.20 x
+                                                                                            1239.84,
+                                                                                            2,437,835
+derivative synthesized at 8.000 ns         155,117      512,846      63,426       1.56      1920.00 x
+                                                                                            1232.28,
+                                                                                            2,414,168
+derivative at 8.695 ns (r42)               153,955      509,476      63,675       1.56      1919.52 x
+                                                                                            1228.50,
+                                                                                            2,406,255
+========================================== ============ ============ ============ ========= ===============
+
+Release 1.3's figures come from its netlist placed with this floorplan's
+region rules, with pairs 0 and 1 standing in for the four 1024x64 macros. The
+outline is sized from the unit areas at every run until the derivative's RTL
+freeze, when the recorded outline is frozen and its die joins the limits.
+
+By unit, at the floorplan stage of r42:
+
+=============================================== ========= ============
+units                                           region    cell area
+                                                          (um2)
+=============================================== ========= ============
+interpolator lanes                              channel   213,263
+address loops                                   channel   114,068
+sweep control                                   channel   83,045
+sample histories                                channel   41,786
+swath buffer shared logic and written ranges    channel   37,077
+read capture registers                          channel   16,257
+macro control                                   channel   3,981
+input capture, tracker, reciprocal, normalizer, west      150,624
+resets, crossings, register ring
+bank sequencer                                  west      3,331
+line reader and output queue                    east      63,675
+=============================================== ========= ============
+
+Keep-outs and pins
+""""""""""""""""""
+
+Every macro has a placement blockage of 7.56 um on its pin side, 3.78 um on its
+back and 5.0 um at each end, and the rows under it are cut. The pins are
+placed by edge, next to the logic that they serve. Pins on the west and east
+edges are on Metal3, those on the north and south edges on Metal4:
+
+====== ================================= =================================
+edge   pins                              span (um, die coordinates)
+====== ================================= =================================
+west   ``sample_data`` rows 0 to 3       y 649.59 to 899.60 (channel)
+west   ``sample_data`` rows 4 to 7       y 344.02 to 594.03 (channel)
+west   ``sample_valid``,                 y 594.03 to 649.59 (channel)
+       ``sample_sweep_start``,
+       ``sample_reverse``
+south  ``encoder_count``,                x 7.68 to 227.04 (west strip)
+       ``encoder_tick``
+east   ``pixel_*``                       y 344.02 to 899.60 (channel)
+north  ring, scan, ``test_mode``,        x 7.68 to 227.04 (west strip)
+       ``core_rst_n``
+north  ``core_clk``                      x 1031.52 (column gap)
+====== ================================= =================================
+
+Every sample pin faces the channel, so the samples of rows 4 to 7 cross the
+channel's west half from their capture registers to lane 1's histories. That
+crossing starts at a pin register and has a full cycle.
+
+The placement check confirms the utilization, the core ratio, the macro rows,
+columns and orientations, the keep-outs, the column gap (equal beside both
+rows and at least 40 um), the east strip's width beside both rows, the cell
+density of the strips and the channel (at most 0.68) and the pin edges. At the
+floorplan stage of r42 it passed every item that needs no placed cells,
+and the utilization at first placement, the densities, the scan chains and the
+padding between placed neighbours wait for the trial.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+The grid (TopMetal1 straps and the macro grid), the reserved Metal5 tracks
+(one in three), the clock rules, the cell padding, the spare clusters within
+150 um of every cell, the scan chains, the REVISION ties and the
+manufacturability rules follow the block above, with every object found by
+query. The sign-off limits are those of the 115 MHz grade (power at most
+43.0 mW, IR drop at most 2%); the die goal is the eight-macro block's die
+until the derivative's RTL freeze, when its own outline replaces it.

@@ -432,3 +432,13 @@ Area is the standard-cell area, macros aside.
      - n/a
      - n/a
      - record r43
+   * - r42
+     - cefba24 with the derivative's flow in a work copy, floorplan stage only
+     - synthesis at 8.695 ns, floorplan to grid, placement check's floorplan items, rule report, failing case
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 644,664 (synthesis)
+     - record r42
