@@ -181,20 +181,20 @@ integration-tables-failing: $(INTEGRATION_CASE)
 # SIGNOFF PASS.
 # The runs go side by side on slots of SIGNOFF_SLOT cores: the base's two first, then each ECO's build
 # and own checks, and its two sign-offs once those pass. Each log lies beside its run's folder, and the
-# summary gives every verdict with each run's time and peak memory. A whole sign-off peaked at about
-# 12 GiB in the release run (its own process near 6 GiB, each DRC deck up to 2.7 GiB), late in its DRC,
-# and an ECO's build and own checks at 2.4 GiB. Each job's planned peak (SIGNOFF_PEAK_GIB, by kind) stays
-# reserved, less what it already holds, until the job ends, and a job starts only while free memory less
-# those reserves leaves its own planned peak and SIGNOFF_MARGIN_GIB. On the 47 GiB machine that admits
-# three sign-offs and one build at once, never four sign-offs, so the default is three slots of five
-# cores, which keeps all fifteen busy.
+# summary gives every verdict with each run's time and peak memory. On five cores a whole sign-off peaked
+# at 13.3 to 16.6 GiB in the release 1.3.1 run (its own process near 7 GiB, several DRC decks of 1 to
+# 2.7 GiB at once), late in its DRC, and an ECO's build and own checks at 2.3 GiB. Each job's planned peak
+# (SIGNOFF_PEAK_GIB, by kind) stays reserved, less what it already holds, until the job ends, and a job
+# starts only while free memory less those reserves leaves its own planned peak and SIGNOFF_MARGIN_GIB.
+# With 17 GiB a sign-off that admits two sign-offs and a build at once on the 47 GiB machine, on three
+# slots of five cores.
 # Give SIGNOFF_OPTIONS=--record on a new base, since the record check compares the figures with
 # runs/signoff.csv. Every run then writes its rows into that one file, so the runner checks at the end
 # that each run's figures stand there, and a lost row fails the target.
 SIGNOFF_CORES ?= 0-14
 SIGNOFF_SLOT ?= 5
 SIGNOFF_SLOTS ?= 3
-SIGNOFF_PEAK_GIB ?= signoff 12.5 step 3
+SIGNOFF_PEAK_GIB ?= signoff 17 step 3
 SIGNOFF_MARGIN_GIB ?= 4
 SIGNOFF_RECORD := runs/signoff.csv
 SIGNOFF_OPTIONS ?=

@@ -1,7 +1,7 @@
 # Sign-offs side by side
 
 # Read the options
-array set option {-cores 0-14 -slot 3 -slots "" -margin-gib 4 -peak-gib {signoff 12.5 step 3} -jobs "" -record "" -record-only 0 -record-edit ""}
+array set option {-cores 0-14 -slot 3 -slots "" -margin-gib 4 -peak-gib {signoff 17 step 3} -jobs "" -record "" -record-only 0 -record-edit ""}
 array set option $argv
 
 proc say {message} {
