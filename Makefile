@@ -8,6 +8,16 @@ VIEW_SIGNOFF_125 ?= $(SIGNOFF_125_OUT)
 
 all: place
 
+# A derivative's own flow variables and targets: make DESIGN=swath_deskew_1024x64 TARGET
+DESIGN ?= $(TOP)
+ifneq ($(DESIGN),$(TOP))
+DESIGN_MAKE := $(wildcard flow/*/$(DESIGN).mk)
+ifeq ($(DESIGN_MAKE),)
+$(error no flow/*/$(DESIGN).mk for DESIGN=$(DESIGN))
+endif
+include $(DESIGN_MAKE)
+endif
+
 # Content stamps
 # A stage reruns when the checksum of its inputs changes, not when a file is only touched.
 STAMPS ?= build/stamps

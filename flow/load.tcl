@@ -79,7 +79,7 @@ proc dbu {microns} {
     return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
-# Find the swath buffer macros by master, with bank and pair from the instance path
+# Find the swath buffer macros by master, with bank and column (pair or lane) from the instance path
 proc swath_macros {} {
     set macros {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -87,13 +87,13 @@ proc swath_macros {} {
             continue
         }
         set name [string map {\\ ""} [$inst getName]]
-        if {![regexp {bank\[?(\d+)\]?.*pair\[?(\d+)\]?} $name -> bank pair]} {
-            fail "no bank and pair in the macro name $name"
+        if {![regexp $::macro_name_pattern $name -> bank pair]} {
+            fail "no bank and column in the macro name $name"
         }
         lappend macros [list $inst $bank $pair]
     }
-    if {[llength $macros] != 8} {
-        fail "found [llength $macros] macros of $::sram_master, not 8"
+    if {[llength $macros] != $::macro_count} {
+        fail "found [llength $macros] macros of $::sram_master, not $::macro_count"
     }
     return $macros
 }

@@ -7,6 +7,8 @@ set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_lef $kit_ref/sg13g2_sram/lef/$sram_master.lef
+set macro_count 8
+set macro_name_pattern {bank\[?(\d+)\]?.*pair\[?(\d+)\]?}
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 
 # Time with the standard cell views that sign-off reads, the open flow platform's copies, whose tables
@@ -194,3 +196,8 @@ set spare_cluster_width 30.0
 # Lay the lattice for the full reach, since the reach is measured to a cluster's nearest cell, which lies
 # closer than its site
 set spare_reach_margin 0.0
+
+# Read a derivative's own settings over these, where its build names a file of them
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    source $::env(PNR_SETTINGS)
+}
