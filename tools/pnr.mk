@@ -9,19 +9,31 @@ PNR_THREADS ?= 4
 PNR_OUTLINE ?= flow/outline.tcl
 PNR_FAILING_CASE ?= tests/cases/placement_turned_macro.tcl
 
+# A derivative names its own settings file, floorplan, pin, placement and check scripts, failing case and
+# macro. Its placement takes the tool's placement settings from the hook.
+PNR_SETTINGS ?=
+PNR_FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+PNR_PINS_SCRIPT ?= flow/pins.tcl
+PNR_PLACE_SCRIPTS ?= flow/place.tcl flow/spares.tcl
+PNR_CHECK_SCRIPT ?= flow/check_placement.tcl
+PNR_FAILING_MISSES ?= column gap .* beside the middle rows|east strip .* and .* um wide|west strip beside the middle rows: .* cell density
+PNR_MACRO ?= RM_IHPSG13_1P_512x64_c2_bm_bist
+PNR_PLACE_HOOK ?= tools/place_hook.tcl
+
 FLOW_HOME ?= /opt/orfs/flow
 PNR_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PNR_RESULTS=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
-	PNR_RTL=$(PNR_RTL) PNR_THREADS=$(PNR_THREADS) PNR_OUTLINE=$(PNR_OUTLINE)
+	PNR_RTL=$(PNR_RTL) PNR_THREADS=$(PNR_THREADS) PNR_OUTLINE=$(PNR_OUTLINE) PNR_SETTINGS=$(PNR_SETTINGS) \
+	PNR_PLACE_HOOK=$(PNR_PLACE_HOOK)
 PNR_RUN = $(PNR_ENV) $(PNR_EXE) -threads $(PNR_THREADS) -no_splash
-PNR_COMMON := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc) $(wildcard flow/outline.tcl)
+PNR_COMMON := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc) $(PNR_SDC) $(wildcard flow/outline.tcl) $(PNR_SETTINGS)
 
 # Each stage reruns when its script or the common settings change in content
-STAMP_INPUTS_pnr_floorplan = flow/floorplan.tcl $(PNR_COMMON)
+STAMP_INPUTS_pnr_floorplan = $(PNR_FLOORPLAN_SCRIPT) $(PNR_COMMON)
 STAMP_INPUTS_pnr_scan_swap = flow/scan_swap.tcl $(PNR_COMMON)
 STAMP_INPUTS_pnr_rules = flow/rules.tcl $(PNR_COMMON)
-STAMP_INPUTS_pnr_pins = flow/pins.tcl $(PNR_COMMON)
+STAMP_INPUTS_pnr_pins = $(PNR_PINS_SCRIPT) $(PNR_COMMON)
 STAMP_INPUTS_pnr_grid = flow/grid.tcl $(PNR_COMMON)
-STAMP_INPUTS_pnr_place = flow/place.tcl flow/spares.tcl $(PNR_COMMON)
+STAMP_INPUTS_pnr_place = $(PNR_PLACE_SCRIPTS) $(PNR_COMMON)
 STAMP_INPUTS_pnr_scan_stitch = flow/scan_stitch.tcl $(PNR_COMMON)
 STAMP_INPUTS_pnr_cts = flow/cts.tcl $(PNR_COMMON)
 STAMP_INPUTS_pnr_global_route = flow/global_route.tcl $(PNR_COMMON)
@@ -30,7 +42,7 @@ STAMP_INPUTS_pnr_final = flow/final.tcl $(PNR_COMMON)
 STAMP_INPUTS_pnr_eco = flow/eco.tcl $(PNR_COMMON)
 
 # Give every register word a clock gate of its own, with its test enable on scan_en
-STAMP_INPUTS_gate_groups = flow/gate_groups.tcl flow/settings.tcl flow/load.tcl
+STAMP_INPUTS_gate_groups = flow/gate_groups.tcl flow/settings.tcl flow/load.tcl $(PNR_SETTINGS)
 
 $(PNR_NETLIST): $(SYNTH_NETLIST) $(STAMPS)/gate_groups.sum
 	mkdir -p $(PNR_DIR)
@@ -43,7 +55,7 @@ gate-groups: $(PNR_NETLIST)
 
 $(PNR_DIR)/1_floorplan.odb: $(STAMPS)/pnr_floorplan.sum $(PNR_NETLIST)
 	mkdir -p $(PNR_DIR)
-	$(PNR_RUN) -log $(PNR_DIR)/1_floorplan.log -exit flow/floorplan.tcl
+	$(PNR_RUN) -log $(PNR_DIR)/1_floorplan.log -exit $(PNR_FLOORPLAN_SCRIPT)
 
 $(PNR_DIR)/2_scan_swap.odb: $(STAMPS)/pnr_scan_swap.sum $(PNR_DIR)/1_floorplan.odb
 	$(PNR_RUN) -log $(PNR_DIR)/2_scan_swap.log -exit flow/scan_swap.tcl
@@ -52,34 +64,47 @@ $(PNR_DIR)/3_rules.odb: $(STAMPS)/pnr_rules.sum $(PNR_DIR)/2_scan_swap.odb
 	$(PNR_RUN) -log $(PNR_DIR)/3_rules.log -exit flow/rules.tcl
 
 $(PNR_DIR)/4_pins.odb: $(STAMPS)/pnr_pins.sum $(PNR_DIR)/3_rules.odb
-	$(PNR_RUN) -log $(PNR_DIR)/4_pins.log -exit flow/pins.tcl
+	$(PNR_RUN) -log $(PNR_DIR)/4_pins.log -exit $(PNR_PINS_SCRIPT)
 
 $(PNR_DIR)/5_grid.odb: $(STAMPS)/pnr_grid.sum $(PNR_DIR)/4_pins.odb
 	$(PNR_RUN) -log $(PNR_DIR)/5_grid.log -exit flow/grid.tcl
 
 $(PNR_DIR)/6_place.odb: $(STAMPS)/pnr_place.sum $(PNR_DIR)/5_grid.odb
-	$(PNR_RUN) -log $(PNR_DIR)/6_place.log -exit flow/place.tcl
+	$(PNR_RUN) -log $(PNR_DIR)/6_place.log -exit $(firstword $(PNR_PLACE_SCRIPTS))
 
 $(PNR_DIR)/7_scan.odb: $(STAMPS)/pnr_scan_stitch.sum $(PNR_DIR)/6_place.odb
 	$(PNR_RUN) -log $(PNR_DIR)/7_scan.log -exit flow/scan_stitch.tcl
 
 # Own placement check, and its failing case, which must miss
-pnr-check: $(PNR_DIR)/7_scan.odb flow/check_placement.tcl
-	$(PNR_RUN) -log $(PNR_DIR)/check_placement.log -exit flow/check_placement.tcl
+pnr-check: $(PNR_DIR)/7_scan.odb $(PNR_CHECK_SCRIPT)
+	$(PNR_RUN) -log $(PNR_DIR)/check_placement.log -exit $(PNR_CHECK_SCRIPT)
 
-pnr-check-failing: $(PNR_DIR)/7_scan.odb flow/check_placement.tcl $(PNR_FAILING_CASE)
-	! PNR_CHECK_EDIT=$(PNR_FAILING_CASE) $(PNR_RUN) -log $(PNR_DIR)/check_failing.log -exit flow/check_placement.tcl
-	grep -q "^MISS: column gap .* beside the middle rows" $(PNR_DIR)/check_failing.log
-	grep -q "^MISS: east strip .* and .* um wide" $(PNR_DIR)/check_failing.log
-	grep -q "^MISS: west strip beside the middle rows: .* cell density" $(PNR_DIR)/check_failing.log
+# The failing case must miss on every line of PNR_FAILING_MISSES, a list split at |
+pnr-check-failing: $(PNR_DIR)/7_scan.odb $(PNR_CHECK_SCRIPT) $(PNR_FAILING_CASE)
+	! PNR_CHECK_EDIT=$(PNR_FAILING_CASE) $(PNR_RUN) -log $(PNR_DIR)/check_failing.log -exit $(PNR_CHECK_SCRIPT)
+	printf '%s\n' '$(PNR_FAILING_MISSES)' | tr '|' '\n' | while read -r miss; do \
+		grep -q "^MISS: $$miss" $(PNR_DIR)/check_failing.log || { echo "no MISS line: $$miss"; exit 1; }; \
+	done
 
 # Picture of the placement, drawn by OpenROAD from the DEF
 $(PNR_DIR)/place.png: $(PNR_DIR)/7_scan.odb flow/picture.tcl
 	mkdir -p $(PNR_DIR)/runtime
 	chmod 700 $(PNR_DIR)/runtime
-	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(PNR_DIR))/runtime PDK_ROOT=$(PDK_ROOT) \
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(PNR_DIR))/runtime PDK_ROOT=$(PDK_ROOT) PNR_SETTINGS=$(PNR_SETTINGS) \
 		PNR_RESULTS=$(PNR_DIR) PNR_RTL=$(PNR_RTL) PICTURE_DEF=$(PNR_DIR)/7_scan.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.0 \
 		openroad -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl
+
+# Picture of the floorplan with its pins and grid, before placement
+$(PNR_DIR)/floorplan.png: $(PNR_DIR)/5_grid.odb flow/picture.tcl
+	mkdir -p $(PNR_DIR)/runtime
+	chmod 700 $(PNR_DIR)/runtime
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(PNR_DIR))/runtime PDK_ROOT=$(PDK_ROOT) PNR_SETTINGS=$(PNR_SETTINGS) \
+		PNR_RESULTS=$(PNR_DIR) PNR_RTL=$(PNR_RTL) PICTURE_DEF=$(PNR_DIR)/5_grid.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.0 \
+		openroad -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl
+
+pnr-floorplan-picture: $(PNR_DIR)/floorplan.png
+
+.PHONY: pnr-floorplan-picture
 
 # Grid stage with the straps put back where they clip macro supply pins, which its via count must fail
 PNR_GRID_CASE ?= tests/cases/grid_strap_on_pin_end.tcl
@@ -133,8 +158,8 @@ $(PNR_DIR)/12_eco.odb: $(STAMPS)/pnr_eco.sum $(PNR_DIR)/11_final.odb
 # Stream of a routed stage, merged with the kit's cell and macro layouts by KLayout
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PNR_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-PNR_LAYOUTS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+	$(KIT_REF)/sg13g2_sram/lef/$(PNR_MACRO).lef
+PNR_LAYOUTS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(PNR_MACRO).gds
 PNR_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 $(PNR_DIR)/%.gds: $(PNR_DIR)/%.odb flow/gds.py
@@ -144,7 +169,7 @@ $(PNR_DIR)/%.gds: $(PNR_DIR)/%.odb flow/gds.py
 
 # Metal and Activ fill of the final stream, added in the top cell of the stream only
 PNR_FILL_DIR ?= $(PNR_DIR)
-PNR_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist
+PNR_MACROS = $(PNR_MACRO)
 PNR_FILL_CASE ?= tests/cases/fill_on_track.py
 PNR_FILL_OPTIONS ?=
 FILL_TRACKS = -rd def_file=$(PNR_DIR)/12_eco.def -rd tech_lef=$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -173,7 +198,7 @@ pnr-fill: $(PNR_FILL_DIR)/12_eco_fill.gds
 $(PNR_DIR)/route.png: $(PNR_DIR)/12_eco.odb flow/picture.tcl
 	mkdir -p $(PNR_DIR)/runtime
 	chmod 700 $(PNR_DIR)/runtime
-	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(PNR_DIR))/runtime PDK_ROOT=$(PDK_ROOT) \
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(PNR_DIR))/runtime PDK_ROOT=$(PDK_ROOT) PNR_SETTINGS=$(PNR_SETTINGS) \
 		PNR_RESULTS=$(PNR_DIR) PNR_RTL=$(PNR_RTL) PICTURE_DEF=$(PNR_DIR)/12_eco.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.0 \
 		openroad -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl
 
@@ -245,6 +270,23 @@ pnr-paths: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/report_paths.tcl
 	grep -h "^path \|^gate path " $(PNR_DIR)/paths_setup.log $(PNR_DIR)/paths_hold.log
 
 .PHONY: pnr-corners pnr-paths
+
+# A report script of the layout on one stage: make pnr-report PNR_REPORT_SCRIPT=SCRIPT PNR_CHECK_STAGE=STAGE
+PNR_REPORT_SCRIPT ?= flow/report_corners.tcl
+
+pnr-report: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb $(PNR_REPORT_SCRIPT)
+	PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) $(PNR_PLACE_RUN) \
+		-log $(PNR_DIR)/$(basename $(notdir $(PNR_REPORT_SCRIPT)))_$(PNR_CHECK_STAGE).log -exit $(PNR_REPORT_SCRIPT)
+
+.PHONY: pnr-report
+
+# Overflow of the first global route, before its repair: the router's first count of edges over capacity
+pnr-groute-overflow: $(PNR_DIR)/9_groute.odb
+	@line=$$(sed -n '/GRT-0096/q; /GRT-9010/p' $(PNR_DIR)/9_groute.log | head -1); \
+	if [ -n "$$line" ]; then echo "$(PNR_DIR) first global route: $$line"; \
+	else echo "$(PNR_DIR) first global route: no count of edges over capacity before its first congestion report"; exit 1; fi
+
+.PHONY: pnr-groute-overflow
 
 pnr-route: $(PNR_DIR)/12_eco.odb
 pnr-gds: $(PNR_DIR)/11_final.gds $(PNR_DIR)/12_eco.gds

@@ -38,9 +38,10 @@ set_thread_count [expr {[info exists env(TOOL_THREADS)] ? $env(TOOL_THREADS) : 4
 # Leave layout another 5% of every register path beyond the constraints' derate
 set_layout_estimate -figures {derate 0.05}
 
-# Constrain the top by its layout SDC, a unit alone by its period
+# Constrain the top by its layout SDC, a unit alone by its period. The SDC may read the shared constraints,
+# which a derivative's own constraints source from a folder below.
 if {[file exists $timing]} {
-    read_sdc -read_dir /opt/signoff $timing
+    read_sdc -read_dir /opt/signoff -read_dir constraints $timing
     set period {}
 } else {
     set period [list -period $timing]

@@ -28,7 +28,7 @@ SYNTH_SRAM ?= RM_IHPSG13_1P_512x64_c2_bm_bist
 
 synth: $(SYNTH_NETLIST)
 
-STAMP_INPUTS_synth = tools/synth.tcl tools/unit_area.tcl $(RTL_SOURCES) $(wildcard constraints/*.sdc) $(SYNTH_GATING)
+STAMP_INPUTS_synth = tools/synth.tcl tools/unit_area.tcl $(RTL_SOURCES) $(wildcard constraints/*.sdc) $(SYNTH_SDC) $(SYNTH_GATING)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	mkdir -p $(SYNTH_DIR)
