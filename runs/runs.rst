@@ -402,6 +402,16 @@ Area is the standard-cell area, macros aside.
      - 0
      - 851,008
      - record r38
+   * - r39
+     - d2fde72, release 1.3.1, all ten configurations
+     - one make signoff with --record on a clean clone (base and four ECOs at both grades), --release at both grades, handoff, views-compare, CI
+     - +0.819 at 8.695 ns, +0.124 at 8.000 ns (every configuration)
+     - 0.00
+     - +0.113
+     - 27 edges at global route (the 1.3 layout)
+     - 0
+     - 851,008
+     - record r39
    * - r40
      - 786cb26 (r37) against 5e3a1ef (r34), read only
      - the ring_clk trees of both routed layouts at slow, sinks by group, an in-memory resize
@@ -422,16 +432,6 @@ Area is the standard-cell area, macros aside.
      - n/a
      - 644,664 (synthesis, 8.695 ns)
      - record r41
-   * - r43
-     - a6854bd, the testbench's REVISION from a plusarg
-     - twelve runs on both designs in both simulators, loop gates and deep starts on the derivative, failing form, coverage and mutants by sign-off's checks alone
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - record r43
    * - r42
      - cefba24 with the derivative's flow in a work copy, floorplan stage only
      - synthesis at 8.695 ns, floorplan to grid, placement check's floorplan items, rule report, failing case
@@ -442,3 +442,13 @@ Area is the standard-cell area, macros aside.
      - n/a
      - 644,664 (synthesis)
      - record r42
+   * - r43
+     - a6854bd, the testbench's REVISION from a plusarg
+     - twelve runs on both designs in both simulators, loop gates and deep starts on the derivative, failing form, coverage and mutants by sign-off's checks alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - record r43
