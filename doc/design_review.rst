@@ -755,3 +755,59 @@ listed below with its fix and the test or run that covers it.
        the reload. No addition to the locked bench is needed, since no
        survivor can be seen at a port.
      - r35; r37 (the release run's count).
+   * - D1
+     - Sweep control does not fit in the derivative's west strip: at one
+       density the core would be 2,166 x 1,131 um (ratio 1.92), and at the
+       plan's outline the strip would reach 0.91 cell density; the plan's
+       height did not add up either.
+     - serious
+     - Sweep control is counted in the channel and left to the placement,
+       as in release 1.3. The floorplan stage sizes the regions from the
+       derivative's measured unit areas, every region at 0.571, and gives
+       a core of 1919.52 x 1228.50 um (ratio 1.56) and a die of 2,406,255
+       um2; the region table is in the specification before the trial.
+     - r42 (floorplan stage, placement check's floorplan items); the
+       densities after placement wait for the trial.
+   * - D2
+     - An early macro clock of 0.4 ns would break the 0.6 ns skew budget
+       that the clock check measures over every register and macro clock
+       pin.
+     - serious
+     - The read is judged first with no skew at the macros. With the
+       capture register fed straight from each macro's pins, synthesis
+       gives +0.594 ns at 8.695 ns with ideal clocks (the base: +1.224 ns
+       through its bank multiplexer); an early macro clock is used only if
+       the read still misses after the tree, and only within the 0.6 ns.
+     - r41 (synthesis figure); the read path after the tree and the clock
+       check's skew are the trial's, not yet run.
+   * - D3
+     - The derivative's REVISION fails the locked testbench, and changing
+       the testbench fails the lock everywhere.
+     - serious
+     - The expected REVISION comes from ``+revision`` (default 0x30) in a
+       patch to a copy of the testbench; all twelve runs pass on both
+       designs in both simulators, and the derivative's sign-off leaves out
+       the groups that run the testbench until the lock takes the patch.
+     - r43; ``make bench-revision-plusarg`` and its failing form.
+   * - D4
+     - Without ``--record``, six of release 1.3.1's ten sign-offs fail their
+       record check, since three ECOs' 115 MHz rows hold the 1.2 base's
+       figures and three 125 MHz ECOs have none.
+     - serious
+     - The one run used ``SIGNOFF_OPTIONS=--record``; it wrote all ten
+       configurations' rows, the runner found each of them afterwards, and
+       the base's rows came out equal to r37's. The ``--release`` runs
+       compared against them.
+     - r39.
+   * - D5
+     - Four slots with a 12 GiB gate can still use up 47 GiB, because the
+       runner reads free memory only when it starts a run and the DRC peaks
+       of sign-offs that start together overlap.
+     - serious
+     - The runner keeps each running job's planned peak reserved until it
+       ends and runs three slots. In the one run a sign-off peaked at 13.3
+       to 16.6 GiB on five cores, above the 12.5 GiB planned, and three
+       together at most 39.3 GiB with 8.9 GiB left free; later commits plan
+       17 GiB, which runs two sign-offs at once.
+     - r39 (the runner's summary and a separate watch of free memory).
+

@@ -1,11 +1,45 @@
 Swath deskew block release notes
 ================================
 
+Version 1.3.1
+-------------
+
+Version 1.3.1 of the swath deskew block is commit d2fde72 and the current
+release. Its design files and every layer of its layout are those of 1.3,
+and it is the first release of 1.3 signed off in one run: one ``make
+signoff SIGNOFF_OPTIONS=--record`` from a clean clone gave ``SIGNOFF PASS``
+for all ten configurations, the base and the revision, logic, enable and
+hold ECOs at 115 MHz and at 125 MHz, each with the kit's whole DRC deck,
+and ended with its own summary (run r39).
+
+What changed
+~~~~~~~~~~~~
+
+* The loop gate check also holds each row's row angle gate (open on the
+  column's angle load and in the eight cycles of a row offset reload after a
+  sweep start) and each lane's reciprocal gate (open with the history's).
+  Four failing cases hold each kind's enable open and shut.
+* ``make signoff``'s runner keeps each running job's planned peak memory
+  reserved until it ends and runs three slots of five cores.
+* The ECOs' 115 MHz records of revision, enable and hold now hold the 1.3
+  base's figures, and the 125 MHz logic, enable and hold ECOs have records.
+
+Figures
+~~~~~~~
+
+Every figure of the base at both grades equals release 1.3's (r37): setup
++0.819 ns at 115 MHz and +0.124 ns at 125 MHz, hold +0.113 ns, power
+41.40 mW and 44.95 mW, IR drop 0.129% and 0.140%, 52,236 placed cells, and
+the front-end checksum of the 1.3 record. Every ECO keeps those slacks and
+powers at both grades. Mutants: 28 of 30 at the base with the extra benches
+(26 of 30 by the design's own bench, the release bar), control 20 of 20.
+Each sign-off took 46 to 50 minutes on five cores and peaked at 13.3 to
+16.6 GiB.
+
 Version 1.3
 -----------
 
-Version 1.3 of the swath deskew block is commit 786cb26 and the current
-release. It adds a 125 MHz speed grade: one layout, built against 8.000 ns,
+Version 1.3 of the swath deskew block is commit 786cb26. It adds a 125 MHz speed grade: one layout, built against 8.000 ns,
 is signed off at 115 MHz with the limits of 1.2 and at 125 MHz with the
 125 MHz grade's limits (run r37). The function, ports, outline, pins,
 memories, lane count, clock gating and spare clusters are those of 1.2.

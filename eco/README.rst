@@ -52,11 +52,13 @@ change on one pin would only corrupt the stored pixels. The pin is therefore
 moved onto the output of its own register, which takes out the hold cells
 that the base's repair put on its path and opens a hold need at the macro.
 On the release 1.2 base all four reached ``SIGNOFF PASS`` with patches
-mapped by hand (run r30). On the release 1.3 base (commit 786cb26) the
-patches by query mapped with no edit, every ECO's build and own checks
-passed. Of their eight sign-offs in that commit's clean clone, revision
-at 125 MHz and logic at 115 MHz gave ``SIGNOFF PASS``, and the other six
-had not finished when the release landed (run r38). Release 1.2's patches serve commit bb93069 alone.
+mapped by hand (run r30). On the release 1.3 base the patches by query
+map with no edit. In the one ``make signoff`` run of release 1.3.1 (commit
+d2fde72, run r39), every ECO's build and own checks passed and all eight
+ECO sign-offs gave ``SIGNOFF PASS``, revision, logic, enable and hold each
+at 115 MHz and at 125 MHz, with their frozen tables and the kit's whole DRC
+deck, setup +0.819 ns and +0.124 ns and power 41.40 mW and 44.95 mW as the
+base. Release 1.2's patches serve commit bb93069 alone.
 
 Running an ECO
 --------------
