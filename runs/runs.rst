@@ -452,3 +452,14 @@ Area is the standard-cell area, macros aside.
      - n/a
      - n/a
      - record r43
+   * - r44
+     - the derivative's flow, four variants at placer seeds 1 to 5
+     - placement with scan, timing before and after the tree, the read path, the first global route
+     - -0.348 before the tree at worst, +0.259 after global route's repair (variant 4)
+     - n/a
+     - +0.100 (global route, slow)
+     - 0 edges at every seed (variant 4)
+     - n/a
+     - n/a
+     - record r44
+

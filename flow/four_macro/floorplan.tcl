@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
         dict set unit_area $pattern 0.0
     }
     dict set unit_area $pattern [expr {[dict get $unit_area $pattern] + $cell_area}]
-    if {$region in {lane channel held}} {
+    if {$region in {lane channel centre held}} {
         set region channel
     }
     dict set area $region [expr {[dict get $area $region] + $cell_area}]

@@ -120,6 +120,30 @@ if {[llength $held] != 64 * $macro_count} {
     fail "fixed [llength $held] capture registers, not [expr {64 * $macro_count}]"
 }
 
+# Keep the logic out of the column gaps beside both macro rows while it is placed. Each gap ends at the
+# core's edge, so every cell placed in it routes out through the channel's mouth, which then overflows at
+# some seeds. The spare clusters are placed there with the blockages lifted, and the blockages go once the
+# timing pass is done, since global routing counts them against the tracks above.
+foreach entry [swath_macros] {
+    lassign $entry inst bank lane
+    dict set gap_macro $bank $lane [$inst getBBox]
+}
+set gap_boxes {}
+foreach bank {0 1} {
+    lappend gap_boxes [list [[dict get $gap_macro $bank 0] xMax] [[dict get $gap_macro $bank 0] yMin] \
+        [[dict get $gap_macro $bank 1] xMin] [[dict get $gap_macro $bank 0] yMax]]
+}
+proc block_gaps {} {
+    global block gap_boxes
+    set blockages {}
+    foreach box $gap_boxes {
+        lappend blockages [odb::dbBlockage_create $block {*}$box]
+    }
+    return $blockages
+}
+set gap_blockages [block_gaps]
+puts "placement blockages over the column gaps: [lmap box $gap_boxes {lmap value $box {microns $value}}]"
+
 # Place once without timing, to see where the channel's shared units and the loose cells settle
 global_placement -density $placement_density
 
@@ -158,6 +182,15 @@ proc settled_region {inst} {
     }
     return $nearest
 }
+# Hold sweep control in a band at the channel's centre, between the loops of both lanes, whose column
+# strobe and presets it drives. Left to settle it spreads over 860 um of one half, and its strobe reaches
+# the far lane's loops through weak gates before repair.
+set centre_width [expr {$east_start - $west_end}]
+set centre_band [expr {int($centre_width * $control_band / 2)}]
+dict set region_boxes centre [list [expr {$middle - $centre_band}] [$core yMin] [expr {$middle + $centre_band}] [$core yMax]]
+set region [odb::dbRegion_create $block centre]
+odb::dbBox_create $region {*}[dict get $region_boxes centre]
+dict set regions centre $region
 set members {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} {
@@ -194,12 +227,45 @@ dict for {name region} $regions {
     odb::dbRegion_destroy $region
 }
 
+# Hold the status crossing's ring_clk registers beside the register ring, in the west strip north of the
+# channel, through the timing pass. Left free on release 1.3 they followed the sweep counters south, and the
+# ring_clk tree balanced every sink to the far branch that reached them.
+set flops [flop_cells]
+set status_ring {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match u_status.* [string map {\\ ""} [$inst getName]]] && [dict exists $flops $master]
+            && "ring_clk" in [sources [[$inst findITerm [dict get $flops $master]] getNet]]} {
+        lappend status_ring $inst
+    }
+}
+if {![llength $status_ring]} {
+    fail "found no ring_clk register of the status crossing"
+}
+set status_region [odb::dbRegion_create $block status_ring]
+odb::dbBox_create $status_region [$core xMin] [[dict get $macro_box 0 0] yMin] $west_end [$core yMax]
+foreach inst $status_ring {
+    $status_region addInst $inst
+}
+puts "status crossing: [llength $status_ring] ring_clk registers held in the west strip beside bank 0"
+
 # Add the spare clusters over every standard-cell area, fixed while the timing pass places the logic round them
+foreach blockage $gap_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 set spares [create_spares]
 foreach inst $spares {
     $inst setPlacementStatus FIRM
 }
+set gap_blockages [block_gaps]
 global_placement -timing_driven -incremental -density $placement_density
+foreach blockage $gap_blockages {
+    odb::dbBlockage_destroy $blockage
+}
+foreach inst [$status_region getRegionInsts] {
+    $status_region removeInst $inst
+}
+odb::dbRegion_destroy $status_region
 
 # Release the capture registers and spares, so that the tree and the repairs may move cells round them
 foreach inst [concat $held $spares] {

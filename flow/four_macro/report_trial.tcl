@@ -44,9 +44,11 @@ foreach entry [lsort -index 1 -integer [lsort -index 2 -integer [swath_macros]]]
     if {$path eq ""} {
         fail "no timed path through the read data of $name"
     }
+    # Read the macro's clock arrival at its pin, since the path's source latency holds only the source's
+    set macro_clock [expr {$tree_built ? [get_property [get_pins $name/A_CLK] arrival_max_rise] : 0.0}]
     puts [format "trial: %s read bank %d lane %d: slack %.3f ns into %s, data at %.3f ns, clock latency %.3f ns at the\
         macro and %.3f ns at the capture" $stage $bank $lane [expr {[$path slack] * 1e9}] \
         [get_full_name [$path pin]] [expr {[$path data_arrival_time] * 1e9}] \
-        [expr {[$path source_clk_latency] * 1e9}] [expr {[$path target_clk_delay] * 1e9}]]
+        $macro_clock [expr {[$path target_clk_delay] * 1e9}]]
     report_checks -through $outputs -path_delay max -format full_clock_expanded
 }

@@ -18,18 +18,20 @@ set least_regions {west 60.0 east 20.0 channel 160.0}
 set rows_per_lane [expr {8 / $lanes}]
 
 # Floorplan: units by region, first match wins. A lane's units, found by lane or row number (the number
-# divided by the last field), go to its half of the channel. Shared channel units go to the half where
+# divided by the last field), go to its half of the channel. Sweep control and the front's own glue, which
+# load both lanes' loops, go to a band at the channel's centre. Shared channel units go to the half where
 # their first placement leaves them, and the read capture registers are fixed under their macro's pins.
 set unit_regions [subst -nocommands -nobackslashes {
     {^u_front\.g_row(?:\[|_)(\d+)}                          lane    $rows_per_lane
-    {^u_front\.u_control\.}                                 channel 0
+    {^u_front\.u_control\.}                                 centre  0
+    {^u_front\._}                                           centre  0
     {^u_back\.g_lane\[(\d+)\]}                              lane    1
     {^u_back\.u_history\.g_row\[(\d+)\]}                    lane    $rows_per_lane
     {^u_back\.u_buffer\.g_bank\[\d+\]\.g_lane\[(\d+)\]}     lane    1
     {^u_back\.u_buffer\.g_row\[(\d+)\]}                     lane    $rows_per_lane
     {^u_back\.u_reader\.capture\[}                          held    0
     {^u_back\.(u_reader|u_queue)\.}                         east    0
-    {^u_back\.u_sequencer\.}                                west    0
+    {^u_back\.u_sequencer\.}                                channel 0
     {^u_back\.}                                             channel 0
     {.}                                                     west    0
 }]
@@ -37,3 +39,6 @@ set unit_regions [subst -nocommands -nobackslashes {
 # Placement
 set held_under_pins {^u_back\.u_reader\.capture\[}
 set capture_rows 2
+
+# Placement: width of the band that holds sweep control, a share of the channel's width
+set control_band 0.16
