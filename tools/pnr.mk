@@ -283,7 +283,9 @@ pnr-report: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb $(PNR_REPORT_SCRIPT)
 # Overflow of the first global route, before its repair: the router's first count of edges over capacity
 pnr-groute-overflow: $(PNR_DIR)/9_groute.odb
 	@line=$$(sed -n '/GRT-0096/q; /GRT-9010/p' $(PNR_DIR)/9_groute.log | head -1); \
+	total=$$(sed -n '/GRT-0096/,$$p' $(PNR_DIR)/9_groute.log | awk '$$1 == "Total" {print $$NF; exit}'); \
 	if [ -n "$$line" ]; then echo "$(PNR_DIR) first global route: $$line"; \
+	elif [ "$$total" = "0" ]; then echo "$(PNR_DIR) first global route: no GRT-9010 line, and its first congestion report totals 0, so 0 gcell edges exceed the adjusted capacity"; \
 	else echo "$(PNR_DIR) first global route: no count of edges over capacity before its first congestion report"; exit 1; fi
 
 .PHONY: pnr-groute-overflow
