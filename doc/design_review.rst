@@ -766,8 +766,9 @@ listed below with its fix and the test or run that covers it.
        derivative's measured unit areas, every region at 0.571, and gives
        a core of 1919.52 x 1228.50 um (ratio 1.56) and a die of 2,406,255
        um2; the region table is in the specification before the trial.
-     - r42 (floorplan stage, placement check's floorplan items); the
-       densities after placement wait for the trial.
+     - r42 (floorplan stage); r44 (five seeds); r45 (routed trial: west
+       strip 0.490, channel 0.642, east strip 0.641 after routing, at most
+       0.68, core ratio 1.51).
    * - D2
      - An early macro clock of 0.4 ns would break the 0.6 ns skew budget
        that the clock check measures over every register and macro clock
@@ -778,8 +779,10 @@ listed below with its fix and the test or run that covers it.
        gives +0.594 ns at 8.695 ns with ideal clocks (the base: +1.224 ns
        through its bank multiplexer); an early macro clock is used only if
        the read still misses after the tree, and only within the 0.6 ns.
-     - r41 (synthesis figure); the read path after the tree and the clock
-       check's skew are the trial's, not yet run.
+     - r41 (synthesis figure); r44 (after the tree, no skew at the macros:
+       +0.262 to +0.396 ns at five seeds, no early macro clock given); r45
+       (the routed trial's clock check: ``core_clk`` skew 0.605 ns at slow,
+       5 ps over the 0.6 ns, from the tree alone; open).
    * - D3
      - The derivative's REVISION fails the locked testbench, and changing
        the testbench fails the lock everywhere.

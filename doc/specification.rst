@@ -1175,6 +1175,15 @@ capture, the encoder tracker, the reciprocal unit, the angle normalizer, the
 bank sequencer, the resets, the crossings and the register ring. The east
 strip holds the bank select, the reversal and the output queue.
 
+The placement holds sweep control and the front's own glue logic (the cells
+of the front end outside its units) in a band at the channel's centre, 16%
+of the channel's width, between the loops of both lanes, whose column strobe
+and presets they drive. The bank sequencer settles in the channel between
+sweep control and the reader. Both column gaps are blocked while the cells
+are placed, because each ends at the core's edge and every cell in it routes
+out through the channel's mouth, and the status crossing's ``ring_clk``
+registers are held beside bank 0 in the west strip (r44).
+
 Sizing the regions
 """"""""""""""""""
 
@@ -1231,6 +1240,11 @@ Release 1.3's figures come from its netlist placed with this floorplan's
 region rules, with pairs 0 and 1 standing in for the four 1024x64 macros. The
 outline is sized from the unit areas at every run until the derivative's RTL
 freeze, when the recorded outline is frozen and its die joins the limits.
+Since r44 the front's glue (14,541 um2) and the bank sequencer (3,331 um2)
+count in the channel, so the regions of the routed trial (r45) are a west
+strip of 191.04 um, a channel of 574.48 um and an east strip of 89.60 um at
+0.571, a core of 1889.76 x 1247.40 um (ratio 1.51) and a die of 1905.12 x
+1262.52 um (2,405,252 um2). The table by unit below is r42's.
 
 By unit, at the floorplan stage of r42:
 
@@ -1246,7 +1260,7 @@ swath buffer shared logic and written ranges    channel   37,077
 read capture registers                          channel   16,257
 macro control                                   channel   3,981
 input capture, tracker, reciprocal, normalizer, west      150,624
-resets, crossings, register ring
+resets, crossings, register ring, front glue
 bank sequencer                                  west      3,331
 line reader and output queue                    east      63,675
 =============================================== ========= ============
