@@ -462,4 +462,14 @@ Area is the standard-cell area, macros aside.
      - n/a
      - n/a
      - record r44
+   * - r45
+     - 002c43e, the derivative routed at the flow's seed
+     - layout to a filled stream, sign-off without the testbench groups, own checks
+     - +0.258 (8.695 ns, sign-off)
+     - 0.00
+     - +0.121
+     - 0 edges at the first global route
+     - 0
+     - 806,078
+     - record r45
 
