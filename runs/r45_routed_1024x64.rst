@@ -73,6 +73,20 @@ The ``ring_clk`` tree, with the status crossing held beside bank 0 (r44),
 has a mean arrival of 1.064 ns with the port's driver against 1.408 ns on
 the eight-macro block (r39).
 
+Clean clone
+-----------
+
+A clean clone of 51e71af, with its build folder empty, rebuilt the
+derivative with ``make DESIGN=swath_deskew_1024x64 pnr-fill`` (eight
+threads) to the same DEF at every stage from the floorplan to the REVISION
+ties and the same routed netlist as this run. In the same clone the
+eight-macro block (``make pnr-fill front-end-check``, four threads) gave the
+same synthesized and routed netlists as the release 1.3.1 run (r39), and the
+front-end layers of its filled stream equal the 1.3 record::
+
+    comparing with 6 layers of runs/front_end.sha256
+    PASS: the 6 front-end layers equal the recorded base
+
 RTL freeze proposal
 -------------------
 
