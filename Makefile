@@ -191,21 +191,23 @@ integration-tables-failing: $(INTEGRATION_CASE)
 # SIGNOFF PASS.
 # The runs go side by side on slots of SIGNOFF_SLOT cores: the base's two first, then each ECO's build
 # and own checks, and its two sign-offs once those pass. Each log lies beside its run's folder, and the
-# summary gives every verdict with each run's time and peak memory. On five cores a whole sign-off peaked
-# at 13.3 to 16.6 GiB in the release 1.3.1 run (its own process near 7 GiB, several DRC decks of 1 to
-# 2.7 GiB at once), late in its DRC, and an ECO's build and own checks at 2.3 GiB. Each job's planned peak
-# (SIGNOFF_PEAK_GIB, by kind) stays reserved, less what it already holds, until the job ends, and a job
-# starts only while free memory less those reserves leaves its own planned peak and SIGNOFF_MARGIN_GIB.
-# With 17 GiB a sign-off that admits two sign-offs and a build at once on the 47 GiB machine, on three
-# slots of five cores.
+# summary gives every verdict with each run's time and peak memory, and SIGNOFF_SAMPLES each job's
+# memory every 20 seconds. A job starts only if the planned memory of the running jobs and its own stays
+# within free memory, what they hold and SIGNOFF_MARGIN_GIB over its whole run. SIGNOFF_PROFILE_GIB plans
+# each kind as {early late after length}: a sign-off holds its early figure until its DRC begins, about
+# half an hour in, and its late figure to its end. On five cores the release 1.3.1 run's sign-offs took
+# 46 to 50 min and peaked at 13.3 to 16.6 GiB late in their DRC, with three slots using at most 39.3 GiB
+# together, and an ECO's build and own checks took 13 to 14 min at 2.3 GiB. Three sign-offs then run
+# at once as long as no more than two are in their DRC. make signoff-plan prints the plan.
 # Give SIGNOFF_OPTIONS=--record on a new base, since the record check compares the figures with
 # runs/signoff.csv. Every run then writes its rows into that one file, so the runner checks at the end
 # that each run's figures stand there, and a lost row fails the target.
 SIGNOFF_CORES ?= 0-14
 SIGNOFF_SLOT ?= 5
 SIGNOFF_SLOTS ?= 3
-SIGNOFF_PEAK_GIB ?= signoff 17 step 3
-SIGNOFF_MARGIN_GIB ?= 4
+SIGNOFF_PROFILE_GIB ?= signoff {7 17 30 55} step {3 3 0 20}
+SIGNOFF_MARGIN_GIB ?= 3
+SIGNOFF_SAMPLES ?= build/signoff_memory.txt
 SIGNOFF_RECORD := runs/signoff.csv
 SIGNOFF_OPTIONS ?=
 SIGNOFF_JOBS := build/signoff_jobs.txt
@@ -217,8 +219,8 @@ signoff: signoff-own pnr-gds pnr-fill pnr-fill-check pnr-fill-check-failing fron
 	signoff-jobs
 	status=0; \
 	tclsh scripts/side_by_side.tcl -cores $(SIGNOFF_CORES) -slot $(SIGNOFF_SLOT) -slots "$(SIGNOFF_SLOTS)" \
-		-peak-gib "$(SIGNOFF_PEAK_GIB)" -margin-gib $(SIGNOFF_MARGIN_GIB) -jobs $(SIGNOFF_JOBS) \
-		-record $(SIGNOFF_RECORD) || status=$$?; \
+		-profile-gib "$(SIGNOFF_PROFILE_GIB)" -margin-gib $(SIGNOFF_MARGIN_GIB) -jobs $(SIGNOFF_JOBS) \
+		-samples $(SIGNOFF_SAMPLES) -record $(SIGNOFF_RECORD) || status=$$?; \
 	$(if $(filter --record,$(SIGNOFF_OPTIONS)),$(MAKE) --no-print-directory signoff-record-failing || status=1, \
 		echo "signoff: the runs do not record, so no rows of $(SIGNOFF_RECORD) were checked"); \
 	$(MAKE) --no-print-directory handoff && exit $$status
@@ -245,7 +247,12 @@ signoff-jobs:
 	} > $(SIGNOFF_JOBS)
 	@echo "signoff: $$(wc -l < $(SIGNOFF_JOBS)) runs listed in $(SIGNOFF_JOBS)"
 
-.PHONY: signoff-jobs signoff-record-failing
+# The runner's plan on paper, from each kind's planned length and memory and the free memory now
+signoff-plan: signoff-jobs
+	tclsh scripts/side_by_side.tcl -cores $(SIGNOFF_CORES) -slot $(SIGNOFF_SLOT) -slots "$(SIGNOFF_SLOTS)" \
+		-profile-gib "$(SIGNOFF_PROFILE_GIB)" -margin-gib $(SIGNOFF_MARGIN_GIB) -jobs $(SIGNOFF_JOBS) -plan-only 1
+
+.PHONY: signoff-jobs signoff-record-failing signoff-plan
 
 # Front-end layers of the filled stream against the recorded base, and a stream with one cell moved,
 # which the check must fail. Record the base's stream once for each base-layer release, with make

@@ -1,7 +1,8 @@
 # Sign-offs side by side
 
 # Read the options
-array set option {-cores 0-14 -slot 3 -slots "" -margin-gib 4 -peak-gib {signoff 17 step 3} -jobs "" -record "" -record-only 0 -record-edit ""}
+array set option {-cores 0-14 -slot 3 -slots "" -margin-gib 3 -profile-gib {signoff {7 17 30 55} step {3 3 0 20}}
+    -jobs "" -record "" -record-only 0 -record-edit "" -samples "" -plan-only 0}
 array set option $argv
 
 proc say {message} {
@@ -111,25 +112,44 @@ proc gib {kib} {
     return [format %.1f [expr {$kib / 1048576.0}]]
 }
 
-# The memory a job of a kind may reach, in KiB. A sign-off reaches its peak late, in its DRC, so a run
-# that has started keeps the rest of its planned peak reserved until it ends, and a job starts only while
-# free memory less every running job's reserve leaves its own planned peak and the margin.
-proc planned_kib {kind} {
+# Planned memory of a job of a kind, in KiB, at a minute of its run: {early late after length} in GiB
+# and minutes. A sign-off holds its early figure until its DRC, about half an hour in, and its late
+# figure from then to its end. A running job is taken to run to its planned length, or ten minutes more
+# once it has passed that.
+proc profile {kind} {
     global option
-    if {![dict exists $option(-peak-gib) $kind]} {
-        say "FAIL: no planned peak for jobs of kind $kind (-peak-gib $option(-peak-gib))"
+    if {![dict exists $option(-profile-gib) $kind] || [llength [dict get $option(-profile-gib) $kind]] != 4} {
+        say "FAIL: no planned memory for jobs of kind $kind (-profile-gib $option(-profile-gib))"
         exit 1
     }
-    return [expr {wide([dict get $option(-peak-gib) $kind] * 1048576)}]
+    return [dict get $option(-profile-gib) $kind]
 }
 
-proc reserved_kib {running} {
-    global job
-    set reserved 0
-    foreach name $running {
-        incr reserved [expr {max(0, [planned_kib $job($name,kind)] - $job($name,now))}]
+proc planned_kib {kind minute} {
+    lassign [profile $kind] early late after length
+    return [expr {wide(($minute < $after ? $early : $late) * 1048576)}]
+}
+
+proc planned_end {kind elapsed} {
+    return [expr {max([lindex [profile $kind] 3], $elapsed + 10)}]
+}
+
+# Highest planned use, in KiB, of the running jobs ({kind elapsed now} each) and a new job of a kind over
+# the new job's run. A running job never counts below what it holds now.
+proc planned_total_kib {running kind} {
+    set worst 0
+    for {set minute 0} {$minute <= [lindex [profile $kind] 3]} {incr minute} {
+        set total [planned_kib $kind $minute]
+        foreach entry $running {
+            lassign $entry other elapsed now
+            set at [expr {$elapsed + $minute}]
+            if {$at <= [planned_end $other $elapsed]} {
+                incr total [expr {max([planned_kib $other $at], $now)}]
+            }
+        }
+        set worst [expr {max($worst, $total)}]
     }
-    return $reserved
+    return $worst
 }
 
 # Judge a finished job from its exit status and, for a sign-off, its verdict line
@@ -262,9 +282,59 @@ if {$option(-record-only)} {
     exit 0
 }
 
-# Every kind of job needs a planned peak
+# Every kind of job needs a planned memory
 foreach name $order {
-    planned_kib $job($name,kind)
+    profile $job($name,kind)
+}
+set profiles [join [lmap {kind plan} $option(-profile-gib) {
+    lassign $plan early late after length
+    string cat "$kind $early GiB, $late GiB from minute $after, $length min"
+}] {; }]
+
+# Plan the run on paper: each job takes its planned length and memory, and starts as the runner would
+# start it, from the free memory now
+if {$option(-plan-only)} {
+    set capacity [available_kib]
+    set free_slots [llength $slots]
+    set minute 0
+    foreach name $order {
+        set job($name,state) waiting
+    }
+    set planned_peak 0
+    while {[llength [lmap name $order {expr {$job($name,state) ne "passed" ? $name : [continue]}}]]} {
+        foreach name $order {
+            if {$job($name,state) eq "running" && $minute - $job($name,begin) >= [lindex [profile $job($name,kind)] 3]} {
+                set job($name,state) passed
+                incr free_slots
+            }
+        }
+        foreach name $order {
+            if {$job($name,state) ne "waiting" || !$free_slots} {
+                continue
+            }
+            if {[llength [lmap before $job($name,after) {expr {$job($before,state) ne "passed" ? $before : [continue]}}]]} {
+                continue
+            }
+            set running [lmap other $order {expr {$job($other,state) eq "running" ?
+                [list $job($other,kind) [expr {$minute - $job($other,begin)}] 0] : [continue]}}]
+            set total [planned_total_kib $running $job($name,kind)]
+            if {$total + wide($option(-margin-gib) * 1048576) > $capacity} {
+                break
+            }
+            set planned_peak [expr {max($planned_peak, $total)}]
+            set job($name,state) running
+            set job($name,begin) $minute
+            incr free_slots -1
+            puts [format "  plan: %-22s starts at %3d min" $name $minute]
+        }
+        incr minute
+        if {$minute > 24 * 60} {
+            say "FAIL: the plan does not end within a day"
+            exit 1
+        }
+    }
+    say "plan: [llength $order] jobs end after [expr {$minute - 1}] min, at most [gib $planned_peak] GiB planned, [gib $capacity] GiB free now; $profiles; margin $option(-margin-gib) GiB"
+    exit 0
 }
 
 # Start waiting jobs in order while slots and memory allow, and collect finished ones
@@ -272,7 +342,12 @@ set free $slots
 set peak_total 0
 set lowest_available [available_kib]
 set last_sample 0
-say "planned peaks: [join [lmap {kind size} $option(-peak-gib) {string cat "$kind $size GiB"}] {, }], margin $option(-margin-gib) GiB, [gib [available_kib]] GiB free"
+set samples ""
+if {$option(-samples) ne ""} {
+    set samples [open $option(-samples) w]
+    puts $samples "time job minute kib"
+}
+say "planned memory: $profiles; margin $option(-margin-gib) GiB; [gib [available_kib]] GiB free"
 while 1 {
     set running [lmap name $order {expr {$job($name,state) eq "running" ? $name : [continue]}}]
     foreach name $running {
@@ -323,12 +398,18 @@ while 1 {
             set job($other,peak) [expr {max($job($other,peak), $job($other,now))}]
         }
         set available [available_kib]
-        set reserved [reserved_kib $running]
-        set needed [expr {[planned_kib $job($name,kind)] + wide($option(-margin-gib) * 1048576)}]
-        if {$available - $reserved < $needed} {
+        set held 0
+        set entries {}
+        foreach other $running {
+            incr held $job($other,now)
+            lappend entries [list $job($other,kind) [expr {([clock seconds] - $job($other,start)) / 60}] $job($other,now)]
+        }
+        set total [planned_total_kib $entries $job($name,kind)]
+        set capacity [expr {$available + $held - wide($option(-margin-gib) * 1048576)}]
+        if {$total > $capacity} {
             if {![info exists job($name,held)]} {
                 set job($name,held) 1
-                say "$name: held, [gib $available] GiB free less [gib $reserved] GiB reserved for the running jobs' peaks leaves less than its [gib [planned_kib $job($name,kind)]] GiB and the [gib [expr {wide($option(-margin-gib) * 1048576)}]] GiB margin"
+                say "$name: held, the running jobs and it would reach [gib $total] GiB by plan, above the [gib $capacity] GiB that free memory and what they hold leave beside the margin"
             }
             break
         }
@@ -344,7 +425,7 @@ while 1 {
         set job($name,pid) [exec taskset -c $slot sh -c $script &]
         set job($name,state) running
         set job($name,now) 0
-        say "$name: started on cores $slot, [gib $available] GiB free, [gib $reserved] GiB reserved, log $job($name,log)"
+        say "$name: started on cores $slot, [gib $available] GiB free, [gib $total] GiB planned at most, log $job($name,log)"
     }
 
     # Sample memory every 20 seconds
@@ -357,6 +438,12 @@ while 1 {
             set job($name,now) $kib
             set job($name,peak) [expr {max($job($name,peak), $kib)}]
             incr total $kib
+            if {$samples ne ""} {
+                puts $samples "[clock format [clock seconds] -format %H:%M:%S -gmt 1] $name [expr {([clock seconds] - $job($name,start)) / 60}] $kib"
+            }
+        }
+        if {$samples ne ""} {
+            flush $samples
         }
         set peak_total [expr {max($peak_total, $total)}]
         set available [available_kib]
@@ -382,8 +469,8 @@ foreach name $order {
     }
 }
 foreach name $order {
-    if {$job($name,peak) > [planned_kib $job($name,kind)]} {
-        say "note: $name reached [gib $job($name,peak)] GiB, above the [gib [planned_kib $job($name,kind)]] GiB planned for a $job($name,kind) job"
+    if {$job($name,peak) > [planned_kib $job($name,kind) 1000000]} {
+        say "note: $name reached [gib $job($name,peak)] GiB, above the [gib [planned_kib $job($name,kind) 1000000]] GiB planned for a $job($name,kind) job"
     }
 }
 set misses [expr {$option(-record) eq "" ? 0 : [check_record]}]
