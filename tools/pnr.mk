@@ -25,7 +25,7 @@ PNR_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PNR_RESULTS=$(PNR_DIR) PNR
 	PNR_RTL=$(PNR_RTL) PNR_THREADS=$(PNR_THREADS) PNR_OUTLINE=$(PNR_OUTLINE) PNR_SETTINGS=$(PNR_SETTINGS) \
 	PNR_PLACE_HOOK=$(PNR_PLACE_HOOK)
 PNR_RUN = $(PNR_ENV) $(PNR_EXE) -threads $(PNR_THREADS) -no_splash
-PNR_COMMON := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc) $(PNR_SDC) $(wildcard flow/outline.tcl) $(PNR_SETTINGS)
+PNR_COMMON := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc) $(PNR_SDC) $(wildcard $(PNR_OUTLINE)) $(PNR_SETTINGS)
 
 # Each stage reruns when its script or the common settings change in content
 STAMP_INPUTS_pnr_floorplan = $(PNR_FLOORPLAN_SCRIPT) $(PNR_COMMON)
