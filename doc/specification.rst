@@ -1094,7 +1094,7 @@ its stream must have the checksum recorded at the release.
 Derivative with four 1024x64 macros
 -----------------------------------
 
-The derivative (``swath_deskew_1024x64``, release 1.4 in progress) replaces
+The derivative (``swath_deskew_1024x64``, release 1.4) replaces
 the eight 512x64 macros with four ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
 (784.48 x 336.46 um). Its function, ports, cycles, register map, lane count,
 clock gating, spare clusters and manufacturability rules are those of the
@@ -1309,5 +1309,16 @@ The grid (TopMetal1 straps and the macro grid), the reserved Metal5 tracks
 150 um of every cell, the scan chains, the REVISION ties and the
 manufacturability rules follow the block above, with every object found by
 query. The sign-off limits are those of the 115 MHz grade (power at most
-43.0 mW, IR drop at most 2%); the die goal is the eight-macro block's die
-until the derivative's RTL freeze, when its own outline replaces it.
+43.0 mW, IR drop at most 2%), with a die goal of its own.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen from release 1.4 on: the files of
+``rtl/four_macro/`` and the shared files that its design description names,
+as of the freeze. The outline is fixed at the die of r45,
+1905.12 x 1262.52 um (2,405,252 um2, ratio 1.51, a core of
+1889.76 x 1247.40 um, 55.9% utilization at the first placement of the scan
+netlist), and the sign-off limits hold the die to at most 2,406,000 um2. An
+RTL change after the freeze needs a reason from a report, a review or a
+failing test, and its commit names that reason.

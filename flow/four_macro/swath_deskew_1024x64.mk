@@ -13,12 +13,11 @@ DFT_DIR := $(FOUR_MACRO_BUILD)/dft_1024x64
 PNR_DIR := $(FOUR_MACRO_BUILD)/pnr_1024x64
 PNR_RTL = $(PNR_DIR)/rtl
 
-# Layout settings, scripts and constraints at 115 MHz. The outline is sized from the unit areas until the
-# derivative's RTL freeze.
+# Layout settings, scripts and constraints at 115 MHz, with the outline frozen at the derivative's RTL freeze
 SYNTH_SDC := constraints/four_macro/swath_deskew_1024x64_flow.sdc
 PNR_SDC := $(SYNTH_SDC)
 PNR_SETTINGS := flow/four_macro/settings.tcl
-PNR_OUTLINE := sized
+PNR_OUTLINE := flow/four_macro/outline.tcl
 PNR_FLOORPLAN_SCRIPT := flow/four_macro/floorplan.tcl
 PNR_PINS_SCRIPT := flow/four_macro/pins.tcl
 PNR_PLACE_SCRIPTS = flow/four_macro/place.tcl flow/spares.tcl flow/four_macro/spare_areas.tcl $(PNR_PLACE_HOOK)
