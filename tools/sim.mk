@@ -28,6 +28,31 @@ reset-random-failing:
 	grep -q "^reset random: FAIL .*OFFSET" $(RESET_RANDOM_DIR)/failing/reset_random.log
 	@echo "reset random: the offsets without their reset were found"
 
+# The same resets on the derivative, whose REVISION holds base-layer release 4
+RESET_RANDOM_1024X64_DIR := $(RESET_RANDOM_DIR)/1024x64
+SIMULATE_RANDOM_START_1024X64 = $(SIMULATE) --two-state=random:$$seed --two-state-module swath_deskew --two-state-no-assert \
+	-f designs/swath_deskew_1024x64.f tests/reset_random_tb.sv --top reset_random_tb --seed $$seed +release=4
+
+reset-random-1024x64:
+	@mkdir -p $(RESET_RANDOM_1024X64_DIR)
+	@for kind in core ring both; do for seed in $(RESET_RANDOM_SEEDS); do \
+		log=$(RESET_RANDOM_1024X64_DIR)/$$kind.$$seed.log; \
+		$(SIMULATE_RANDOM_START_1024X64) +reset=$$kind > $$log 2>&1; status=$$?; \
+		grep "^reset random: $$kind reset" $$log; \
+		if [ $$status -ne 0 ] || ! grep -q "^reset random: PASS" $$log; then tail -20 $$log; exit 1; fi; \
+	done; done
+
+# The derivative's row offsets without their ring reset, which the check must find
+reset-random-1024x64-failing:
+	@rm -rf $(RESET_RANDOM_1024X64_DIR)/failing && mkdir -p $(RESET_RANDOM_1024X64_DIR)/failing
+	@cp -r rtl designs tb tests $(RESET_RANDOM_1024X64_DIR)/failing/
+	patch -p1 -d $(RESET_RANDOM_1024X64_DIR)/failing -i $(abspath tests/cases/reset_random_offset_1024x64.patch)
+	cd $(RESET_RANDOM_1024X64_DIR)/failing && seed=1 && ! $(SIMULATE_RANDOM_START_1024X64) +reset=ring > reset_random.log 2>&1
+	grep -q "^reset random: FAIL .*OFFSET" $(RESET_RANDOM_1024X64_DIR)/failing/reset_random.log
+	@echo "reset random 1024x64: the offsets without their reset were found"
+
+.PHONY: reset-random-1024x64 reset-random-1024x64-failing
+
 # Every run of the design's bench at the 125 MHz grade's period, as sign-off's 125 MHz configuration runs it.
 # The runs and their checks are the locked testbench's own, so no failing case goes with this target.
 BENCH_125_PERIOD := 8.000
@@ -82,17 +107,31 @@ bench-speed-limit-failing:
 .PHONY: reset-random reset-random-failing bench-failing bench-refresh-failing bench-reset-zero-failing
 .PHONY: bench-resend-failing bench-restart-failing bench-history-failing bench-speed-limit-failing
 
-# Enable duty of the register groups in the sustained run, with the counters bound into the unchanged testbench
+# Enable duty of the register groups in the sustained run, with the counters bound into the unchanged testbench.
+# A derivative names its own counters, sources and run in its make include.
 DUTY_DIR ?= build/power
+DUTY_COUNTERS ?= tb/enable_duty.sv
+DUTY_SIMULATE_BENCH ?= $(SIMULATE_BENCH)
+DUTY_RUN ?= +run=sustained
 
 enable-duty:
 	@mkdir -p $(DUTY_DIR)
-	$(SIMULATE_BENCH) tb/enable_duty.sv +run=sustained +period_ns=8.695 > $(DUTY_DIR)/enable_duty.log 2>&1 \
+	$(DUTY_SIMULATE_BENCH) $(DUTY_COUNTERS) $(DUTY_RUN) +period_ns=8.695 > $(DUTY_DIR)/enable_duty.log 2>&1 \
 		|| { tail -20 $(DUTY_DIR)/enable_duty.log; exit 1; }
 	grep -q "^BENCH PASS" $(DUTY_DIR)/enable_duty.log
 	@grep "^duty:" $(DUTY_DIR)/enable_duty.log
 
-.PHONY: enable-duty
+# The other memory organization's counters, which name a swath buffer level that these sources lack and
+# must not build
+DUTY_OTHER_COUNTERS ?= tests/four_macro/enable_duty.sv
+DUTY_OTHER_LEVEL ?= g_lane
+
+enable-duty-failing:
+	@mkdir -p $(DUTY_DIR)
+	! $(DUTY_SIMULATE_BENCH) $(DUTY_OTHER_COUNTERS) $(DUTY_RUN) +period_ns=8.695 > $(DUTY_DIR)/enable_duty_failing.log 2>&1
+	grep "error: $(DUTY_OTHER_LEVEL) is not declared" $(DUTY_DIR)/enable_duty_failing.log
+
+.PHONY: enable-duty enable-duty-failing
 
 # Registers that must hold while their load enable is low, each loaded wrongly in a copy of the RTL,
 # and the stall run without its last-word stalls
@@ -224,28 +263,28 @@ bench-deep-starts-failing:
 
 .PHONY: bench-deep-starts bench-deep-starts-failing
 
-# The testbench with its expected REVISION taken from +revision, in a copy of tb/, until the testbench is locked
-# with it. Every run of both memory organizations at the functional period, in this simulator and in its Verilator mode,
-# which sign-off's bench check runs. The derivative runs with +revision=40, the eight-macro block with the default.
-BENCH_REVISION_DIR ?= build/bench_revision
-BENCH_REVISION_PATCH := tests/cases/bench_revision_plusarg.patch
-BENCH_REVISION_TB := $(BENCH_REVISION_DIR)/tb/swath_deskew_tb.sv
-BENCH_REVISION_PERIOD := 8.695
+# Every run of both memory organizations at the functional period, in this simulator and in its Verilator mode,
+# which sign-off's bench check runs. The derivative's runs are those of its design description, which pass
+# +revision=40, and the eight-macro block runs with the testbench's default REVISION.
+BENCH_ORGANIZATIONS_DIR ?= build/bench_organizations
+BENCH_ORGANIZATIONS_PERIOD := 8.695
+DERIVATIVE_DESIGN := designs/swath_deskew_1024x64.json
 DERIVATIVE_FILES := designs/swath_deskew_1024x64.f
+BENCH_1024X64_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(DERIVATIVE_DESIGN)'))['bench']['plusargs']))")
 BENCH_BUILD_JOBS ?= 4
 VERILATE_BENCH = $(VERILATE) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_BUILD_JOBS)
 
-BENCH_512X64_SOURCES = -f tb/swath_deskew.f model/swath_deskew_model.sv $(BENCH_REVISION_TB)
-BENCH_1024X64_SOURCES = -f $(DERIVATIVE_FILES) model/swath_deskew_model.sv $(BENCH_REVISION_TB)
+BENCH_512X64_SOURCES = -f tb/swath_deskew.f model/swath_deskew_model.sv tb/swath_deskew_tb.sv
+BENCH_1024X64_SOURCES = -f $(DERIVATIVE_FILES) model/swath_deskew_model.sv tb/swath_deskew_tb.sv
 LOOP_GATES_1024X64_SOURCES = $(BENCH_1024X64_SOURCES) tests/loop_gates.sv
 DEEP_STARTS_1024X64_SOURCES = -f $(DERIVATIVE_FILES) model/swath_deskew_model.sv tests/deep_starts_tb.sv
 
-# Runs of one bench, each with its verdict and cycles: $(call bench_revision_runs,NAME,COMMAND,RUNS,PLUSARGS)
-define bench_revision_runs
-	@mkdir -p $(BENCH_REVISION_DIR)/$(1)
+# Runs of one bench, each with its verdict and cycles: $(call bench_organization_runs,NAME,COMMAND,RUNS)
+define bench_organization_runs
+	@mkdir -p $(BENCH_ORGANIZATIONS_DIR)/$(1)
 	@failed=""; for run in $(3); do \
-		log=$(BENCH_REVISION_DIR)/$(1)/$$run.log; \
-		$(2) $$(echo $$run | tr ',' ' ') $(4) +period_ns=$(BENCH_REVISION_PERIOD) > $$log 2>&1; status=$$?; \
+		log=$(BENCH_ORGANIZATIONS_DIR)/$(1)/$$run.log; \
+		$(2) $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_ORGANIZATIONS_PERIOD) > $$log 2>&1; status=$$?; \
 		cycles=$$(sed -n 's/^PROGRESS [^:]*: \([0-9]*\) cycles, .*/\1/p' $$log | tail -1); \
 		if [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; \
 		then echo "$(1): $$run: PASS, $$cycles cycles"; \
@@ -254,70 +293,68 @@ define bench_revision_runs
 	if [ -n "$$failed" ]; then echo "$(1): failed in$$failed"; exit 1; fi
 endef
 
-# Build a bench in Verilator as $(BENCH_REVISION_DIR)/NAME/obj/bench: $(call verilate_bench,NAME,SOURCES,TOP)
+# Build a bench in Verilator as $(BENCH_ORGANIZATIONS_DIR)/NAME/obj/bench: $(call verilate_bench,NAME,SOURCES,TOP)
 define verilate_bench
-	@mkdir -p $(BENCH_REVISION_DIR)/$(1)
+	@mkdir -p $(BENCH_ORGANIZATIONS_DIR)/$(1)
 	@echo "$(1): building"
-	$(VERILATE_BENCH) --top-module $(3) --Mdir $(BENCH_REVISION_DIR)/$(1)/obj -o bench $(2) \
-		> $(BENCH_REVISION_DIR)/$(1)/build.log 2>&1 || { tail -20 $(BENCH_REVISION_DIR)/$(1)/build.log; exit 1; }
+	$(VERILATE_BENCH) --top-module $(3) --Mdir $(BENCH_ORGANIZATIONS_DIR)/$(1)/obj -o bench $(2) \
+		> $(BENCH_ORGANIZATIONS_DIR)/$(1)/build.log 2>&1 || { tail -20 $(BENCH_ORGANIZATIONS_DIR)/$(1)/build.log; exit 1; }
 endef
 
-bench-revision-plusarg-copy:
-	rm -rf $(BENCH_REVISION_DIR)/tb && mkdir -p $(BENCH_REVISION_DIR)
-	cp -r tb $(BENCH_REVISION_DIR)/
-	patch -p1 -d $(BENCH_REVISION_DIR) -i $(abspath $(BENCH_REVISION_PATCH))
+bench-organizations-derivative:
+	@test -f $(DERIVATIVE_FILES) || { echo "bench organizations: no file list $(DERIVATIVE_FILES)"; exit 1; }
+	@echo "$(BENCH_1024X64_RUNS)" | grep -q '+revision=40' \
+		|| { echo "bench organizations: the runs of $(DERIVATIVE_DESIGN) do not pass +revision=40"; exit 1; }
 
-bench-revision-plusarg-derivative:
-	@test -f $(DERIVATIVE_FILES) || { echo "bench revision: no file list $(DERIVATIVE_FILES)"; exit 1; }
+bench-organizations: bench-organizations-512x64 bench-organizations-1024x64
 
-bench-revision-plusarg: bench-revision-plusarg-512x64 bench-revision-plusarg-1024x64
-
-bench-revision-plusarg-512x64: bench-revision-plusarg-copy
-	$(call bench_revision_runs,512x64,$(SIMULATE) $(BENCH_512X64_SOURCES) --top swath_deskew_tb,$(BENCH_RUNS),)
+bench-organizations-512x64:
+	$(call bench_organization_runs,512x64,$(SIMULATE) $(BENCH_512X64_SOURCES) --top swath_deskew_tb,$(BENCH_RUNS))
 	$(call verilate_bench,512x64_verilator,$(BENCH_512X64_SOURCES),swath_deskew_tb)
-	$(call bench_revision_runs,512x64_verilator,$(BENCH_REVISION_DIR)/512x64_verilator/obj/bench,$(BENCH_RUNS),)
+	$(call bench_organization_runs,512x64_verilator,$(BENCH_ORGANIZATIONS_DIR)/512x64_verilator/obj/bench,$(BENCH_RUNS))
 
-# The derivative's bench, its loop gate check and its deep start bench
-bench-revision-plusarg-1024x64: bench-revision-plusarg-copy bench-revision-plusarg-derivative
-	$(call bench_revision_runs,1024x64,$(SIMULATE) $(BENCH_1024X64_SOURCES) --top swath_deskew_tb,$(BENCH_RUNS),+revision=40)
-	$(call bench_revision_runs,1024x64_loop_gates,$(SIMULATE) $(LOOP_GATES_1024X64_SOURCES) --top swath_deskew_tb,$(BENCH_RUNS),+revision=40)
-	$(call bench_revision_runs,1024x64_deep_starts,$(SIMULATE) $(DEEP_STARTS_1024X64_SOURCES) --top deep_starts_tb,+seed=1,)
+# The derivative's bench, its loop gate check and its deep start bench, which reads no REVISION
+bench-organizations-1024x64: bench-organizations-derivative
+	$(call bench_organization_runs,1024x64,$(SIMULATE) $(BENCH_1024X64_SOURCES) --top swath_deskew_tb,$(BENCH_1024X64_RUNS))
+	$(call bench_organization_runs,1024x64_loop_gates,$(SIMULATE) $(LOOP_GATES_1024X64_SOURCES) --top swath_deskew_tb,$(BENCH_1024X64_RUNS))
+	$(call bench_organization_runs,1024x64_deep_starts,$(SIMULATE) $(DEEP_STARTS_1024X64_SOURCES) --top deep_starts_tb,+seed=1)
 	$(call verilate_bench,1024x64_verilator,$(BENCH_1024X64_SOURCES),swath_deskew_tb)
-	$(call bench_revision_runs,1024x64_verilator,$(BENCH_REVISION_DIR)/1024x64_verilator/obj/bench,$(BENCH_RUNS),+revision=40)
+	$(call bench_organization_runs,1024x64_verilator,$(BENCH_ORGANIZATIONS_DIR)/1024x64_verilator/obj/bench,$(BENCH_1024X64_RUNS))
 	$(call verilate_bench,1024x64_loop_gates_verilator,$(LOOP_GATES_1024X64_SOURCES),swath_deskew_tb)
-	$(call bench_revision_runs,1024x64_loop_gates_verilator,$(BENCH_REVISION_DIR)/1024x64_loop_gates_verilator/obj/bench,$(BENCH_RUNS),+revision=40)
+	$(call bench_organization_runs,1024x64_loop_gates_verilator,$(BENCH_ORGANIZATIONS_DIR)/1024x64_loop_gates_verilator/obj/bench,$(BENCH_1024X64_RUNS))
 	$(call verilate_bench,1024x64_deep_starts_verilator,$(DEEP_STARTS_1024X64_SOURCES),deep_starts_tb)
-	$(call bench_revision_runs,1024x64_deep_starts_verilator,$(BENCH_REVISION_DIR)/1024x64_deep_starts_verilator/obj/bench,+seed=1,)
+	$(call bench_organization_runs,1024x64_deep_starts_verilator,$(BENCH_ORGANIZATIONS_DIR)/1024x64_deep_starts_verilator/obj/bench,+seed=1)
 
 # A failed run whose every mismatch is a REVISION read or its ring byte: $(call revision_alone,LOG,READ,EXPECTED)
 revision_alone = grep -q '^MISMATCH .*: REVISION $(2) .*, expected $(3)$$' $(1) \
 	&& ! grep '^MISMATCH' $(1) | grep -v ': REVISION $(2) .*, expected $(3)$$\|: ring out 0 $(2), model 0 $(3) care ff$$'
 
-# The patched testbench expecting 0x40 on the eight-macro block, and the locked one on the derivative, whose ring
-# and reset runs must fail on REVISION alone while the other ten pass
-bench-revision-plusarg-failing: bench-revision-plusarg-copy bench-revision-plusarg-derivative
-	@rm -rf $(BENCH_REVISION_DIR)/failing && mkdir -p $(BENCH_REVISION_DIR)/failing
-	! $(SIMULATE) $(BENCH_512X64_SOURCES) --top swath_deskew_tb +run=ring +revision=40 +period_ns=$(BENCH_REVISION_PERIOD) \
-		> $(BENCH_REVISION_DIR)/failing/512x64_ring.log 2>&1
-	$(call revision_alone,$(BENCH_REVISION_DIR)/failing/512x64_ring.log,30,40)
-	@echo "bench revision case 512x64 with +revision=40: failed on REVISION alone, as it must"
-	@for run in $(BENCH_RUNS); do \
-		log=$(BENCH_REVISION_DIR)/failing/1024x64_locked_$$run.log; \
-		$(SIMULATE) -f $(DERIVATIVE_FILES) model/swath_deskew_model.sv tb/swath_deskew_tb.sv --top swath_deskew_tb \
-			$$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_REVISION_PERIOD) > $$log 2>&1; status=$$?; \
+# The derivative's runs without +revision=40, whose ring and reset runs must fail on REVISION alone (0x40 read
+# against the default 0x30) while the other ten pass
+bench-failing: bench-organizations-failing
+
+comma := ,
+BENCH_1024X64_DEFAULT_RUNS = $(subst $(comma)+revision=40,,$(BENCH_1024X64_RUNS))
+
+bench-organizations-failing: bench-organizations-derivative
+	@rm -rf $(BENCH_ORGANIZATIONS_DIR)/failing && mkdir -p $(BENCH_ORGANIZATIONS_DIR)/failing
+	@test -n "$(filter +run=ring,$(BENCH_1024X64_DEFAULT_RUNS))" -a -n "$(filter +run=reset,$(BENCH_1024X64_DEFAULT_RUNS))" \
+		|| { echo "bench organizations case: no ring or reset run in $(DERIVATIVE_DESIGN)"; exit 1; }
+	@for run in $(BENCH_1024X64_DEFAULT_RUNS); do \
+		log=$(BENCH_ORGANIZATIONS_DIR)/failing/1024x64_$$run.log; \
+		$(SIMULATE) $(BENCH_1024X64_SOURCES) --top swath_deskew_tb \
+			$$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_ORGANIZATIONS_PERIOD) > $$log 2>&1; status=$$?; \
 		case $$run in \
 		+run=ring|+run=reset) \
 			if [ $$status -ne 0 ] && $(call revision_alone,$$log,40,30); \
-			then echo "bench revision case 1024x64 with the locked testbench: $$run failed on REVISION alone, as it must"; \
-			else echo "bench revision case 1024x64 with the locked testbench: $$run did not fail on REVISION alone"; exit 1; fi;; \
+			then echo "bench organizations case 1024x64 without +revision: $$run failed on REVISION alone, as it must"; \
+			else echo "bench organizations case 1024x64 without +revision: $$run did not fail on REVISION alone"; exit 1; fi;; \
 		*) \
 			if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; \
-			then echo "bench revision case 1024x64 with the locked testbench: $$run passed"; \
-			else echo "bench revision case 1024x64 with the locked testbench: $$run failed"; grep -m 4 '^MISMATCH' $$log; exit 1; fi;; \
+			then echo "bench organizations case 1024x64 without +revision: $$run passed"; \
+			else echo "bench organizations case 1024x64 without +revision: $$run failed"; grep -m 4 '^MISMATCH' $$log; exit 1; fi;; \
 		esac; \
 	done
 
-bench-failing: bench-revision-plusarg-failing
-
-.PHONY: bench-revision-plusarg bench-revision-plusarg-512x64 bench-revision-plusarg-1024x64
-.PHONY: bench-revision-plusarg-failing bench-revision-plusarg-copy bench-revision-plusarg-derivative
+.PHONY: bench-organizations bench-organizations-512x64 bench-organizations-1024x64
+.PHONY: bench-organizations-failing bench-organizations-derivative
