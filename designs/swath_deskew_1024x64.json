@@ -63,18 +63,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+run=sustained",
-      "+run=stall +seed=2",
-      "+run=speeds",
-      "+run=speed_change",
-      "+run=overspeed",
-      "+run=ticks",
-      "+run=drop",
-      "+run=short",
-      "+run=alternate",
-      "+run=fr_compare",
-      "+run=ring",
-      "+run=reset"
+      "+run=sustained +revision=40",
+      "+run=stall +seed=2 +revision=40",
+      "+run=speeds +revision=40",
+      "+run=speed_change +revision=40",
+      "+run=overspeed +revision=40",
+      "+run=ticks +revision=40",
+      "+run=drop +revision=40",
+      "+run=short +revision=40",
+      "+run=alternate +revision=40",
+      "+run=fr_compare +revision=40",
+      "+run=ring +revision=40",
+      "+run=reset +revision=40"
     ],
     "timescale": "1ns/1ps"
   },

@@ -146,28 +146,28 @@ The testbench hands the expected values to the model from ``MAP_VERSION`` and
 Expected REVISION of the derivative
 -----------------------------------
 
-The four-macro derivative reads REVISION 0x40, and the locked testbench
-expects 0x30 (``MASK_REVISION``). The patch
-``tests/cases/bench_revision_plusarg.patch`` makes the testbench take its
+The four-macro derivative reads REVISION 0x40. The testbench takes its
 expected REVISION from the plusarg ``+revision`` in hex, with
-``MASK_REVISION`` as the default. It touches four lines and nothing else.
-It adds one variable (``expected_revision``), reads the plusarg beside the
-other plusargs of the main sequence, and uses the variable for the model's
-REVISION and for the complement that the ring run writes to both
-identification addresses. Until the testbench is locked with the patch,
-you run it from a patched copy.
+``MASK_REVISION`` (0x30) as the default. The value goes to the model's
+REVISION and to the complement that the ring run writes to both
+identification addresses. Every bench run in the derivative's design
+description (``designs/swath_deskew_1024x64.json``) ends in
+``+revision=40``, and so does every run of the loop gate check in its
+sign-off configuration. The deep start bench reads no REVISION and takes no
+plusarg for it. Sign-off names a run after its plusargs, so the
+derivative's power workload is ``run=sustained,revision=40``.
 
-``make bench-revision-plusarg`` copies ``tb/`` into
-``build/bench_revision``, applies the patch and runs every run of the
-bench at 8.695 ns, in the simulator and in its Verilator mode, on both
-designs. The eight-macro block runs without the plusarg, and the derivative
-(``designs/swath_deskew_1024x64.f``) with ``+revision=40``. The derivative
-also runs the loop gate check (Clock gates of the row loops) on all twelve
-runs and the deep start bench (Row angle reload). Each line of the target's
-output gives a run, its verdict and its cycles. ``make
-bench-revision-plusarg-512x64`` and ``make bench-revision-plusarg-1024x64``
-run one design each. All runs passed on the RTL of release 1.3 and on the
-derivative's RTL (r43):
+``make bench-organizations`` runs every run of the locked testbench at
+8.695 ns, in the simulator and in its Verilator mode, on both designs. The
+eight-macro block runs with the default, and the derivative
+(``designs/swath_deskew_1024x64.f``) with the runs of its design
+description. The derivative also runs the loop gate check (Clock gates of
+the row loops) on all twelve runs and the deep start bench (Row angle
+reload). Each line of the target's output gives a run, its verdict and its
+cycles. ``make bench-organizations-512x64`` and ``make
+bench-organizations-1024x64`` run one design each, with their logs in the
+folder that ``BENCH_ORGANIZATIONS_DIR`` names. All runs passed on the RTL of
+release 1.3 and on the derivative's frozen RTL (this run):
 
 =============================== ====================== ====================== ===============
 run                             eight-macro block      derivative, bench and  derivative,
@@ -188,45 +188,34 @@ run                             eight-macro block      derivative, bench and  de
 deep start bench, ``+seed=1``   not run                23,075                 both
 =============================== ====================== ====================== ===============
 
-The figures are cycles, which are the same in both simulators. On the
-eight-macro block every line that the patched copy prints in the twelve
-runs equals that of the locked testbench, in both simulators, apart from
-the simulators' own closing lines, which name the file and the run time
-(r43).
+The figures are cycles, which are the same in both simulators and equal
+those of the patched copy of the testbench that ran before the lock took
+the plusarg (r43).
 
-A metal revision of either design keeps working in the same way.
-``MASK_REVISION`` stays the default, so a testbench patch that changes it
-(as the REVISION ECO's does) applies before or after this one without
-offset or fuzz, and gives the same file. You can also pass
-``+revision=31``.
+A metal revision of either design keeps working in the same way. You pass
+``+revision=31`` for the eight-macro block's, or ``+revision=41`` for the
+derivative's.
 
-``make bench-revision-plusarg-failing`` runs two bad cases, each of which
-must fail on REVISION alone:
+``make bench-organizations-failing`` runs the derivative's twelve runs
+without ``+revision=40``. The ring run (26 mismatches) and the reset run
+(22) must fail on REVISION alone, and the other ten must pass. The first 20
+mismatches of each run are printed, and each must be a REVISION read or the
+ring byte that carries it::
 
-* The patched copy with ``+revision=40`` on the eight-macro block fails the
-  ring run at its first identity read::
+    MISMATCH ring cycle 76: ring out 0 40, model 0 30 care ff
+    MISMATCH ring cycle 81: REVISION 40 after reset, expected 30
 
-      MISMATCH ring cycle 81: REVISION 30 after reset, expected 40
+The same runs pass with ``+revision=40``, so no other difference stands
+behind the mismatches that are not printed.
 
-* The locked testbench on the derivative fails the ring run (26
-  mismatches) and the reset run (22), and passes the other ten. The first
-  20 mismatches of each run are printed, and each is a REVISION read or the
-  ring byte that carries it::
-
-      MISMATCH ring cycle 76: ring out 0 40, model 0 30 care ff
-      MISMATCH ring cycle 81: REVISION 40 after reset, expected 30
-
-The patched copy passes both runs on the derivative with ``+revision=40``,
-so no other difference stands behind the mismatches that are not printed.
-
-Coverage and mutants of the derivative were measured with sign-off's own
-checks (``--only design,bench,coverage`` and ``--only design,bench,mutants``)
-on a copy of a configuration. Its design description is the derivative's,
-with the patched copy as the bench and ``+revision=40`` added to each run.
-Its extra benches are those of the 115 MHz configuration: the loop gate check
-on the sustained, speeds, alternate, short and ticks runs, and the deep start
-bench. The eight-macro block was measured in the same way with the patched
-copy and no plusarg (r43):
+Sign-off's bench, gate-level, coverage and mutant checks ran on the
+derivative with its own configuration (``signoff run
+signoff/swath_deskew_1024x64.toml --only bench,gatesim,mutants,coverage``,
+this run). Its extra benches are the loop gate check on the sustained,
+speeds, alternate, short and ticks runs, and the deep start bench. Every
+run passed on the synthesized and the routed netlist, from three random
+starts and from all ones. The eight-macro block's coverage was measured in
+r43 with the same runs, and its mutants were not run with them:
 
 ============================= ======== ====================== ====================== =======================
 figure                        limit    derivative             derivative,            eight-macro block
@@ -256,10 +245,11 @@ number mutant                                         answer
                                                       lane, which the derivative shares
 ====== ============================================== ==============================================
 
-The derivative's package adds constants for the buffer and the identification
-registers, and leaves every constant that the capture and the lane read as
-it is, so both proofs hold for the derivative as they stand. They were not
-rerun for it.
+``make proofs-1024x64`` runs both proofs with the derivative's package in
+place of the block's, and fails unless the package that the proof read is
+the derivative's. Both passed by induction (this run).
+``make proofs-1024x64-failing`` runs each on its failing case
+(Proofs of unobservable mutants), and both fail as they must.
 
 Resets from a random state
 --------------------------
@@ -275,6 +265,15 @@ state): ``pixel_valid`` low from the fall of the core reset, ring outputs low
 and the first two bytes dropped, every register at its reset value, counters
 at zero, a commit that arrives, and a first swath with line base 0 in which
 every pixel is zero, since none was written.
+
+``make reset-random-1024x64`` runs the same 18 runs on the derivative with
+``+release=4``, because the check holds REVISION to its base-layer release
+(bits 7 to 4), which is 3 by default. All 18 passed with the same check
+counts as the eight-macro block (this run). Each form has a failing case, in
+which the row offsets lose their ring reset and the ring run must find them
+(``make reset-random-failing`` and ``make reset-random-1024x64-failing``)::
+
+    reset random: FAIL at 4900.6 ns: OFFSET 10 reads 22, expected 00
 
 Registers held under low enables
 --------------------------------

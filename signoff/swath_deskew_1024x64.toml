@@ -1,6 +1,6 @@
 # Swath deskew block with four 1024x64 macros, sign-off configuration (115 MHz only)
-# Until the lock takes the testbench's REVISION patch, this derivative's runs leave out the groups that run
-# the testbench (bench, gatesim, mutants, coverage), whose ring and reset runs read REVISION 0x40 against 0x30.
+# Every run of the testbench, of its loop gate check and of the deep start bench passes +revision=40, the
+# derivative's REVISION, because the testbench expects 0x30 without it.
 include = "signoff/swath_deskew_1024x64.limits.toml"
 design = "designs/swath_deskew_1024x64.json"
 patience = 3
@@ -25,8 +25,9 @@ sdc = ["constraints/swath_deskew_func.sdc"]
 name = "shift"
 sdc = ["constraints/swath_deskew_shift.sdc"]
 
+# Sign-off names a run after its plusargs, so the sustained run is named with its REVISION
 [power]
-workload = "run=sustained"
+workload = "run=sustained,revision=40"
 
 # The row loops' and the sample history's gated clocks, held in every cycle to the model's gate conditions
 # by a check bound into the testbench. The bench of the design may not reach inside the block, so the check
@@ -34,7 +35,8 @@ workload = "run=sustained"
 [[extra_bench]]
 top = "swath_deskew_tb"
 files = ["model/swath_deskew_model.sv", "tb/swath_deskew_tb.sv", "tests/loop_gates.sv"]
-plusargs = ["+run=sustained", "+run=speeds", "+run=alternate", "+run=short", "+run=ticks"]
+plusargs = ["+run=sustained +revision=40", "+run=speeds +revision=40", "+run=alternate +revision=40", "+run=short +revision=40",
+  "+run=ticks +revision=40"]
 timescale = "1ns/1ps"
 
 # Sweeps that start deep inside the grid with sparse columns, held to the model by a bench of their own,
@@ -42,7 +44,7 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top = "deep_starts_tb"
 files = ["model/swath_deskew_model.sv", "tests/deep_starts_tb.sv"]
-plusargs = ["+seed=1"]
+plusargs = ["+seed=1 +revision=40"]
 timescale = "1ns/1ps"
 
 [[inserted]]

@@ -45,12 +45,18 @@ module enable_duty (
     core_clk, u_front.u_control.activate);
   enable_counter #("control", "u_front/u_control/offset_step", -1, 4, "activate || offset_step != 0") u_control_step (
     core_clk, u_front.u_control.activate || (u_front.u_control.offset_step != 4'd0));
-  enable_counter #("control", "u_front/u_control/offset_angle", -1, 28, "offset_step in 1 to 8") u_control_angle (
+  enable_counter #("control", "u_front/u_control/offset_operand", -1, 16, "offset_step in 1 to 8") u_control_operand (
     core_clk, (u_front.u_control.offset_step != 4'd0) && (u_front.u_control.offset_step <= 4'd8));
+  enable_counter #("control", "u_front/u_control/offset_pitch", -1, 24, "offset_step == 1") u_control_pitch (
+    core_clk, u_front.u_control.offset_step == 4'd1);
+  enable_counter #("control", "u_front/u_control/offset_angle", -1, 28, "offset_step in 2 to 9") u_control_angle (
+    core_clk, (u_front.u_control.offset_step >= 4'd2) && (u_front.u_control.offset_step <= 4'd9));
+  enable_counter #("control", "u_front/u_control/offset_reload", -1, 1, "none") u_control_reload (
+    core_clk, 1'b1);
 
   for (genvar row = 0; row < 8; row++) begin : g_row_offset
-    enable_counter #("control", "u_front/u_control/row_offset", row, 28, "offset_step >= 2, row selected") u_count (
-      core_clk, (u_front.u_control.offset_step >= 4'd2) && (u_front.u_control.offset_write_row == 3'(row)));
+    enable_counter #("control", "u_front/u_control/row_offset", row, 28, "offset_step >= 3, row selected") u_count (
+      core_clk, (u_front.u_control.offset_step >= 4'd3) && (u_front.u_control.offset_write_row == 3'(row)));
   end
 
   enable_counter #("control", "u_front/u_control/locked_column .. locked_cycle", -1, 7, "none") u_control_carry (
@@ -145,6 +151,9 @@ module enable_duty (
     enable_counter #("loops", "u_front/g_row/u_loop/centre", row, 35,
                      "stated: preset_load || catching || column_cycle || moved") u_centre_stated (
       core_clk, u_front.g_row[row].u_loop.advance_enable);
+    enable_counter #("loops", "u_front/g_row/u_loop/row_angle", row, 40, "stated: angle_load || offset_reload")
+      u_row_angle_stated (
+      core_clk, u_front.g_row[row].u_loop.row_angle_enable);
     enable_counter #("loops", "u_front/g_row/u_loop/pending", row, 1, "column_cycle") u_pending (
       core_clk, u_front.g_row[row].u_loop.column_cycle);
     enable_counter #("loops", "u_front/g_row/u_loop/launch_address, launch_distance", row, 35, "write") u_launch (
@@ -193,6 +202,18 @@ module enable_duty (
       enable_counter #("buffer", "u_back/u_buffer/g_bank/g_pair/write_enable, read_enable", 4 * bank + pair, 2,
                        "none") u_strobes (
         core_clk, 1'b1);
+
+      // Cycles in which the macro writes, reads or does both, which set its clock energy
+      enable_counter #("macros", "u_back/u_buffer/g_bank/g_pair/u_sram writes", 4 * bank + pair, 1, "write_enable")
+        u_writes (
+        core_clk, u_back.u_buffer.g_bank[bank].g_pair[pair].write_enable);
+      enable_counter #("macros", "u_back/u_buffer/g_bank/g_pair/u_sram reads", 4 * bank + pair, 1, "read_enable")
+        u_reads (
+        core_clk, u_back.u_buffer.g_bank[bank].g_pair[pair].read_enable);
+      enable_counter #("macros", "u_back/u_buffer/g_bank/g_pair/u_sram both", 4 * bank + pair, 1,
+                       "write_enable && read_enable") u_both (
+        core_clk, u_back.u_buffer.g_bank[bank].g_pair[pair].write_enable
+                  && u_back.u_buffer.g_bank[bank].g_pair[pair].read_enable);
     end
 
     for (genvar row = 0; row < 8; row++) begin : g_row
@@ -246,9 +267,9 @@ module enable_duty (
   // Normalizer
   enable_counter #("tracker", "u_front/u_normalizer/column_angle", -1, 40, "capture_valid") u_normalizer_column (
     core_clk, u_front.u_normalizer.capture_valid);
-  enable_counter #("tracker", "u_front/u_normalizer/column_normalized", -1, 40, "column_present")
+  enable_counter #("tracker", "u_front/u_normalizer/column_normalized", -1, 40, "column_accept")
     u_normalizer_normalized (
-    core_clk, u_front.u_normalizer.column_present);
+    core_clk, u_front.u_normalizer.column_accept);
   enable_counter #("tracker", "u_front/u_normalizer/loop_angle", -1, 40, "column_accepted") u_normalizer_loop (
     core_clk, u_front.u_normalizer.column_accepted);
 
@@ -312,7 +333,7 @@ module enable_duty (
 
   // Lanes
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    enable_counter #("lanes", "u_back/g_lane/u_lane/*", lane, 435, "none") u_count (
+    enable_counter #("lanes", "u_back/g_lane/u_lane/*", lane, 516, "none") u_count (
       core_clk, 1'b1);
   end
 
@@ -326,7 +347,8 @@ module enable_duty (
   // Sample history
   enable_counter #("history", "u_back/u_history/g_row/row_* (gated)", -1, 736, "column_valid") u_history_rows (
     core_clk, u_back.u_history.column_valid);
-  enable_counter #("history", "u_back/u_history/held_reciprocal, held_bank", -1, 29, "column_valid") u_history_held (
+  enable_counter #("history", "u_back/u_history/held_reciprocal (2 gated copies), held_bank", -1, 57, "column_valid")
+    u_history_held (
     core_clk, u_back.u_history.column_valid);
   enable_counter #("history", "u_back/u_history/launch_slot", -1, 4, "none") u_history_slot (
     core_clk, 1'b1);

@@ -169,10 +169,13 @@ module reset_random_tb;
   endtask
 
   // Hold REVISION to its base-layer release alone, so a metal revision needs no edit here
+  // The four-macro derivative runs with +release=4.
+  bit [3:0] base_release;
+
   task automatic expect_release();
     bit [7:0] value;
     ring_read(7'h03, value);
-    check(value[7:4] === 4'h3, $sformatf("REVISION reads %02h, expected base-layer release 3", value));
+    check(value[7:4] === base_release, $sformatf("REVISION reads %02h, expected base-layer release %0h", value, base_release));
   endtask
 
   // Every ring register at its reset value
@@ -252,6 +255,7 @@ module reset_random_tb;
 
   initial begin
     if (!$value$plusargs("reset=%s", reset_kind)) reset_kind = "both";
+    if (!$value$plusargs("release=%h", base_release)) base_release = 4'h3;
     core_reset = reset_kind == "core" || reset_kind == "both";
     ring_reset = reset_kind == "ring" || reset_kind == "both";
     if (!core_reset && !ring_reset) begin

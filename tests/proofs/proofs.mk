@@ -92,3 +92,43 @@ proofs-failing: proof-divider-quotient-failing proof-column-samples-failing proo
 .PHONY: proofs proofs-failing proof-divider-quotient proof-divider-quotient-failing
 .PHONY: proof-column-samples proof-column-samples-failing proof-lane-valid proof-lane-valid-failing
 .PHONY: proof-row-angle proof-row-angle-failing
+
+# The column samples and lane valid proofs on the derivative, whose package the shared units take
+DERIVATIVE_PACKAGE := rtl/four_macro/swath_deskew_pkg.sv
+COLUMN_1024X64_SOURCES := $(DERIVATIVE_PACKAGE) $(filter-out rtl/swath_deskew_pkg.sv,$(COLUMN_SOURCES))
+LANE_1024X64_SOURCES := $(DERIVATIVE_PACKAGE) $(filter-out rtl/swath_deskew_pkg.sv,$(LANE_SOURCES))
+
+# Fail unless the proof read the derivative's package: $(call derivative_package,FOLDER)
+derivative_package = grep -q "MACRO_ADDRESS_BITS = 10;" $(PROOF_DIR)/$(1)/reference/rtl/swath_deskew_pkg.sv \
+	|| { echo "proof $(1): the package is not the derivative's"; exit 1; }
+
+proof-column-samples-1024x64:
+	$(call prove,column_samples_1024x64,column_samples,$(COLUMN_1024X64_SOURCES),$(COLUMN_MUTANT),input_capture)
+	$(call derivative_package,column_samples_1024x64)
+	grep -q "DONE (PASS" $(PROOF_DIR)/column_samples_1024x64/proof.log
+
+proof-column-samples-1024x64-failing:
+	$(call prove,column_samples_1024x64_failing,column_samples,$(COLUMN_1024X64_SOURCES),$(COLUMN_MUTANT),input_capture,tests/cases/column_load_early.patch)
+	$(call derivative_package,column_samples_1024x64_failing)
+	grep -q "DONE (FAIL" $(PROOF_DIR)/column_samples_1024x64_failing/proof.log
+	grep -q "Assert failed in column_samples: .*samples_taken_equal" $(PROOF_DIR)/column_samples_1024x64_failing/proof.log
+	@echo "proof case column_samples_1024x64: failed as it must"
+
+proof-lane-valid-1024x64:
+	$(call prove,lane_valid_1024x64,lane_valid,$(LANE_1024X64_SOURCES),$(LANE_MUTANT),interpolator_lane)
+	$(call derivative_package,lane_valid_1024x64)
+	grep -q "DONE (PASS" $(PROOF_DIR)/lane_valid_1024x64/proof.log
+
+proof-lane-valid-1024x64-failing:
+	$(call prove,lane_valid_1024x64_failing,lane_valid,$(LANE_1024X64_SOURCES),$(LANE_MUTANT),interpolator_lane,tests/cases/lane_request_unreset.patch)
+	$(call derivative_package,lane_valid_1024x64_failing)
+	grep -q "DONE (FAIL" $(PROOF_DIR)/lane_valid_1024x64_failing/proof.log
+	grep -q "Assert failed in lane_valid: .*valid_equal" $(PROOF_DIR)/lane_valid_1024x64_failing/proof.log
+	@echo "proof case lane_valid_1024x64: failed as it must"
+
+proofs-1024x64: proof-column-samples-1024x64 proof-lane-valid-1024x64
+
+proofs-1024x64-failing: proof-column-samples-1024x64-failing proof-lane-valid-1024x64-failing
+
+.PHONY: proofs-1024x64 proofs-1024x64-failing proof-column-samples-1024x64 proof-column-samples-1024x64-failing
+.PHONY: proof-lane-valid-1024x64 proof-lane-valid-1024x64-failing
