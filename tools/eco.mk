@@ -28,9 +28,10 @@ $(ECO_PNR)/eco.done: $(ECO_PNR)/12_base.odb $(ECO_PATCH) flow/eco_metal.tcl $(PN
 eco-stage: $(ECO_PNR)/eco.done
 
 # Stage with a patch that leaves the ECO's new path without its delay cells, which it must refuse on hold,
-# for an ECO that has such a case
+# for an ECO that has such a case. A derivative's case may miss on another check (ECO_TIMING_MISS).
 ECO_TIMING_CASE = tests/cases/eco_$(ECO_NAME)_timing.tcl
 ECO_TIMING_FAILING = $(ECO_DIR)/timing_failing
+ECO_TIMING_MISS ?= hold missed at the fast corner
 
 eco-timing-failing: $(ECO_PNR)/12_base.odb flow/eco_metal.tcl $(ECO_TIMING_CASE)
 	rm -rf $(ECO_TIMING_FAILING)
@@ -39,7 +40,7 @@ eco-timing-failing: $(ECO_PNR)/12_base.odb flow/eco_metal.tcl $(ECO_TIMING_CASE)
 		$(ECO_TIMING_FAILING)/
 	! $(PNR_ENV) PNR_RESULTS=$(ECO_TIMING_FAILING) ECO_PATCH=$(ECO_TIMING_CASE) taskset -c $(PNR_ROUTE_CORES) $(PNR_EXE) \
 		-threads $(PNR_ROUTE_THREADS) -no_splash -log $(ECO_TIMING_FAILING)/12_eco.log -exit flow/eco_metal.tcl
-	grep "^eco: hold missed at the fast corner" $(ECO_TIMING_FAILING)/12_eco.log
+	grep "^eco: $(ECO_TIMING_MISS)" $(ECO_TIMING_FAILING)/12_eco.log
 	grep "^FAIL: the change misses setup or hold" $(ECO_TIMING_FAILING)/12_eco.log
 
 # Stage with a patch that adds a cell, which it must refuse
@@ -57,8 +58,8 @@ eco-stage-failing: $(ECO_PNR)/12_base.odb flow/eco_metal.tcl $(ECO_STAGE_CASE)
 # Equivalence of the routed variant with the synthesis of the patched RTL, which make equiv proves equal to
 # that RTL. The routed netlist against the RTL alone leaves the multipliers undecided after half an hour.
 eco-equiv-layout:
-	$(call logged,tclsh tools/equiv_netlists.tcl swath_deskew $(ECO_DIR)/synth/swath_deskew.v $(ECO_PNR)/12_eco.v \
-		$(ECO_DIR)/equiv_layout $(ECO_DIR)/synth/hints,$(ECO_DIR)/equiv_layout.log)
+	$(call logged,SYNTH_SRAM=$(SYNTH_SRAM) tclsh tools/equiv_netlists.tcl swath_deskew $(ECO_DIR)/synth/swath_deskew.v \
+		$(ECO_PNR)/12_eco.v $(ECO_DIR)/equiv_layout $(ECO_DIR)/synth/hints,$(ECO_DIR)/equiv_layout.log)
 
 # Stage with a patch whose query finds no register, which it must refuse
 ECO_QUERY_CASE ?= tests/cases/eco_query_unmatched.tcl

@@ -4,9 +4,10 @@
 lassign $argv top reference netlist folder hints
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set threads [expr {[info exists ::env(TOOL_THREADS)] ? $::env(TOOL_THREADS) : 4}]
+set sram [expr {[info exists ::env(SYNTH_SRAM)] ? $::env(SYNTH_SRAM) : "RM_IHPSG13_1P_512x64_c2_bm_bist"}]
 set libraries [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib]
+    $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib]
 
 # Work in the real folder, with every input one folder below it, since the checker refuses links and inputs
 # beside its job

@@ -51,14 +51,14 @@ EQUIV_DIR ?= $(SYNTH_DIR)/equiv
 EQUIV_HINTS ?= $(SYNTH_DIR)/hints
 
 equiv: $(EQUIV_NETLIST)
-	$(call logged,tclsh tools/equiv.tcl swath_deskew $(EQUIV_NETLIST) $(EQUIV_HINTS) $(EQUIV_DIR) $(RTL_SOURCES),$(EQUIV_DIR).log)
+	$(call logged,SYNTH_SRAM=$(SYNTH_SRAM) tclsh tools/equiv.tcl swath_deskew $(EQUIV_NETLIST) $(EQUIV_HINTS) $(EQUIV_DIR) $(RTL_SOURCES),$(EQUIV_DIR).log)
 
 # Equivalence of a layout netlist with the synthesized one, which make equiv proves equal to the RTL:
 # make equiv-netlists EQUIV_NETLIST=NET EQUIV_DIR=DIR
 EQUIV_REFERENCE ?= $(SYNTH_NETLIST)
 
 equiv-netlists: $(EQUIV_REFERENCE) $(EQUIV_NETLIST)
-	$(call logged,tclsh tools/equiv_netlists.tcl swath_deskew $(EQUIV_REFERENCE) $(EQUIV_NETLIST) $(EQUIV_DIR) $(EQUIV_HINTS),$(EQUIV_DIR).log)
+	$(call logged,SYNTH_SRAM=$(SYNTH_SRAM) tclsh tools/equiv_netlists.tcl swath_deskew $(EQUIV_REFERENCE) $(EQUIV_NETLIST) $(EQUIV_DIR) $(EQUIV_HINTS),$(EQUIV_DIR).log)
 
 # The gate groups netlist with one clock gate's enable moved to another word's or inverted, each of which the job
 # must fail on and name that gate: make equiv-failing SYNTH_DIR=DIR EQUIV_FAILING_DIR=DIR
