@@ -124,6 +124,58 @@ The ECOs of release 1.1, a metal revision and the same status bit on that
 release's nets, run in a clone checked out at the release's commit
 (``git checkout 301c605``), because a clone carries no release tags.
 
+The four-macro derivative
+-------------------------
+
+The derivative ``swath_deskew_1024x64`` keeps the spare clusters and the
+metal-programmable REVISION of the eight-macro block, so its metal-only
+ECOs are built by the same stage and checks. Each one has a folder of its
+own here, named after the derivative, and never shares a name, a folder or
+a record with an ECO of the eight-macro block.
+
+============================ ======================================= ==================================
+folder                       change                                  spare cells
+============================ ======================================= ==================================
+revision_1024x64             metal revision 1 on base-layer release  none, the bit's own tie pair
+                             4: REVISION reads 0x41
+============================ ======================================= ==================================
+
+Build and check one with ``make DESIGN=swath_deskew_1024x64 eco-variant
+ECO_NAME=revision_1024x64``. The base is the derivative's routed and filled
+layout in ``build/pnr_1024x64`` (``FOUR_MACRO_BUILD`` moves it, and
+``ECO_BASE`` names another), and every step runs in
+``build/eco_revision_1024x64``. The steps are those of the eight-macro
+block with these differences:
+
+* ``rtl.patch`` edits the derivative's package, which holds its REVISION.
+  The sources, the model, the testbench and the derivative's simulator list
+  are copied, and ``sources.txt`` lists the patched RTL.
+* The testbench takes the expected REVISION from ``+revision``. The file
+  ``bench.args`` holds the plusargs that replace a bench run's own of the
+  same name, here ``+revision=41``, so no testbench patch is needed.
+  The bench runs of the derivative's description run at 8.695 ns only,
+  because the derivative has no 125 MHz grade.
+* The ECO's ring run is also run on the derivative's own RTL, where it must
+  fail with ``REVISION 40 after reset, expected 41``.
+* The failing case of the timing check puts the input of the farthest free
+  spare NAND on the first net of the worst setup path, which the stage must
+  refuse on setup at the slow corner
+  (``tests/cases/eco_revision_1024x64_timing.tcl``). The revision ECO itself
+  touches only tie nets, through which no timed path runs.
+* The front-end check compares the ECO's filled stream with
+  ``runs/front_end_1024x64.sha256``, the derivative's own record, and its
+  failing case adds one poly rectangle, which must fail on that layer.
+  ``runs/front_end.sha256`` stays the eight-macro block's record. Write the
+  derivative's record once from its released filled stream with ``make
+  DESIGN=swath_deskew_1024x64 front-end-record``, and commit it. Until it is
+  written, the check fails on the missing record.
+
+The derivative's ECOs have no sign-off configuration yet, so ``make
+eco`` does not serve them. A configuration is written with the derivative's
+first ECO job, with the 115 MHz limits, a ``[frozen]`` table and the ECO's
+design description, which names the patched sources and the ECO's bench
+plusargs.
+
 Writing a patch
 ---------------
 

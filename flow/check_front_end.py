@@ -1,20 +1,29 @@
 # Front-end layers of a stream against the recorded base
 
 import hashlib
+import os
 import sys
 import time
 import xml.etree.ElementTree as ElementTree
 
 import pya
 
-# Inputs, given with -rd NAME=VALUE: design, gds_file, layer_table, record; write=1 writes the record
+# Inputs, given with -rd NAME=VALUE: design, gds_file, layer_table, record; write=1 writes the record, and
+# command names the make call that wrote it
 writing = globals().get("write", "") == "1"
+command = globals().get("command", "make front-end-record")
 start = time.time()
 
 
 def fail(message):
     print(f"FAIL: {message}")
     sys.exit(1)
+
+
+# Stop before the long read where there is no record to compare with, as for a derivative whose record is
+# not yet written
+if not writing and not os.path.isfile(record):
+    fail(f"no record {record}; write it from the released stream with {command}")
 
 
 # Take the front-end layers from the kit's layer table, which lists the layers from the substrate up: every
@@ -68,7 +77,7 @@ if not sums:
 if writing:
     with open(record, "w") as output:
         output.write(f"# Front-end layers of {design}, flattened and merged: layer, datatype, name, polygons, SHA-256\n")
-        output.write(f"# Written by flow/check_front_end.py (make front-end-record) from {gds_file}\n")
+        output.write(f"# Written by flow/check_front_end.py ({command}) from {gds_file}\n")
         for key in sorted(sums):
             count, digest = sums[key]
             output.write(f"{key[0]} {key[1]} {names.get(key, '-')} {count} {digest}\n")

@@ -10,15 +10,17 @@ parser.add_argument("--period", type=float, required=True, help="core_clk period
 parser.add_argument("--out", required=True)
 parser.add_argument("--sources", help="folder that holds the copies of rtl/, model/ and tb/ to describe instead")
 parser.add_argument("--check", action="store_true", help="fail if the file differs from what would be written")
+parser.add_argument("--design", default="design.json", help="design description to start from")
+parser.add_argument("--bench-args", default="", help="plusargs that every bench run takes in place of its own of that name")
 args = parser.parse_args()
 
-with open("design.json") as source:
+with open(args.design) as source:
     design = json.load(source)
 
 # Change the core clock's period and target
 clocks = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]
 if len(clocks) != 1:
-    sys.exit("design grade: FAIL: design.json has no single core_clk entry")
+    sys.exit(f"design grade: FAIL: {args.design} has no single core_clk entry")
 clocks[0]["period_ns"] = args.period
 clocks[0]["target_ns"] = args.period
 
@@ -33,6 +35,13 @@ if args.sources:
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
+
+# Give every bench run an ECO's plusargs, such as the REVISION that it expects
+if args.bench_args:
+    extra = args.bench_args.split()
+    names = {arg.split("=")[0] for arg in extra}
+    design["bench"]["plusargs"] = [" ".join([arg for arg in run.split() if arg.split("=")[0] not in names] + extra)
+                                   for run in design["bench"]["plusargs"]]
 text = json.dumps(design, indent=2) + "\n"
 
 if args.check:
@@ -42,8 +51,8 @@ if args.check:
     except OSError as error:
         sys.exit(f"design grade: FAIL: {error}")
     if current != text:
-        sys.exit(f"design grade: FAIL: {args.out} differs from design.json at {args.period} ns; run make design-grades")
-    print(f"design grade: {args.out} follows design.json at {args.period} ns")
+        sys.exit(f"design grade: FAIL: {args.out} differs from {args.design} at {args.period} ns; run make design-grades")
+    print(f"design grade: {args.out} follows {args.design} at {args.period} ns")
 else:
     with open(args.out, "w") as written:
         written.write(text)

@@ -32,6 +32,19 @@ PNR_MACRO := RM_IHPSG13_1P_1024x64_c2_bm_bist
 SYNTH_SRAM := $(PNR_MACRO)
 SYNTH_GATING := flow/four_macro/ungated_registers.txt
 
+# Enable duty counters of the four-macro buffer on the derivative's sources, with the eight-macro block's
+# counters, which name its macro pairs, as the failing case
+DUTY_DIR := $(FOUR_MACRO_BUILD)/power_1024x64
+DUTY_COUNTERS := tests/four_macro/enable_duty.sv
+DUTY_SIMULATE_BENCH = $(SIMULATE) -f designs/swath_deskew_1024x64.f model/swath_deskew_model.sv tb/swath_deskew_tb.sv \
+	--top swath_deskew_tb
+DUTY_RUN := +run=sustained +revision=40
+DUTY_OTHER_COUNTERS := tb/enable_duty.sv
+DUTY_OTHER_LEVEL := g_pair
+
+# Power breakdown of the derivative's sign-off, with the failing case's log beside the duty log
+POWER_DIR := $(FOUR_MACRO_BUILD)/power_1024x64
+
 $(PNR_RTL)/sources.txt: $(FOUR_MACRO_DESIGN) $(RTL_SOURCES)
 	@test -z "$$(printf '%s\n' $(notdir $(RTL_SOURCES)) | sort | uniq -d)" || { echo "sources share a file name"; exit 1; }
 	rm -rf $(PNR_RTL)
@@ -88,3 +101,62 @@ $(addprefix trial-seed-,$(TRIAL_SEEDS)): trial-seed-%: $(SYNTH_DIR)/swath_deskew
 		grep -h "^pass: \|^MISS\|^clock check" $(TRIAL_DIR)/check_clocks_8_cts.log; } > $(TRIAL_DIR)/trial_summary.txt
 
 .PHONY: floorplan trial $(addprefix trial-seed-,$(TRIAL_SEEDS))
+
+# Front-end layers against the derivative's own record, which make DESIGN=swath_deskew_1024x64 front-end-record
+# writes from its released filled stream, and a stream with one shape added on a front-end layer, which the
+# check must fail
+FRONT_END_RECORD := runs/front_end_1024x64.sha256
+FRONT_END_CASE := tests/cases/front_end_layer_shape.py
+FRONT_END_MISS := ^MISS: GatPoly.drawing 5/0: .* checksums differ
+
+# Metal-only ECOs of the derivative on its routed and filled layout, each with a name, patches and build folder
+# of its own: make DESIGN=swath_deskew_1024x64 eco-variant ECO_NAME=revision_1024x64
+FOUR_MACRO_ECO_NAMES := revision_1024x64
+ECO_NAME ?= revision_1024x64
+ECO_BASE ?= $(FOUR_MACRO_BUILD)/pnr_1024x64
+ECO_DIR ?= $(FOUR_MACRO_BUILD)/eco_$(ECO_NAME)
+ECO_PATCHES ?= eco/$(ECO_NAME)
+ECO_SOURCES = $(ECO_DIR)/sources.txt
+
+# Copy the sources with the derivative's simulator list, apply the ECO's patches, and describe the patched
+# design with the ECO's bench plusargs for its sign-off
+$(ECO_SOURCES): $(FOUR_MACRO_DESIGN) designs/swath_deskew_1024x64.f $(RTL_SOURCES) model/swath_deskew_model.sv \
+	tb/swath_deskew_tb.sv scripts/design_grade.py \
+	$(wildcard $(ECO_PATCHES)/rtl.patch $(ECO_PATCHES)/bench.patch $(ECO_PATCHES)/bench.args)
+	@test -n "$(filter $(ECO_NAME),$(FOUR_MACRO_ECO_NAMES))" || { echo "eco: $(ECO_NAME) is no ECO of $(DESIGN)"; exit 1; }
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/model $(ECO_DIR)/tb $(ECO_DIR)/designs
+	mkdir -p $(ECO_DIR)
+	cp -r rtl model tb designs $(ECO_DIR)/
+	$(foreach patch,$(ECO_SOURCE_PATCHES),patch -p1 -d $(ECO_DIR) -i $(abspath $(patch)) &&) true
+	python3 scripts/design_grade.py --design $(FOUR_MACRO_DESIGN) --period 8.695 --sources $(ECO_DIR) \
+		--bench-args "$(ECO_BENCH_ARGS)" --out $(ECO_DIR)/design.json
+	printf '%s\n' $(addprefix $(ECO_DIR)/,$(RTL_SOURCES)) > $@
+
+# Run every bench run of the derivative at its one period, with the ECO's plusargs (bench.args) in place of
+# the run's own of the same name, so that the revision ECO expects 0x41
+empty :=
+space := $(empty) $(empty)
+comma := ,
+FOUR_MACRO_BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(FOUR_MACRO_DESIGN)'))['bench']['plusargs']))")
+ECO_BENCH_ARGS = $(strip $(file < $(ECO_PATCHES)/bench.args))
+ECO_BENCH_KEYS = $(foreach arg,$(ECO_BENCH_ARGS),$(firstword $(subst =, ,$(arg)))=%)
+ECO_BENCH_RUNS = $(foreach run,$(FOUR_MACRO_BENCH_RUNS),$(subst $(space),$(comma),$(strip \
+	$(filter-out $(ECO_BENCH_KEYS),$(subst $(comma),$(space),$(run))) $(ECO_BENCH_ARGS))))
+ECO_BENCH_PERIODS := 8.695
+ECO_SIMULATE_BENCH = $(SIMULATE) -f designs/swath_deskew_1024x64.f model/swath_deskew_model.sv tb/swath_deskew_tb.sv \
+	--top swath_deskew_tb
+
+# The ECO's ring run on the derivative's own RTL, which must fail on the REVISION that the ECO expects, and
+# the stage's refusal of a change that misses setup, shown on the derivative's layout
+ECO_BENCH_FAILING := eco-bench-failing
+ECO_EXPECTED_REVISION = $(patsubst +revision=%,%,$(filter +revision=%,$(ECO_BENCH_ARGS)))
+ECO_TIMING_MISS := setup missed at the slow corner
+
+eco-bench-failing:
+	@test -n "$(ECO_EXPECTED_REVISION)" || { echo "eco bench failing: $(ECO_NAME) expects no REVISION of its own"; exit 1; }
+	mkdir -p $(ECO_DIR)
+	! $(ECO_SIMULATE_BENCH) +run=ring $(ECO_BENCH_ARGS) +period_ns=8.695 > $(ECO_DIR)/bench_failing_ring.log 2>&1
+	grep "^MISMATCH ring cycle [0-9]*: REVISION 40 after reset, expected $(ECO_EXPECTED_REVISION)$$" \
+		$(ECO_DIR)/bench_failing_ring.log
+
+.PHONY: eco-bench-failing
