@@ -206,6 +206,7 @@ $(PNR_DIR)/route.png: $(PNR_DIR)/12_eco.odb flow/picture.tcl
 PNR_CHECK_STAGE ?= 12_eco
 PNR_RULE_CASE ?= tests/cases/routed_rule_breaks.tcl
 PNR_CLOCK_CASE ?= tests/cases/clock_late_branch.tcl
+PNR_CLOCK_LEAF_CASE ?= tests/cases/clock_late_leaf.tcl
 PNR_CLOCK_CORNERS ?= slow typical fast
 PNR_CLOCK_MODES ?= func shift
 
@@ -223,10 +224,17 @@ pnr-clocks: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/check_clocks.tcl
 		-no_splash -log $(PNR_DIR)/check_clocks_$${mode}_$$corner.log -exit flow/check_clocks.tcl || status=1; \
 	done; done; exit $$status
 
-pnr-clocks-failing: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/check_clocks.tcl $(PNR_CLOCK_CASE)
-	! PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) PNR_CHECK_EDIT=$(PNR_CLOCK_CASE) CLOCK_CORNER=fast CLOCK_MODE=func \
+# The late branch's new cells sit on routed metal, which the extraction of a routed stage refuses, so that
+# case runs on the tree stage, and a late leaf by an assigned delay on the routed one. Each must miss on skew.
+pnr-clocks-failing: $(PNR_DIR)/8_cts.odb $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/check_clocks.tcl $(PNR_CLOCK_CASE) $(PNR_CLOCK_LEAF_CASE)
+	! PNR_CHECK_STAGE=8_cts PNR_CHECK_EDIT=$(PNR_CLOCK_CASE) CLOCK_CORNER=fast CLOCK_MODE=func \
+		$(PNR_ENV) PNR_SDC=constraints/swath_deskew_func.sdc taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) -threads $(PNR_THREADS) \
+		-no_splash -log $(PNR_DIR)/check_clocks_failing_8_cts.log -exit flow/check_clocks.tcl
+	grep -q "^MISS: core_clk func fast: .* skew" $(PNR_DIR)/check_clocks_failing_8_cts.log
+	! PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) PNR_CHECK_EDIT=$(PNR_CLOCK_LEAF_CASE) CLOCK_CORNER=fast CLOCK_MODE=func \
 		$(PNR_ENV) PNR_SDC=constraints/swath_deskew_func.sdc taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) -threads $(PNR_THREADS) \
 		-no_splash -log $(PNR_DIR)/check_clocks_failing.log -exit flow/check_clocks.tcl
+	grep -q "^MISS: core_clk func fast: .* skew" $(PNR_DIR)/check_clocks_failing.log
 
 # Own spare cell check, and its failing cases, which must miss on the reach and on a spare flop off its
 # chain, and on spare flops behind a clock gate and at a chain's end
