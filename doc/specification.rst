@@ -1153,6 +1153,14 @@ crossing's ``ring_clk`` registers settled beside the middle rows and the
 tree's mean arrival rose from 0.749 to 1.218 ns (r40), so the derivative's
 placement holds them in the west strip.
 
+The routed ECO moves a far sink only to a leaf that clocks registers, never
+to a net that feeds clock gates. Such a net arrives one gate and one branch
+buffer ahead of the leaves, about 0.22 ns at slow, and in r45 a single
+register moved onto one set the skew with derates to 0.605 ns; with the rule
+it is 0.385 ns at slow (this run). The tree stage holds the skew with
+derates to 0.5 ns, because routing added 0.03 to 0.06 ns to it at five
+placer seeds and moved single sinks by up to 0.16 ns (this run).
+
 Floorplan
 ~~~~~~~~~
 

@@ -51,6 +51,21 @@ dict for {net leaf} [clock_nets] {
         lappend leaves $net
     }
 }
+
+# Leave out the nets that feed clock gates where the settings ask for it. They arrive a gate and a branch
+# buffer ahead of the leaves, so a register moved onto one is clocked about 0.2 ns early at slow.
+set gate_feeds {}
+if {[info exists far_sink_leaves_only] && $far_sink_leaves_only} {
+    set gates [clock_gate_cells]
+    foreach other $leaves {
+        foreach iterm [$other getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $gates} {
+                dict set gate_feeds $other 1
+            }
+        }
+    }
+    puts "[dict size $gate_feeds] nets that feed clock gates left out as places for far sinks"
+}
 foreach entry $far_leaves {
     lassign $entry net pins
     set source [clock_source $net]
@@ -62,7 +77,8 @@ foreach entry $far_leaves {
         lassign [centre [[$iterm getInst] getBBox]] sink_x sink_y
         set best ""
         foreach other $leaves {
-            if {$other eq $net || [llength [$other getITerms]] > $clock_cluster_size || [clock_source $other] ne $source} {
+            if {$other eq $net || [llength [$other getITerms]] > $clock_cluster_size || [clock_source $other] ne $source \
+                || [dict exists $gate_feeds $other]} {
                 continue
             }
             foreach driver [$other getITerms] {

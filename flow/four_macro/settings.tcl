@@ -42,3 +42,11 @@ set capture_rows 2
 
 # Placement: width of the band that holds sweep control, a share of the channel's width
 set control_band 0.16
+
+# Clock tree: skew with derates at the tree stage. Routing added 0.03 to 0.06 ns to it at five placer
+# seeds and moved single sinks by up to 0.16 ns, so the stage keeps 0.1 ns of the 0.6 ns for routing.
+set tree_skew_limit 0.5
+
+# Routed ECO: a far sink moves only to a leaf that clocks registers. A net that feeds clock gates
+# arrives about 0.2 ns ahead of the leaves at slow, and one register moved onto it broke the skew budget.
+set far_sink_leaves_only 1
