@@ -48,6 +48,9 @@ SDC                      swath_deskew_func.sdc (115 MHz),            each mode's
 rule report              swath_deskew_rules.txt                      the routed block's own rule check
 ======================== =========================================== ================================================
 
+The four-macro derivative has views of its own, with their own names and
+folder, which its own section lists.
+
 The block comes in two speed grades, 115 MHz and 125 MHz, which are one
 layout signed off at two ``core_clk`` periods in the functional mode. Only
 the functional constraints differ between them:
@@ -412,3 +415,174 @@ memory. In capture, with ``scan_en`` low, the resets come straight from their
 pins. The shift mode times both the shift and the capture paths at 40 ns. The
 macros are not on any chain, and their BIST ports are tied off inside the
 block, so scan does not test the memory contents.
+
+Four-macro derivative
+---------------------
+
+The derivative ``swath_deskew_1024x64`` has the function, ports, cycles,
+register map, port budgets, resets, register ring, scan chains and
+manufacturability rules of the block above, with four
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` in place of the eight 512x64 macros.
+The sections above hold for it except where this one says otherwise. Read
+REVISION (ring address 0x03) to tell the products apart: the derivative reads
+0x40 and the eight-macro block of release 1.3 reads 0x30. A metal-only change
+of the derivative raises the low four bits, as on the block.
+
+Both products are delivered as the cell ``swath_deskew``. The abstract's
+macro, the Liberty cell, the netlist's module and the GDS top cell carry that
+name in both, and so do the modules and instances inside. A chip therefore
+takes one of the two products, never both, and only the view file names tell
+them apart.
+
+Speed grade
+~~~~~~~~~~~
+
+The derivative is offered at 115 MHz (8.695 ns) only. The 1024x64's read at
+slow takes 7.6 to 8.0 ns with the 5% derate, which leaves no room for the
+capture and the uncertainty in an 8.000 ns cycle, so it has no 125 MHz grade,
+no 125 MHz constraints and no 125 MHz views. Its sign-off of run r45 gives
++0.258 ns of setup slack at slow on 8.695 ns, on a lane path, and +0.282 ns on
+the macro read into its capture register. The minimum period of ``core_clk``
+at slow is therefore 8.437 ns, and the slow timing model gives 8.438 ns.
+From the models of this run, written from r45's layout and sign-off:
+
+======== ========================= =========================
+corner   ``core_clk`` minimum      ``ring_clk`` minimum
+         period (ns)               period (ns)
+======== ========================= =========================
+slow     8.438                     6.834
+typical  5.312                     4.147
+fast     3.498                     2.640
+======== ========================= =========================
+
+Views
+~~~~~
+
+``make DESIGN=swath_deskew_1024x64 handoff`` writes the derivative's views
+into build/views_1024x64 from its own sign-off run in build/signoff_1024x64,
+whose parasitics they take, and runs the same checks as for the block: the
+abstract check, the chip route over the abstract, the constraints check and
+their failing cases. The views check reads the functional and shift
+constraints. Every file name begins with ``swath_deskew_1024x64``:
+
+======================== =========================================== ================================================
+view                     file in build/views_1024x64                 contents
+======================== =========================================== ================================================
+GDS                      swath_deskew_1024x64.gds                    the routed block with its metal fill
+abstract LEF             swath_deskew_1024x64.lef                    as the block's, with the reserved Metal5 tracks
+                                                                     open
+netlist                  swath_deskew_1024x64.v                      the routed, scan-inserted netlist without fill
+Liberty, func            swath_deskew_1024x64_slow.lib,              the functional mode at 115 MHz at each corner
+                         swath_deskew_1024x64_typical.lib,
+                         swath_deskew_1024x64_fast.lib
+Liberty, shift           swath_deskew_1024x64_shift_slow.lib,        scan shift and capture at 25 MHz
+                         swath_deskew_1024x64_shift_fast.lib
+SPEF                     swath_deskew_1024x64_slow.spef and the      the block's parasitics at each corner
+                         same for typical and fast
+SDC                      swath_deskew_1024x64_func.sdc (115 MHz),    each mode's constraints, self-contained
+                         swath_deskew_1024x64_shift.sdc
+rule report              swath_deskew_1024x64_rules.txt              the routed block's own rule check
+======================== =========================================== ================================================
+
+Each model and SPEF is written in a session with one mode and one corner
+loaded, as for the block. ``make DESIGN=swath_deskew_1024x64 views-compare``
+compares every port's worst setup and hold slack of the five models with the
+derivative's sign-off and fails on a difference over 10 ps. On the layout of
+r45 every port path of the five models follows that sign-off within 5.3 ps
+on setup and 2.6 ps on hold (this run).
+``make DESIGN=swath_deskew_1024x64 integration-tables RUN=rNN`` writes the
+pin, supply, clock and scan tables of this section. With one grade there is
+no second report to hold to the same clock tree, so its failing case gives
+the tables a sign-off report of another layout, which they must refuse.
+
+At chip level, count the port budgets from these mean arrivals at the clock
+pins, without a driver on the clock ports, as in the models (views of this
+run, from r45's layout):
+
+============ ============ ============ ============
+clock        slow (ns)    typical (ns) fast (ns)
+============ ============ ============ ============
+core_clk     1.470        0.937        0.635
+ring_clk     0.979        0.623        0.422
+============ ============ ============ ============
+
+Outline and macros
+~~~~~~~~~~~~~~~~~~
+
+The die is 1905.12 x 1262.52 um (2,405,252 um2), fixed at the derivative's
+RTL freeze, with the core 7.68 um inside it on the west and east and 7.56 um
+on the south and north (1889.76 x 1247.40 um). The four macros stand in two
+rows around one channel, bank 0 to the north with its pins facing south and
+bank 1 to the south, mirrored, with its pins facing north. Their lower left
+corners in die coordinates, from the routed DEF of run r45:
+
+================================================== ================= ===========
+macro                                              lower left (um)   orientation
+================================================== ================= ===========
+``u_back.u_buffer.g_bank[0].g_lane[0].u_sram``     198.72, 918.50    R0
+``u_back.u_buffer.g_bank[0].g_lane[1].u_sram``     1023.36, 918.50   R0
+``u_back.u_buffer.g_bank[1].g_lane[0].u_sram``     198.72, 7.56      MX
+``u_back.u_buffer.g_bank[1].g_lane[1].u_sram``     1023.36, 7.56     MX
+================================================== ================= ===========
+
+Metal1 to Metal4 are blocked over the macros, as on the block.
+
+Pins
+~~~~
+
+The derivative has the block's 263 signal pins on the same edges, layers and
+shapes: Metal3 pins of 0.72 x 0.20 um on the west and east edges, Metal4 pins
+of 0.20 x 0.72 um on the north and south edges. Their positions differ,
+because the die is smaller and the sample and pixel pins face the one channel
+between the macro rows. The centres by edge, from the generated tables of
+both products:
+
+====== ======== ================================ ================================
+edge   pins     block, run r37 (um)              derivative, run r45 (um)
+====== ======== ================================ ================================
+west   115      y 430.500 to 910.140             y 555.660 to 732.060
+south  25       x 228.000 to 251.040             x 175.200 to 198.240
+east   83       y 477.540 to 632.100             y 344.820 to 618.660
+north  40       x 8.160 to 1056.000              x 8.160 to 1003.200
+====== ======== ================================ ================================
+
+``core_clk`` stands at x 1003.20 um on the north edge, over the centre of the
+column gap between the macro columns (x 983.20 to 1023.36 um). Take the
+positions from the run that you integrate:
+
+.. include:: integration_pins_1024x64.rst
+   :start-after: .. signal pins
+   :end-before: .. supply pins
+
+Supplies, tracks and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are TopMetal1 straps, as on the block:
+
+.. include:: integration_pins_1024x64.rst
+   :start-after: .. supply pins
+
+The reserved Metal5 tracks follow the block's rule over the smaller die: 1,002
+tracks at y = 0.42 + 1.26 k um, k = 0 to 1,001, across the full die width.
+The abstract closes Metal5 in the 1,003 slots between them and leaves every
+track open for one least-width wire.
+
+Sign-off of run r45 measured 42.23 mW on the sustained workload at the
+typical corner, against the specification's limit of 43.0 mW, and the static
+drop in the table above. The release figure comes from the derivative's
+release sign-off.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+The clocks, modes and constraints are those of the 115 MHz grade, and your
+clock tree sees these arrivals as the insertion delay of the block:
+
+.. include:: integration_clocks_1024x64.rst
+   :start-after: .. clock arrivals
+   :end-before: .. scan chains
+
+The scan chains are shifted as on the block:
+
+.. include:: integration_clocks_1024x64.rst
+   :start-after: .. scan chains

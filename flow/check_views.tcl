@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set views $::env(VIEW_DIR)
+set view_name $::env(VIEW_NAME)
 set corner slow
 
 proc fail {message} {
@@ -13,14 +14,14 @@ proc fail {message} {
 foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
 }
-read_verilog $views/$design.v
+read_verilog $views/$view_name.v
 link_design $design
-read_spef $views/${design}_$corner.spef
+read_spef $views/${view_name}_$corner.spef
 
 # Read each mode's constraints in a mode of its own and stop on any line that warns
 set problems 0
-foreach mode {func func_125 shift} {
-    set sdc_files [list $views/${design}_$mode.sdc]
+foreach mode $::env(VIEW_MODES) {
+    set sdc_files [list $views/${view_name}_$mode.sdc]
     if {[info exists ::env(VIEW_CHECK_EDIT)] && $mode eq "func"} {
         puts "adding $::env(VIEW_CHECK_EDIT) to the $mode constraints"
         lappend sdc_files $::env(VIEW_CHECK_EDIT)

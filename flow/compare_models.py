@@ -76,8 +76,8 @@ def group_of(port):
     return "other"
 
 
-def check_layout(grade, views, signoff, failures):
-    model_netlist = views / "swath_deskew.v"
+def check_layout(grade, views, name, signoff, failures):
+    model_netlist = views / f"{name}.v"
     signoff_netlist = signoff / "layout" / "final.v"
     for path in (model_netlist, signoff_netlist):
         if not path.exists():
@@ -99,9 +99,9 @@ def check_layout(grade, views, signoff, failures):
         progress(f"{grade} MHz: the views' netlist holds the {len(model_cells)} timed instances of sign-off's layout")
 
 
-def compare_session(grade, mode, corner, signoff_corner, views, signoff, work, bound, failures):
+def compare_session(grade, mode, corner, signoff_corner, views, name, signoff, work, bound, failures):
     label = f"{grade} MHz {mode} {corner}"
-    model_name = f"swath_deskew_{corner}.lib" if mode == "func" else f"swath_deskew_{mode}_{corner}.lib"
+    model_name = f"{name}_{corner}.lib" if mode == "func" else f"{name}_{mode}_{corner}.lib"
     model = views / model_name
     folder = work / f"{mode}_{corner}"
     signoff_table = folder / "signoff_ports.tsv"
@@ -208,6 +208,7 @@ def compare_session(grade, mode, corner, signoff_corner, views, signoff, work, b
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", type=Path, required=True)
+    parser.add_argument("--name", required=True, help="name of the view files, such as swath_deskew_1024x64")
     parser.add_argument("--signoff", type=Path, required=True)
     parser.add_argument("--grade", required=True, help="speed grade of the sign-off run in MHz, such as 125")
     parser.add_argument("--work", type=Path, required=True)
@@ -216,12 +217,12 @@ def main():
     arguments = parser.parse_args()
 
     failures = []
-    check_layout(arguments.grade, arguments.views, arguments.signoff, failures)
+    check_layout(arguments.grade, arguments.views, arguments.name, arguments.signoff, failures)
     sessions = arguments.sessions.split()
     for session in sessions:
         mode, corner, signoff_corner = session.split(":")
-        compare_session(arguments.grade, mode, corner, signoff_corner, arguments.views, arguments.signoff, arguments.work,
-                        arguments.bound, failures)
+        compare_session(arguments.grade, mode, corner, signoff_corner, arguments.views, arguments.name, arguments.signoff,
+                        arguments.work, arguments.bound, failures)
 
     for failure in failures:
         print(f"FAIL: {failure}")

@@ -11,7 +11,7 @@ proc fail {message} {
 # Read the kit and the hand-off abstract
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $views/$design.lef
+read_lef $views/$::env(VIEW_NAME).lef
 set db [ord::get_db]
 set tech [$db getTech]
 set units [$tech getDbUnitsPerMicron]

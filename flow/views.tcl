@@ -8,6 +8,9 @@ set work $::env(VIEW_WORK)
 file mkdir $views $work
 puts "views: $mode mode at the $corner corner"
 
+# Name the view files after the product, while the cell keeps the block's name
+set view_name $::env(VIEW_NAME)
+
 # Check that sign-off timed this layout, by the checksum of the DEF in its report
 # The views take sign-off's parasitics, because the place-and-route tool's own extraction reads 3% more
 # capacitance than sign-off's from the same layout and rules.
@@ -76,8 +79,8 @@ foreach clock $clock_ports {
 set resolved [file join $work ${mode}_$corner.sdc]
 write_sdc -digits 6 $resolved
 if {$corner eq "slow"} {
-    file copy -force $resolved $views/${design}_$mode.sdc
-    puts "views: wrote $views/${design}_$mode.sdc"
+    file copy -force $resolved $views/${view_name}_$mode.sdc
+    puts "views: wrote $views/${view_name}_$mode.sdc"
 }
 
 # Leave the clock ports undriven in the timing model
@@ -101,7 +104,7 @@ read_spef $spef
 foreach clock $clock_ports {
     puts [format "views: mean arrival of %s without the port's driving cell %.3f ns" $clock [mean_clock_arrival $clock]]
 }
-set model_name [expr {$mode eq "shift" ? "${design}_${mode}_$corner" : "${design}_$corner"}]
+set model_name [expr {$mode eq "shift" ? "${view_name}_${mode}_$corner" : "${view_name}_$corner"}]
 set model $views/$model_name.lib
 if {$mode eq "func_125"} {
     set model [file join $work ${mode}_$corner.lib]
@@ -147,8 +150,8 @@ if {$mode eq "func_125"} {
 
 # Write the corner's parasitics with the functional model
 if {$mode eq "func"} {
-    file copy -force $spef $views/${design}_$corner.spef
-    puts "views: wrote $views/${design}_$corner.spef"
+    file copy -force $spef $views/${view_name}_$corner.spef
+    puts "views: wrote $views/${view_name}_$corner.spef"
 }
 
 if {$mode ne "func" || $corner ne "slow"} {
@@ -156,8 +159,8 @@ if {$mode ne "func" || $corner ne "slow"} {
 }
 
 # Write the netlist without fill
-write_verilog -remove_cells $fill_cells $views/$design.v
-puts "views: wrote $views/$design.v"
+write_verilog -remove_cells $fill_cells $views/$view_name.v
+puts "views: wrote $views/$view_name.v"
 
 # Write the abstract with every layer in use closed, then open the reserved tracks and the supply pins
 set block [ord::get_db_block]
@@ -254,7 +257,7 @@ lappend obstructions "  END"
 if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n[join $obstructions \n]\n" text]} {
     fail "no obstructions in $bloated"
 }
-set channel [open $views/$design.lef w]
+set channel [open $views/$view_name.lef w]
 puts -nonewline $channel $text
 close $channel
-puts "views: wrote $views/$design.lef"
+puts "views: wrote $views/$view_name.lef"
