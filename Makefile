@@ -72,7 +72,7 @@ readme-picture: doc/images/layout.png
 # Kit cell and SRAM models for simulation
 KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
 	sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v)
+	sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v sg13g2_sram/verilog/$(PNR_MACRO).v)
 DFT_DIR ?= build/dft
 SCAN_NETLIST ?= $(PNR_DIR)/7_scan.v
 
@@ -146,51 +146,72 @@ signoff-own: pnr-route pnr-check pnr-check-failing pnr-grid-failing pnr-rules pn
 
 # Own check of the hand-off abstract, and its failing case, which must miss
 ABSTRACT_CASE ?= tests/cases/abstract_metal5_closed.py
-ABSTRACT_CHECK = python3 flow/check_abstract.py --lef $(VIEW_DIR)/swath_deskew.lef --def $(PNR_DIR)/$(VIEW_STAGE).def \
+ABSTRACT_CHECK = python3 flow/check_abstract.py --lef $(VIEW_DIR)/$(VIEW_NAME).lef --def $(PNR_DIR)/$(VIEW_STAGE).def \
 	--tech-lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
-abstract-check: $(VIEW_DIR)/swath_deskew_slow.lib flow/check_abstract.py flow/reserved_tracks.py
+abstract-check: $(VIEW_DIR)/$(VIEW_NAME)_slow.lib flow/check_abstract.py flow/reserved_tracks.py
 	$(ABSTRACT_CHECK)
 
-abstract-check-failing: $(VIEW_DIR)/swath_deskew_slow.lib flow/check_abstract.py $(ABSTRACT_CASE)
+abstract-check-failing: $(VIEW_DIR)/$(VIEW_NAME)_slow.lib flow/check_abstract.py $(ABSTRACT_CASE)
 	! $(ABSTRACT_CHECK) --edit $(ABSTRACT_CASE)
 
-# Hand-off views, their own checks and the rule report
-handoff: views views-check views-check-failing views-grade-failing views-route abstract-check abstract-check-failing \
-	pnr-rules
-	cp $(PNR_DIR)/check_rules.log $(VIEW_DIR)/swath_deskew_rules.txt
+# Hand-off views, their own checks and the rule report, written into the views' folders alone. A product
+# with one grade has no 125 MHz models for the grade check to refuse.
+handoff: views views-check views-check-failing $(if $(filter 125,$(VIEW_GRADES)),views-grade-failing) views-route \
+	abstract-check abstract-check-failing flow/check_rules.tcl
+	mkdir -p $(VIEW_WORK)
+	PNR_CHECK_STAGE=$(VIEW_STAGE) $(PNR_PLACE_RUN) -log $(VIEW_WORK)/check_rules.log -exit flow/check_rules.tcl
+	cp $(VIEW_WORK)/check_rules.log $(VIEW_DIR)/$(VIEW_NAME)_rules.txt
 
-# Integration tables of a named run: make integration-tables RUN=r16
-INTEGRATION_REPORT ?= build/signoff/report.json
+# Integration tables of a named run: make integration-tables RUN=r16, and the derivative's with
+# make DESIGN=swath_deskew_1024x64 integration-tables RUN=r45
+INTEGRATION_REPORT ?= $(VIEW_SIGNOFF)/report.json
 INTEGRATION_REPORT_125 ?= $(SIGNOFF_125_OUT)/report.json
-INTEGRATION_TABLES = python3 scripts/integration_tables.py --def $(PNR_DIR)/12_eco.def \
-	--sdc constraints/swath_deskew_common.sdc --scan-log $(PNR_DIR)/7_scan.log --report 115=$(INTEGRATION_REPORT)
+INTEGRATION_TABLES = python3 scripts/integration_tables.py --def $(PNR_DIR)/12_eco.def --design $(DESIGN) \
+	--sdc constraints/swath_deskew_common.sdc --scan-log $(PNR_DIR)/7_scan.log
+INTEGRATION_PINS ?= doc/integration_pins$(VIEW_PRODUCT).rst
+INTEGRATION_CLOCKS ?= doc/integration_clocks$(VIEW_PRODUCT).rst
 
 integration-tables:
 	$(if $(RUN),,$(error name the run that made the layout and the sign-off reports, as in RUN=r16))
-	$(INTEGRATION_TABLES) --run $(RUN) --report 125=$(INTEGRATION_REPORT_125) \
-		--pins doc/integration_pins.rst --clocks doc/integration_clocks.rst
+	$(INTEGRATION_TABLES) --run $(RUN) --report 115=$(INTEGRATION_REPORT) \
+		$(if $(filter 125,$(VIEW_GRADES)),--report 125=$(INTEGRATION_REPORT_125)) \
+		--pins $(INTEGRATION_PINS) --clocks $(INTEGRATION_CLOCKS)
 
-# A 125 MHz report whose clock skew differs from the 115 MHz one, which the tables must refuse
+# A 125 MHz report whose clock skew differs from the 115 MHz one, which the tables must refuse. A product
+# with one grade takes instead a report whose layout checksum is another's, which they must refuse too.
+INTEGRATION_FAILING_DIR ?= build/integration_failing$(VIEW_PRODUCT)
+ifneq ($(filter 125,$(VIEW_GRADES)),)
 INTEGRATION_CASE ?= tests/cases/views_grade_report_skew.py
-INTEGRATION_FAILING_DIR ?= build/integration_failing
+INTEGRATION_CASE_INPUT = $(INTEGRATION_REPORT_125)
+INTEGRATION_CASE_OUTPUT = $(INTEGRATION_FAILING_DIR)/report_125.json
+INTEGRATION_CASE_REPORTS = --report 115=$(INTEGRATION_REPORT) --report 125=$(INTEGRATION_CASE_OUTPUT)
+INTEGRATION_CASE_MISS = the grades are not timed on one clock tree
+else
+INTEGRATION_CASE ?= tests/cases/integration_report_other_layout.py
+INTEGRATION_CASE_INPUT = $(INTEGRATION_REPORT)
+INTEGRATION_CASE_OUTPUT = $(INTEGRATION_FAILING_DIR)/report_115.json
+INTEGRATION_CASE_REPORTS = --report 115=$(INTEGRATION_CASE_OUTPUT)
+INTEGRATION_CASE_MISS = was made on another layout
+endif
 
 integration-tables-failing: $(INTEGRATION_CASE)
 	mkdir -p $(INTEGRATION_FAILING_DIR)
-	python3 $(INTEGRATION_CASE) $(INTEGRATION_REPORT_125) $(INTEGRATION_FAILING_DIR)/report_125.json
-	! $(INTEGRATION_TABLES) --run r00 --report 125=$(INTEGRATION_FAILING_DIR)/report_125.json \
+	python3 $(INTEGRATION_CASE) $(INTEGRATION_CASE_INPUT) $(INTEGRATION_CASE_OUTPUT)
+	! $(INTEGRATION_TABLES) --run r00 $(INTEGRATION_CASE_REPORTS) \
 		--pins $(INTEGRATION_FAILING_DIR)/pins.rst --clocks $(INTEGRATION_FAILING_DIR)/clocks.rst \
 		2> $(INTEGRATION_FAILING_DIR)/tables.log
-	grep "the grades are not timed on one clock tree" $(INTEGRATION_FAILING_DIR)/tables.log
+	grep "$(INTEGRATION_CASE_MISS)" $(INTEGRATION_FAILING_DIR)/tables.log
 
 .PHONY: integration-tables integration-tables-failing
 
-# Full sign-off of the final layout with its fill at both speed grades, and of every ECO rebuilt from
-# it at both grades, after the own checks, and then the hand-off views, which take the layout's
-# parasitics. The views are written whatever the verdicts, and the target fails unless all ten are
-# SIGNOFF PASS.
-# The runs go side by side on slots of SIGNOFF_SLOT cores: the base's two first, then each ECO's build
-# and own checks, and its two sign-offs once those pass. Each log lies beside its run's folder, and the
+# Full sign-off of both products, after their own checks: the eight-macro block's final layout with its
+# fill at both speed grades and every ECO rebuilt from it at both grades, and the four-macro derivative's
+# layout at 115 MHz with its revision ECO's build and checks. Then the hand-off views of both, which take
+# each layout's parasitics. The views are written whatever the verdicts, and the target fails unless all
+# eleven are SIGNOFF PASS.
+# The runs go side by side on slots of SIGNOFF_SLOT cores: the base's two and the derivative's build first,
+# then each ECO's build and own checks, and its sign-offs once those pass. Each log lies beside its run's folder, and the
 # summary gives every verdict with each run's time and peak memory, and SIGNOFF_SAMPLES each job's
 # memory every 20 seconds. A job starts only if the planned memory of the running jobs and its own stays
 # within free memory, what they hold and SIGNOFF_MARGIN_GIB over its whole run. SIGNOFF_PROFILE_GIB plans
@@ -215,15 +236,28 @@ SLOT_MAKE = $(MAKE) --no-print-directory PNR_PLACE_CORES=$$SLOT_CORES PNR_ROUTE_
 	PNR_THREADS=$$SLOT_THREADS PNR_ROUTE_THREADS=$$SLOT_THREADS TOOL_THREADS=$$SLOT_THREADS
 SLOT_SIGNOFF = signoff run -j $$SLOT_THREADS $(SIGNOFF_OPTIONS)
 
-signoff: signoff-own pnr-gds pnr-fill pnr-fill-check pnr-fill-check-failing front-end-check front-end-check-failing \
-	signoff-jobs
+# The derivative's layout is built at the flow's own thread counts, as the eight-macro block's is ahead of
+# the runs, so that it repeats the layout that was closed
+DERIVATIVE := swath_deskew_1024x64
+DERIVATIVE_MAKE = $(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) PNR_PLACE_CORES=$$SLOT_CORES PNR_ROUTE_CORES=$$SLOT_CORES
+DERIVATIVE_SIGNOFF := build/signoff_1024x64
+DERIVATIVE_SIGNOFF_RUN = $(SLOT_SIGNOFF) signoff/$(DERIVATIVE).toml --out $(DERIVATIVE_SIGNOFF)
+DERIVATIVE_ECO = $(SLOT_MAKE) DESIGN=$(DERIVATIVE) eco-variant ECO_NAME=revision_1024x64
+
+signoff: signoff-build signoff-jobs
 	status=0; \
 	tclsh scripts/side_by_side.tcl -cores $(SIGNOFF_CORES) -slot $(SIGNOFF_SLOT) -slots "$(SIGNOFF_SLOTS)" \
 		-profile-gib "$(SIGNOFF_PROFILE_GIB)" -margin-gib $(SIGNOFF_MARGIN_GIB) -jobs $(SIGNOFF_JOBS) \
 		-samples $(SIGNOFF_SAMPLES) -record $(SIGNOFF_RECORD) || status=$$?; \
 	$(if $(filter --record,$(SIGNOFF_OPTIONS)),$(MAKE) --no-print-directory signoff-record-failing || status=1, \
 		echo "signoff: the runs do not record, so no rows of $(SIGNOFF_RECORD) were checked"); \
-	$(MAKE) --no-print-directory handoff && exit $$status
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) handoff || status=1; \
+	exit $$status
+
+# One product's layout, its own checks with their failing cases, its filled stream and the front-end
+# check against its record: make signoff-build, or make DESIGN=swath_deskew_1024x64 signoff-build
+signoff-build: signoff-own pnr-gds pnr-fill pnr-fill-check pnr-fill-check-failing front-end-check front-end-check-failing
 
 # The record table with one run's rows lost, which the check of the recorded figures must miss
 SIGNOFF_RECORD_CASE ?= tests/cases/record_row_lost.tcl
@@ -239,6 +273,9 @@ signoff-jobs:
 	@{ \
 	echo 'base {} signoff $(VIEW_SIGNOFF).log {$(SLOT_SIGNOFF) $(SIGNOFF_CONFIG) --out $(VIEW_SIGNOFF)}'; \
 	echo 'base_125 {} signoff $(SIGNOFF_125_OUT).log {$(SLOT_SIGNOFF) $(SIGNOFF_125_CONFIG) --out $(SIGNOFF_125_OUT)}'; \
+	echo 'derivative_build {} step $(DERIVATIVE_SIGNOFF)_build.log {$(DERIVATIVE_MAKE) signoff-build}'; \
+	echo 'derivative derivative_build signoff $(DERIVATIVE_SIGNOFF).log {$(DERIVATIVE_SIGNOFF_RUN)}'; \
+	echo 'variant_revision_1024x64 derivative_build step build/eco_revision_1024x64/variant.log {$(DERIVATIVE_ECO)}'; \
 	$(foreach name,$(ECO_NAMES),echo 'variant_$(name) {} step build/eco_$(name)/variant.log \
 		{$(SLOT_MAKE) eco-variant ECO_NAME=$(name) ECO_DIR=build/eco_$(name)}';) \
 	$(foreach name,$(ECO_NAMES),$(foreach grade,_ _125,echo 'eco_$(name)$(grade:_=) variant_$(name) signoff \
@@ -252,16 +289,18 @@ signoff-plan: signoff-jobs
 	tclsh scripts/side_by_side.tcl -cores $(SIGNOFF_CORES) -slot $(SIGNOFF_SLOT) -slots "$(SIGNOFF_SLOTS)" \
 		-profile-gib "$(SIGNOFF_PROFILE_GIB)" -margin-gib $(SIGNOFF_MARGIN_GIB) -jobs $(SIGNOFF_JOBS) -plan-only 1
 
-.PHONY: signoff-jobs signoff-record-failing signoff-plan
+.PHONY: signoff-jobs signoff-record-failing signoff-plan signoff-build
 
 # Front-end layers of the filled stream against the recorded base, and a stream with one cell moved,
 # which the check must fail. Record the base's stream once for each base-layer release, with make
-# front-end-record.
-FRONT_END_RECORD := runs/front_end.sha256
+# front-end-record. A derivative names a record and a failing case of its own in its make include.
+FRONT_END_RECORD ?= runs/front_end.sha256
 FRONT_END_STREAM ?= $(PNR_FILL_DIR)/12_eco_fill.gds
 FRONT_END_CASE ?= tests/cases/front_end_moved_cell.py
+FRONT_END_MISS ?= ^MISS:
 FRONT_END_CHECK = klayout -zz -r flow/check_front_end.py -rd design=$(TOP) -rd record=$(FRONT_END_RECORD) \
-	-rd layer_table=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd gds_file=$(FRONT_END_STREAM)
+	-rd layer_table=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd gds_file=$(FRONT_END_STREAM) \
+	-rd "command=make $(if $(filter-out $(TOP),$(DESIGN)),DESIGN=$(DESIGN) )front-end-record"
 
 front-end-record:
 	$(FRONT_END_CHECK) -rd write=1
@@ -271,12 +310,13 @@ front-end-check:
 
 front-end-check-failing:
 	! $(FRONT_END_CHECK) -rd edit=$(FRONT_END_CASE) > $(PNR_FILL_DIR)/check_front_end_failing.log 2>&1
-	grep "^MISS: " $(PNR_FILL_DIR)/check_front_end_failing.log
+	grep "$(FRONT_END_MISS)" $(PNR_FILL_DIR)/check_front_end_failing.log
 
 .PHONY: front-end-record front-end-check front-end-check-failing
 
 # Metal-only ECOs of the released layout, each in a build folder of its own: make eco-revision, eco-logic,
-# eco-enable or eco-hold.
+# eco-enable or eco-hold. A derivative's ECOs are built with make DESIGN=NAME eco-variant ECO_NAME=ECO, and
+# its make include names their sources, bench runs and base.
 # Every step runs on the ECO's patched copy of the sources and its own folders, never on the base's.
 ECO_RTL = $(addprefix $(ECO_DIR)/,$(RTL_SOURCES))
 ECO_MAKE = $(MAKE) ECO_NAME=$(ECO_NAME) ECO_BASE=$(ECO_BASE) STAMPS=$(ECO_DIR)/stamps RTL_SOURCES="$(ECO_RTL)" \
@@ -304,18 +344,24 @@ $(ECO_DIR)/design.json: design.json scripts/design_grade.py $(ECO_SOURCE_PATCHES
 
 # Every testbench run on the patched copy, at both grades' periods
 ECO_BENCH_PERIODS ?= 8.695 8.000
+ECO_BENCH_RUNS ?= $(BENCH_RUNS)
+ECO_SIMULATE_BENCH ?= $(SIMULATE_BENCH)
 
 eco-bench:
-	@cd $(ECO_DIR) && for period in $(ECO_BENCH_PERIODS); do for run in $(BENCH_RUNS); do \
+	@cd $(ECO_DIR) && for period in $(ECO_BENCH_PERIODS); do for run in $(ECO_BENCH_RUNS); do \
 		log=bench_$${run}_$$period.log; \
 		echo "eco bench: $$run at $$period ns"; \
-		$(SIMULATE_BENCH) $$(echo $$run | tr ',' ' ') +period_ns=$$period > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		$(ECO_SIMULATE_BENCH) $$(echo $$run | tr ',' ' ') +period_ns=$$period > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		tail -1 $$log; \
 	done; done
 
-# Synthesize the patched RTL, group its gates one a word and run every testbench run on it
-eco-front: $(ECO_DIR)/design.json
-	$(ECO_MAKE) synth gate-groups eco-bench
+# Synthesize the patched RTL, group its gates one a word and run every testbench run on it, with a
+# derivative's failing bench case
+ECO_SOURCES ?= $(ECO_DIR)/design.json
+ECO_BENCH_FAILING ?=
+
+eco-front: $(ECO_SOURCES)
+	$(ECO_MAKE) synth gate-groups eco-bench $(ECO_BENCH_FAILING)
 
 # Build the variant and run its own checks, then sign it off
 eco-variant: eco-front
@@ -334,8 +380,9 @@ eco: eco-variant
 
 # Continuous integration: sources, placement, equivalence, early sign-off
 ci: check-sources place equiv-placed equiv-placed-failing early scan-shift scan-shift-failing reset-x reset-x-failing \
-	reset-random reset-random-failing bench-failing bench-clock-start bench-loop-gates bench-loop-gates-125 \
-	bench-deep-starts proofs proofs-failing
+	reset-random reset-random-failing reset-random-1024x64 reset-random-1024x64-failing bench-failing bench-clock-start \
+	bench-loop-gates bench-loop-gates-125 bench-deep-starts bench-organizations proofs proofs-failing proofs-1024x64 \
+	proofs-1024x64-failing
 
 .PHONY: scan-shift scan-shift-failing reset-x reset-x-rtl reset-x-netlist reset-x-failing
 .PHONY: signoff-own handoff signoff abstract-check abstract-check-failing
@@ -343,10 +390,10 @@ ci: check-sources place equiv-placed equiv-placed-failing early scan-shift scan-
 
 # Power of a sign-off run by unit and class, from its instance table and the routed layout:
 # make power-breakdown POWER_SIGNOFF=DIR PNR_DIR=DIR, with the failing case's log in POWER_DIR
-POWER_SIGNOFF ?= build/signoff
+POWER_SIGNOFF ?= $(VIEW_SIGNOFF)
 POWER_DIR ?= build/power
 POWER_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(PNR_MACRO)_typ_1p20V_25C.lib
 POWER_CASE ?= tests/cases/power_unplaced_instance.py
 POWER_BREAKDOWN = python3 flow/power_breakdown.py --instances $(POWER_SIGNOFF)/power/instances.tsv \
 	--report $(POWER_SIGNOFF)/report.json --activity $(POWER_SIGNOFF)/activity/activity.tcl \
@@ -361,7 +408,29 @@ power-breakdown-failing:
 	! $(POWER_BREAKDOWN) --edit $(POWER_CASE) > $(POWER_DIR)/breakdown_failing.log 2>&1
 	grep "^power breakdown: FAIL: spare_99_nand0 (sg13g2_nand2_1) of the table is not in the layout" $(POWER_DIR)/breakdown_failing.log
 
-.PHONY: power-breakdown power-breakdown-failing
+# Macro clock energy weighed by the enable states that occur, against the grade's power goal in the
+# limits: make macro-state-power POWER_SIGNOFF=DIR POWER_GRADE=125
+POWER_GRADE ?= 115
+POWER_LIMITS = signoff/$(DESIGN)$(if $(filter 125,$(POWER_GRADE)),_125).limits.toml
+POWER_GOAL = $(shell python3 -c "import tomllib; print(*[goal['max'] for goal in \
+	tomllib.load(open('$(POWER_LIMITS)', 'rb'))['goal'] if goal['figure'] == 'power_mw'])")
+MACRO_STATE_CASE ?= tests/cases/macro_state_read_with_write.py
+MACRO_STATE_POWER = python3 flow/macro_state_power.py --signoff $(POWER_SIGNOFF) --liberty $(filter %/$(PNR_MACRO)_typ_1p20V_25C.lib,$(POWER_LIBERTY)) \
+	--goal $(POWER_GOAL)
+
+macro-state-power: flow/macro_state_power.py
+	$(if $(POWER_GOAL),,$(error no power goal in $(POWER_LIMITS)))
+	$(MACRO_STATE_POWER)
+
+# A macro that reads in some of its write cycles, which the check must refuse
+macro-state-power-failing: flow/macro_state_power.py $(MACRO_STATE_CASE)
+	$(if $(POWER_GOAL),,$(error no power goal in $(POWER_LIMITS)))
+	@mkdir -p $(POWER_DIR)
+	! $(MACRO_STATE_POWER) --edit $(MACRO_STATE_CASE) > $(POWER_DIR)/macro_state_failing.log 2>&1
+	grep "^macro state power: FAIL: .*u_macro: P(MEN) .* is below P(WEN) + P(REN) .*, so it reads and writes in one cycle" \
+		$(POWER_DIR)/macro_state_failing.log
+
+.PHONY: power-breakdown power-breakdown-failing macro-state-power macro-state-power-failing
 
 # Liberty table lookup of a cell arc, and its failing case, a pin and an arc that the cell lacks
 LIBERTY_ARC_DIR ?= build/liberty_arc

@@ -28,6 +28,10 @@ PNR_FAILING_MISSES := bank 1 lane 0: row 2 column 1 R0, pins face south|column g
 	sample_data\[0\]|chain 3: .* breaks
 PNR_MACRO := RM_IHPSG13_1P_1024x64_c2_bm_bist
 
+# Grid failing case: the eight-macro block's strap slot crosses every 1024x64 pin whole, so the derivative's
+# case takes a slot whose straps end over its pins
+PNR_GRID_CASE := tests/cases/grid_strap_on_pin_end_1024x64.tcl
+
 # Synthesis of the derivative's macros, with the reader's one-bit lane select left ungated
 SYNTH_SRAM := $(PNR_MACRO)
 SYNTH_GATING := flow/four_macro/ungated_registers.txt
