@@ -214,19 +214,20 @@ integration-tables-failing: $(INTEGRATION_CASE)
 # then each ECO's build and own checks, and its sign-offs once those pass. Each log lies beside its run's folder, and the
 # summary gives every verdict with each run's time and peak memory, and SIGNOFF_SAMPLES each job's
 # memory every 20 seconds. A job starts only if the planned memory of the running jobs and its own stays
-# within free memory, what they hold and SIGNOFF_MARGIN_GIB over its whole run. SIGNOFF_PROFILE_GIB plans
-# each kind as {early late after length}: a sign-off holds its early figure until its DRC begins, about
-# half an hour in, and its late figure to its end. On five cores the release 1.3.1 run's sign-offs took
-# 46 to 50 min and peaked at 13.3 to 16.6 GiB late in their DRC, with three slots using at most 39.3 GiB
-# together, and an ECO's build and own checks took 13 to 14 min at 2.3 GiB. Three sign-offs then run
-# at once as long as no more than two are in their DRC. make signoff-plan prints the plan.
+# within free memory, what they hold and SIGNOFF_MARGIN_GIB at every minute of its run. SIGNOFF_PROFILE_GIB
+# plans each kind as {length minute GiB minute GiB ...}: its length in minutes and the memory it holds from
+# each minute on. Alone on five cores the derivative's sign-off took 32 min and held 11 to 13.4 GiB from
+# its 10th to its 26th minute, while its DRC decks ran beside its other checks (r52). The eight-macro
+# block's took 46 to 50 min and peaked at 13.3 to 16.6 GiB (r39); its plan stretches the derivative's
+# profile to that length and peak. Three sign-offs then run at once while at most two hold their peak.
+# make signoff-plan prints the plan.
 # Give SIGNOFF_OPTIONS=--record on a new base, since the record check compares the figures with
 # runs/signoff.csv. Every run then writes its rows into that one file, so the runner checks at the end
 # that each run's figures stand there, and a lost row fails the target.
 SIGNOFF_CORES ?= 0-14
 SIGNOFF_SLOT ?= 5
 SIGNOFF_SLOTS ?= 3
-SIGNOFF_PROFILE_GIB ?= signoff {7 17 30 55} step {3 3 0 20}
+SIGNOFF_PROFILE_GIB ?= signoff {52 0 5 4 9 12 17 40 9} signoff_1024x64 {36 0 7 7 10 9 14 27 9} step {20 0 3}
 SIGNOFF_MARGIN_GIB ?= 3
 SIGNOFF_SAMPLES ?= build/signoff_memory.txt
 SIGNOFF_RECORD := runs/signoff.csv
@@ -274,7 +275,7 @@ signoff-jobs:
 	echo 'base {} signoff $(VIEW_SIGNOFF).log {$(SLOT_SIGNOFF) $(SIGNOFF_CONFIG) --out $(VIEW_SIGNOFF)}'; \
 	echo 'base_125 {} signoff $(SIGNOFF_125_OUT).log {$(SLOT_SIGNOFF) $(SIGNOFF_125_CONFIG) --out $(SIGNOFF_125_OUT)}'; \
 	echo 'derivative_build {} step $(DERIVATIVE_SIGNOFF)_build.log {$(DERIVATIVE_MAKE) signoff-build}'; \
-	echo 'derivative derivative_build signoff $(DERIVATIVE_SIGNOFF).log {$(DERIVATIVE_SIGNOFF_RUN)}'; \
+	echo 'derivative derivative_build signoff_1024x64 $(DERIVATIVE_SIGNOFF).log {$(DERIVATIVE_SIGNOFF_RUN)}'; \
 	echo 'variant_revision_1024x64 derivative_build step build/eco_revision_1024x64/variant.log {$(DERIVATIVE_ECO)}'; \
 	$(foreach name,$(ECO_NAMES),echo 'variant_$(name) {} step build/eco_$(name)/variant.log \
 		{$(SLOT_MAKE) eco-variant ECO_NAME=$(name) ECO_DIR=build/eco_$(name)}';) \

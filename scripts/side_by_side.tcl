@@ -1,7 +1,7 @@
 # Sign-offs side by side
 
 # Read the options
-array set option {-cores 0-14 -slot 3 -slots "" -margin-gib 3 -profile-gib {signoff {7 17 30 55} step {3 3 0 20}}
+array set option {-cores 0-14 -slot 3 -slots "" -margin-gib 3 -profile-gib {signoff {50 0 17} step {20 0 3}}
     -jobs "" -record "" -record-only 0 -record-edit "" -samples "" -plan-only 0}
 array set option $argv
 
@@ -38,8 +38,8 @@ if {!$option(-record-only)} {
     say "[llength $slots] slots of $option(-slot) cores: [join $slots {, }]"
 }
 
-# Read the jobs, a Tcl list a line: name, the jobs it waits for, kind, log and command. A job of kind
-# signoff passes only on SIGNOFF PASS, any other on exit 0.
+# Read the jobs, a Tcl list a line: name, the jobs it waits for, kind, log and command. A job whose kind
+# begins with signoff passes only on SIGNOFF PASS, any other on exit 0.
 set channel [open $option(-jobs)]
 set order {}
 while {[gets $channel line] >= 0} {
@@ -112,13 +112,13 @@ proc gib {kib} {
     return [format %.1f [expr {$kib / 1048576.0}]]
 }
 
-# Planned memory of a job of a kind, in KiB, at a minute of its run: {early late after length} in GiB
-# and minutes. A sign-off holds its early figure until its DRC, about half an hour in, and its late
-# figure from then to its end. A running job is taken to run to its planned length, or ten minutes more
-# once it has passed that.
+# Planned memory of a job of a kind, in KiB, at a minute of its run: {length minute GiB minute GiB ...},
+# its planned length in minutes and then the memory it holds from each minute on. A running job is taken to
+# run to its planned length, or ten minutes more once it has passed that.
 proc profile {kind} {
     global option
-    if {![dict exists $option(-profile-gib) $kind] || [llength [dict get $option(-profile-gib) $kind]] != 4} {
+    if {![dict exists $option(-profile-gib) $kind] || [llength [dict get $option(-profile-gib) $kind]] % 2 != 1
+        || [llength [dict get $option(-profile-gib) $kind]] < 3} {
         say "FAIL: no planned memory for jobs of kind $kind (-profile-gib $option(-profile-gib))"
         exit 1
     }
@@ -126,19 +126,32 @@ proc profile {kind} {
 }
 
 proc planned_kib {kind minute} {
-    lassign [profile $kind] early late after length
-    return [expr {wide(($minute < $after ? $early : $late) * 1048576)}]
+    set gib 0
+    foreach {from size} [lrange [profile $kind] 1 end] {
+        if {$minute >= $from} {
+            set gib $size
+        }
+    }
+    return [expr {wide($gib * 1048576)}]
+}
+
+proc planned_peak_kib {kind} {
+    set gib 0
+    foreach {from size} [lrange [profile $kind] 1 end] {
+        set gib [expr {max($gib, $size)}]
+    }
+    return [expr {wide($gib * 1048576)}]
 }
 
 proc planned_end {kind elapsed} {
-    return [expr {max([lindex [profile $kind] 3], $elapsed + 10)}]
+    return [expr {max([lindex [profile $kind] 0], $elapsed + 10)}]
 }
 
 # Highest planned use, in KiB, of the running jobs ({kind elapsed now} each) and a new job of a kind over
 # the new job's run. A running job never counts below what it holds now.
 proc planned_total_kib {running kind} {
     set worst 0
-    for {set minute 0} {$minute <= [lindex [profile $kind] 3]} {incr minute} {
+    for {set minute 0} {$minute <= [lindex [profile $kind] 0]} {incr minute} {
         set total [planned_kib $kind $minute]
         foreach entry $running {
             lassign $entry other elapsed now
@@ -156,7 +169,7 @@ proc planned_total_kib {running kind} {
 proc verdict {name} {
     global job
     set status $job($name,status)
-    if {$job($name,kind) ne "signoff"} {
+    if {![string match signoff* $job($name,kind)]} {
         return [expr {$status == 0 ? "pass" : "FAIL (exit $status)"}]
     }
     set last ""
@@ -287,8 +300,7 @@ foreach name $order {
     profile $job($name,kind)
 }
 set profiles [join [lmap {kind plan} $option(-profile-gib) {
-    lassign $plan early late after length
-    string cat "$kind $early GiB, $late GiB from minute $after, $length min"
+    string cat "$kind [lindex $plan 0] min, [join [lmap {from size} [lrange $plan 1 end] {string cat "$size GiB from minute $from"}] {, }]"
 }] {; }]
 
 # Plan the run on paper: each job takes its planned length and memory, and starts as the runner would
@@ -303,7 +315,7 @@ if {$option(-plan-only)} {
     set planned_peak 0
     while {[llength [lmap name $order {expr {$job($name,state) ne "passed" ? $name : [continue]}}]]} {
         foreach name $order {
-            if {$job($name,state) eq "running" && $minute - $job($name,begin) >= [lindex [profile $job($name,kind)] 3]} {
+            if {$job($name,state) eq "running" && $minute - $job($name,begin) >= [lindex [profile $job($name,kind)] 0]} {
                 set job($name,state) passed
                 incr free_slots
             }
@@ -469,8 +481,8 @@ foreach name $order {
     }
 }
 foreach name $order {
-    if {$job($name,peak) > [planned_kib $job($name,kind) 1000000]} {
-        say "note: $name reached [gib $job($name,peak)] GiB, above the [gib [planned_kib $job($name,kind) 1000000]] GiB planned for a $job($name,kind) job"
+    if {$job($name,peak) > [planned_peak_kib $job($name,kind)]} {
+        say "note: $name reached [gib $job($name,peak)] GiB, above the [gib [planned_peak_kib $job($name,kind)]] GiB planned at most for a $job($name,kind) job"
     }
 }
 set misses [expr {$option(-record) eq "" ? 0 : [check_record]}]
