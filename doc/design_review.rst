@@ -755,6 +755,24 @@ listed below with its fix and the test or run that covers it.
        the reload. No addition to the locked bench is needed, since no
        survivor can be seen at a port.
      - r35; r37 (the release run's count).
+
+Release 1.3.1 and the four-macro derivative
+-------------------------------------------
+
+The plans for signing release 1.3 off in one run and for the four-macro
+derivative (release 1.4) were reviewed in two rounds against the limits,
+the mode changes, the budgets and the machine that runs the sign-off. Their
+ids (D1 to D10) are those of these reviews, not of the D rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
    * - D1
      - Sweep control does not fit in the derivative's west strip: at one
        density the core would be 2,166 x 1,131 um (ratio 1.92), and at the
@@ -768,7 +786,8 @@ listed below with its fix and the test or run that covers it.
        um2; the region table is in the specification before the trial.
      - r42 (floorplan stage); r44 (five seeds); r45 (routed trial: west
        strip 0.490, channel 0.642, east strip 0.641 after routing, at most
-       0.68, core ratio 1.51).
+       0.68, core ratio 1.51); r52 (the release layout, outline frozen at
+       r45's die, the placement check met). Closed.
    * - D2
      - An early macro clock of 0.4 ns would break the 0.6 ns skew budget
        that the clock check measures over every register and macro clock
@@ -782,16 +801,22 @@ listed below with its fix and the test or run that covers it.
      - r41 (synthesis figure); r44 (after the tree, no skew at the macros:
        +0.262 to +0.396 ns at five seeds, no early macro clock given); r45
        (the routed trial's clock check: ``core_clk`` skew 0.605 ns at slow,
-       5 ps over the 0.6 ns, from the tree alone; open).
+       5 ps over the 0.6 ns, with no macro offset); r48 (the miss came
+       from one register that the routed ECO moved onto a clock gate's feed
+       net; with far sinks kept on register leaves the skew is 0.385 ns);
+       r52 (release layout: read +0.282 ns, skew 0.385 ns at slow). Closed.
    * - D3
      - The derivative's REVISION fails the locked testbench, and changing
        the testbench fails the lock everywhere.
      - serious
-     - The expected REVISION comes from ``+revision`` (default 0x30) in a
-       patch to a copy of the testbench; all twelve runs pass on both
-       designs in both simulators, and the derivative's sign-off leaves out
-       the groups that run the testbench until the lock takes the patch.
-     - r43; ``make bench-revision-plusarg`` and its failing form.
+     - The testbench takes the expected REVISION from ``+revision``
+       (default 0x30), and the lock holds it. Every bench run of the
+       derivative and of its loop gate check passes ``+revision=40``, and
+       its power workload is named ``run=sustained,revision=40``.
+     - r43 (on a patched copy); r46 (sign-off's bench, gate-level,
+       coverage and mutant checks on the derivative, and its power at
+       42.23 mW as in r45); ``make bench-organizations`` and
+       ``make bench-organizations-failing``; r52. Closed.
    * - D4
      - Without ``--record``, six of release 1.3.1's ten sign-offs fail their
        record check, since three ECOs' 115 MHz rows hold the 1.2 base's
@@ -801,7 +826,7 @@ listed below with its fix and the test or run that covers it.
        configurations' rows, the runner found each of them afterwards, and
        the base's rows came out equal to r37's. The ``--release`` runs
        compared against them.
-     - r39.
+     - r39. Closed.
    * - D5
      - Four slots with a 12 GiB gate can still use up 47 GiB, because the
        runner reads free memory only when it starts a run and the DRC peaks
@@ -810,7 +835,81 @@ listed below with its fix and the test or run that covers it.
      - The runner keeps each running job's planned peak reserved until it
        ends and runs three slots. In the one run a sign-off peaked at 13.3
        to 16.6 GiB on five cores, above the 12.5 GiB planned, and three
-       together at most 39.3 GiB with 8.9 GiB left free; later commits plan
-       17 GiB, which runs two sign-offs at once.
+       together at most 39.3 GiB with 8.9 GiB left free. The runner now
+       plans each job's memory over its run (D8).
      - r39 (the runner's summary and a separate watch of free memory).
+       Closed for release 1.3.1; the planning is D8's.
+   * - D6
+     - The derivative's power check cannot find its workload once the
+       bench runs carry ``+revision=40``, since sign-off names a run from
+       its plusargs.
+     - serious
+     - The workload is named ``run=sustained,revision=40``, as sign-off
+       now names the run. Tried with ``--only power`` first: the old name
+       gave "power.workload is plusargs, or one of the bench's runs", the
+       new one 42.228 mW, r45's figure to every digit.
+     - r46 (``--only power``); r52 (42.227 mW in the whole sign-off).
+   * - D7
+     - The derivative's revision ECO would be checked against the
+       eight-macro block's front-end record and would share its ECO's
+       name, folder and patch.
+     - serious
+     - The derivative's make include names its own record
+       (``runs/front_end_1024x64.sha256``, written from its release stream
+       by ``make DESIGN=swath_deskew_1024x64 front-end-record``), a
+       failing case that changes one GatPoly shape, and its ECO
+       ``revision_1024x64`` in ``build/eco_revision_1024x64`` with a
+       patch on its own package and ``+revision=41``; the eight-macro
+       block still reads ``runs/front_end.sha256``, and an eight-macro ECO
+       name is refused for the derivative. The ECO's own sign-off
+       configuration waits for the derivative's first ECO job and was not
+       run.
+     - r49 (on r45's layout); r52 (on the release layout: front-end layers
+       equal the derivative's record, the GatPoly case misses, the ring run
+       of the unchanged RTL fails on REVISION 40 against 41).
+   * - D8
+     - Eleven sign-offs two at a time, then the release runs, views and
+       CI, overrun the six hours in which work lands.
+     - serious
+     - The derivative's sign-off was measured alone first: 32 min on five
+       cores, 13.4 GiB at most, held from its 10th to its 26th minute
+       because its DRC decks run beside its other checks, not at its end.
+       The runner plans each kind's memory as a profile over its run and
+       starts a job only if the planned total stays within free memory
+       at every minute, so three sign-offs run at once while at most two
+       hold their peak; it plans the eleven configurations in 249 minutes
+       after the base's build. The ``--record`` run is the next session's
+       only work, and the ``--release`` runs, views and comparisons follow
+       on the same commit.
+     - r52 (the measurement and ``make signoff-plan``). The one run is
+       not yet made.
+   * - D9
+     - The skew fix and the power goal compete for the same 0.77 mW, and a
+       tree can pass the tree stage yet miss after routing.
+     - serious
+     - Each tree variant was judged on the routed layout by the clock
+       check at slow and sign-off's power together. The miss was not the
+       tree's: the routed ECO had moved one register onto a clock gate's
+       feed net. The fix costs no power (42.227 mW); smaller buffers under
+       the gates saved 0.073 mW but added 24 ps of skew and cost 65 ps of
+       setup, and were not taken. The tree stage's limit is 0.5 ns, since
+       routing added 0.031 to 0.056 ns at five seeds. The enable-duty
+       counters and the power breakdown have the derivative's form, and its
+       power is given by class. Sign-off's macro power itself is low (r51),
+       which is a ``tool:`` row, not a tree matter.
+     - r47 (power by class); r48 (four variants, five seeds); r52.
+   * - D10
+     - The hand-off flow cannot build a 115 MHz-only product beside the
+       eight-macro views.
+     - serious
+     - The view targets take the product from ``DESIGN``: the derivative's
+       views are named ``swath_deskew_1024x64_*`` in
+       ``build/views_1024x64``, from its sign-off in
+       ``build/signoff_1024x64``, with no 125 MHz sessions, grade case or
+       comparison. The eight-macro views came out byte for byte as release
+       1.3.1's. The integration notes give the derivative's outline, pins,
+       macros, minimum period (8.44 ns at slow), REVISION and power, and
+       say that both products are the cell ``swath_deskew``.
+     - r50 (on r45's layout); r52 (``make DESIGN=swath_deskew_1024x64
+       handoff views-compare`` on the release layout).
 

@@ -440,11 +440,12 @@ Speed grade
 The derivative is offered at 115 MHz (8.695 ns) only. The 1024x64's read at
 slow takes 7.6 to 8.0 ns with the 5% derate, which leaves no room for the
 capture and the uncertainty in an 8.000 ns cycle, so it has no 125 MHz grade,
-no 125 MHz constraints and no 125 MHz views. Its sign-off of run r45 gives
+no 125 MHz constraints and no 125 MHz views. Its sign-off of run r52 gives
 +0.258 ns of setup slack at slow on 8.695 ns, on a lane path, and +0.282 ns on
 the macro read into its capture register. The minimum period of ``core_clk``
 at slow is therefore 8.437 ns, and the slow timing model gives 8.438 ns.
-From the models of this run, written from r45's layout and sign-off:
+The models of r50, written from r45's layout, which has the same slacks,
+give these minimum periods:
 
 ======== ========================= =========================
 corner   ``core_clk`` minimum      ``ring_clk`` minimum
@@ -487,17 +488,16 @@ rule report              swath_deskew_1024x64_rules.txt              the routed 
 Each model and SPEF is written in a session with one mode and one corner
 loaded, as for the block. ``make DESIGN=swath_deskew_1024x64 views-compare``
 compares every port's worst setup and hold slack of the five models with the
-derivative's sign-off and fails on a difference over 10 ps. On the layout of
-r45 every port path of the five models follows that sign-off within 5.3 ps
-on setup and 2.6 ps on hold (this run).
+derivative's sign-off and fails on a difference over 10 ps. On the release
+layout (r52) every port path of the five models follows that sign-off within
+5 ps on setup and 3 ps on hold.
 ``make DESIGN=swath_deskew_1024x64 integration-tables RUN=rNN`` writes the
 pin, supply, clock and scan tables of this section. With one grade there is
 no second report to hold to the same clock tree, so its failing case gives
 the tables a sign-off report of another layout, which they must refuse.
 
 At chip level, count the port budgets from these mean arrivals at the clock
-pins, without a driver on the clock ports, as in the models (views of this
-run, from r45's layout):
+pins, without a driver on the clock ports, as in the models (views of r52):
 
 ============ ============ ============ ============
 clock        slow (ns)    typical (ns) fast (ns)
@@ -514,7 +514,7 @@ RTL freeze, with the core 7.68 um inside it on the west and east and 7.56 um
 on the south and north (1889.76 x 1247.40 um). The four macros stand in two
 rows around one channel, bank 0 to the north with its pins facing south and
 bank 1 to the south, mirrored, with its pins facing north. Their lower left
-corners in die coordinates, from the routed DEF of run r45:
+corners in die coordinates, from the routed DEF of run r52:
 
 ================================================== ================= ===========
 macro                                              lower left (um)   orientation
@@ -538,7 +538,7 @@ between the macro rows. The centres by edge, from the generated tables of
 both products:
 
 ====== ======== ================================ ================================
-edge   pins     block, run r37 (um)              derivative, run r45 (um)
+edge   pins     block, run r37 (um)              derivative, run r52 (um)
 ====== ======== ================================ ================================
 west   115      y 430.500 to 910.140             y 555.660 to 732.060
 south  25       x 228.000 to 251.040             x 175.200 to 198.240
@@ -567,10 +567,13 @@ tracks at y = 0.42 + 1.26 k um, k = 0 to 1,001, across the full die width.
 The abstract closes Metal5 in the 1,003 slots between them and leaves every
 track open for one least-width wire.
 
-Sign-off of run r45 measured 42.23 mW on the sustained workload at the
+Sign-off of run r52 measured 42.23 mW on the sustained workload at the
 typical corner, against the specification's limit of 43.0 mW, and the static
-drop in the table above. The release figure comes from the derivative's
-release sign-off.
+drop in the table above. Sign-off weighs the macros' clock energy as if their
+enable pins were independent, while a macro is enabled only to read or to
+write; weighed by the states that occur, the derivative draws 48.69 mW
+(``make DESIGN=swath_deskew_1024x64 macro-state-power``, r52), over the limit.
+Plan the chip's supply for the higher figure.
 
 Clocks and scan
 ~~~~~~~~~~~~~~~

@@ -1137,7 +1137,11 @@ judged after the clock tree with no skew at the macros. Only if it misses
 do the macros' clock pins get an early arrival, no more than keeps the skew
 over every register and macro clock pin within 0.6 ns in the clock check.
 With derate the read alone takes 7.6 to 8.0 ns, so the derivative has no
-125 MHz grade.
+125 MHz grade. On the release layout the read is met with no
+skew at the macros: its worst path, macro (1, 1)'s ``A_DOUT[11]`` into the
+capture register, has +0.282 ns at slow, and the block's worst setup path
+is a lane's at +0.258 ns, so the minimum period at slow is about 8.44 ns
+(r52).
 
 Clock plan
 ~~~~~~~~~~
@@ -1157,9 +1161,11 @@ The routed ECO moves a far sink only to a leaf that clocks registers, never
 to a net that feeds clock gates. Such a net arrives one gate and one branch
 buffer ahead of the leaves, about 0.22 ns at slow, and in r45 a single
 register moved onto one set the skew with derates to 0.605 ns; with the rule
-it is 0.385 ns at slow (this run). The tree stage holds the skew with
+it is 0.385 ns at slow (r48, r52). The tree stage holds the skew with
 derates to 0.5 ns, because routing added 0.03 to 0.06 ns to it at five
-placer seeds and moved single sinks by up to 0.16 ns (this run).
+placer seeds and moved single sinks by up to 0.16 ns (r48). The release
+layout's tree reaches 6,049 ``core_clk`` sinks with an insertion delay of
+1.742 ns at slow and 442 ``ring_clk`` sinks with 1.233 ns (r52).
 
 Floorplan
 ~~~~~~~~~

@@ -933,6 +933,40 @@ to the checker used up its time budget with no answer too. Neither wrong
 enable passed, but a failure on its own does not tell a wrong gate from a
 proof that ran out of time, so read the diagnosis of any failure.
 
+Power by enable state
+---------------------
+
+Sign-off weighs each internal power group of a cell by the probability of
+its condition, taken as the product of each pin's own probability of being
+high. The macros' clock pin has a group for each state of ``A_MEN``,
+``A_WEN`` and ``A_REN`` (110.92 pJ for a write and 91.83 pJ for a read on
+the 1024x64 at the typical corner), while the block enables a macro only to
+read or to write, never both and never for neither. The enable-duty counters
+confirm it in the sustained run: each active derivative macro writes in
+24,576 cycles and reads in 6,144 of 48,158, and never does both.
+``make macro-state-power`` reproduces sign-off's internal power of every
+macro to within 1 uW, checks from the activity that ``P(A_MEN)`` equals
+``P(A_WEN) + P(A_REN)``, weighs the clock energy by the states that occur
+and holds the total to the grade's power goal. It misses on both products
+(r51, r52):
+
+=================================== ========== ============ ========= ======
+design and grade                    sign-off   by state     goal      run
+=================================== ========== ============ ========= ======
+eight-macro block, 115 MHz          41.40 mW   49.25 mW     43.0 mW   r51
+eight-macro block, 125 MHz          44.95 mW   53.48 mW     46.7 mW   r51
+derivative, 115 MHz                 42.23 mW   48.69 mW     43.0 mW   r52
+=================================== ========== ============ ========= ======
+
+``make macro-state-power-failing`` gives the check an activity in which one
+macro reads in some of its write cycles, which it must refuse. The misses
+stand in ``signoff/pending`` with a ``tool:`` reason. The flops' clock pins
+were looked at too (r51). Weighed by their states they draw about 0.7 mW
+more than sign-off counts. Their clock pin also has a group without a
+condition, which sign-off adds in every state; read instead as the energy of
+the states that no other group covers, it would take about 3.5 mW off. Which
+reading the kit intends was not settled, so neither figure is taken.
+
 What is not checked
 -------------------
 

@@ -473,3 +473,73 @@ Area is the standard-cell area, macros aside.
      - 806,078
      - record r45
 
+   * - r46
+     - 5888c8d, the derivative's testbench groups on the locked testbench
+     - sign-off's bench, gate-level, mutant and coverage groups, the power check renamed, proofs of mutants 21 and 32
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - record r46
+   * - r47
+     - 5888c8d, the derivative's enable duty and power by class
+     - duty counters, power breakdown, scan shift and reset X on r45's layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - record r47
+   * - r48
+     - b381ae9, the derivative's clock skew, four variants and five seeds
+     - routed layouts, own clock check, sign-off timing and power
+     - +0.258 (8.695 ns, sign-off)
+     - 0.00
+     - +0.121
+     - 0 edges at the first global route
+     - n/a
+     - 806,064
+     - record r48
+   * - r49
+     - aafcf99, the derivative's revision ECO on r45's layout
+     - ECO stage, its own checks, front-end record and check, fill and spare checks
+     - +0.159 (ECO stage, slow)
+     - 0.00
+     - +0.129 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - record r49
+   * - r50
+     - 9ef5698, the derivative's hand-off views on r45's layout
+     - views, own checks, views-compare, integration tables; eight-macro views rebuilt
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - record r50
+   * - r51
+     - 24030c1, the macros' clock energy by enable state
+     - own check on both products' sign-off folders
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - record r51
+   * - r52
+     - 4746231, the derivative's release layout
+     - layout to a filled stream, own checks, whole sign-off alone (record not yet written), revision ECO, views
+     - +0.258 (8.695 ns, sign-off)
+     - 0.00
+     - +0.121
+     - 0 edges at the first global route
+     - 0
+     - 806,064
+     - record r52
