@@ -1,6 +1,59 @@
 Swath deskew block release notes
 ================================
 
+Version 1.4 (in preparation)
+----------------------------
+
+Version 1.4 adds the four-macro derivative ``swath_deskew_1024x64``
+beside the eight-macro block, whose layers do not change. It is prepared on
+main and lands once one ``make signoff SIGNOFF_OPTIONS=--record`` over both
+products gives ``SIGNOFF PASS`` for all eleven configurations and the
+``--release`` runs, views and comparisons follow on the same commit; none
+of these has been run yet. Until then version 1.3.1 stays the current
+release.
+
+What changed
+~~~~~~~~~~~~
+
+* The derivative: four ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, one for each
+  lane in each bank, in two rows around one channel; REVISION 0x40,
+  VERSION 0x02; 115 MHz only. Its RTL is frozen and its die fixed at
+  1905.12 x 1262.52 um.
+* The lock's testbench takes the expected REVISION from ``+revision``
+  (default 0x30). Every bench run and extra bench of the derivative passes
+  ``+revision=40``, and its power workload is named
+  ``run=sustained,revision=40``. The patch that carried the plusarg to a
+  copy of the testbench, and its copy-and-patch targets, are retired,
+  because the locked testbench now holds it; ``make bench-organizations``
+  runs both products on the locked testbench, and its failing case runs the
+  derivative without the plusarg.
+* The routed ECO stage moves a far clock sink only to a leaf that clocks
+  registers when the design's settings ask for it; the derivative's do.
+* The derivative has its own grid failing case, front-end record
+  (``runs/front_end_1024x64.sha256``), revision ECO (0x41, ``make
+  DESIGN=swath_deskew_1024x64 eco-variant ECO_NAME=revision_1024x64``),
+  enable-duty counters and views (``build/views_1024x64``). Both products
+  keep the cell name ``swath_deskew``.
+* ``make signoff`` runs eleven configurations and plans each job's memory
+  over its run; ``make signoff-plan`` prints the plan.
+* The clock check's failing case runs the late branch on the tree stage and
+  a late leaf on the routed stage; the routed late branch had stopped in
+  extraction before any miss, so it had passed for the wrong reason.
+* The eight-macro enable-duty counters follow the release 1.3 RTL again;
+  they had not built since the relief.
+* ``make macro-state-power`` weighs the macros' clock energy by the enable
+  states that occur.
+
+Figures
+~~~~~~~
+
+The derivative's release layout (r52): setup +0.258 ns at slow, hold
++0.121 ns at fast, 42.23 mW by sign-off (48.69 mW by enable state, over the
+43.0 mW goal), IR drop 0.047%, 47,705 placed cells, own clock check 0.385 ns
+at slow, mutants 28 of 30 (26 by the design's own bench), control 20 of 20,
+DRC and LVS clean. Its sign-off fails only the record check until the
+release run writes its row.
+
 Version 1.3.1
 -------------
 
