@@ -670,7 +670,7 @@ outline is frozen.
 
 The widening of the middle rows' gap came after the freeze and takes 30.24 um
 from the west strip beside those rows, which leaves 213.60 um there, 208.60 um
-of it outside the macros' keep-out. After placement (this run) the cells fill
+of it outside the macros' keep-out. After placement (r36) the cells fill
 that part of the strip to a density of 0.624, and the whole west strip to
 0.618. The placement check holds both at most 0.68, the placement density of
 0.62 with the 10% overflow at which the placer stops.

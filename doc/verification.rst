@@ -167,7 +167,7 @@ reload). Each line of the target's output gives a run, its verdict and its
 cycles. ``make bench-organizations-512x64`` and ``make
 bench-organizations-1024x64`` run one design each, with their logs in the
 folder that ``BENCH_ORGANIZATIONS_DIR`` names. All runs passed on the RTL of
-release 1.3 and on the derivative's frozen RTL (this run):
+release 1.3 and on the derivative's frozen RTL (r46):
 
 =============================== ====================== ====================== ===============
 run                             eight-macro block      derivative, bench and  derivative,
@@ -211,7 +211,7 @@ behind the mismatches that are not printed.
 Sign-off's bench, gate-level, coverage and mutant checks ran on the
 derivative with its own configuration (``signoff run
 signoff/swath_deskew_1024x64.toml --only bench,gatesim,mutants,coverage``,
-this run). Its extra benches are the loop gate check on the sustained,
+r46). Its extra benches are the loop gate check on the sustained,
 speeds, alternate, short and ticks runs, and the deep start bench. Every
 run passed on the synthesized and the routed netlist, from three random
 starts and from all ones. The eight-macro block's coverage was measured in
@@ -247,7 +247,7 @@ number mutant                                         answer
 
 ``make proofs-1024x64`` runs both proofs with the derivative's package in
 place of the block's, and fails unless the package that the proof read is
-the derivative's. Both passed by induction (this run).
+the derivative's. Both passed by induction (r46).
 ``make proofs-1024x64-failing`` runs each on its failing case
 (Proofs of unobservable mutants), and both fail as they must.
 
@@ -269,7 +269,7 @@ every pixel is zero, since none was written.
 ``make reset-random-1024x64`` runs the same 18 runs on the derivative with
 ``+release=4``, because the check holds REVISION to its base-layer release
 (bits 7 to 4), which is 3 by default. All 18 passed with the same check
-counts as the eight-macro block (this run). Each form has a failing case, in
+counts as the eight-macro block (r46). Each form has a failing case, in
 which the row offsets lose their ring reset and the ring run must find them
 (``make reset-random-failing`` and ``make reset-random-1024x64-failing``)::
 
