@@ -126,6 +126,22 @@ breakdown adds up to sign-off's 42.227 mW.
 Not run here: the ``--record`` and ``--release`` runs, and the derivative's
 ECO sign-off, which waits for its first ECO job.
 
+A clean clone
+-------------
+
+A clean clone of a9feeef with an empty build folder ran the jobs of ``make
+signoff`` that build: ``make signoff-build`` for the eight-macro block (10
+minutes on eight cores), and then side by side, as the runner's slots run
+them, the derivative's ``signoff-build`` (8 minutes on five cores at the
+flow's thread counts) and the eight-macro revision ECO's ``eco-variant`` (9
+minutes at five threads). All three passed with their failing cases. The
+eight-macro block's synthesized netlist and its ``7_scan``, ``8_cts`` and
+``12_eco`` DEF equal r39's, and its stream's front-end layers equal the 1.3
+record; the derivative's ``8_cts`` and ``12_eco`` DEF equal this run's, and
+its stream's front-end layers equal its new record; the eight-macro revision
+ECO's routed DEF equals r39's. CI (``.ci/run`` with an empty HOME) passed on
+a clean clone of cc91b0b in 14 minutes.
+
 The eight-macro block's unit table
 ----------------------------------
 
