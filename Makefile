@@ -211,23 +211,24 @@ integration-tables-failing: $(INTEGRATION_CASE)
 # each layout's parasitics. The views are written whatever the verdicts, and the target fails unless all
 # eleven are SIGNOFF PASS.
 # The runs go side by side on slots of SIGNOFF_SLOT cores: the base's two and the derivative's build first,
-# then each ECO's build and own checks, and its sign-offs once those pass. Each log lies beside its run's folder, and the
-# summary gives every verdict with each run's time and peak memory, and SIGNOFF_SAMPLES each job's
+# then each ECO's build and own checks, and its sign-offs once those pass. Each log lies beside its run's
+# folder, and the summary gives every verdict with each run's time and peak memory, and SIGNOFF_SAMPLES each job's
 # memory every 20 seconds. A job starts only if the planned memory of the running jobs and its own stays
 # within free memory, what they hold and SIGNOFF_MARGIN_GIB at every minute of its run. SIGNOFF_PROFILE_GIB
 # plans each kind as {length minute GiB minute GiB ...}: its length in minutes and the memory it holds from
-# each minute on. Alone on five cores the derivative's sign-off took 32 min and held 11 to 13.4 GiB from
-# its 10th to its 26th minute, while its DRC decks ran beside its other checks (r52). The eight-macro
-# block's took 46 to 50 min and peaked at 13.3 to 16.6 GiB (r39); its plan stretches the derivative's
-# profile to that length and peak. Three sign-offs then run at once while at most two hold their peak.
-# make signoff-plan prints the plan.
+# each minute on. On five cores the derivative's sign-off took 32 min and held 11 to 13.4 GiB from its 10th
+# to its 26th minute (r52), and the eight-macro block's, two side by side, 30 and 31 min, rising to 10 GiB by
+# their 5th minute, 12 to 14.7 GiB from their 8th to their 15th and 10 to 12 GiB to their 27th (r53). The
+# plan keeps those shapes, the eight-macro peak of 16.6 GiB and the 50 min that the release 1.3.1 run's
+# sign-offs took beside builds (r39), so three sign-offs run at once while at most two hold their peak.
+# make signoff-plan prints the plan, from the free memory now or SIGNOFF_PLAN_FREE_GIB.
 # Give SIGNOFF_OPTIONS=--record on a new base, since the record check compares the figures with
 # runs/signoff.csv. Every run then writes its rows into that one file, so the runner checks at the end
 # that each run's figures stand there, and a lost row fails the target.
 SIGNOFF_CORES ?= 0-14
 SIGNOFF_SLOT ?= 5
 SIGNOFF_SLOTS ?= 3
-SIGNOFF_PROFILE_GIB ?= signoff {52 0 5 4 9 12 17 40 9} signoff_1024x64 {36 0 7 7 10 9 14 27 9} step {20 0 3}
+SIGNOFF_PROFILE_GIB ?= signoff {50 0 6 3 10 8 17 16 13 28 8} signoff_1024x64 {36 0 7 7 10 9 14 27 9} step {20 0 3}
 SIGNOFF_MARGIN_GIB ?= 3
 SIGNOFF_SAMPLES ?= build/signoff_memory.txt
 SIGNOFF_RECORD := runs/signoff.csv
@@ -288,7 +289,8 @@ signoff-jobs:
 # The runner's plan on paper, from each kind's planned length and memory and the free memory now
 signoff-plan: signoff-jobs
 	tclsh scripts/side_by_side.tcl -cores $(SIGNOFF_CORES) -slot $(SIGNOFF_SLOT) -slots "$(SIGNOFF_SLOTS)" \
-		-profile-gib "$(SIGNOFF_PROFILE_GIB)" -margin-gib $(SIGNOFF_MARGIN_GIB) -jobs $(SIGNOFF_JOBS) -plan-only 1
+		-profile-gib "$(SIGNOFF_PROFILE_GIB)" -margin-gib $(SIGNOFF_MARGIN_GIB) -jobs $(SIGNOFF_JOBS) -plan-only 1 \
+		$(if $(SIGNOFF_PLAN_FREE_GIB),-plan-free-gib $(SIGNOFF_PLAN_FREE_GIB))
 
 .PHONY: signoff-jobs signoff-record-failing signoff-plan signoff-build
 

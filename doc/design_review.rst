@@ -877,12 +877,14 @@ ids (D1 to D10) are those of these reviews, not of the D rows above.
        The runner plans each kind's memory as a profile over its run and
        starts a job only if the planned total stays within free memory
        at every minute, so three sign-offs run at once while at most two
-       hold their peak; it plans the eleven configurations in 249 minutes
-       after the base's build. The ``--record`` run is the next session's
-       only work, and the ``--release`` runs, views and comparisons follow
-       on the same commit.
-     - r52 (the measurement and ``make signoff-plan``). The one run is
-       not yet made.
+       hold their peak; with the eight-macro profiles measured in r53 it
+       plans the eleven configurations in 240 minutes after the base's
+       build (about 160 at r53's sign-off lengths). The ``--record`` run
+       is made with nothing else on the machine, and the ``--release``
+       runs, views and comparisons follow on the same commit.
+     - r52 (the measurement); r53 (the first jobs rehearsed, the
+       eight-macro profiles, ``make signoff-plan``). The one run is not
+       yet made.
    * - D9
      - The skew fix and the power goal compete for the same 0.77 mW, and a
        tree can pass the tree stage yet miss after routing.

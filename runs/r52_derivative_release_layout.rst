@@ -83,19 +83,18 @@ decks ran beside its other checks, so it held most of its memory from its
 tenth to its 26th minute rather than at its end. The largest resident size of
 its process tree in each minute, from the runner's samples:
 
-=========== ======= ======= ======= ======= ======= ======= ======= =======
-minute      1-2     3-7     8-9     10-17   18-19   20-26   27-28   29-32
-=========== ======= ======= ======= ======= ======= ======= ======= =======
-GiB         3.2-4.3 5.2-7.2 9.2-9.4 10.9-11.8 13.0-13.4 7.7-12.6 6.9-9.0 5.3-5.6
-=========== ======= ======= ======= ======= ======= ======= ======= =======
+======== ========== ========== ========== ========== ========== ========== ========== ==========
+minute   1-2        3-7        8-9        10-17      18-19      20-26      27-28      29-32
+======== ========== ========== ========== ========== ========== ========== ========== ==========
+GiB      3.2-4.3    5.2-7.2    9.2-9.4    10.9-11.8  13.0-13.4  7.7-12.6   6.9-9.0    5.3-5.6
+======== ========== ========== ========== ========== ========== ========== ========== ==========
 
-The runner's plan for ``make signoff`` takes this profile for the
+The runner's plan for ``make signoff`` took this profile for the
 derivative (36 min; 7, 10 and 14 GiB from minutes 0, 7 and 9; 9 GiB from
-minute 27) and stretches it to the eight-macro sign-offs' length and peak of
-r39 (52 min; 17 GiB from minute 12 to 40). With three slots of five cores
-and a 3 GiB margin it plans the eleven configurations and five builds in
-249 minutes after the base's build, at most 43.0 GiB at once. The
-eight-macro block's profile is an estimate: r39 recorded only its peaks.
+minute 27) and first stretched it to the eight-macro sign-offs' length and
+peak of r39 (52 min; 17 GiB from minute 12 to 40), which planned the eleven
+configurations and five builds in 249 minutes after the base's build. r53
+then measured the eight-macro profiles, and the committed plan takes them.
 
 The revision ECO on the release layout
 --------------------------------------
@@ -155,13 +154,13 @@ also sends every cell that no other pattern names to the west strip, and
 its row pattern names ``g_row[N]`` while 40 front cells are named
 ``g_row_N_``:
 
-=============================================== =============== ===============
-cells sent to the west strip by the last pattern placed, west   routed, west
-                                                / channels      / channels
-=============================================== =============== ===============
-front glue (``u_front._N_``)                    218 / 1,356     218 / 1,275
-front row cells named ``g_row_N_``              4 / 36          27 / 203
-=============================================== =============== ===============
+========================================= =============== ===============
+cells that the last pattern sends west    placed, west    routed, west
+                                          / channels      / channels
+========================================= =============== ===============
+front glue (``u_front._N_``)              218 / 1,356     218 / 1,275
+front row cells named ``g_row_N_``        4 / 36          27 / 203
+========================================= =============== ===============
 
 The region-held first placement puts all of them in the west strip; the
 timing-driven placement that follows frees the regions and moves 86% of the

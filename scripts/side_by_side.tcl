@@ -2,7 +2,7 @@
 
 # Read the options
 array set option {-cores 0-14 -slot 3 -slots "" -margin-gib 3 -profile-gib {signoff {50 0 17} step {20 0 3}}
-    -jobs "" -record "" -record-only 0 -record-edit "" -samples "" -plan-only 0}
+    -jobs "" -record "" -record-only 0 -record-edit "" -samples "" -plan-only 0 -plan-free-gib ""}
 array set option $argv
 
 proc say {message} {
@@ -306,7 +306,7 @@ set profiles [join [lmap {kind plan} $option(-profile-gib) {
 # Plan the run on paper: each job takes its planned length and memory, and starts as the runner would
 # start it, from the free memory now
 if {$option(-plan-only)} {
-    set capacity [available_kib]
+    set capacity [expr {$option(-plan-free-gib) eq "" ? [available_kib] : wide($option(-plan-free-gib) * 1048576)}]
     set free_slots [llength $slots]
     set minute 0
     foreach name $order {
