@@ -543,3 +543,13 @@ Area is the standard-cell area, macros aside.
      - 0
      - 806,064
      - record r52
+   * - r53
+     - a9feeef, the first jobs of make signoff in a clean clone
+     - both eight-macro grades' sign-off, the derivative's build and sign-off, memory sampled
+     - +0.819 / +0.124 (eight-macro), +0.258 (derivative)
+     - 0.00
+     - +0.113, +0.121
+     - n/a
+     - 0
+     - n/a
+     - record r53
