@@ -236,6 +236,25 @@ pnr-clocks-failing: $(PNR_DIR)/8_cts.odb $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/
 		-no_splash -log $(PNR_DIR)/check_clocks_failing.log -exit flow/check_clocks.tcl
 	grep -q "^MISS: core_clk func fast: .* skew" $(PNR_DIR)/check_clocks_failing.log
 
+# Hold between the clocks in shift mode at both corners, and the shift constraints with that hold dropped,
+# which must miss at every first stage fed from the other clock
+PNR_CROSSING_CASE ?= tests/cases/crossing_hold_dropped.tcl
+PNR_CROSSING_RUN = PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) $(PNR_ENV) PNR_SDC=constraints/swath_deskew_shift.sdc \
+	taskset -c $(PNR_PLACE_CORES) $(PNR_EXE) -threads $(PNR_THREADS) -no_splash
+
+pnr-crossing-hold: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/check_crossing_hold.tcl
+	status=0; for corner in slow fast; do \
+		CROSSING_CORNER=$$corner $(PNR_CROSSING_RUN) -log $(PNR_DIR)/check_crossing_hold_$$corner.log \
+		-exit flow/check_crossing_hold.tcl || status=1; \
+	done; exit $$status
+
+pnr-crossing-hold-failing: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb flow/check_crossing_hold.tcl $(PNR_CROSSING_CASE)
+	! CROSSING_CORNER=fast PNR_CHECK_EDIT=$(PNR_CROSSING_CASE) $(PNR_CROSSING_RUN) \
+		-log $(PNR_DIR)/check_crossing_hold_failing.log -exit flow/check_crossing_hold.tcl
+	test $$(grep -c "^MISS: .*: no hold check from" $(PNR_DIR)/check_crossing_hold_failing.log) -ge 4
+
+.PHONY: pnr-crossing-hold pnr-crossing-hold-failing
+
 # Own spare cell check, and its failing cases, which must miss on the reach and on a spare flop off its
 # chain, and on spare flops behind a clock gate and at a chain's end
 PNR_SPARE_CASE ?= tests/cases/spare_cluster_lost.tcl
