@@ -141,7 +141,7 @@ equiv-placed-failing: pnr-place
 FINAL_NETLIST := $(PNR_DIR)/12_eco.v
 
 signoff-own: pnr-route pnr-check pnr-check-failing pnr-grid-failing pnr-rules pnr-rules-failing pnr-clocks pnr-clocks-failing \
-	pnr-spares pnr-spares-failing
+	pnr-crossing-hold pnr-crossing-hold-failing pnr-spares pnr-spares-failing
 	$(MAKE) scan-shift scan-shift-failing reset-x reset-x-failing SCAN_NETLIST=$(FINAL_NETLIST)
 
 # Own check of the hand-off abstract, and its failing case, which must miss

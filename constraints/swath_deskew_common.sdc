@@ -84,17 +84,24 @@ if {$crossing_starts eq "registers"} {
     set core_start [get_clocks core_clk]
 }
 
-# Bound every path from ring_clk into core_clk to one ring period, and drop its hold check because the
-# clocks have no phase relation. Single bits cross into two-flop synchronizers. The configuration words
-# are held stable by the handshake. config_crossing toggles the request one ring_clk cycle (40 ns) after
-# it loads the words, and the core takes them three core_clk periods after the request reaches its
-# synchronizer, so no sooner than 66 ns after the words leave. With a 40 ns bound every word has settled
-# before the request even leaves.
+# Bound every path from ring_clk into core_clk to one ring period. Single bits cross into two-flop
+# synchronizers. The configuration words are held stable by the handshake. config_crossing toggles the
+# request one ring_clk cycle (40 ns) after it loads the words, and the core takes them three core_clk
+# periods after the request reaches its synchronizer, so no sooner than 66 ns after the words leave. With a
+# 40 ns bound every word has settled before the request even leaves.
 set_max_delay -ignore_clock_latency $crossing_bound -from $ring_start -to [get_clocks core_clk]
-set_false_path -hold -from $ring_start -to [get_clocks core_clk]
+
+# Drop the hold check between the clocks only where they have no phase relation. In shift mode the tester
+# runs both from one waveform, so a capture clocks both sides of every crossing on the same edge and each
+# path must hold against the skew between the trees.
+if {!$clocks_in_phase} {
+    set_false_path -hold -from $ring_start -to [get_clocks core_clk]
+}
 
 # Bound core_clk into ring_clk in the same way. status_crossing toggles its request one core_clk cycle
 # after it captures the counters, and the ring side takes them three ring_clk periods after the request
 # reaches its synchronizer, so no sooner than 128 ns after the capture.
 set_max_delay -ignore_clock_latency $crossing_bound -from $core_start -to [get_clocks ring_clk]
-set_false_path -hold -from $core_start -to [get_clocks ring_clk]
+if {!$clocks_in_phase} {
+    set_false_path -hold -from $core_start -to [get_clocks ring_clk]
+}

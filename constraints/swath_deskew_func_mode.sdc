@@ -8,6 +8,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 set crossing_starts clocks
+set clocks_in_phase 0
 
 source [file join [file dirname [info script]] swath_deskew_common.sdc]
 

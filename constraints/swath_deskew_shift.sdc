@@ -17,6 +17,7 @@ set scan_output 16.0
 set_case_analysis 1 [get_ports test_mode]
 
 set crossing_starts registers
+set clocks_in_phase 1
 
 source [file join [file dirname [info script]] swath_deskew_common.sdc]
 

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
+set ::routed_eco 1
 
 # Mend the routed block, and in a second round what the first round's routes left
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]

@@ -392,8 +392,8 @@ proc bring_back {nets} {
 }
 
 # Time scan_en against core_clk as early as it comes with ring_clk at the slow corner, where the two trees
-# differ most. The shift mode checks hold on it from both clocks, but the flow's constraints drop hold
-# between the clocks, ports included.
+# differ most. The shift mode checks hold on it from both clocks, which the flow's constraints leave out
+# ahead of the routed ECO, ports included.
 proc hold_scan_enable_from_ring {} {
     set lead [expr {[mean_clock_arrival ring_clk slow] - [mean_clock_arrival core_clk slow]}]
     if {$lead < 0} {

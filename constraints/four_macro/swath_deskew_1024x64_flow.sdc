@@ -14,6 +14,10 @@ set scan_output 3.5
 
 set crossing_starts clocks
 
+# Time hold between the clocks, which run in phase in shift mode, in the routed ECO. Its hold repair mends
+# the crossings on extracted wires once both trees are routed.
+set clocks_in_phase [expr {[info exists ::routed_eco] && $::routed_eco}]
+
 source [file join [file dirname [info script]] .. swath_deskew_common.sdc]
 
 # North: resets, timed here as inputs with no delay against their own clock, which bounds them to one
