@@ -197,8 +197,9 @@ listed below with its fix and the test or run that covers it.
        read as signed.
      - serious
      - Angles are unsigned modulo 2^40. Count differences are signed 24-bit
-       values, and the tick numerator and ``u`` are signed 40-bit values. The
-       count may move at most 2^23 between ticks.
+       values, and the whole tick numerator
+       (``N + D_C * 65536 - 40 * V(t0)``), ``u`` and ``u_r`` are signed
+       40-bit values. The count may move at most 2^23 between ticks.
      - speed_change run: the encoder count wraps through 2^24 inside a grid
        whose anchor lies above 2^23, in both directions.
    * - D3
@@ -262,8 +263,11 @@ listed below with its fix and the test or run that covers it.
        written at its boundary differed by one cycle's reciprocal between model
        and RTL.
      - minor
-     - A computation starts in the cycle in which the velocity takes a new
-       value, or in the loop cycle of the sweep's second accepted column.
+     - A computation starts in the cycle in which the velocity changes, and
+       in the loop cycle of the sweep's second accepted column when the column
+       interval measured there differs from the one in use. It takes the
+       velocity of its first cycle and the interval in use, or the one just
+       measured.
      - Word-for-word compare across ticks in every run.
    * - D10
      - Columns alternating 2 and 3 cycles apart gave fractions of up to 1.5

@@ -327,13 +327,13 @@ two-flop synchronizer in their own domain:
 ============== ========== ============= ================================= ==========================================
 port           domain     minimum low   while low                         first transfer after the release
 ============== ========== ============= ================================= ==========================================
-``core_rst_n`` core_clk   80 ns (two    ``pixel_valid`` low, columns and  at the second ``core_clk`` edge after
-                          ``ring_clk``  ticks ignored, core state and     ``core_rst_n`` rises (the third if the
-                          cycles)       counters cleared, the ring keeps  first edge misses it)
-                                        working
+``core_rst_n`` core_clk   80 ns (two    ``pixel_valid`` low, columns and  a column, tick or ready taken in at the
+                          ``ring_clk``  ticks ignored, core state and     third ``core_clk`` edge after
+                          cycles)       counters cleared, the ring keeps  ``core_rst_n`` rises (the fourth if the
+                                        working                           first edge misses it)
 ``ring_rst_n`` ring_clk   80 ns (two    ``ring_*_out`` low, incoming      the byte of the third ``ring_clk`` edge
-                          ``ring_clk``  bytes dropped, working registers  after ``ring_rst_n`` rises
-                          cycles)       at their reset values, the core
+                          ``ring_clk``  bytes dropped, working registers  after ``ring_rst_n`` rises (the fourth if
+                          cycles)       at their reset values, the core   the first edge misses it)
                                         keeps imaging
 ============== ========== ============= ================================= ==========================================
 
@@ -382,8 +382,8 @@ made needs new metal and via masks only. The block then changes only in
 metal and vias up to Metal5: its cells, pins, outline, clock tree, supply
 straps on TopMetal1 and reserved Metal5 tracks stay as released, and so does
 every layer below Metal1, fill included. Read REVISION (ring address 0x03)
-to tell the masks apart. It reads 0x10 in release 1.1, and a metal-only
-change raises its low four bits. Release 1.0 reads 0x00 there.
+to tell the masks apart. It reads 0x10 in release 1.1, and a released
+metal-only change raises its low four bits. Release 1.0 reads 0x00 there.
 
 A metal-only change comes with its own GDS, netlist, SPEF and timing
 models, written as for a release, and with the same pins and abstract.
@@ -425,8 +425,9 @@ manufacturability rules of the block above, with four
 ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` in place of the eight 512x64 macros.
 The sections above hold for it except where this one says otherwise. Read
 REVISION (ring address 0x03) to tell the products apart: the derivative reads
-0x40 and the eight-macro block of release 1.3 reads 0x30. A metal-only change
-of the derivative raises the low four bits, as on the block.
+0x40 and the eight-macro block of release 1.3 reads 0x30. A released
+metal-only change of the derivative raises the low four bits, as on the
+block.
 
 Both products are delivered as the cell ``swath_deskew``. The abstract's
 macro, the Liberty cell, the netlist's module and the GDS top cell carry that

@@ -44,10 +44,11 @@ Sample port
 
 A column is offered by holding ``sample_valid`` high for one cycle with the
 112 data bits. The block never stalls this port. Columns must be at least
-``8 / LANES = 4`` cycles apart (``LANES = 2``); a column that comes sooner is ignored and
-counted as a speed error. ``sample_sweep_start`` marks the first column of a
-sweep, and ``sample_reverse`` gives that sweep's direction (0 forward, with
-encoder counts rising; 1 reverse). Both are read only with a valid column.
+``8 / LANES = 4`` cycles apart (``LANES = 2``). A column that comes sooner is
+ignored and counted as a speed error, whether or not a sweep is active.
+``sample_sweep_start`` marks the first column of a sweep, and
+``sample_reverse`` gives that sweep's direction (0 forward, with encoder
+counts rising; 1 reverse). Both are read only with a valid column.
 The column interval must be constant within a sweep, because the fraction is
 scaled by the interval between its first two columns, and the mirror must
 move at least 1/16 count per column.
@@ -79,8 +80,9 @@ that finds ENABLE set adds 8 (wrapping at 16 bits), also when the sweep is
 dropped, so the compressor can see a dropped sweep as a gap of eight lines.
 
 A pixel outside the range of addresses that its row wrote in the sweep is
-sent as zero. A pixel inside that range that was skipped by a speed error
-holds whatever the macro held before, and is not defined.
+sent as zero. A pixel inside that range that was skipped by a speed error, or
+passed while the tracker was unlocked or the rows caught up after it locked
+again, holds whatever the macro held before, and is not defined.
 
 A swath is complete at the next accepted sweep start, or at the first column
 in which every row has passed pixel 1023, whichever is first. The bank swap
@@ -130,9 +132,10 @@ byte content
 ==== =====================================================================
 
 A frame strobe in mid-frame starts a new frame. The ring drops the bytes of
-the first two ``ring_clk`` edges after ``ring_rst_n`` rises. Frames for other blocks pass
-unchanged. A write takes effect as byte 2 is taken in. A read returns the
-value that the register holds in the cycle in which byte 2 is taken in.
+the first two ``ring_clk`` edges after ``ring_rst_n`` rises (three if the
+first edge misses the release). Frames for other blocks pass unchanged. A
+write takes effect as byte 2 is taken in. A read returns the value that the
+register holds in the cycle in which byte 2 is taken in.
 
 Registers
 ~~~~~~~~~
@@ -162,18 +165,19 @@ addr    name             type reset      meaning
 0x25    TICK_ERR_HI      ro   0x00       bits 15..8
 ======= ================ ==== ========== =============================================
 
-Other addresses read zero and ignore writes.
+Other addresses, and bits that the table does not name, read 0 and ignore
+writes.
 
 REVISION tells you which masks the block was made with. Bits 7 to 4 give the
 base-layer release and bits 3 to 0 the metal revision. Bits 7 to 4 rise by one
 with each release whose base layers differ from those of the release before,
-and bits 3 to 0 rise by one with each metal-only change on that base and
-return to 0 with a new base. Release 1.3 changes the base layers, so this
-block reads 0x30; release 1.2 reads 0x20 and release 1.1 reads 0x10. Every bit comes from a tie cell
-of its own with the opposite tie placed beside it, so a metal revision changes
-the value with metal and via layers alone. REVISION ignores writes and no
-reset acts on it. Release 1.0 has no REVISION register and reads 0x00 at 0x03,
-and its VERSION reads 0x01. VERSION 0x02 marks the map with REVISION, and it
+and bits 3 to 0 rise by one with each released metal-only change on that
+base and return to 0 with a new base. Release 1.3 changes the base layers,
+so this block reads 0x30; release 1.2 reads 0x20 and release 1.1 reads 0x10.
+Every bit comes from a tie cell of its own with the opposite tie placed
+beside it, so a metal revision changes the value with metal and via layers
+alone. REVISION ignores writes and no reset acts on it. Release 1.0 has no
+REVISION register and reads 0x00 at 0x03, and its VERSION reads 0x01. VERSION 0x02 marks the map with REVISION, and it
 stays 0x02 while the map does not change.
 
 Counters
@@ -201,7 +205,11 @@ grade   ``core_clk`` refresh interval    counter window
 ======= ============ =================== ===============
 
 A change never shows sooner than the lower end of the window after the core
-counted it, and always shows by its upper end.
+counted it, and always shows by its upper end. A counter holds the new count
+from the cycle after a tick error's cycle (the tick's, or that in which E
+reaches 65,535) and after a dropped sweep start's loop cycle, and from two
+cycles after a speed error's cycle (cycle 2 of an early column, or the cycle
+of a row's extra step).
 
 Read a 16-bit counter high byte, low byte, high byte, and repeat when the two
 high bytes differ, because the bytes come from separate frames. A low byte
@@ -220,7 +228,11 @@ writing 0x03 to CONTROL commits ENABLE set. A commit written while one is
 pending is held and carried out when the first ends; it copies the working
 registers as they are then, and several held commits make one. A commit
 reaches the core 120 ns + 2T to 120 ns + 4T after its byte 2 is taken in,
-which is 137 to 155 ns at 115 MHz and 136 to 152 ns at 125 MHz.
+which is 137 to 155 ns at 115 MHz and 136 to 152 ns at 125 MHz. STATUS bit 1
+reads 1 until the set has reached the core, and 0 in a read whose byte 2 is
+taken in 280 ns + 5T or more after the commit's byte 2 (324 ns at 115 MHz,
+320 ns at 125 MHz). A commit held behind it copies the working registers by
+that time.
 
 Events in the same cycle
 ------------------------
@@ -257,12 +269,16 @@ cycles).
 While ``core_rst_n`` is low, ``pixel_valid`` is low, columns and ticks are
 ignored, and all core state, the counters included, is cleared. The ring
 keeps working. The core is out of reset from the second ``core_clk`` edge
-after ``core_rst_n`` rises (the third if the first edge misses it), and a
-column, tick or ready before that is ignored. After the core leaves reset, the
-ring side sends the committed set again when it holds a valid one, so imaging
-resumes with the last committed configuration from the next accepted sweep
-start. A commit written during a core reset stays pending until the core is
-out of reset.
+after ``core_rst_n`` rises (the third if the first edge misses it). A column,
+tick or ready taken in at the first two ``core_clk`` edges after
+``core_rst_n`` rises is ignored (three if the first edge misses the release),
+so the first that counts is taken in at the third edge. After the core leaves
+reset, the ring side sends the committed set again when it holds a valid one,
+so imaging resumes with the last committed configuration from the next
+accepted sweep start. STATUS bit 1 also reads 1 while the ring side holds a
+valid set to send again after a core reset, until the core has taken it. A
+commit written during a core reset stays pending until the core is out of
+reset.
 
 The ring side sees a core reset two ``ring_clk`` edges after ``core_rst_n``
 falls. In a read whose byte 2 is taken in at the third edge or later, STATUS
@@ -295,14 +311,15 @@ reset           outcome, with the inputs idle
 ``core_rst_n``  ``pixel_valid`` is low from the moment ``core_rst_n`` falls and
                 stays low until a swath is sent. The counters read zero. A
                 commit written after the reset reaches the core, so STATUS
-                reads 0x04 once it has arrived. The first swath after the reset
-                has line base 0, and every pixel that no column wrote is sent
-                as zero, whatever the macros held.
+                reads 0x04 once the commit has ended. The first swath after
+                the reset has line base 0, and every pixel outside the range
+                that its row wrote is sent as zero, whatever the macros held.
 ``ring_rst_n``  ``ring_frame_out`` and ``ring_data_out`` are low during the
-                reset and for the first two ``ring_clk`` edges after it, and then
-                pass every byte with one cycle of delay. Every register reads
-                its reset value, STATUS bits 1 and 2 read 0, and a commit
-                written after the reset reaches the core.
+                reset and for the first two ``ring_clk`` edges after it (three
+                if the first edge misses the release), and then pass every
+                byte with one cycle of delay. Every register reads its reset
+                value, STATUS bits 1 and 2 read 0, and a commit written after
+                the reset reaches the core.
 both            both of the above, so the block starts exactly as after
                 power-up
 =============== ===============================================================

@@ -38,9 +38,10 @@ units). The tracker's angle ``A`` is a 40-bit register, read as an unsigned
 number modulo 2^40, and its velocity ``V`` a 32-bit two's-complement register
 in angle units per cycle. Angle arithmetic is modulo 2^40, so the encoder
 count may wrap. A difference of two counts is taken modulo 2^24 as a signed
-24-bit value, and the tick numerator, ``u`` and ``u_r`` are taken modulo 2^40
-as signed 40-bit values. The grid's pitch ``P`` (register PITCH) is a 24-bit unsigned value in
-angle units, so a pixel is at most 256 counts wide. The grid's near edge is
+24-bit value, and the whole tick numerator ``N + D_C * 65536 - 40 * V(t0)``,
+``u`` and ``u_r`` are taken modulo 2^40 as signed 40-bit values. The grid's
+pitch ``P`` (register PITCH) is a 24-bit unsigned value in angle units, so a
+pixel is at most 256 counts wide. The grid's near edge is
 ``G = ANCHOR * 65536``, where ANCHOR is a 24-bit count.
 
 Pipeline of a column
@@ -74,14 +75,14 @@ at the earliest, so no loop compares with a stale offset.
 A column with ``sample_sweep_start`` high is accepted when ``sample_valid``
 is high at the pins, the core is out of reset and at least ``T_MIN`` cycles
 have passed since the previous accepted column. Any other column also needs
-an active sweep (see the sweep sequencer). A column
-that comes sooner is ignored and counted as a speed error. Columns before the
-first accepted ``sample_sweep_start`` after reset are ignored without count.
-An ignored column has no effect at all: it does not enter the history, does
-not update the row angles and does not restart the spacing. A sweep start
-column that meets the spacing rule is accepted even when its sweep is then
-dropped or has ENABLE clear; it enters the history and launches the pixels
-that the previous sweep stepped at its last column.
+an active sweep (see the sweep sequencer). A column that comes sooner is
+ignored and counted as a speed error, whether or not a sweep is active.
+Columns before the first accepted ``sample_sweep_start`` after reset are
+ignored without count. An ignored column has no effect at all: it does not
+enter the history, does not update the row angles and does not restart the
+spacing. A sweep start column that meets the spacing rule is accepted even
+when its sweep is then dropped or has ENABLE clear; it enters the history
+and launches the pixels that the previous sweep stepped at its last column.
 
 Encoder tracker
 ---------------
@@ -109,8 +110,8 @@ Tick rules, in the tick's cycle t0:
 * ``n`` at least 2: with ``A(t0)`` and ``V(t0)`` of the tick's cycle, the
   divider computes
   ``q = trunc((N + D_C * 65536 - 40 * V(t0)) / (I - 40))``, where
-  ``N = C * 65536 - A(t0)`` modulo 2^40 as a signed 40-bit value
-  and the tracker sets ``V = q`` from cycle ``t0 + 40`` on. ``A`` is never
+  ``N = C * 65536 - A(t0)`` (Angle units gives the numerator's width), and
+  the tracker sets ``V = q`` from cycle ``t0 + 40`` on. ``A`` is never
   loaded, so the angle is continuous across the tick; the velocity is chosen
   so that the angle reaches the predicted count at the next tick.
 * An accepted tick with ``I >= I_last + I_last / 2`` (integer division) and
@@ -124,8 +125,8 @@ range. When E reaches 65,535 the mirror is taken as stopped: from the next
 cycle the tracker is unlocked with ``V = 0`` and ``n = 0``, and one tick
 error is counted. E is 0 after a core reset, so this also happens 65,535
 cycles after a reset with no tick. A tick in the cycle in which E reaches
-65,535 is taken as a first tick. The column takes the lock flag of its cycle 1
-with its angle.
+65,535 is taken as a first tick, and the stall's tick error is counted. The
+column takes the lock flag of its cycle 1 with its angle.
 A tick that comes while a division runs (only possible with ``I < 128``) is
 the ignored case above, so the divider is never busy at an accepted tick.
 
@@ -225,10 +226,11 @@ Reciprocal
 columns, saturating at 255; after reset it is ``T_MIN``. The column step is
 ``S = |V| * T_col`` and the reciprocal is
 ``R = min(2^28 - 1, floor(2^40 / S))``, or ``2^28 - 1`` when ``S = 0``.
-A computation starts in the cycle in which V takes a new value, and in the
-loop cycle of a sweep's second accepted column, where ``T_col`` is measured.
-It takes 32 cycles, from the cycle in which it starts (taking V and ``T_col``
-of that cycle) to the cycle in which the new R is first used. A request while
+A computation starts in the cycle in which V changes, and in the loop cycle
+of a sweep's second accepted column when the ``T_col`` measured there
+differs from the one in use. It takes 32 cycles, from the cycle in which it
+starts (taking V of that cycle and the ``T_col`` in use, or the one just
+measured) to the cycle in which the new R is first used. A request while
 one runs starts one more computation in the cycle in which the running one's
 R is first used. R is
 ``2^28 - 1`` after reset.
@@ -380,7 +382,7 @@ synchronizers are bypassed. Each reset must be held low for at least two
 edge of ``core_clk`` after ``core_rst_n`` rises (the third if the first edge
 misses it), so a column, tick or ready in an earlier cycle is ignored. The
 ring side likewise drops the bytes of the first two ``ring_clk`` edges after
-``ring_rst_n`` rises.
+``ring_rst_n`` rises (three if the first edge misses the release).
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
 ``scan_en`` on the test enable. The sample history of each row, and each

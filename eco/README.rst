@@ -30,9 +30,9 @@ the power workload run at each grade's period.
 folder      change                                  spare cells
 =========== ======================================= ==================================
 revision    metal revision 1: REVISION reads 0x31   none, the bit's own tie pair
-logic       STATUS bit 3 is set once a commit has   ``ring_clk`` flop, XNOR, NOR, two
-            reached the core, and only a ring reset NAND, mux, OR and AND of the
-            clears it                               nearest cluster with a ``ring_clk``
+logic       STATUS bit 3 marks a completed commit   ``ring_clk`` flop, XNOR, NOR, two
+                                                    NAND, mux, OR and AND of the
+                                                    nearest cluster with a ``ring_clk``
                                                     flop
 enable      ANCHOR2 also takes a write at 0x0B, the NOR and AND of the cluster nearest
             unused address above it                 the old decode and the gate
@@ -41,6 +41,10 @@ hold        one data pin of a swath buffer macro is two delay cells of the clust
             its hold is met with two spare delay    register to the pin
             cells in series
 =========== ======================================= ==================================
+
+Only the revision ECO changes REVISION. The logic ECO's STATUS bit 3 reads 1
+from one ``ring_clk`` cycle after bit 1 reads 0 with bit 2 set, also after
+the set is sent again following a core reset, until a ring reset.
 
 None of the four is part of a release. The ``enable`` change has no use of
 its own. It was chosen because it alters the load condition of exactly one
