@@ -416,6 +416,16 @@ pins. The shift mode times both the shift and the capture paths at 40 ns. The
 macros are not on any chain, and their BIST ports are tied off inside the
 block, so scan does not test the memory contents.
 
+Drive both clocks from one tester waveform, in phase at the block's pins. A
+capture clocks both ends of every path between the clocks on the same edge,
+and the shift mode checks hold on those paths with no skew between the pins.
+At the fast corner the paths into ``core_clk`` hold by 0.136 ns and those
+into ``ring_clk`` by 0.332 ns (the derivative: 0.207 and 0.378 ns, run r54).
+Keep ``ring_clk`` from reaching its pin earlier than ``core_clk`` by more
+than the first figure, and ``core_clk`` earlier than ``ring_clk`` by more
+than the second. The shift Liberty models do not show these paths, so the
+chip's own timing cannot check them.
+
 Four-macro derivative
 ---------------------
 

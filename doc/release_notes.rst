@@ -5,7 +5,9 @@ Version 1.4 (in preparation)
 ----------------------------
 
 Version 1.4 adds the four-macro derivative ``swath_deskew_1024x64``
-beside the eight-macro block, whose layers do not change. It is prepared on
+beside the eight-macro block, and both products meet hold between the
+clocks in shift mode, which changes the eight-macro block's base layers by
+its routed ECO's hold cells. It is prepared on
 main and lands once one ``make signoff SIGNOFF_OPTIONS=--record`` over both
 products gives ``SIGNOFF PASS`` for all eleven configurations and the
 ``--release`` runs, views and comparisons follow on the same commit; none
@@ -15,6 +17,20 @@ release.
 What changed
 ~~~~~~~~~~~~
 
+* The shift mode checks hold on the paths between ``core_clk`` and
+  ``ring_clk``, since the tester runs both clocks from one waveform there.
+  The func mode keeps the exception, and the 40 ns bound stays in every
+  mode. The layout's constraints time that hold in the routed ECO, whose
+  hold repair meets it on both products, and ``make pnr-crossing-hold``
+  checks it at slow and fast with a failing case. Release 1.3.1's layout
+  misses it at fast by up to 0.068 ns on 50 paths.
+* The interface, specification and integration notes state twelve
+  behaviours as the block has them (the reciprocal's start, the tick
+  numerator's width, the first byte and column after a reset, early
+  columns, the stall's tick, pixels after a relock, the end of a commit,
+  the resend's STATUS, unnamed bits, the counters' cycle, the trial ECOs'
+  REVISION), and the reference model wraps the whole tick numerator as the
+  RTL does.
 * The derivative: four ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, one for each
   lane in each bank, in two rows around one channel; REVISION 0x40,
   VERSION 0x02; 115 MHz only. Its RTL is frozen and its die fixed at
@@ -47,12 +63,26 @@ What changed
 Figures
 ~~~~~~~
 
-The derivative's release layout (r52): setup +0.258 ns at slow, hold
-+0.121 ns at fast, 42.23 mW by sign-off (48.69 mW by enable state, over the
-43.0 mW goal), IR drop 0.047%, 47,705 placed cells, own clock check 0.385 ns
-at slow, mutants 28 of 30 (26 by the design's own bench), control 20 of 20,
-DRC and LVS clean. Its sign-off fails only the record check until the
-release run writes its row.
+The layouts on main (r54, ``SIGNOFF PASS`` for the three base
+configurations with every group):
+
+=============================== ========================= =========================
+figure                          ``swath_deskew``          ``swath_deskew_1024x64``
+=============================== ========================= =========================
+setup at slow                   +0.819 ns, +0.124 ns      +0.258 ns
+hold at fast                    +0.133 ns                 +0.135 ns
+hold between the clocks, shift  +0.136 ns at fast         +0.207 ns at fast
+power by sign-off               41.41 mW, 44.96 mW        42.23 mW
+power by enable state           49.26 mW, 53.49 mW        48.69 mW
+IR drop                         0.129%, 0.140%            0.047%
+placed cells                    52,540                    47,977
+mutants, control                29 of 30, 20 of 20        28 of 30, 20 of 20
+DRC, LVS                        clean                     clean
+=============================== ========================= =========================
+
+Where two figures stand, the first is at 115 MHz and the second at
+125 MHz. Power by enable state is over both goals (43.0 and 46.7 mW). The
+derivative's own clock check reads 0.385 ns at slow (r52).
 
 Version 1.3.1
 -------------

@@ -443,19 +443,24 @@ Layout uses a third set of constraints at the functional periods, in which
 both test pins are free with a 4.3 ns input delay against both clocks. This
 gives the ``scan_en`` net a buffer tree and lets the shift paths get hold
 repair. Because the two pins reach registers of both clocks, this set bounds
-every path between the clocks to 40 ns, ports included.
+every path between the clocks to 40 ns, ports included. The routed ECO also
+times hold between the clocks at their common edge, as the shift mode does,
+and its hold repair meets it at both corners.
 
-Two exceptions hold in every mode:
+Two exceptions hold in every mode, and a third in func:
 
 * The reset inputs are bounded to one ``core_clk`` period of the mode and
   have no hold check. Every release is retimed by its synchronizer, or by the
   tester in test mode, so a removal check would add nothing.
 * Paths from ``ring_clk`` registers to ``core_clk`` registers, and back, are
-  bounded to 40 ns and have no hold check, since the clocks have no phase
-  relation. Single bits cross into two-flop synchronizers. The configuration
-  words are held for at least 66 ns after they leave before the core takes
-  them, and the status words for at least 128 ns, so a 40 ns bound leaves
-  every word settled.
+  bounded to 40 ns. Single bits cross into two-flop synchronizers. The
+  configuration words are held for at least 66 ns after they leave before the
+  core takes them, and the status words for at least 128 ns, so a 40 ns bound
+  leaves every word settled.
+* In func, the same paths have no hold check, since the clocks have no phase
+  relation. In shift, both clocks come from one tester waveform, and a
+  capture clocks both ends of every crossing at the same edge, so each of
+  these paths is checked for hold against the skew between the two trees.
 
 Scan chains
 ~~~~~~~~~~~

@@ -553,3 +553,13 @@ Area is the standard-cell area, macros aside.
      - 0
      - n/a
      - record r53
+   * - r54
+     - ff0a752, hold between the clocks timed in shift mode and met by the routed ECO
+     - both products rebuilt to filled streams, own checks, sign-off of all three configurations with every group, record written
+     - +0.819 / +0.124 (eight-macro), +0.258 (derivative)
+     - 0.00
+     - +0.133, +0.135 (crossings in shift at fast: +0.136, +0.207)
+     - n/a
+     - 0
+     - 854,229 (eight-macro), 809,593 (derivative)
+     - record r54

@@ -2,37 +2,54 @@ name,figure,value
 swath_deskew,bench_column_cycles,4
 swath_deskew,bench_lanes,2
 swath_deskew,bench_line_start_cycles,4
-swath_deskew,cell_area_um2,851008
+swath_deskew,cell_area_um2,854229
 swath_deskew,core_area_um2,2.599e+06
 swath_deskew,die_area_um2,2.64923e+06
-swath_deskew,excepted_endpoints,9056
+swath_deskew,excepted_endpoints,8827
 swath_deskew,exceptions,10
-swath_deskew,hold_slack_ns,0.113214
+swath_deskew,hold_slack_ns,0.133467
 swath_deskew,lane_column_cycles,8
 swath_deskew,max_delays_ns,48.695
 swath_deskew,period_ns,8.695
-swath_deskew,power_mw,41.3985
-swath_deskew,setup_slack_ns,0.819314
+swath_deskew,power_mw,41.4079
+swath_deskew,setup_slack_ns,0.819139
 swath_deskew,synth_cells,41662
 swath_deskew,timed_endpoints,44284
-swath_deskew,wire_length_um,3.1969e+06
+swath_deskew,wire_length_um,3.20055e+06
+swath_deskew_1024x64,bench_column_cycles,4
+swath_deskew_1024x64,bench_lanes,2
+swath_deskew_1024x64,bench_line_start_cycles,4
+swath_deskew_1024x64,cell_area_um2,809593
+swath_deskew_1024x64,core_area_um2,2.35729e+06
+swath_deskew_1024x64,die_area_um2,2.40525e+06
+swath_deskew_1024x64,excepted_endpoints,8771
+swath_deskew_1024x64,exceptions,10
+swath_deskew_1024x64,hold_slack_ns,0.134539
+swath_deskew_1024x64,lane_column_cycles,8
+swath_deskew_1024x64,max_delays_ns,48.695
+swath_deskew_1024x64,period_ns,8.695
+swath_deskew_1024x64,power_mw,42.2283
+swath_deskew_1024x64,setup_slack_ns,0.257858
+swath_deskew_1024x64,synth_cells,39751
+swath_deskew_1024x64,timed_endpoints,42678
+swath_deskew_1024x64,wire_length_um,2.51505e+06
 swath_deskew_125,bench_column_cycles,4
 swath_deskew_125,bench_lanes,2
 swath_deskew_125,bench_line_start_cycles,4
-swath_deskew_125,cell_area_um2,851008
+swath_deskew_125,cell_area_um2,854229
 swath_deskew_125,core_area_um2,2.599e+06
 swath_deskew_125,die_area_um2,2.64923e+06
-swath_deskew_125,excepted_endpoints,9056
+swath_deskew_125,excepted_endpoints,8827
 swath_deskew_125,exceptions,10
-swath_deskew_125,hold_slack_ns,0.113214
+swath_deskew_125,hold_slack_ns,0.133467
 swath_deskew_125,lane_column_cycles,8
 swath_deskew_125,max_delays_ns,48
 swath_deskew_125,period_ns,8
-swath_deskew_125,power_mw,44.95
-swath_deskew_125,setup_slack_ns,0.124315
+swath_deskew_125,power_mw,44.9603
+swath_deskew_125,setup_slack_ns,0.124139
 swath_deskew_125,synth_cells,41662
 swath_deskew_125,timed_endpoints,44284
-swath_deskew_125,wire_length_um,3.1969e+06
+swath_deskew_125,wire_length_um,3.20055e+06
 swath_deskew_eco_enable,bench_column_cycles,4
 swath_deskew_eco_enable,bench_lanes,2
 swath_deskew_eco_enable,bench_line_start_cycles,4
