@@ -113,6 +113,16 @@ compared, since ``--record`` writes the rows: the eight-macro rows are now
 this run's, and the derivative's rows are its first. The locked testbench,
 with the lock's reference model, passed 16 of 16 in each.
 
+Views
+-----
+
+``make handoff`` and ``make DESIGN=swath_deskew_1024x64 handoff`` wrote
+both products' views from these sign-off folders, one session a mode and
+corner, and passed their checks and failing cases. ``make views-compare``
+held every port path of the eight-macro block's five models to both grades'
+sign-off within 7 ps on setup and 6 ps on hold, and the derivative's within
+5 ps and 3 ps.
+
 Not run
 -------
 
