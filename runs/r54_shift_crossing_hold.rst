@@ -123,12 +123,34 @@ held every port path of the eight-macro block's five models to both grades'
 sign-off within 7 ps on setup and 6 ps on hold, and the derivative's within
 5 ps and 3 ps.
 
-Not run
--------
+ECOs
+----
 
 The four metal-only ECOs of the eight-macro block and the derivative's
 revision ECO were built on the new bases (``make eco-variant``, five cores
 each) and passed their own checks and failing cases, front-end checks
-against the new records included, in 8 to 16 minutes. Their sign-offs are
-not part of this run. The eight-macro block's base layers now differ from
-release 1.3.1's while REVISION still reads 0x30.
+against the new records included, in 8 to 16 minutes. Their patches found
+their nets by query and needed no edit. The eight ECO configurations were
+then signed off with ``--record``, three at a time on five cores each, in
+28 to 30 minutes each::
+
+    SIGNOFF PASS swath_deskew_eco_revision: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS swath_deskew_eco_revision_125: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS swath_deskew_eco_logic: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS swath_deskew_eco_logic_125: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS swath_deskew_eco_enable: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS swath_deskew_eco_enable_125: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS swath_deskew_eco_hold: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS swath_deskew_eco_hold_125: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Each has the base's setup (+0.819 and +0.124 ns), hold (+0.133 ns) and
+power (41.41 and 44.96 mW, 44.97 mW for the hold ECO at 125 MHz).
+
+Not run
+-------
+
+These were separate runs in the working tree, not the one ``make signoff``
+from a clean clone that a release needs, and no ``--release`` run was
+made. The derivative's revision ECO has no sign-off configuration yet. The
+eight-macro block's base layers now differ from release 1.3.1's while
+REVISION still reads 0x30.

@@ -555,7 +555,7 @@ Area is the standard-cell area, macros aside.
      - record r53
    * - r54
      - ff0a752, hold between the clocks timed in shift mode and met by the routed ECO
-     - both products rebuilt to filled streams, own checks, sign-off of all three configurations with every group, record written
+     - both products rebuilt to filled streams, own checks, sign-off of all eleven configurations with every group in separate runs, record written, views
      - +0.819 / +0.124 (eight-macro), +0.258 (derivative)
      - 0.00
      - +0.133, +0.135 (crossings in shift at fast: +0.136, +0.207)
